@@ -1,0 +1,498 @@
+Fibrolite-TSU interface
+=======================
+
+Fibrolite-TSU takes each triangle once for both eyes from primitive assembly,
+forms the edge equations and FP32 planes of every eye-region that the triangle
+covers, writes them into its banks and sends one edge descriptor per
+eye-region to the rasterizer. The interpolators read the banks through two
+read ports. Software programs the foveation regions over APB.
+
+This document gives everything that is seen at the ports and registers. Cycle
+numbers count core clock (``clk``) rising edges. "Accepted in cycle t" means
+that valid and ready were both high in cycle t, so the transfer is sampled at
+the edge that ends cycle t.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.06 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 200 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - 1, 1
+     - clk
+     - input stream handshake
+   * - ``in_first``
+     - in
+     - 1
+     - clk
+     - marks beat 0 of every triangle
+   * - ``in_frame``
+     - in
+     - 1
+     - clk
+     - with ``in_first``: the triangle opens a new frame (frame token)
+   * - ``in_data``
+     - in
+     - 256
+     - clk
+     - beat data
+   * - ``desc_valid``
+     - out
+     - 1
+     - clk
+     - one edge descriptor this cycle
+   * - ``desc_data``
+     - out
+     - 256
+     - clk
+     - edge descriptor
+   * - ``rdK_req_valid``, ``rdK_req_ready``
+     - in, out
+     - 1, 1
+     - clk
+     - read request handshake, K = 0, 1
+   * - ``rdK_req_bank``
+     - in
+     - 3
+     - clk
+     - macro: 0 to 2 shared, 3 and 4 eye 0, 5 and 6 eye 1
+   * - ``rdK_req_entry``
+     - in
+     - 6
+     - clk
+     - shared tag (banks 0 to 2) or eye-bank entry (banks 3 to 6)
+   * - ``rdK_req_release``
+     - in
+     - 1
+     - clk
+     - free the resource after this read
+   * - ``rdK_rsp_valid``
+     - out
+     - 1
+     - clk
+     - read data this cycle
+   * - ``rdK_rsp_data``
+     - out
+     - 256
+     - clk
+     - read data
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - pclk
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - byte address, word aligned
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32, 32
+     - pclk
+     - APB data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1, 1
+     - pclk
+     - APB response
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - scan test mode: resets come straight from the pins
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     -
+     - scan chains 0 to 6 on ``clk``, chain 7 on ``pclk``
+
+Outputs change only on their own clock edge. In functional use ``scan_en`` and
+``scan_mode`` are low.
+
+Input stream
+------------
+
+A triangle is six beats. Vertex v (0 to 2) takes beats 2v and 2v+1.
+
+.. list-table:: Position beat (2v)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - eye 0 x, signed 12.4 fixed point
+   * - 31:16
+     - eye 0 y, signed 12.4
+   * - 63:32
+     - eye 0 z, FP32
+   * - 95:64
+     - eye 0 1/w, FP32
+   * - 111:96
+     - eye 1 x
+   * - 127:112
+     - eye 1 y
+   * - 159:128
+     - eye 1 z
+   * - 191:160
+     - eye 1 1/w
+   * - 255:192
+     - reserved, ignored
+
+Beat 2v+1 carries the vertex's eight shared attributes, attribute k in bits
+32k+31 to 32k.
+
+``in_first`` must be high on beat 0 of every triangle and low on the others.
+``in_frame`` is read only on a beat with ``in_first``. A beat with
+``in_first`` always starts a new triangle: if the previous triangle is
+incomplete, its beats are discarded. A beat without ``in_first`` is accepted
+and discarded while no triangle is open (after a reset, for example).
+
+``in_ready`` is a registered output. Beats 0 to 4 are accepted as they come,
+with ``in_ready`` high, except that after a beat 0 with ``in_frame``, while a
+commit is pending and its target register set still has triangles in flight,
+beat 1 waits (see Register sets). Beat 5, the last beat, is held (``in_ready`` low) until
+the triangle's coverage is known and, for a triangle that covers anything,
+its shared tag, its eye-bank entries and its lane time are reserved. Nothing
+after the last beat ever waits.
+
+Triangle processing
+-------------------
+
+Each eye of a triangle is processed alone:
+
+1. The edge equations of edge k (k = 0, 1, 2, from vertex j = k+1 to vertex
+   m = k+2, modulo 3) are ``A = y_j - y_m``, ``B = x_m - x_j`` and
+   ``C = x_j*y_m - x_m*y_j``, exact integers in fixed-point units (17, 17 and
+   33 bits). The determinant is ``det = (x1-x0)*(y2-y0) - (x2-x0)*(y1-y0)``
+   (35 bits), which equals C0 + C1 + C2.
+2. The eye is dropped if ``det`` is zero or if it covers no region.
+3. Coverage. Region (r, c) of the eye's register set spans
+   ``col[c] <= x < col[c+1]`` and ``row[r] <= y < row[r+1]`` (12.4 values),
+   with region number 3r + c. Let the bounding box be
+   ``[xmin, xmax] x [ymin, ymax]`` over the three vertices. Region (r, c)
+   overlaps the box when ``col[c] < col[c+1]``, ``row[r] < row[r+1]``,
+   ``col[c] <= xmax``, ``col[c+1] > xmin``, ``row[r] <= ymax`` and
+   ``row[r+1] > ymin``. Its clipped corners are x in
+   ``{max(col[c], xmin), min(col[c+1], xmax)}`` and y in
+   ``{max(row[r], ymin), min(row[r+1], ymax)}``. An overlapping region is
+   covered unless, for some edge k, ``s*(A_k*x + B_k*y + C_k) < 0`` at all
+   four clipped corners, where s is the sign of ``det``. The test is
+   conservative: a covered region may still contain no pixel of the
+   triangle.
+4. An eye that is not dropped is a kept eye. The first kept eye (eye 0 if it
+   is kept) takes the first-eye slots of the schedule, so the first
+   descriptor always leaves at the same latency.
+5. A triangle with no kept eye reserves nothing and produces nothing.
+
+For each kept eye the unit computes four planes: z, 1/w (q) and two
+perspective weights (w1 = q1 times barycentric 1, w2 = q2 times barycentric
+2). Every operation is one FP32 fused multiply-add ``fma(a, b, c)``,
+round-to-nearest-even with one rounding, with subnormal inputs flushed to
+zero (sign kept), results flushed to a signed zero when the rounded magnitude
+is below 2^-126, canonical NaN 0x7FC00000 for every NaN result, and IEEE rules
+for infinities and the sign of an exact zero. Subtraction is
+``sub(a, b) = fma(1.0, a, -b)``. Position values enter as exact FP32 numbers
+(x/16). All constants below are exact.
+
+.. list-table:: Per-eye operations (E), in the order the model fixes
+   :header-rows: 1
+
+   * - value
+     - operation
+   * - dx1, dy1, dx2, dy2
+     - (x1-x0)/16, (y1-y0)/16, (x2-x0)/16, (y2-y0)/16, exact FP32
+   * - d1z, d2z, d1q, d2q
+     - sub(z1, z0), sub(z2, z0), sub(q1, q0), sub(q2, q0)
+   * - rdet
+     - RN(256/det), correctly rounded from the exact integer
+   * - mza, nza, az
+     - fma(d2z, dy1, -0), fma(d1z, dy2, -mza), fma(nza, rdet, -0)
+   * - mzb, nzb, bz
+     - fma(d1z, dx2, -0), fma(d2z, dx1, -mzb), fma(nzb, rdet, -0)
+   * - mqa, nqa, aq
+     - fma(d2q, dy1, -0), fma(d1q, dy2, -mqa), fma(nqa, rdet, -0)
+   * - mqb, nqb, bq
+     - fma(d1q, dx2, -0), fma(d2q, dx1, -mqb), fma(nqb, rdet, -0)
+   * - t1, aw1, bw1
+     - fma(q1, rdet, -0), fma(t1, dy2, -0), fma(t1, -dx2, -0)
+   * - t2, aw2, bw2
+     - fma(q2, rdet, -0), fma(t2, -dy1, -0), fma(t2, dx1, -0)
+
+For every covered region, with the region's column scale and offset (sx, ox)
+and row scale and offset (sy, oy), the region coordinates are
+``x = ox + sx*u`` and ``y = oy + sy*w``:
+
+.. list-table:: Per-eye-region operations (R)
+   :header-rows: 1
+
+   * - value
+     - operation
+   * - offx, offy
+     - fma(x0, -1.0, ox), fma(y0, -1.0, oy)
+   * - p of each plane
+     - fma(a, offx, v0), with v0 = z0, q0, -0, -0 for z, q, w1, w2
+   * - c' of each plane
+     - fma(b, offy, p)
+   * - a', b' of each plane
+     - fma(a, sx, -0), fma(b, sy, -0)
+
+A per-eye step is 18 operations and a per-eye-region step 18 more. The shared
+deltas are ``d1k = sub(v1k, v0k)`` and ``d2k = sub(v2k, v0k)`` for the eight
+attributes.
+
+Edge descriptor
+---------------
+
+Every covered eye-region of a kept eye sends one descriptor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 16:0, 33:17, 66:34
+     - A0, B0, C0 (two's complement)
+   * - 83:67, 100:84, 133:101
+     - A1, B1, C1
+   * - 150:134, 167:151, 200:168
+     - A2, B2, C2
+   * - 201
+     - eye
+   * - 205:202
+     - region, 0 to 8
+   * - 211:206
+     - eye-bank entry
+   * - 217:212
+     - shared tag
+   * - 218
+     - 1 when det is negative
+   * - 255:219
+     - zero
+
+Descriptors leave in triangle order. Within a triangle the first kept eye's
+regions leave first, in ascending region number, then the other eye's. One
+descriptor leaves every 6 cycles at most.
+
+**Plane latency.** The first descriptor of a triangle is valid exactly 37
+cycles after the cycle in which its last beat was accepted, for every
+triangle. Its eye-bank entry and the triangle's shared entry have been written
+by then: an entry is written at the clock edge that starts its descriptor's
+cycle, and the shared entry earlier.
+
+Banks
+-----
+
+.. list-table:: Eye-bank entry (512 bits; bits 255:0 in macro 3 or 5, 511:256 in macro 4 or 6)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 95:0
+     - z plane a', b', c' (32 bits each, a' lowest)
+   * - 191:96
+     - 1/w plane a', b', c'
+   * - 287:192
+     - w1 plane a', b', c'
+   * - 383:288
+     - w2 plane a', b', c'
+   * - 399:384, 415:400
+     - scissor col[c], col[c+1]
+   * - 431:416, 447:432
+     - scissor row[r], row[r+1]
+   * - 453:448
+     - shared tag
+   * - 457:454
+     - region
+   * - 511:458
+     - zero
+
+.. list-table:: Shared entry (768 bits, one word per macro)
+   :header-rows: 1
+
+   * - macro
+     - contents
+   * - 0
+     - the eight attributes of vertex 0, as received
+   * - 1
+     - d1k = sub(v1k, v0k), attribute k in bits 32k+31 to 32k
+   * - 2
+     - d2k = sub(v2k, v0k)
+
+Read ports
+----------
+
+A request names one macro and one entry. A request accepted in cycle t
+returns ``rdK_rsp_valid`` and the word in cycle t+5 when it meets no bank
+conflict. Responses of one port return in request order and cannot be
+stalled. ``rdK_req_ready`` is a registered output.
+
+A bank conflict is another access to the same macro in the cycle in which the
+request is arbitrated (cycle t+1): a bank write, which always wins, or the
+other port's request, in which case the two ports take turns, port 0 first
+after reset. Each conflict lost delays that response by one cycle. A request
+of bank 7 is accepted, returns zero data at the normal latency and counts as
+an error.
+
+**Release.** ``rdK_req_release`` frees a resource after the read. On banks 3
+to 6 it frees that eye's entry. On banks 0 to 2 it lowers the shared tag's
+count by one; the tag is free when the count reaches zero. The count is loaded
+with the triangle's number of covered eye-regions when the tag is reserved.
+A reader sends exactly one eye-bank release and one shared-bank release per
+descriptor, each with its last read of that bank. A release takes effect when
+its request is arbitrated. A release of a free entry, or of a tag whose count
+is zero, is ignored and counted in ``RELEASE_ERRORS``. Two releases of one
+resource in one cycle (one on each port) count as two releases.
+
+**Allocation.** A triangle reserves the lowest free shared tag and, for each
+kept eye, as many entries as it covers regions. Entries are taken in ascending
+order of free index at the time each eye-region's computation starts. Readers
+must not rely on particular numbers: the descriptor names them.
+
+Register sets
+-------------
+
+Each eye has a region set: four column edges, four row edges (12.4, bits 15:0
+of their registers), and per column and per row a scale and an offset (FP32).
+Software writes shadow registers and commits them with ``CTRL.COMMIT``. The
+APB side then holds a copy of the shadows, unchanged until the core has taken
+it, so software can go on writing the shadows. The core keeps two active sets.
+At the next beat 0 with ``in_frame`` while a commit is pending, the core
+copies the held set into the active set that is not current, makes it current
+and acknowledges; if that set still has triangles in flight, the copy and the
+triangle's next beat wait (``in_ready`` low) until it has none. A commit that
+arrives at the core after a frame's beat 0 waits for the next frame token. A triangle uses the set that is current
+at its beat 0 until its last descriptor.
+
+After a core reset neither set is valid, and triangles are accepted and
+dropped (no reservation, no descriptor) until a commit has been applied at a
+frame token. ``STATUS.SET_VALID`` shows this.
+
+.. list-table:: APB registers (32-bit, word addresses; E = 0x100 for eye 0, 0x180 for eye 1)
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x000
+     - CTRL
+     - W
+     - bit 0 COMMIT: write 1 to commit the shadows; reads 0
+   * - 0x004
+     - STATUS
+     - R
+     - bit 0 COMMIT_BUSY, bit 1 SET_VALID
+   * - 0x008
+     - RELEASE_ERRORS
+     - R
+     - ignored releases and bank-7 requests since the core reset, 16 bits, saturating
+   * - E+0x00 to E+0x0C
+     - COL0 to COL3
+     - RW
+     - column edges, 12.4 in bits 15:0
+   * - E+0x10 to E+0x1C
+     - ROW0 to ROW3
+     - RW
+     - row edges
+   * - E+0x20 to E+0x28
+     - SX0 to SX2
+     - RW
+     - column scales, FP32
+   * - E+0x30 to E+0x38
+     - OX0 to OX2
+     - RW
+     - column offsets
+   * - E+0x40 to E+0x48
+     - SY0 to SY2
+     - RW
+     - row scales
+   * - E+0x50 to E+0x58
+     - OY0 to OY2
+     - RW
+     - row offsets
+
+Shadow registers reset to zero on ``presetn``. Every access completes in its
+access phase (``apb_pready`` high) except while the APB side is in reset,
+when ``apb_pready`` is low. ``apb_pslverr`` is high for an address that is not
+listed, a write to STATUS or RELEASE_ERRORS, and a COMMIT while COMMIT_BUSY is
+set; such writes change nothing. COMMIT_BUSY is set by COMMIT and clears when
+the core's acknowledgement has returned, which is at least one frame token
+later. STATUS and RELEASE_ERRORS reach the APB side within 20 pclk cycles of
+a change.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_n``
+     - 4 clk cycles
+     - The core drops ``in_ready`` and ``rdK_req_ready`` within 3 cycles of
+       the pin falling, returns the responses of every read already
+       accepted, then clears the input stage, the plane path, the
+       allocator (every tag and entry free), both register sets (invalid)
+       and the status counts. The readies rise again at most 28 cycles
+       after the pin fell or 4 cycles after it rose, whichever is later.
+       After the reset, beats are dropped until one with ``in_first``.
+   * - ``presetn``
+     - 4 pclk cycles
+     - The APB side drops ``apb_pready`` within 3 pclk cycles, resets the
+       shadow registers to zero and withdraws a pending commit that the
+       core has not applied. The held copy is never reset. ``apb_pready``
+       rises at most 4 pclk cycles after the pin rises.
+
+A reset of one domain alone leaves the other running. A core reset with a
+commit pending on the APB side is followed by that commit being applied at
+the next frame token. An APB reset never changes an active set, because the
+core applies a commit only while the request is present, and the held copy
+never changes while a request is present.
+
+A core reset voids every descriptor sent before it. The rasterizer and
+interpolators are reset with the core (they share ``rst_n`` in the raster
+pipe) and must send no read or release for such descriptors afterwards:
+after a reset, entries and tags are handed out again from the lowest number,
+so a stale release could free a new triangle's entry, which the unit cannot
+detect.
+
+Test mode
+---------
+
+In scan shift (``scan_en`` high) every SRAM chip enable is held off and every
+clock gate is open. In ``scan_mode`` the reset synchronizers are bypassed.
