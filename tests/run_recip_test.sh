@@ -1,0 +1,19 @@
+#!/bin/sh
+# Build and run the reciprocal unit testbench in Verilator
+set -e
+cd "$(dirname "$0")/.."
+
+build=build/recip_test
+mkdir -p "$build"
+verilator --binary --timing -Wno-fatal -Mdir "$build" --top-module recip_tb -o recip_tb \
+  rtl/tsu_pkg.sv rtl/tsu_recip.sv tests/recip_tb.sv > "$build/verilate.log" 2>&1 \
+  || { cat "$build/verilate.log"; exit 1; }
+"$build/recip_tb" +verilator+quiet > "$build/run.log" 2>&1 || status=$?
+cat "$build/run.log"
+
+# the simulator adds its own lines starting with "- " after the testbench's summary
+summary=$(grep -v '^- ' "$build/run.log" | tail -n 1)
+case "$summary" in
+  *" passed, 0 failed") exit "${status:-0}" ;;
+  *) echo "run_recip_test: FAIL"; exit 1 ;;
+esac
