@@ -1,0 +1,178 @@
+// FP32 subtractor of the attribute unit, result = a - b rounded to nearest even
+//
+// The larger operand by magnitude stays in place and the smaller one is shifted
+// right with guard, round and a jammed sticky bit. The second stage adds or
+// subtracts and counts leading zeros, and the last stage normalizes, rounds and
+// flushes into the result register. Subnormal inputs count as zeros.
+module tsu_fp_sub (
+  input  logic        clk,
+  input  logic [31:0] a,
+  input  logic [31:0] b,
+  output logic [31:0] result
+);
+
+  // ---------------------------------------------------------------- stage 1
+
+  // unpack with b negated, flushing subnormals
+  logic [30:0] magnitude_a;
+  logic [30:0] magnitude_b;
+  logic        sign_a;
+  logic        sign_b;
+
+  assign magnitude_a = (a[30:23] == 8'd0) ? 31'd0 : a[30:0];
+  assign magnitude_b = (b[30:23] == 8'd0) ? 31'd0 : b[30:0];
+  assign sign_a = a[31];
+  assign sign_b = ~b[31];
+
+  // specials
+  logic nan_a;
+  logic nan_b;
+  logic inf_a;
+  logic inf_b;
+  logic special_nan;
+  logic special_inf;
+  logic special_sign;
+  logic negative_zero;
+
+  assign nan_a = (magnitude_a[30:23] == 8'hFF) & (magnitude_a[22:0] != 23'd0);
+  assign nan_b = (magnitude_b[30:23] == 8'hFF) & (magnitude_b[22:0] != 23'd0);
+  assign inf_a = magnitude_a == 31'h7F80_0000;
+  assign inf_b = magnitude_b == 31'h7F80_0000;
+  assign special_nan = nan_a | nan_b | (inf_a & inf_b & (sign_a ^ sign_b));
+  assign special_inf = inf_a | inf_b;
+  assign special_sign = inf_a ? sign_a : sign_b;
+  assign negative_zero = (magnitude_a == 31'd0) & (magnitude_b == 31'd0) & sign_a & sign_b;
+
+  // order by magnitude
+  logic        swap;
+  logic [30:0] larger;
+  logic [30:0] smaller;
+  logic        sign_larger;
+  logic [7:0]  difference;
+
+  assign swap = magnitude_b > magnitude_a;
+  assign larger = swap ? magnitude_b : magnitude_a;
+  assign smaller = swap ? magnitude_a : magnitude_b;
+  assign sign_larger = swap ? sign_b : sign_a;
+  assign difference = larger[30:23] - smaller[30:23];
+
+  // align the smaller significand with guard, round and sticky
+  logic [23:0] significand_larger;
+  logic [23:0] significand_smaller;
+  logic [4:0]  shift;
+  logic [50:0] shifted;
+  logic [26:0] aligned;
+
+  assign significand_larger = (larger[30:23] == 8'd0) ? 24'd0 : {1'b1, larger[22:0]};
+  assign significand_smaller = (smaller[30:23] == 8'd0) ? 24'd0 : {1'b1, smaller[22:0]};
+  assign shift = (difference > 8'd27) ? 5'd27 : difference[4:0];
+  assign shifted = {significand_smaller, 27'd0} >> shift;
+  assign aligned = {shifted[50:25], |shifted[24:0]};
+
+  logic [23:0] st1_larger;
+  logic [26:0] st1_smaller;
+  logic [7:0]  st1_exponent;
+  logic        st1_subtract;
+  logic        st1_sign;
+  logic        st1_special_nan;
+  logic        st1_special_inf;
+  logic        st1_special_sign;
+  logic        st1_negative_zero;
+
+  always_ff @(posedge clk) begin
+    st1_larger <= significand_larger;
+    st1_smaller <= aligned;
+    st1_exponent <= larger[30:23];
+    st1_subtract <= sign_a ^ sign_b;
+    st1_sign <= sign_larger;
+    st1_special_nan <= special_nan;
+    st1_special_inf <= special_inf;
+    st1_special_sign <= special_sign;
+    st1_negative_zero <= negative_zero;
+  end
+
+  // ---------------------------------------------------------------- stage 2
+
+  // add or subtract, the larger operand keeps the result positive
+  logic [27:0] sum;
+
+  assign sum = st1_subtract ? ({1'b0, st1_larger, 3'd0} - {1'b0, st1_smaller}) : ({1'b0, st1_larger, 3'd0} + {1'b0, st1_smaller});
+
+  // leading zeros of the 28-bit sum as a tree of halves
+  logic [31:0] lz_input;
+  logic        lz_found [6][32];
+  logic [4:0]  lz_count [6][32];
+
+  assign lz_input = {sum, 4'd0};
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      lz_found[0][i] = lz_input[i];
+      lz_count[0][i] = 5'd0;
+    end
+    for (int level = 1; level < 6; level++) begin
+      for (int i = 0; i < 32; i++) begin
+        if (i < (32 >> level)) begin
+          lz_found[level][i] = lz_found[level - 1][2 * i + 1] | lz_found[level - 1][2 * i];
+          lz_count[level][i] = lz_found[level - 1][2 * i + 1] ? lz_count[level - 1][2 * i + 1] : (lz_count[level - 1][2 * i] | 5'(1 << (level - 1)));
+        end else begin
+          lz_found[level][i] = 1'b0;
+          lz_count[level][i] = 5'd0;
+        end
+      end
+    end
+  end
+
+  logic [27:0]       st2_sum;
+  logic [4:0]        st2_leading_zeros;
+  logic signed [9:0] st2_exponent;
+  logic              st2_sign;
+  logic              st2_zero;
+  logic              st2_special_nan;
+  logic              st2_special_inf;
+  logic              st2_special_sign;
+  logic              st2_negative_zero;
+
+  always_ff @(posedge clk) begin
+    st2_sum <= sum;
+    st2_leading_zeros <= lz_count[5][0];
+    st2_exponent <= $signed({2'b00, st1_exponent}) + 10'sd1 - $signed({5'd0, lz_count[5][0]});
+    st2_sign <= st1_sign;
+    st2_zero <= ~lz_found[5][0];
+    st2_special_nan <= st1_special_nan;
+    st2_special_inf <= st1_special_inf;
+    st2_special_sign <= st1_special_sign;
+    st2_negative_zero <= st1_negative_zero;
+  end
+
+  // ---------------------------------------------------------------- stage 3
+
+  // normalize and round to nearest even
+  logic [27:0]       normalized;
+  logic              round_up;
+  logic [24:0]       rounded;
+  logic signed [9:0] final_exponent;
+
+  assign normalized = st2_sum << st2_leading_zeros;
+  assign round_up = normalized[3] & ((|normalized[2:0]) | normalized[4]);
+  assign rounded = {1'b0, normalized[27:4]} + {24'd0, round_up};
+  assign final_exponent = st2_exponent + $signed({9'd0, rounded[24]});
+
+  // flush, overflow and specials
+  always_ff @(posedge clk) begin
+    if (st2_special_nan) begin
+      result <= 32'h7FC0_0000;
+    end else if (st2_special_inf) begin
+      result <= {st2_special_sign, 8'hFF, 23'd0};
+    end else if (st2_zero) begin
+      result <= {st2_negative_zero, 31'd0};
+    end else if (final_exponent <= 10'sd0) begin
+      result <= {st2_sign, 31'd0};
+    end else if (final_exponent >= 10'sd255) begin
+      result <= {st2_sign, 8'hFF, 23'd0};
+    end else begin
+      result <= {st2_sign, final_exponent[7:0], rounded[22:0]};
+    end
+  end
+
+endmodule
