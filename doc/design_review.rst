@@ -1,0 +1,160 @@
+Fibrolite-TSU design review
+===========================
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. A second review of the plan added the
+cases R1 to R5. The project added its own findings (P1 onwards) while the
+design was built. Each row gives the failing case, its severity, the fix and
+the test or run that covers it. Test names are runs of the top-level
+testbench (``+test=NAME``); runs are records under runs/.
+
+Where the plan and the requirements disagree, the requirements win. The only
+such point found is the macro orientation (R4): the plan let global route
+choose R90, which the process forbids.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - All 64 tags held and a triangle waiting; a release frees the tag
+       about four cycles before the waiting triangle's shared write, which
+       lands ahead of the reader's shared reads.
+     - serious
+     - The descriptor carries the tag; the tag count is loaded with the
+       triangle's eye-regions and lowered only by shared-bank releases.
+     - test ``alloc``
+   * - DR2
+     - Boundaries at 600 and 1400 on a 2000 x 2000 view: the triangle
+       (0,0), (2000,0), (2000,2000) covers six regions per eye but its box
+       spans nine.
+     - serious
+     - Exact coverage by the edge functions at the clipped corners, done
+       before the last beat is accepted.
+     - tests ``regions``, ``workload``
+   * - DR3
+     - det = 2^24 + 1 is rounded to 2^24 before inversion, giving an error
+       of one ulp in about a quarter of large determinants.
+     - serious
+     - The reciprocal takes the exact 35-bit determinant and rounds once.
+     - reciprocal unit test; test ``arith``
+   * - DR4
+     - Eye 0 collinear, eye 1 not: dropping eye 0 moved eye 1's first
+       descriptor, so the latency was no longer constant.
+     - serious
+     - Each eye is dropped alone and the survivor takes the first-eye
+       slots.
+     - test ``degenerate`` (plane latency asserted on every triangle)
+   * - DR5
+     - An APB write or presetn near a frame token lets the core copy a mix
+       of old and new bits.
+     - serious
+     - A held copy, frozen while the request is high; presetn withdraws the
+       request but never clears the held copy.
+     - test ``apb_reset``; sign-off crossings check
+   * - DR6
+     - A 9+9-region triangle is still read when a one-triangle frame's
+       token reloads its set.
+     - serious
+     - Two active sets with in-flight counts; the copy waits until the
+       target set is empty.
+     - test ``frames``
+   * - DR7
+     - rst_n after beat 2 shifts all later triangles by three beats, and a
+       read accepted just before the reset loses its response.
+     - serious
+     - in_first on every first beat and beats dropped until one comes; the
+       core reset drains accepted reads before it clears.
+     - test ``core_reset``
+   * - DR8
+     - Double or stray releases push an entry twice onto a free list.
+     - serious
+     - Allocated bits in flops; a release of a free entry or of a tag at
+       zero is ignored and counted.
+     - test ``alloc``
+   * - DR9
+     - 7,000 um2 for 52,000 cells underestimates the scan-flop area; the
+       outline would start at 61%.
+     - serious
+     - The outline comes from the first synthesis with every flop counted
+       as its scan flop.
+     - first-synthesis count (runs/)
+   * - DR10
+     - A separate write stage is about 280 ps against FMA stages of 530 ps
+       or more.
+     - moderate
+     - Gather registers beside the macros load from the last FMA stage; the
+       latency is the schedule's own.
+     - stage report on the placed netlist
+   * - DR11
+     - One operand select drives 32 loads in one lane.
+     - moderate
+     - One-hot selects registered per lane and per 16-bit half.
+     - broadcast fanout report
+   * - DR12
+     - Macro hold of 50 ps plus uncertainty against 39 to 57 ps of
+       clock-to-output at FF from registers beside the macro.
+     - moderate
+     - Macro clock pins hung on the tree about 30 ps early.
+     - FF hold report after the clock tree
+   * - DR13
+     - 521 macro pins on one 46.8 um edge with M1 to M4 blocked on both
+       sides of a 12 um channel.
+     - moderate
+     - Wider channels, and mirrored pairs that share a channel, compared at
+       global route.
+     - floorplan run record
+   * - DR14
+     - Port registers far from the mean clock arrival miss the port skew
+       bound, and a gated port register adds latency.
+     - moderate
+     - Port registers ungated and at their pins; a tree built to an
+       insertion-delay target.
+     - sign-off clocks and port checks
+   * - DR15
+     - A read that meets a bank write answers in 6 cycles.
+     - moderate
+     - A bank conflict is any other access to the macro in that cycle,
+       writes included.
+     - test ``reads`` (FIGURE read_latency from reads without a conflict)
+   * - R1
+     - A triangle with area but no covered region reserves a tag with a
+       count of zero that nobody releases; 64 of them hang the input.
+     - serious
+     - An eye that covers no region is dropped like a zero-area eye; with
+       no kept eye nothing is reserved and the set count is closed.
+     - test ``degenerate``
+   * - R2
+     - A later triangle with only its second eye could overtake an earlier
+       triangle's descriptors in that eye.
+     - serious
+     - Jobs issue in triangle order, so descriptors leave in triangle order
+       in each eye.
+     - test ``degenerate`` (order checked per eye)
+   * - R3
+     - After a core reset alone, a stale release frees a new triangle's
+       entry.
+     - serious
+     - The interface states that a core reset voids every earlier
+       descriptor and that readers are reset with the core. The unit cannot
+       detect a stale release of an allocated entry.
+     - interface rule; not testable at the block
+   * - R4
+     - The R90 option passes sign-off but turns the macro's devices across
+       those of the cells, which the FinFET process forbids.
+     - serious
+     - R90 removed; only R0 and mirrored orientations are compared, and the
+       floorplan check rejects any 90-degree turn.
+     - floorplan check (seen to fail on an R90 macro)
+   * - R5
+     - After a core reset the active set is undefined while the APB side
+       shows it applied.
+     - moderate
+     - A core reset invalidates both sets (STATUS.SET_VALID low);
+       triangles are dropped until a commit is applied at a frame token.
+     - test ``core_reset``

@@ -1,0 +1,384 @@
+Fibrolite-TSU specification
+===========================
+
+Fibrolite-TSU is the triangle setup unit of one raster pipe of a mobile
+headset GPU. It takes every triangle once for both eyes, forms exact integer
+edge equations and a determinant per eye, finds which of the eye's nine
+foveation regions the triangle touches, and derives FP32 planes for z, 1/w and
+two perspective weights, first per eye and then per region. Each covered
+eye-region writes one entry of its eye's bank and sends one 256-bit edge
+descriptor to the rasterizer in the same cycle. The triangle's shared
+attribute bases and deltas go once into the shared bank, and the
+interpolators read all banks through a two-port crossbar. The GPU has two
+copies, one per raster pipe.
+
+The block is one flat ASAP7 macro with about 52,000 cells and seven
+fakeram7_64x256 macros, signed off at 1.06 GHz at SS (0.63 V, 100 C). What
+is seen at the ports and registers is specified in the interface document
+(Fibrolite-TSU interface). This document covers how the block is built.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - input stage
+     - ``tsu_input_stage``
+     - port registers of the stream, beat assembly and framing, frame
+       tokens, the acceptance of the last beat, the allocator
+   * - allocator
+     - ``tsu_allocator``
+     - allocated bits of 64 shared tags and of 64 entries per eye, a count
+       per tag, reservations, releases and the error count
+   * - edge unit
+     - ``tsu_edge_unit``
+     - edge equations, determinants, bounding boxes and exact coverage of
+       both eyes, finished before the last beat is accepted
+   * - attribute unit
+     - ``tsu_attribute_unit``
+     - eight pipelined FP32 subtractors: the eye deltas of z and 1/w and the
+       16 shared deltas, and the shared write data
+   * - reciprocal unit
+     - ``tsu_recip``
+     - the correctly rounded reciprocal of the exact 35-bit determinant
+   * - plane path
+     - ``tsu_plane_path``
+     - the sequencer, the triangle and eye contexts, three FMA lanes and the
+       write and descriptor stage
+   * - FMA lane
+     - ``tsu_plane_lane``, ``tsu_fma``
+     - operand selection, one pipelined FP32 FMA, the result register
+   * - banks
+     - ``tsu_banks``, ``tsu_sram``
+     - the seven macros with their address and data registers, bank
+       arbitration, the read crossbar and the response pipeline
+   * - register sets
+     - ``tsu_region_sets``
+     - the core side of the region registers: two active sets, the commit
+       handshake, the in-flight counts and the status crossing
+   * - APB registers
+     - ``tsu_apb_regs``
+     - APB slave, shadow registers, the held copy and the commit request
+   * - wrappers
+     - ``tsu_clock_gate``, ``tsu_sync``, ``tsu_reset_sync``, ``tsu_sram``
+     - ICG with SE on ``scan_en``, two-flop synchronizer, reset
+       synchronizer with the scan bypass, SRAM
+   * - core reset control
+     - ``tsu_core_reset``
+     - the drain and clear sequence of a core reset
+
+Every register with an enable is clocked through ``tsu_clock_gate``. Port
+registers are not gated.
+
+Plane path
+----------
+
+The lanes run a static modulo schedule. Work is cut into jobs of 18 FMA
+operations. A per-eye job (E) forms the eye's planes, and a per-eye-region job
+(R) rederives them for one region. With three lanes a job issues every 6
+cycles (the job interval), and every job of either kind uses exactly one slot
+of each lane in each of the six phases. Jobs that start on the 6-cycle grid
+therefore never collide, whatever their kind.
+
+A triangle's jobs are issued back to back in this order: E of the first kept
+eye, E of the second kept eye (or an idle slot when only one eye is kept), the
+first kept eye's R jobs in ascending region number, then the second eye's.
+The idle slot keeps the first R job 12 cycles after the first E job, which
+its operands need, so the first descriptor always leaves at the same
+latency. A stereo triangle with one region per eye takes 4 jobs (24 cycles),
+and each further eye-region adds one (6 cycles).
+
+Operation slots
+~~~~~~~~~~~~~~~
+
+An operation at offset o of a job that starts in cycle s has its operands
+selected in cycle s+o and its result in the lane's result register in cycle
+s+o+4. Lane 0 runs the early operations and lanes 1 and 2 the late ones.
+
+.. list-table:: Slot table (LANES = 3)
+   :header-rows: 1
+
+   * - offset
+     - lane
+     - E job
+     - R job
+   * - 2
+     - 0
+     - mza
+     - offx
+   * - 7
+     - 0
+     - mzb
+     - offy
+   * - 9
+     - 0
+     - mqa
+     - p of w1
+   * - 10
+     - 0
+     - mqb
+     - p of w2
+   * - 11
+     - 0
+     - t1
+     - p of z
+   * - 12
+     - 0
+     - t2
+     - p of 1/w
+   * - 14
+     - 1, 2
+     - nza, nzb
+     - c' of w1, a' of w1
+   * - 15
+     - 1, 2
+     - nqa, nqb
+     - c' of w2, b' of w1
+   * - 16
+     - 1, 2
+     - aw1, bw1
+     - c' of z, a' of w2
+   * - 17
+     - 1, 2
+     - aw2, bw2
+     - c' of 1/w, b' of w2
+   * - 18
+     - 1, 2
+     - az, bz
+     - a' of z, a' of 1/w
+   * - 19
+     - 1, 2
+     - aq, bq
+     - b' of z, b' of 1/w
+
+Each offset falls in a different phase of the job interval on lane 0 (2, 1, 3,
+4, 5 and 0), and lanes 1 and 2 take offsets 14 to 19, one per phase.
+
+Operands come from these places:
+
+* triangle constants (per kept eye: x0, y0, z0, 1/w0, dx1, dy1, dx2, dy2, the
+  eye deltas and q1, q2), loaded at acceptance into a context that
+  alternates between two copies by triangle, because the last R job of a
+  triangle still reads them after the next triangle is accepted;
+* the eye context (a and b of the four planes, and mza), one copy for the
+  first kept eye and one for the second, written when the E job's results
+  arrive;
+* the slot registers: each lane-0 result is held for six cycles after it
+  appears (offx, offy, the m and t values and the four p values are read 5 to
+  8 cycles after they appear), and n values are read straight from the lane
+  result register four cycles after they were issued;
+* ``rdet`` of each kept eye, and the region's scale and offset, loaded into
+  broadcast registers just before the operations that read them;
+* the constants -1.0 and -0.
+
+mza is the one value that waits 12 cycles (from offset 2 to offset 14), so it
+lives in the eye context. Operand selects are one-hot, decoded a cycle ahead
+and registered per lane and per 16-bit half of each operand, so that no
+select drives more than 24 loads.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - last beat accepted
+     - c0
+   * - first E job starts; determinant of the first kept eye enters the
+       reciprocal at the end of c0
+     - c0+1
+   * - reciprocal of the first eye in its output register (12 cycles)
+     - c0+12, read by t1 at offset 11
+   * - second E job starts
+     - c0+7
+   * - first R job starts
+     - c0+13
+   * - last result of the first R job (offset 19 + 4)
+     - c0+36
+   * - entry written to the macro at the edge that ends the cycle above;
+       descriptor valid
+     - c0+37
+
+The plane latency is therefore 37 cycles, against the specification's limit
+of 46. It is the schedule's own length, with no delay stage. The first R
+job's operands set it: the weights' a values appear at offset 16 of the E
+job, which is offset 9 of the R job one slot later, where p of w1 needs them.
+
+Write and descriptor stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The twelve results of an R job (a', b', c' of four planes) appear in six
+consecutive cycles (offsets 18 to 23). Each lands in a gather register of its
+eye's entry, placed beside that eye's macros and loaded from the last FMA
+stage of its lane, so the write takes no stage of its own. The scissor,
+shared tag and region fields are loaded from the triangle context in the
+same window. The eye's two macros write the 512-bit entry at the edge that
+ends offset 23, and the descriptor register at the south edge loads at that
+same edge. The next R job of the same eye fills its gather registers from
+offset 24 on, after the write.
+
+The shared entry is written at the edge that ends cycle c0+6: the bases and
+d1 deltas are copied into the shared write registers at acceptance, and d2,
+whose last operands arrive with the last beat, at the end of c0+4.
+
+Entries are taken at the start of each R job, as the lowest free entry of its
+eye. The acceptance of the last beat checks that enough entries are free or
+already reserved for the triangle, so no job ever waits for one.
+
+Acceptance of the last beat
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last beat is accepted in cycle c0 only when all of these hold: the edge
+unit has finished, a shared tag is free, each kept eye has enough unreserved
+free entries, and c0+1 is the start of a job slot with no job of an earlier
+triangle still to issue. ``in_ready`` is registered, so the input stage
+decides it a cycle ahead from the sequencer's ``accept_slot_next``. A
+triangle with no kept eye needs no slot and is accepted as soon as the edge
+unit has finished.
+
+Reciprocal unit
+---------------
+
+The reciprocal takes the exact determinant, normalises it without rounding
+(leading-one detection and shift), divides 1 by the normalised mantissa
+(34 bits, because the magnitude never exceeds 2^34) with a restoring
+recurrence of two or three quotient bits per stage,
+and rounds once to nearest even with the final remainder as the sticky bit.
+Because the determinant is exact, the result is the correctly rounded
+RN(256/det). Twelve stages are used, and both eyes' determinants follow each
+other in consecutive cycles.
+
+Edge unit
+---------
+
+Edges and determinants are formed as the position beats arrive. After beat 4
+the bounding box is clamped against the column and row edges of the
+triangle's register set. For each edge and region, the four-corner test of
+the interface document is equivalent to testing one corner: the one that
+maximises ``s*(A*x + B*y)`` over the clipped rectangle, chosen per edge by
+the signs of ``s*A`` and ``s*B``. This needs one product per edge and column
+and one per edge and row, 18 products per eye, which the unit forms over a
+few cycles with a small set of 17 x 17-bit multipliers, then 27 sums per eye
+and their signs. It finishes within 8 cycles of beat 4.
+
+Banks and read pipeline
+-----------------------
+
+.. list-table:: Read pipeline (request accepted in cycle t)
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - t
+     - request sampled into the port register at the south edge
+   * - t+1
+     - arbitration; address register beside the macro loaded
+   * - t+2
+     - macro samples the address at the edge that ends the cycle
+   * - t+3
+     - macro data out; crossbar mux into the crossbar register
+   * - t+4
+     - output register at the south edge loaded
+   * - t+5
+     - ``rdK_rsp_valid`` and data
+
+A port holds at most two requests (the port register and one skid
+register), so ``rdK_req_ready`` can be registered. Bank writes are granted in
+the cycle before the macro write, ahead of reads. Two reads of one macro in
+one cycle alternate, port 0 first after a reset. A losing request stays in
+the port register for the next cycle. A release takes effect when its read is
+granted, and goes to the allocator as one of at most two releases per cycle.
+
+In scan shift every macro chip enable is held off by ``scan_en``. The
+macro's only view is typical, so its arcs carry a 10% derate, and figures
+that rest on it are estimates.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 0.943 ns
+     - everything but the APB registers
+   * - ``pclk``
+     - 5 ns
+     - ``tsu_apb_regs`` and the APB side of the crossings
+
+Both reset pins pass through ``tsu_reset_sync`` (two flops of the reset
+level, no asynchronous reset because ASAP7 scan flops have none). In
+``scan_mode`` the synchronizer is bypassed so that test reset comes straight
+from the pin.
+
+The commit crosses as a four-phase handshake. The APB side loads the held
+copy and then raises ``commit_req``. The core synchronizes it, waits for a
+frame token and for its target set to be empty, copies the held copy into
+that set in one cycle and raises ``commit_ack``. The APB side synchronizes
+the acknowledgement, lowers the request and clears COMMIT_BUSY after the
+acknowledgement falls. The held copy cannot change while the request is
+high, so the copy is a qualified crossing. An APB reset lowers the request;
+the core then cancels a commit that it has not applied.
+
+Status (SET_VALID and the release error count) crosses the other way as a
+qualified crossing behind its own four-phase handshake that runs
+continuously: the core loads a status register when it sees the request,
+and the APB side copies it when it sees the acknowledgement.
+
+A core reset goes through ``tsu_core_reset``: the synchronized reset first
+drops every ready, lets the read pipeline drain for 20 cycles, then holds the
+internal reset for at least two cycles and until the pin rises.
+
+Internal interfaces
+-------------------
+
+These signals join the units in ``tsu``. They are binding for every unit.
+
+Common signals (core domain unless stated): ``clk``; ``rst`` (internal synchronous core reset, active high, from tsu_core_reset); ``quiesce`` (active high while a core reset drains: every ready low); ``scan_en`` (to every tsu_clock_gate SE pin and SRAM enable hold-off); ``pclk`` and ``prst`` (internal APB reset, active high) for the APB domain. Wrappers that exist already in rtl/: ``tsu_clock_gate (clk, enable, scan_en, gated_clk)`` (ICGx1_ASAP7_75t_R inside), ``tsu_sync #(WIDTH) (clk, async_in, sync_out)``, ``tsu_reset_sync (clk, reset_n_pin, scan_mode, reset)``. rtl/tsu_pkg.sv holds LANES=3, FMA_LATENCY=4, RECIP_LATENCY=12, SUB_LATENCY=3, JOB_INTERVAL=6, PLANE_LATENCY=37, READ_LATENCY=5 and FP constants. Units being written in parallel: rtl/tsu_fma.sv (``tsu_fma (clk, a, b, c, result_next)``: operands in cycle t, combinational result_next of the 4th stage in cycle t+3; the lane registers it, so the result register shows it in t+4), rtl/tsu_recip.sv (``tsu_recip (clk, det[34:0], rdet[31:0])``, det presented in cycle t gives rdet in its output register in cycle t+12, one det per cycle), rtl/tsu_fp_sub.sv (``tsu_fp_sub (clk, a, b, result)``: operands from registers in cycle t, registered result visible in cycle t+3).
+
+Field layouts:
+- region bounds of one set and eye, 128 bits: {row3,row2,row1,row0,col3,col2,col1,col0}, 16 bits each, col0 in bits 15:0.
+- region params of one set and eye, 384 bits: sx0 in bits 31:0, then sx1, sx2, ox0, ox1, ox2, sy0, sy1, sy2, oy0, oy1, oy2 (oy2 in 383:352).
+- ``region_bounds[511:0]`` = four 128-bit groups, group index set*2+eye. ``region_params[1535:0]`` = four 384-bit groups, index set*2+eye.
+- held copy (APB to core) ``held_set[1023:0]``: eye e at [e*512 +: 512], each {params 384 bits (bits 511:128), bounds 128 bits (bits 127:0)}.
+- edges of one eye, 201 bits: descriptor bits 200:0 (A0 16:0, B0 33:17, C0 66:34, A1, B1, C1, A2, B2, C2).
+- triangle constants of one eye, 448 bits, 14 FP32 words, word 0 lowest: x0, y0, z0, q0, dx1, dy1, dx2, dy2, d1z, d2z, d1q, d2q, q1, q2 (x0 = x/16 exact, dx1 = (x1-x0)/16 exact, q = 1/w as received, deltas from the attribute unit).
+
+A. tsu_region_sets (core side) <-> tsu_input_stage and tsu_plane_path
+- region_sets outputs: ``set_valid``, ``current_set``, ``commit_pending`` (a synchronized commit request is present and not yet applied), ``target_free`` (the in-flight count of set ~current_set is zero), ``region_bounds[511:0]``, ``region_params[1535:0]``.
+- input stage outputs: ``apply_commit`` (one-cycle pulse, only when commit_pending & target_free; region_sets copies held_set into set ~current_set, makes it current, sets set_valid, raises commit_ack), ``open_triangle`` (pulse; counts a triangle in the current set; never in the same cycle as apply_commit), ``input_close`` and ``input_close_set`` (pulse + set: a triangle dropped by the input stage after it was opened: aborted by a new in_first, no kept eye).
+- plane path outputs: ``plane_close`` and ``plane_close_set`` (pulse + set at the triangle's last descriptor). Both closes can come in one cycle.
+
+B. tsu_input_stage -> tsu_plane_path, at acceptance
+- ``accept`` is high in the cycle c0 in which the last beat is accepted for a triangle with at least one kept eye; these are valid in c0: ``tri_kept[1:0]``, ``tri_first_eye``, ``tri_mask0[8:0]``, ``tri_mask1[8:0]``, ``tri_tag[5:0]``, ``tri_set``, ``tri_edges0[200:0]``, ``tri_edges1[200:0]``, ``tri_det_negative[1:0]``, ``tri_const0[447:0]``, ``tri_const1[447:0]``, ``det_first[34:0]`` (the first kept eye's determinant, valid in c0). ``det_second[34:0]`` (the second kept eye's) is valid in c0+1.
+- plane path -> input stage: ``accept_slot_next``: high in cycle t when a last beat accepted in cycle t+1 can start its first job in cycle t+2 (t+2 is on the job grid and no job of an earlier triangle is left to issue at or after t+2). The input stage registers in_ready from it.
+- plane path -> allocator (inside the input stage): ``entry_take[1:0]`` (pulse per eye when an R job starts), allocator -> plane path: ``entry_next0[5:0]``, ``entry_next1[5:0]`` (registered lowest free entry of each eye, valid for a take in that cycle; takes of one eye are at least 6 cycles apart).
+
+C. Writes into tsu_banks
+- plane path: ``eye_write[1:0]`` high in the cycle before the macro write edge (banks load the macro's address register at the end of that cycle with we=1), with ``eye_write_entry0[5:0]``, ``eye_write_entry1[5:0]``; ``eye_write_data0[511:0]``, ``eye_write_data1[511:0]`` are the gather registers and must be valid in the next cycle (the macro samples them at its end; bits 255:0 to macro 3 or 5, 511:256 to macro 4 or 6).
+- input stage (attribute unit): ``shared_write`` high in cycle c0+5, ``shared_write_tag[5:0]``, ``shared_write_data[767:0]`` valid in c0+6 (bits 255:0 macro 0 bases, 511:256 macro 1 d1, 767:512 macro 2 d2).
+- Bank writes always win arbitration.
+
+D. Releases and errors
+- banks -> allocator: ``release_valid[1:0]`` (per port, pulse in the cycle the read is granted), ``release_bank0[2:0]``, ``release_index0[5:0]``, ``release_bank1[2:0]``, ``release_index1[5:0]``. Banks 0-2: tag count down by one (tag free at zero); banks 3-6: free entry of eye (bank-3)/2. Two releases of one resource in one cycle count twice.
+- allocator -> region_sets: ``release_error[1:0]`` (pulse per port: ignored release); banks -> region_sets: ``bank7_error[1:0]`` (pulse per port: request of bank 7). region_sets keeps RELEASE_ERRORS (16 bits, saturating, cleared by rst).
+
+E. APB side <-> core side (crossings)
+- tsu_apb_regs (pclk) -> tsu_region_sets (clk): ``commit_req`` (level, from a pclk register), ``held_set[1023:0]`` (pclk registers, unchanged while commit_req is high or commit_ack_synced is high), ``status_req`` (level).
+- tsu_region_sets -> tsu_apb_regs: ``commit_ack`` (level, clk register), ``status_ack`` (level), ``status_data[16:0]`` = {set_valid, release_errors[15:0]} (clk registers, loaded only when the core sees a new status_req level, unchanged while the handshake is open).
+- Each side synchronizes the other's level with tsu_sync.
+
+F. Ports (registers at the pins; port registers are never gated)
+- tsu_input_stage: in_valid, in_ready, in_first, in_frame, in_data.
+- tsu_plane_path: desc_valid, desc_data (descriptor register loaded at the macro write edge of each R job).
+- tsu_banks: rd0_*, rd1_*.
+- tsu_apb_regs: apb_*.
