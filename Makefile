@@ -1,0 +1,86 @@
+# Fibrolite-TSU build: synthesis, counts and equivalence here, layout from flow/flow.mk
+TOP := tsu
+THREADS ?= 4
+PYTHON ?= python3
+
+# RTL sources, from design.json once it exists
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])')
+RTL_INCLUDES := $(shell $(PYTHON) -c 'import json; print(*(json.load(open("design.json")).get("inc") or []))')
+RTL_LIST := design.json
+else
+RTL_FILES := $(shell sed -e 's/\#.*//' rtl/files.f)
+RTL_INCLUDES :=
+RTL_LIST := rtl/files.f
+endif
+
+# Slow corner Liberty (SS, 0.63 V, 100 C) of the three flavours in use, RVT first
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIBERTY_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVOURS := RVT LVT SLVT
+CELL_GROUPS := INVBUF SIMPLE AO OA SEQ
+CELL_LIB_SOURCES := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(CELL_GROUPS),\
+  $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS ?= $(LIBERTY_DIR)/fakeram7_64x256.lib
+
+# Compressed views are unpacked once into the build folder
+LIB_BUILD := build/synth/lib
+CELL_LIBS := $(foreach lib,$(CELL_LIB_SOURCES),\
+  $(if $(filter %.gz,$(lib)),$(LIB_BUILD)/$(notdir $(lib:.gz=)),$(lib)))
+
+$(LIB_BUILD)/%.lib: $(LIBERTY_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@.part && mv $@.part $@
+
+# Content stamps: FOLDER/inputs.sha256 is rewritten only when the hashes of its inputs
+# (STAMP_INPUTS_FOLDER) or its settings (STAMP_SETTINGS_FOLDER) change, so a stage is redone
+# on new content and not on new dates.
+build/%/inputs.sha256: FORCE
+	$(if $(STAMP_INPUTS_$(@D)),,$(error no inputs are listed for $(@D)))
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(STAMP_INPUTS_$(@D))) && echo '$(STAMP_SETTINGS_$(@D))'; } > $@.part
+	@if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; echo "$(@D): inputs changed"; fi
+
+.PHONY: FORCE
+FORCE:
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+# Cells, flops, area and outline
+COUNT_DIR ?= build/count
+STAMP_INPUTS_$(COUNT_DIR) = $(SYNTH_NETLIST) $(CELL_LIBS) $(MACRO_LIBS) scripts/count_cells.py scripts/slvt_share.py
+
+$(COUNT_DIR)/inputs.sha256: $(SYNTH_NETLIST) $(CELL_LIBS)
+
+$(COUNT_DIR)/counts.txt: $(COUNT_DIR)/inputs.sha256
+	$(PYTHON) scripts/count_cells.py --netlist $(SYNTH_NETLIST) --top $(TOP) \
+	  --liberty $(CELL_LIBS) $(MACRO_LIBS) > $@.part
+	$(PYTHON) scripts/slvt_share.py $(SYNTH_NETLIST) >> $@.part
+	mv $@.part $@
+
+# Timing of the synthesized netlist at SS, ideal clocks, functional mode
+TIMING_DIR ?= $(SYNTH_DIR)/timing
+STAMP_INPUTS_$(TIMING_DIR) = $(SYNTH_NETLIST) $(CELL_LIBS) $(MACRO_LIBS) constraints/tsu_func.sdc scripts/synth_timing.tcl
+
+$(TIMING_DIR)/inputs.sha256: $(SYNTH_NETLIST) $(CELL_LIBS)
+
+$(TIMING_DIR)/paths.txt: $(TIMING_DIR)/inputs.sha256
+	NETLIST=$(SYNTH_NETLIST) TOP=$(TOP) LIBS="$(CELL_LIBS) $(MACRO_LIBS)" SDC=constraints/tsu_func.sdc \
+	  OUT=$(TIMING_DIR) sta -no_init -no_splash -exit scripts/synth_timing.tcl > $(TIMING_DIR)/sta.log 2>&1
+
+.PHONY: synth count timing equiv clean
+synth: $(SYNTH_NETLIST)
+count: $(COUNT_DIR)/counts.txt
+	@cat $<
+timing: $(TIMING_DIR)/paths.txt
+equiv: $(EQUIV_PASS)
+
+# Layout stages
+-include flow/flow.mk
+
+clean:
+	rm -rf build/synth build/count build/equiv
+
+print-%:
+	@echo $($*)
