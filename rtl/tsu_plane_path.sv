@@ -77,7 +77,8 @@ module tsu_plane_path
   logic [LANE2_A_INPUTS-1:0] lane2_a_select_next;
   logic [LANE2_B_INPUTS-1:0] lane2_b_select_next;
   logic [LANE2_C_INPUTS-1:0] lane2_c_select_next;
-  logic                      recip_select_first;
+  logic [2:0]                recip_select_first;
+  logic [34:0]               recip_det;
   logic                      rdet_first_load;
   logic                      rdet_second_load;
   logic [5:0]                slot_load;
@@ -266,9 +267,14 @@ module tsu_plane_path
   // reciprocal: the first eye's determinant in c0, the second's in c0+1
   logic [31:0] recip_rdet;
 
+  // determinant select, one select copy per slice
+  assign recip_det[11:0] = recip_select_first[0] ? det_first[11:0] : det_second[11:0];
+  assign recip_det[23:12] = recip_select_first[1] ? det_first[23:12] : det_second[23:12];
+  assign recip_det[34:24] = recip_select_first[2] ? det_first[34:24] : det_second[34:24];
+
   tsu_recip u_recip (
     .clk(clk),
-    .det(recip_select_first ? det_first : det_second),
+    .det(recip_det),
     .rdet(recip_rdet)
   );
 

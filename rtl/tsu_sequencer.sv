@@ -48,7 +48,7 @@ module tsu_sequencer
   output logic [LANE2_C_INPUTS-1:0] lane2_c_select_next,
 
   // reciprocal input select, captures and slot registers
-  output logic                      recip_select_first,
+  output logic [2:0]                recip_select_first,
   output logic                      rdet_first_load,
   output logic                      rdet_second_load,
   output logic [5:0]                slot_load,
@@ -430,11 +430,12 @@ module tsu_sequencer
 
   // The first eye's determinant enters the reciprocal in phase 5 (c0), the
   // second's in phase 0. The select is a copy of phase 5, so that acceptance
-  // stays off the reciprocal's first stage.
-  logic sel_recip_first;
+  // stays off the reciprocal's first stage. Three copies, one per 12-bit
+  // slice of the determinant, keep each under the broadcast load limit.
+  logic [2:0] sel_recip_first;
 
   always_ff @(posedge clk) begin
-    sel_recip_first <= seq_phase[4];
+    sel_recip_first <= {3{seq_phase[4]}};
   end
 
   assign recip_select_first = sel_recip_first;
