@@ -19,5 +19,9 @@ if {![gui::enabled]} {
     lappend options -display_option [list Layers/$layer false]
   }
 }
-save_image -width 2400 {*}$options $::env(PNG)
+set width 2400
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $::env(PNG)
 

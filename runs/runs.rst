@@ -1,0 +1,37 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup at SS with
+5% OCV (10% on the SRAMs), hold the worst of SS and FF. Figures before the
+clock tree use ideal clocks and estimated wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - run01, mirrored macro pairs
+     - 48913b7
+     - global placement, global route
+     - -150.9
+     - -18,731
+     - not timed
+     - 0 (11,456 in the first pass)
+     - not routed
+     - 12,642 (synthesis)
+   * - run01, R0 macros
+     - 48913b7
+     - global placement, global route
+     - -179.7
+     - -28,092
+     - not timed
+     - 0 (18,058 in the first pass)
+     - not routed
+     - 12,642 (synthesis)
