@@ -206,12 +206,17 @@ Each eye of a triangle is processed alone:
    overlaps the box when ``col[c] < col[c+1]``, ``row[r] < row[r+1]``,
    ``col[c] <= xmax``, ``col[c+1] > xmin``, ``row[r] <= ymax`` and
    ``row[r+1] > ymin``. Its clipped corners are x in
-   ``{max(col[c], xmin), min(col[c+1], xmax)}`` and y in
-   ``{max(row[r], ymin), min(row[r+1], ymax)}``. An overlapping region is
+   ``{max(col[c], xmin), min(col[c+1] - 1, xmax)}`` and y in
+   ``{max(row[r], ymin), min(row[r+1] - 1, ymax)}``, where ``col[c+1] - 1``
+   is the last 12.4 position inside the region. An overlapping region is
    covered unless, for some edge k, ``s*(A_k*x + B_k*y + C_k) < 0`` at all
    four clipped corners, where s is the sign of ``det``. The test is
    conservative: a covered region may still contain no pixel of the
-   triangle.
+   triangle. For example, with column and row edges 0, 600, 1400 and 2000
+   pixels (times 16 in 12.4), the triangle (0,0), (2000,0), (2000,2000)
+   covers regions 0, 1, 2, 4, 5 and 8, not the nine of its bounding box.
+   Regions 3 and 7 touch the triangle only at the corner (600,600) or
+   (1400,1400), which lies outside them.
 4. An eye that is not dropped is a kept eye. The first kept eye (eye 0 if it
    is kept) takes the first-eye slots of the schedule, so the first
    descriptor always leaves at the same latency.
