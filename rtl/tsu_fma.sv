@@ -3,7 +3,8 @@
 // The product is formed as radix-4 Booth rows in a carry-save tree while c is
 // aligned against it in a 75-bit window, c sitting two bits above the product
 // when the shift is zero. The tree and the aligned addend meet in two adders
-// that give the difference both ways. A leading-zero count then normalizes the
+// that give the difference both ways, their upper halves picked by a carry
+// select after the stage 2 registers. A leading-zero count then normalizes the
 // magnitude in steps of sixteen bits, and the last stage finishes the shift,
 // rounds, flushes tiny results to a signed zero and packs. Subnormal inputs
 // count as zeros.
@@ -222,15 +223,22 @@ module tsu_fma (
     tree_carry = csa_carry(level5[0], level5[1], level5[2]);
   end
 
-  // carry-propagate adds with and without the carry-in
-  logic [74:0] total;
-  logic [74:0] total_less_one;
+  // Carry-propagate adds with and without the carry-in, split at bit 38. The low
+  // halves finish here, and stage 3 picks each upper half by its low carry out.
+  logic [38:0] total_low;
+  logic [38:0] total_less_one_low;
+  logic [36:0] high_sum;
+  logic [36:0] high_sum_plus_one;
 
-  assign total = tree_sum + tree_carry + {74'd0, st1_carry_in};
-  assign total_less_one = tree_sum + tree_carry;
+  assign total_low = {1'b0, tree_sum[37:0]} + {1'b0, tree_carry[37:0]} + {38'd0, st1_carry_in};
+  assign total_less_one_low = {1'b0, tree_sum[37:0]} + {1'b0, tree_carry[37:0]};
+  assign high_sum = tree_sum[74:38] + tree_carry[74:38];
+  assign high_sum_plus_one = tree_sum[74:38] + tree_carry[74:38] + 37'd1;
 
-  logic [74:0]       st2_total;
-  logic [73:0]       st2_total_less_one;
+  logic [38:0]       st2_total_low;
+  logic [38:0]       st2_total_less_one_low;
+  logic [36:0]       st2_high_sum;
+  logic [36:0]       st2_high_sum_plus_one;
   logic              st2_sign_product;
   logic              st2_sticky;
   logic signed [9:0] st2_base_exponent;
@@ -240,8 +248,10 @@ module tsu_fma (
   logic              st2_negative_zero;
 
   always_ff @(posedge clk) begin
-    st2_total <= total;
-    st2_total_less_one <= total_less_one[73:0];
+    st2_total_low <= total_low;
+    st2_total_less_one_low <= total_less_one_low;
+    st2_high_sum <= high_sum;
+    st2_high_sum_plus_one <= high_sum_plus_one;
     st2_sign_product <= st1_sign_product;
     st2_sticky <= st1_sticky;
     st2_base_exponent <= st1_base_exponent;
@@ -255,11 +265,15 @@ module tsu_fma (
 
   // When the sum is negative there is no sticky and the carry-in was set, so the
   // magnitude is the complement of the sum without the carry-in.
+  logic [36:0] total_high;
+  logic [36:0] total_less_one_high;
   logic        negative;
   logic [73:0] magnitude;
 
-  assign negative = st2_total[74];
-  assign magnitude = negative ? ~st2_total_less_one : st2_total[73:0];
+  assign total_high = st2_total_low[38] ? st2_high_sum_plus_one : st2_high_sum;
+  assign total_less_one_high = st2_total_less_one_low[38] ? st2_high_sum_plus_one : st2_high_sum;
+  assign negative = total_high[36];
+  assign magnitude = negative ? ~{total_less_one_high[35:0], st2_total_less_one_low[37:0]} : {total_high[35:0], st2_total_low[37:0]};
 
   // leading-zero count as a tree of halves
   logic [127:0] lz_input;
@@ -291,8 +305,19 @@ module tsu_fma (
 
   // coarse normalization in steps of sixteen, bits far below the round bit become sticky
   logic [73:0] coarse;
+  logic        coarse_sticky;
 
   assign coarse = magnitude << {leading_zeros[6:4], 4'b0000};
+
+  // The sticky bits are the low end of the magnitude itself, so their OR runs beside the shift.
+  always_comb begin
+    case (leading_zeros[6:4])
+      3'd0: coarse_sticky = |magnitude[33:0];
+      3'd1: coarse_sticky = |magnitude[17:0];
+      3'd2: coarse_sticky = |magnitude[1:0];
+      default: coarse_sticky = 1'b0;
+    endcase
+  end
 
   logic [39:0]       st3_top;
   logic              st3_sticky;
@@ -307,7 +332,7 @@ module tsu_fma (
 
   always_ff @(posedge clk) begin
     st3_top <= coarse[73:34];
-    st3_sticky <= (|coarse[33:0]) | st2_sticky;
+    st3_sticky <= coarse_sticky | st2_sticky;
     st3_leading_zeros <= leading_zeros;
     st3_base_exponent <= st2_base_exponent;
     st3_sign <= st2_sign_product ^ negative;

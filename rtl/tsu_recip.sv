@@ -2,9 +2,10 @@
 //
 // Stage 1 takes the magnitude of the exact 35-bit determinant and shifts its
 // leading one to the top, so the divisor m lies in [1, 2) with nothing lost.
-// Stages 2 to 12 run a restoring division of 1 by m, two or three quotient bits
-// a stage, until the 23 fraction bits, a guard bit and a sticky bit from the last
-// remainder are known. Stage 12 rounds once and packs sign and exponent.
+// Stages 2 to 11 run a restoring division of 1 by m, two or three quotient bits
+// a stage, until the 23 fraction bits and a guard bit are known. Stage 12 only
+// takes the sticky bit from the last remainder, rounds once and packs sign and
+// exponent, because rdet has a long wire to the lanes.
 module tsu_recip (
   input  logic        clk,
   input  logic [34:0] det,
@@ -199,11 +200,11 @@ module tsu_recip (
 
   assign divisor05 = {1'b1, st05_fraction};
 
-  // stage 6: bits 12 and 13
-  logic [MANTISSA_BITS:0] step06a;
+  // stage 6: bits 12 to 14
+  logic [MANTISSA_BITS+1:0] step06a;
   logic [MANTISSA_BITS:0] step06b;
 
-  assign step06a = radix2(st05_remainder, divisor05);
+  assign step06a = radix4(st05_remainder, divisor05);
   assign step06b = radix2(step06a[MANTISSA_BITS-1:0], divisor05);
 
   logic st06_sign;
@@ -211,7 +212,7 @@ module tsu_recip (
   logic [5:0] st06_shift;
   logic [FRACTION_BITS-1:0] st06_fraction;
   word_t st06_remainder;
-  logic [11:0] st06_quotient;
+  logic [12:0] st06_quotient;
 
   always_ff @(posedge clk) begin
     st06_sign <= st05_sign;
@@ -219,14 +220,14 @@ module tsu_recip (
     st06_shift <= st05_shift;
     st06_fraction <= st05_fraction;
     st06_remainder <= step06b[MANTISSA_BITS-1:0];
-    st06_quotient <= {st05_quotient, step06a[MANTISSA_BITS], step06b[MANTISSA_BITS]};
+    st06_quotient <= {st05_quotient, step06a[MANTISSA_BITS+1:MANTISSA_BITS], step06b[MANTISSA_BITS]};
   end
 
   word_t divisor06;
 
   assign divisor06 = {1'b1, st06_fraction};
 
-  // stage 7: bits 14 and 15
+  // stage 7: bits 15 and 16
   logic [MANTISSA_BITS:0] step07a;
   logic [MANTISSA_BITS:0] step07b;
 
@@ -238,7 +239,7 @@ module tsu_recip (
   logic [5:0] st07_shift;
   logic [FRACTION_BITS-1:0] st07_fraction;
   word_t st07_remainder;
-  logic [13:0] st07_quotient;
+  logic [14:0] st07_quotient;
 
   always_ff @(posedge clk) begin
     st07_sign <= st06_sign;
@@ -253,7 +254,7 @@ module tsu_recip (
 
   assign divisor07 = {1'b1, st07_fraction};
 
-  // stage 8: bits 16 and 17
+  // stage 8: bits 17 and 18
   logic [MANTISSA_BITS:0] step08a;
   logic [MANTISSA_BITS:0] step08b;
 
@@ -265,7 +266,7 @@ module tsu_recip (
   logic [5:0] st08_shift;
   logic [FRACTION_BITS-1:0] st08_fraction;
   word_t st08_remainder;
-  logic [15:0] st08_quotient;
+  logic [16:0] st08_quotient;
 
   always_ff @(posedge clk) begin
     st08_sign <= st07_sign;
@@ -280,11 +281,11 @@ module tsu_recip (
 
   assign divisor08 = {1'b1, st08_fraction};
 
-  // stage 9: bits 18 and 19
-  logic [MANTISSA_BITS:0] step09a;
+  // stage 9: bits 19 to 21
+  logic [MANTISSA_BITS+1:0] step09a;
   logic [MANTISSA_BITS:0] step09b;
 
-  assign step09a = radix2(st08_remainder, divisor08);
+  assign step09a = radix4(st08_remainder, divisor08);
   assign step09b = radix2(step09a[MANTISSA_BITS-1:0], divisor08);
 
   logic st09_sign;
@@ -292,7 +293,7 @@ module tsu_recip (
   logic [5:0] st09_shift;
   logic [FRACTION_BITS-1:0] st09_fraction;
   word_t st09_remainder;
-  logic [17:0] st09_quotient;
+  logic [19:0] st09_quotient;
 
   always_ff @(posedge clk) begin
     st09_sign <= st08_sign;
@@ -300,14 +301,14 @@ module tsu_recip (
     st09_shift <= st08_shift;
     st09_fraction <= st08_fraction;
     st09_remainder <= step09b[MANTISSA_BITS-1:0];
-    st09_quotient <= {st08_quotient, step09a[MANTISSA_BITS], step09b[MANTISSA_BITS]};
+    st09_quotient <= {st08_quotient, step09a[MANTISSA_BITS+1:MANTISSA_BITS], step09b[MANTISSA_BITS]};
   end
 
   word_t divisor09;
 
   assign divisor09 = {1'b1, st09_fraction};
 
-  // stage 10: bits 20 and 21
+  // stage 10: bits 22 and 23
   logic [MANTISSA_BITS:0] step10a;
   logic [MANTISSA_BITS:0] step10b;
 
@@ -319,7 +320,7 @@ module tsu_recip (
   logic [5:0] st10_shift;
   logic [FRACTION_BITS-1:0] st10_fraction;
   word_t st10_remainder;
-  logic [19:0] st10_quotient;
+  logic [21:0] st10_quotient;
 
   always_ff @(posedge clk) begin
     st10_sign <= st09_sign;
@@ -334,7 +335,7 @@ module tsu_recip (
 
   assign divisor10 = {1'b1, st10_fraction};
 
-  // stage 11: bits 22 and 23
+  // stage 11: bits 24 and 25, the guard bit
   logic [MANTISSA_BITS:0] step11a;
   logic [MANTISSA_BITS:0] step11b;
 
@@ -343,38 +344,28 @@ module tsu_recip (
 
   logic st11_sign;
   logic st11_zero;
-  logic [5:0] st11_shift;
-  logic [FRACTION_BITS-1:0] st11_fraction;
+  logic [7:0] st11_exponent;
   word_t st11_remainder;
-  logic [21:0] st11_quotient;
+  logic [23:0] st11_quotient;
 
   always_ff @(posedge clk) begin
     st11_sign <= st10_sign;
     st11_zero <= st10_zero;
-    st11_shift <= st10_shift;
-    st11_fraction <= st10_fraction;
+    st11_exponent <= EXPONENT_BASE + 8'(st10_shift);
     st11_remainder <= step11b[MANTISSA_BITS-1:0];
     st11_quotient <= {st10_quotient, step11a[MANTISSA_BITS], step11b[MANTISSA_BITS]};
   end
 
-  word_t divisor11;
-
-  assign divisor11 = {1'b1, st11_fraction};
-
-  // stage 12: bit 24, guard bit 25, sticky, one rounding
-  logic [MANTISSA_BITS+1:0] step12;
-  logic guard;
+  // stage 12: sticky from the last remainder, one rounding
   logic sticky;
   logic round_up;
   logic [30:0] packed_magnitude;
 
-  assign step12 = radix4(st11_remainder, divisor11);
-  assign guard = step12[MANTISSA_BITS];
-  assign sticky = step12[MANTISSA_BITS-1:0] != '0;
-  assign round_up = guard & (sticky | step12[MANTISSA_BITS+1]);
+  assign sticky = st11_remainder != '0;
+  assign round_up = st11_quotient[0] & (sticky | st11_quotient[1]);
 
   // a carry out of the fraction moves into the exponent field
-  assign packed_magnitude = {EXPONENT_BASE + 8'(st11_shift), st11_quotient, step12[MANTISSA_BITS+1]} + 31'(round_up);
+  assign packed_magnitude = {st11_exponent, st11_quotient[23:1]} + 31'(round_up);
 
   always_ff @(posedge clk) begin
     if (st11_zero) begin
