@@ -366,10 +366,17 @@ stalled. ``rdK_req_ready`` is a registered output.
 
 A bank conflict is another access to the same macro in the cycle in which the
 request is arbitrated (cycle t+1): a bank write, which always wins, or the
-other port's request, in which case the two ports take turns, port 0 first
-after reset. Each conflict lost delays that response by one cycle. A request
-of bank 7 is accepted, returns zero data at the normal latency and counts as
-an error.
+other port's request. Bank writes are arbitrated two cycles before the write
+shows: the eye-bank write of a descriptor valid in cycle d in cycle d-2, and
+the shared write of a triangle whose last beat was accepted in cycle c0 in
+cycle c0+5. Between the two ports one turn bit decides every read-read
+conflict in a cycle: port 0 wins while it is low, which it is after reset,
+and it flips after every cycle with a read-read conflict that no write
+decided. A request that loses stays at the head of its port and is
+arbitrated again in the next cycle, and the requests behind it wait, so each
+lost conflict delays that response and every later response of its port by
+one cycle. A request of bank 7 is accepted, returns zero data at the normal
+latency and counts as an error.
 
 **Release.** ``rdK_req_release`` frees a resource after the read. On banks 3
 to 6 it frees that eye's entry. On banks 0 to 2 it lowers the shared tag's
@@ -427,7 +434,7 @@ frame token. ``STATUS.SET_VALID`` shows this.
    * - E+0x00 to E+0x0C
      - COL0 to COL3
      - RW
-     - column edges, 12.4 in bits 15:0
+     - column edges, 12.4 in bits 15:0; bits 31:16 read as zero
    * - E+0x10 to E+0x1C
      - ROW0 to ROW3
      - RW
@@ -455,7 +462,9 @@ when ``apb_pready`` is low. ``apb_pslverr`` is high for an address that is not
 listed, a write to STATUS or RELEASE_ERRORS, and a COMMIT while COMMIT_BUSY is
 set; such writes change nothing. COMMIT_BUSY is set by COMMIT and clears when
 the core's acknowledgement has returned, which is at least one frame token
-later. STATUS and RELEASE_ERRORS reach the APB side within 20 pclk cycles of
+later. A commit is pending at the core no later than 2 pclk cycles and then
+4 clk cycles after the access phase of the COMMIT write, and a beat 0 with
+``in_frame`` accepted after that applies it. STATUS and RELEASE_ERRORS reach the APB side within 20 pclk cycles of
 a change.
 
 Resets
@@ -469,11 +478,12 @@ Resets
      - effect
    * - ``rst_n``
      - 4 clk cycles
-     - The core drops ``in_ready`` and ``rdK_req_ready`` within 3 cycles of
-       the pin falling, returns the responses of every read already
-       accepted, then clears the input stage, the plane path, the
-       allocator (every tag and entry free), both register sets (invalid)
-       and the status counts. The readies rise again at most 28 cycles
+     - Within 3 cycles of the pin falling the core drops ``in_ready`` and
+       ``rdK_req_ready`` and clears the input stage, the plane path and the
+       allocator (every tag and entry free), so no descriptor leaves after
+       that. It returns the responses of every read already accepted, then
+       clears the read pipeline, both register sets (invalid) and the
+       status counts. The readies rise again at most 28 cycles
        after the pin fell or 4 cycles after it rose, whichever is later.
        After the reset, beats are dropped until one with ``in_first``.
    * - ``presetn``

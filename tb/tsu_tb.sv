@@ -1,0 +1,1448 @@
+// Fibrolite-TSU top-level testbench
+`timescale 1ns/1ps
+
+module tsu_tb;
+  import tsu_pkg::*;
+
+  localparam int SPEC_PLANE_LATENCY = 37;
+  localparam int SPEC_READ_LATENCY = 5;
+  localparam int OPS_MAX = 8192;
+  localparam int EXPECT_MAX = 16384;
+  localparam int SHARED_MAX = 4096;
+  localparam int ERROR_PRINTS = 30;
+
+  // op codes of the case files
+  localparam logic [7:0] OP_CONFIG = 8'h00;
+  localparam logic [7:0] OP_BEAT = 8'h01;
+  localparam logic [7:0] OP_APB_WRITE = 8'h02;
+  localparam logic [7:0] OP_APB_READ = 8'h03;
+  localparam logic [7:0] OP_WAIT_STREAM = 8'h04;
+  localparam logic [7:0] OP_WAIT_IDLE = 8'h05;
+  localparam logic [7:0] OP_WAIT_CLK = 8'h06;
+  localparam logic [7:0] OP_WAIT_PCLK = 8'h07;
+  localparam logic [7:0] OP_READER = 8'h08;
+  localparam logic [7:0] OP_STREAM = 8'h09;
+  localparam logic [7:0] OP_MEASURE = 8'h0A;
+  localparam logic [7:0] OP_FIGURE = 8'h0B;
+  localparam logic [7:0] OP_CORE_RESET = 8'h0C;
+  localparam logic [7:0] OP_APB_RESET = 8'h0D;
+  localparam logic [7:0] OP_TOKEN_PROBE = 8'h0E;
+  localparam logic [7:0] OP_STRAY = 8'h0F;
+  localparam logic [7:0] OP_HELD_RELEASE = 8'h10;
+  localparam logic [7:0] OP_CHECK_ERRORS = 8'h11;
+  localparam logic [7:0] OP_CHECK_BLOCKED = 8'h12;
+  localparam logic [7:0] OP_READ_PAIR = 8'h13;
+  localparam logic [7:0] OP_READ_VS_WRITE = 8'h14;
+  localparam logic [7:0] OP_WAIT_RESET = 8'h18;
+  localparam logic [7:0] OP_POLL_BUSY = 8'h19;
+  localparam logic [7:0] OP_WAIT_HELD = 8'h1A;
+  localparam logic [7:0] OP_END = 8'hFF;
+
+  // ports
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic in_valid = 1'b0;
+  logic in_ready;
+  logic in_first = 1'b0;
+  logic in_frame = 1'b0;
+  logic [255:0] in_data = '0;
+  logic desc_valid;
+  logic [255:0] desc_data;
+  logic rd0_req_valid = 1'b0;
+  logic rd0_req_ready;
+  logic [2:0] rd0_req_bank = '0;
+  logic [5:0] rd0_req_entry = '0;
+  logic rd0_req_release = 1'b0;
+  logic rd0_rsp_valid;
+  logic [255:0] rd0_rsp_data;
+  logic rd1_req_valid = 1'b0;
+  logic rd1_req_ready;
+  logic [2:0] rd1_req_bank = '0;
+  logic [5:0] rd1_req_entry = '0;
+  logic rd1_req_release = 1'b0;
+  logic rd1_rsp_valid;
+  logic [255:0] rd1_rsp_data;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  tsu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_first(in_first),
+    .in_frame(in_frame),
+    .in_data(in_data),
+    .desc_valid(desc_valid),
+    .desc_data(desc_data),
+    .rd0_req_valid(rd0_req_valid),
+    .rd0_req_ready(rd0_req_ready),
+    .rd0_req_bank(rd0_req_bank),
+    .rd0_req_entry(rd0_req_entry),
+    .rd0_req_release(rd0_req_release),
+    .rd0_rsp_valid(rd0_rsp_valid),
+    .rd0_rsp_data(rd0_rsp_data),
+    .rd1_req_valid(rd1_req_valid),
+    .rd1_req_ready(rd1_req_ready),
+    .rd1_req_bank(rd1_req_bank),
+    .rd1_req_entry(rd1_req_entry),
+    .rd1_req_release(rd1_req_release),
+    .rd1_rsp_valid(rd1_rsp_valid),
+    .rd1_rsp_data(rd1_rsp_data),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run selection and clocks
+  string test_name;
+  real period_ns;
+  realtime clk_high;
+  realtime clk_low;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.943;
+    clk_high = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    clk_low = period_ns - clk_high;
+    #(clk_low);
+    forever begin
+      clk = 1'b1;
+      #(clk_high);
+      clk = 1'b0;
+      #(clk_low);
+    end
+  end
+
+  // pclk phase chosen to sit apart from every clk edge
+  initial begin
+    #1.371;
+    forever begin
+      pclk = 1'b1;
+      #2.5;
+      pclk = 1'b0;
+      #2.5;
+    end
+  end
+
+  longint cycle = 0;
+  longint pcycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge pclk) pcycle <= pcycle + 1;
+
+  // error reporting
+  int errors = 0;
+  bit trace = 1'b0;
+  initial trace = $test$plusargs("trace");
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_PRINTS)
+      $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
+  endfunction
+
+  // case files
+  logic [319:0] ops [OPS_MAX];
+  logic [255:0] expect_mem [EXPECT_MAX];
+  logic [255:0] shared_mem [SHARED_MAX];
+  longint max_cycles = 200000;
+
+  // stream driver
+  typedef struct {
+    logic [255:0] data;
+    logic first;
+    logic frame;
+    logic last;
+    logic gated;
+    int beat;
+    int tri_id;
+  } beat_t;
+
+  beat_t beat_queue[$];
+  int gap_percent = 0;
+  bit gate_open = 1'b0;
+  int pushed_tri_id = -1;
+  longint t4_of[int];
+  longint t_last_of[int];
+  longint last_beat_cycle = 0;
+  int last_beat_count = 0;
+  bit beat5_waiting = 1'b0;
+  longint waiting_t4 = 0;
+
+  // triangles seen at beat 4, for the shared-write window
+  longint window_start[$];
+  longint window_end[$];
+
+  // throughput slots
+  longint measure_cycle[4][2];
+  int measure_count[4][2];
+
+  // reader
+  class ReadJob;
+    int eye;
+    int entry;
+    int tag;
+    int tri_id;
+    int record;
+    logic [255:0] eye_low;
+    logic [255:0] eye_high;
+    logic [255:0] eye_low_alt;
+    logic [255:0] eye_high_alt;
+    bit has_alt;
+    int alt_group;
+    int shared_index;
+    int pending_eye;
+    int pending_shared;
+    longint start_cycle;
+  endclass
+
+  class ReadRequest;
+    int bank;
+    int entry;
+    bit release_flag;
+    bit check_data;
+    bit alt_word;
+    int word_kind;
+    logic [255:0] data;
+    ReadJob job;
+    int sync_id;
+    longint not_before;
+    int expect_latency;
+    int latency;
+    bit counted;
+    bit extra_release;
+    longint accept_cycle;
+    int port;
+  endclass
+
+  ReadJob jobs_waiting[$];
+  ReadJob jobs_held[$];
+  ReadRequest port_queue[2][$];
+  ReadRequest outstanding[2][$];
+  int delay_min = 0;
+  int delay_max = 0;
+  int port_policy = 0;
+  bit hold_jobs = 1'b0;
+  int stall_percent = 0;
+  int max_read_latency = 0;
+  int figure_read_latency = -1;
+  longint last_accept[2][8];
+  longint eye_write_cycle[4][$];
+  int alt_choice[int];
+
+  // allocation scoreboard
+  bit tag_live[64];
+  int tag_remaining[64];
+  longint tag_free_from[64];
+  longint tag_release_accept[64];
+  bit entry_live[2][64];
+  longint entry_free_from[2][64];
+  longint entry_release_accept[2][64];
+  int tri_tag[int];
+  longint last_release_cycle = 0;
+  int expected_errors_injected = 0;
+
+  // descriptor checking
+  int expect_pointer = 0;
+  int expect_end = 0;
+  longint last_desc_cycle = -100;
+  int plane_latency = -1;
+  int plane_latency_max = 0;
+  int descriptors_seen = 0;
+  int voided_below = 0;
+
+  // reset control
+  bit in_core_reset = 1'b0;
+  longint reset_fall = 0;
+  longint reset_rise = 0;
+  longint ready_deadline = -1;
+  int trigger_kind = 0;
+  int trigger_stage = 0;
+  int trigger_length = 0;
+  bit trigger_presetn = 1'b0;
+  bit trigger_access = 1'b0;
+  longint trigger_cycle = -1;
+  int trigger_tri = -1;
+  bit reset_done = 1'b1;
+  bit apb_reset_busy = 1'b0;
+  int resets_done = 0;
+
+  function automatic int rand_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  // expected records
+
+  function automatic int record_lines(int at);
+    return expect_mem[at][48] ? 6 : 4;
+  endfunction
+
+  function automatic int record_tri(int at);
+    return int'(expect_mem[at][31:0]);
+  endfunction
+
+  function automatic logic [255:0] desc_mask();
+    logic [255:0] mask;
+    mask = '1;
+    mask[217:206] = '0;
+    return mask;
+  endfunction
+
+  // voids every unmatched record of a triangle pushed before a core reset
+  function automatic void void_records();
+    int tri_id;
+    while (expect_pointer < expect_end && record_tri(expect_pointer) <= pushed_tri_id) begin
+      tri_id = record_tri(expect_pointer);
+      if (int'(expect_mem[expect_pointer][47:40]) == 0 && t_last_of.exists(tri_id)
+          && t_last_of[tri_id] + SPEC_PLANE_LATENCY < reset_fall)
+        fail($sformatf("triangle %0d: first descriptor due at cycle %0d missing at the reset",
+                       tri_id, t_last_of[tri_id] + SPEC_PLANE_LATENCY));
+      expect_pointer += record_lines(expect_pointer);
+    end
+    voided_below = pushed_tri_id + 1;
+  endfunction
+
+  function automatic void clear_scoreboard(longint from_cycle);
+    for (int i = 0; i < 64; i++) begin
+      tag_live[i] = 1'b0;
+      tag_remaining[i] = 0;
+      tag_free_from[i] = from_cycle;
+      tag_release_accept[i] = from_cycle - 2;
+      for (int e = 0; e < 2; e++) begin
+        entry_live[e][i] = 1'b0;
+        entry_free_from[e][i] = from_cycle;
+        entry_release_accept[e][i] = from_cycle - 2;
+      end
+    end
+  endfunction
+
+  // descriptor arrival
+
+  function automatic void take_descriptor(logic [255:0] word);
+    int at;
+    int tri_id;
+    int count;
+    int index;
+    int eye;
+    int entry;
+    int tag;
+    longint t4;
+    longint t_last;
+    int latency;
+    ReadJob job;
+
+    descriptors_seen++;
+    if (trace)
+      $display("TRACE %0d descriptor eye %0d region %0d entry %0d tag %0d", cycle, word[201], word[205:202],
+               word[211:206], word[217:212]);
+    if (cycle - last_desc_cycle < JOB_INTERVAL)
+      fail($sformatf("descriptors %0d cycles apart", cycle - last_desc_cycle));
+    last_desc_cycle = cycle;
+
+    if (expect_pointer >= expect_end) begin
+      fail($sformatf("unexpected descriptor %h", word));
+      return;
+    end
+    at = expect_pointer;
+    expect_pointer += record_lines(at);
+    tri_id = record_tri(at);
+    count = int'(expect_mem[at][39:32]);
+    index = int'(expect_mem[at][47:40]);
+    eye = int'(word[201]);
+    entry = int'(word[211:206]);
+    tag = int'(word[217:212]);
+
+    if ((word & desc_mask()) != expect_mem[at + 1])
+      fail($sformatf("triangle %0d descriptor %0d: got %h, expected %h (entry and tag masked)",
+                     tri_id, index, word & desc_mask(), expect_mem[at + 1]));
+    if (!t_last_of.exists(tri_id)) begin
+      fail($sformatf("descriptor of triangle %0d before its last beat", tri_id));
+      return;
+    end
+    t4 = t4_of[tri_id];
+    t_last = t_last_of[tri_id];
+
+    if (index == 0) begin
+      latency = int'(cycle - t_last);
+      if (plane_latency < 0)
+        plane_latency = latency;
+      if (latency != plane_latency)
+        fail($sformatf("triangle %0d: plane latency %0d, earlier %0d", tri_id, latency, plane_latency));
+      if (latency != SPEC_PLANE_LATENCY)
+        fail($sformatf("triangle %0d: plane latency %0d, specified %0d", tri_id, latency, SPEC_PLANE_LATENCY));
+      if (latency > plane_latency_max)
+        plane_latency_max = latency;
+
+      // shared tag: free at reservation, and the lowest tag that was free throughout
+      if (tag_live[tag])
+        fail($sformatf("triangle %0d: tag %0d handed out while live", tri_id, tag));
+      else if (tag_release_accept[tag] + 2 > t_last)
+        fail($sformatf("triangle %0d: tag %0d released at cycle %0d, last beat at %0d",
+                       tri_id, tag, tag_release_accept[tag], t_last));
+      for (int x = 0; x < tag; x++)
+        if (!tag_live[x] && tag_free_from[x] >= 0 && tag_free_from[x] <= t4 + 1) begin
+          fail($sformatf("triangle %0d: tag %0d given while tag %0d was free", tri_id, tag, x));
+          break;
+        end
+      tag_live[tag] = 1'b1;
+      tag_remaining[tag] = count;
+      tag_free_from[tag] = -1;
+      tri_tag[tri_id] = tag;
+    end else if (!tri_tag.exists(tri_id) || tri_tag[tri_id] != tag) begin
+      fail($sformatf("triangle %0d descriptor %0d: tag %0d differs from its first", tri_id, index, tag));
+    end
+
+    // eye-bank entry
+    if (entry_live[eye][entry])
+      fail($sformatf("triangle %0d: eye %0d entry %0d handed out while live", tri_id, eye, entry));
+    else if (entry_release_accept[eye][entry] + 2 > cycle)
+      fail($sformatf("triangle %0d: eye %0d entry %0d released at cycle %0d", tri_id, eye, entry,
+                     entry_release_accept[eye][entry]));
+    for (int x = 0; x < entry; x++)
+      if (!entry_live[eye][x] && entry_free_from[eye][x] >= 0 && entry_free_from[eye][x] <= t4 + 1) begin
+        fail($sformatf("triangle %0d: eye %0d entry %0d given while entry %0d was free", tri_id, eye, entry, x));
+        break;
+      end
+    entry_live[eye][entry] = 1'b1;
+    entry_free_from[eye][entry] = -1;
+    eye_write_cycle[2 * eye].push_back(cycle - 1);
+    eye_write_cycle[2 * eye + 1].push_back(cycle - 1);
+
+    job = new();
+    job.eye = eye;
+    job.entry = entry;
+    job.tag = tag;
+    job.tri_id = tri_id;
+    job.record = at;
+    job.eye_low = expect_mem[at + 2];
+    job.eye_high = expect_mem[at + 3];
+    job.eye_high[453 - 256 -: 6] = 6'(tag);
+    job.has_alt = expect_mem[at][48];
+    job.alt_group = int'(expect_mem[at][63:56]);
+    if (job.has_alt) begin
+      job.eye_low_alt = expect_mem[at + 4];
+      job.eye_high_alt = expect_mem[at + 5];
+      job.eye_high_alt[453 - 256 -: 6] = 6'(tag);
+    end
+    job.shared_index = int'(expect_mem[at][95:64]);
+    job.start_cycle = cycle + rand_range(delay_min, delay_max);
+    if (hold_jobs)
+      jobs_held.push_back(job);
+    else
+      jobs_waiting.push_back(job);
+  endfunction
+
+  // read requests of one job
+
+  function automatic ReadRequest make_request(ReadJob job, int kind, bit release_flag, int port);
+    ReadRequest request;
+    request = new();
+    request.job = job;
+    request.word_kind = kind;
+    request.release_flag = release_flag;
+    request.check_data = 1'b1;
+    request.expect_latency = -1;
+    request.port = port;
+    if (kind < 2) begin
+      request.bank = 3 + 2 * job.eye + kind;
+      request.entry = job.entry;
+      request.data = kind == 0 ? job.eye_low : job.eye_high;
+    end else begin
+      request.bank = kind - 2;
+      request.entry = job.tag;
+      request.data = shared_mem[job.shared_index + kind - 2];
+    end
+    return request;
+  endfunction
+
+  function automatic int pick_port();
+    case (port_policy)
+      1: return 0;
+      2: return 1;
+      default: return int'($urandom_range(1));
+    endcase
+  endfunction
+
+  // five reads in random order, each release on the last read of its bank pair or triple
+  function automatic void start_job(ReadJob job);
+    int order[5];
+    int last_eye;
+    int last_shared;
+    int swap;
+    int pick;
+    order = '{0, 1, 2, 3, 4};
+    for (int i = 4; i > 0; i--) begin
+      pick = int'($urandom_range(i));
+      swap = order[i];
+      order[i] = order[pick];
+      order[pick] = swap;
+    end
+    for (int i = 0; i < 5; i++) begin
+      if (order[i] < 2)
+        last_eye = i;
+      else
+        last_shared = i;
+    end
+    job.pending_eye = 1;
+    job.pending_shared = 2;
+    for (int i = 0; i < 5; i++) begin
+      ReadRequest request;
+      int port;
+      port = pick_port();
+      request = make_request(job, order[i], i == last_eye || i == last_shared, port);
+      port_queue[port].push_back(request);
+    end
+  endfunction
+
+  // reads of a held job paired with reads of the same macros on the other port
+  function automatic void start_conflicting(ReadJob job, ReadJob partner, ref int sync_next);
+    int kinds[5];
+    kinds = '{0, 2, 3, 1, 4};
+    job.pending_eye = 1;
+    job.pending_shared = 2;
+    for (int i = 0; i < 5; i++) begin
+      ReadRequest mine;
+      ReadRequest other;
+      mine = make_request(job, kinds[i], i >= 3, 1);
+      mine.sync_id = sync_next;
+      port_queue[1].push_back(mine);
+      if (partner != null) begin
+        other = make_request(partner, kinds[i], 1'b0, 0);
+        other.sync_id = sync_next;
+        port_queue[0].push_back(other);
+      end
+      sync_next++;
+    end
+  endfunction
+
+  function automatic void start_double(ReadJob job, bit double_eye, bit double_shared, ref int sync_next);
+    ReadRequest request;
+    job.pending_eye = 0;
+    job.pending_shared = 1;
+    request = make_request(job, 0, 1'b1, 0);
+    request.sync_id = sync_next;
+    port_queue[0].push_back(request);
+    request = make_request(job, 1, 1'b1, 1);
+    request.sync_id = sync_next;
+    request.extra_release = double_eye;
+    request.release_flag = double_eye;
+    port_queue[1].push_back(request);
+    sync_next++;
+    if (!double_eye)
+      job.pending_eye = 1;
+    request = make_request(job, 2, 1'b0, 0);
+    port_queue[0].push_back(request);
+    request = make_request(job, 3, 1'b1, 0);
+    request.sync_id = sync_next;
+    port_queue[0].push_back(request);
+    request = make_request(job, 4, 1'b1, 1);
+    request.sync_id = sync_next;
+    request.extra_release = double_shared;
+    request.release_flag = double_shared;
+    port_queue[1].push_back(request);
+    sync_next++;
+    if (!double_shared)
+      job.pending_shared = 2;
+  endfunction
+
+  // responses
+
+  function automatic bit shared_write_possible(longint arbitration);
+    for (int i = 0; i < window_start.size(); i++)
+      if (window_start[i] <= arbitration && (window_end[i] < 0 || arbitration <= window_end[i]))
+        return 1'b1;
+    if (beat5_waiting && waiting_t4 + 1 <= arbitration)
+      return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit conflict_possible(ReadRequest request);
+    longint arbitration;
+    arbitration = request.accept_cycle + 1;
+    if (request.bank == 7)
+      return 1'b0;
+    if (last_accept[1 - request.port][request.bank] >= request.accept_cycle - 3)
+      return 1'b1;
+    if (request.bank >= 3) begin
+      foreach (eye_write_cycle[request.bank - 3][i])
+        if (eye_write_cycle[request.bank - 3][i] >= arbitration && eye_write_cycle[request.bank - 3][i] <= arbitration + 3)
+          return 1'b1;
+      return 1'b0;
+    end
+    return shared_write_possible(arbitration);
+  endfunction
+
+  function automatic void take_response(int port, logic [255:0] data);
+    ReadRequest request;
+    int latency;
+    logic [255:0] expected;
+    if (outstanding[port].size() == 0) begin
+      fail($sformatf("port %0d response without a request", port));
+      return;
+    end
+    request = outstanding[port].pop_front();
+    latency = int'(cycle - request.accept_cycle);
+    request.latency = latency;
+
+    if (request.check_data) begin
+      expected = request.data;
+      if (request.job != null && request.job.has_alt && request.word_kind < 2) begin
+        int group;
+        logic [255:0] alternative;
+        group = request.job.alt_group;
+        alternative = request.word_kind == 0 ? request.job.eye_low_alt : request.job.eye_high_alt;
+        if (!alt_choice.exists(group)) begin
+          if (data == alternative)
+            alt_choice[group] = 1;
+          else
+            alt_choice[group] = 0;
+        end
+        if (alt_choice[group] == 1)
+          expected = alternative;
+      end
+      if (data != expected)
+        fail($sformatf("port %0d bank %0d entry %0d (triangle %0d): got %h, expected %h", port,
+                       request.bank, request.entry, request.job == null ? -1 : request.job.tri_id,
+                       data, expected));
+    end
+
+    if (!in_core_reset) begin
+      if (latency < SPEC_READ_LATENCY)
+        fail($sformatf("port %0d bank %0d: read latency %0d", port, request.bank, latency));
+      if (request.expect_latency >= 0) begin
+        if (latency != request.expect_latency)
+          fail($sformatf("port %0d bank %0d: read latency %0d, expected %0d", port, request.bank, latency,
+                         request.expect_latency));
+      end else if (!conflict_possible(request) && latency != SPEC_READ_LATENCY) begin
+        fail($sformatf("port %0d bank %0d entry %0d: read latency %0d without a known conflict (accepted %0d, other port %0d)",
+                       port, request.bank, request.entry, latency, request.accept_cycle,
+                       last_accept[1 - port][request.bank]));
+      end
+      if ((request.expect_latency == SPEC_READ_LATENCY || (request.expect_latency < 0 && !conflict_possible(request)))
+          && latency > max_read_latency)
+        max_read_latency = latency;
+    end
+
+    // a release counts from its arbitration, seen here as the response less four
+    if (request.release_flag && !request.extra_release && request.job != null && !in_core_reset) begin
+      if (request.bank >= 3) begin
+        if (entry_free_from[request.job.eye][request.entry] < 0 && !entry_live[request.job.eye][request.entry])
+          entry_free_from[request.job.eye][request.entry] = cycle - 3;
+      end else if (request.counted) begin
+        tag_free_from[request.entry] = cycle - 3;
+      end
+    end
+  endfunction
+
+  // request accepted this cycle
+
+  function automatic void accepted(int port, ReadRequest request);
+    request.accept_cycle = cycle;
+    if (trace)
+      $display("TRACE %0d read port %0d bank %0d entry %0d release %0d", cycle, port, request.bank, request.entry,
+               request.release_flag);
+    outstanding[port].push_back(request);
+    if (trigger_kind == 2 && trigger_cycle < 0)
+      trigger_cycle = cycle + trigger_stage;
+    if (request.bank < 8)
+      last_accept[port][request.bank] = cycle;
+    if (request.job == null)
+      return;
+    if (request.word_kind < 2 && !request.release_flag)
+      request.job.pending_eye--;
+    if (request.word_kind >= 2 && !request.release_flag)
+      request.job.pending_shared--;
+    if (!request.release_flag || request.extra_release)
+      return;
+    last_release_cycle = cycle;
+    if (request.bank >= 3) begin
+      entry_live[request.job.eye][request.entry] = 1'b0;
+      entry_release_accept[request.job.eye][request.entry] = cycle;
+    end else begin
+      tag_remaining[request.entry]--;
+      if (tag_remaining[request.entry] == 0) begin
+        tag_live[request.entry] = 1'b0;
+        tag_release_accept[request.entry] = cycle;
+        request.counted = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic bit eligible(ReadRequest request, bit other_accepting, ReadRequest other);
+    int pending;
+    if (request.job == null || !request.release_flag || request.extra_release)
+      return 1'b1;
+    pending = request.word_kind < 2 ? request.job.pending_eye : request.job.pending_shared;
+    if (other_accepting && other.job == request.job && !other.release_flag
+        && ((other.word_kind < 2) == (request.word_kind < 2)))
+      pending--;
+    return pending == 0;
+  endfunction
+
+  // per-cycle work, at the falling edge so that same-cycle reactions are possible
+
+  ReadRequest presented[2];
+  bit present_valid[2];
+
+  task automatic drive_port(int port, ReadRequest request);
+    if (port == 0) begin
+      rd0_req_valid = request != null;
+      if (request != null) begin
+        rd0_req_bank = 3'(request.bank);
+        rd0_req_entry = 6'(request.entry);
+        rd0_req_release = request.release_flag;
+      end else
+        rd0_req_release = 1'b0;
+    end else begin
+      rd1_req_valid = request != null;
+      if (request != null) begin
+        rd1_req_bank = 3'(request.bank);
+        rd1_req_entry = 6'(request.entry);
+        rd1_req_release = request.release_flag;
+      end else
+        rd1_req_release = 1'b0;
+    end
+  endtask
+
+  task automatic reader_step();
+    bit ready[2];
+    ReadRequest head[2];
+    bit go[2];
+    ready[0] = rd0_req_ready === 1'b1;
+    ready[1] = rd1_req_ready === 1'b1;
+
+    while (jobs_waiting.size() > 0 && jobs_waiting[0].start_cycle <= cycle)
+      start_job(jobs_waiting.pop_front());
+
+    for (int p = 0; p < 2; p++) begin
+      head[p] = port_queue[p].size() > 0 ? port_queue[p][0] : null;
+      if (head[p] != null && head[p].not_before > cycle)
+        head[p] = null;
+      go[p] = 1'b0;
+    end
+
+    // paired requests go together or not at all
+    for (int p = 0; p < 2; p++)
+      if (head[p] != null && head[p].sync_id != 0
+          && (head[1 - p] == null || head[1 - p].sync_id != head[p].sync_id))
+        head[p] = null;
+    for (int p = 0; p < 2; p++)
+      if (head[p] != null && head[p].sync_id == 0 && stall_percent > 0 && int'($urandom_range(99)) < stall_percent)
+        head[p] = null;
+
+    // plain reads first, then releases that their pair or triple allows
+    for (int p = 0; p < 2; p++)
+      if (head[p] != null && (!head[p].release_flag || head[p].extra_release || head[p].job == null))
+        go[p] = 1'b1;
+    for (int p = 0; p < 2; p++)
+      if (head[p] != null && !go[p])
+        go[p] = eligible(head[p], go[1 - p] && ready[1 - p], head[1 - p]);
+    if (head[0] != null && head[1] != null && head[0].sync_id != 0 && !(go[0] && go[1])) begin
+      go[0] = 1'b0;
+      go[1] = 1'b0;
+    end
+
+    for (int p = 0; p < 2; p++) begin
+      drive_port(p, go[p] ? head[p] : null);
+      if (go[p] && ready[p]) begin
+        void'(port_queue[p].pop_front());
+        accepted(p, head[p]);
+      end
+    end
+
+    // a pair split by back-pressure: the one left behind goes alone
+    if (go[0] && go[1] && head[0].sync_id != 0 && ready[0] != ready[1])
+      head[ready[0] ? 1 : 0].sync_id = 0;
+  endtask
+
+  task automatic stream_step();
+    beat_t beat;
+    bit show;
+    if (beat_queue.size() == 0) begin
+      in_valid = 1'b0;
+      return;
+    end
+    beat = beat_queue[0];
+    show = !(beat.gated && !gate_open);
+    if (show && !in_valid && gap_percent > 0 && int'($urandom_range(99)) < gap_percent)
+      show = 1'b0;
+    in_valid = show;
+    in_first = beat.first;
+    in_frame = beat.frame;
+    in_data = beat.data;
+    if (!(show && in_ready === 1'b1))
+      return;
+
+    void'(beat_queue.pop_front());
+    if (beat.beat == 4) begin
+      t4_of[beat.tri_id] = cycle;
+      beat5_waiting = 1'b1;
+      waiting_t4 = cycle;
+    end
+    if (trace)
+      $display("TRACE %0d beat %0d of triangle %0d", cycle, beat.beat, beat.tri_id);
+    if (beat.last) begin
+      t_last_of[beat.tri_id] = cycle;
+      beat5_waiting = 1'b0;
+      if (t4_of.exists(beat.tri_id)) begin
+        window_start.push_back(t4_of[beat.tri_id] + 1);
+        window_end.push_back(cycle + SPEC_PLANE_LATENCY);
+        if (window_start.size() > 8) begin
+          void'(window_start.pop_front());
+          void'(window_end.pop_front());
+        end
+      end
+      last_beat_cycle = cycle;
+      last_beat_count++;
+    end
+    if (trigger_kind == 1 && beat.tri_id == trigger_tri && beat.beat == trigger_stage && trigger_cycle < 0)
+      trigger_cycle = cycle + 1;
+    if (trigger_kind == 3 && beat.tri_id == trigger_tri && beat.last && trigger_cycle < 0)
+      trigger_cycle = cycle + trigger_stage;
+  endtask
+
+  // core reset sequence, with the rasterizer and interpolators reset alongside
+
+  task automatic begin_core_reset();
+    rst_n = 1'b0;
+    in_core_reset = 1'b1;
+    reset_fall = cycle;
+    in_valid = 1'b0;
+    beat_queue.delete();
+    beat5_waiting = 1'b0;
+    jobs_waiting.delete();
+    jobs_held.delete();
+    port_queue[0].delete();
+    port_queue[1].delete();
+    drive_port(0, null);
+    drive_port(1, null);
+    void_records();
+  endtask
+
+  task automatic core_step();
+    if (trigger_cycle >= 0 && cycle >= trigger_cycle) begin
+      trigger_cycle = -1;
+      trigger_kind = 0;
+      reset_done = 1'b0;
+      begin_core_reset();
+      fork
+        run_core_reset(trigger_length, trigger_presetn, trigger_access);
+      join_none
+    end
+
+    if (!in_core_reset) begin
+      if (desc_valid === 1'b1)
+        take_descriptor(desc_data);
+      else if (desc_valid !== 1'b0 && rst_n === 1'b1 && cycle > reset_rise + 40)
+        fail("desc_valid unknown");
+    end
+    if (rd0_rsp_valid === 1'b1)
+      take_response(0, rd0_rsp_data);
+    if (rd1_rsp_valid === 1'b1)
+      take_response(1, rd1_rsp_data);
+
+    if (in_core_reset) begin
+      if (cycle >= reset_fall + 3 && rst_n === 1'b0
+          && (in_ready !== 1'b0 || rd0_req_ready !== 1'b0 || rd1_req_ready !== 1'b0))
+        fail("a ready is high three cycles after rst_n fell");
+      return;
+    end
+    if (ready_deadline >= 0 && cycle >= ready_deadline) begin
+      ready_deadline = -1;
+      if (in_ready !== 1'b1 || rd0_req_ready !== 1'b1 || rd1_req_ready !== 1'b1)
+        fail("readies not back after the reset");
+    end
+
+    stream_step();
+    reader_step();
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      core_step();
+    end
+  end
+
+  task automatic run_core_reset(int length, bit with_presetn, bit first_access);
+    ReadRequest request;
+    beat_t stray;
+    longint fall;
+    fall = reset_fall;
+    if (with_presetn) begin
+      apb_reset_busy = 1'b1;
+      fork
+        begin
+          apb_reset(4);
+          apb_reset_busy = 1'b0;
+        end
+      join_none
+    end
+    repeat (length) @(negedge clk);
+    if (outstanding[0].size() + outstanding[1].size() > 0) begin
+      repeat (40) begin
+        if (outstanding[0].size() + outstanding[1].size() == 0)
+          break;
+        @(negedge clk);
+      end
+    end
+    if (outstanding[0].size() + outstanding[1].size() > 0)
+      fail("reads accepted before the reset got no response");
+    outstanding[0].delete();
+    outstanding[1].delete();
+
+    rst_n = 1'b1;
+    reset_rise = cycle;
+    if (trace)
+      $display("TRACE %0d reset from %0d", cycle, reset_fall);
+    clear_scoreboard(cycle);
+    eye_write_cycle[0].delete();
+    eye_write_cycle[1].delete();
+    eye_write_cycle[2].delete();
+    eye_write_cycle[3].delete();
+    window_start.delete();
+    window_end.delete();
+    ready_deadline = (fall + 28 > cycle + 4 ? fall + 28 : cycle + 4) + 1;
+    in_core_reset = 1'b0;
+    last_desc_cycle = -100;
+    resets_done++;
+
+    // an access in the first cycle after the reset: a stray beat and a bank 7 read
+    if (first_access) begin
+      stray.data = '1;
+      stray.first = 1'b0;
+      stray.frame = 1'b0;
+      stray.last = 1'b0;
+      stray.gated = 1'b0;
+      stray.beat = 3;
+      stray.tri_id = -1;
+      beat_queue.push_front(stray);
+      request = new();
+      request.bank = 7;
+      request.entry = 0;
+      request.release_flag = 1'b1;
+      request.check_data = 1'b1;
+      request.data = '0;
+      request.expect_latency = SPEC_READ_LATENCY;
+      request.port = 0;
+      port_queue[0].push_front(request);
+      in_valid = 1'b1;
+      in_first = 1'b0;
+      in_data = '1;
+    end
+    last_winner = -1;
+    wait (ready_deadline < 0 && !apb_reset_busy);
+    reset_done = 1'b1;
+  endtask
+
+  // APB
+
+  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata,
+                            output logic slverr);
+    int waited;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waited = 0;
+    while (apb_pready !== 1'b1 && waited < 200) begin
+      @(negedge pclk);
+      waited++;
+    end
+    if (waited >= 200)
+      fail($sformatf("APB access to %03h never completed", address));
+    rdata = apb_prdata;
+    slverr = apb_pslverr === 1'b1;
+    @(posedge pclk);
+    #0.1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] value, bit expect_error);
+    logic [31:0] rdata;
+    logic slverr;
+    apb_access(1'b1, address, value, rdata, slverr);
+    if (slverr != expect_error)
+      fail($sformatf("APB write %03h: pslverr %0d, expected %0d", address, slverr, expect_error));
+  endtask
+
+  task automatic apb_read(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, bit expect_error,
+                          bit check, output logic [31:0] value);
+    logic slverr;
+    apb_access(1'b0, address, '0, value, slverr);
+    if (slverr != expect_error)
+      fail($sformatf("APB read %03h: pslverr %0d, expected %0d", address, slverr, expect_error));
+    if (check && ((value ^ expected) & mask) != 0)
+      fail($sformatf("APB read %03h: got %08h, expected %08h under mask %08h", address, value, expected, mask));
+  endtask
+
+  task automatic apb_reset(int length);
+    @(negedge pclk);
+    presetn = 1'b0;
+    for (int i = 0; i < length; i++) begin
+      @(negedge pclk);
+      if (i >= 3 && apb_pready !== 1'b0)
+        fail("apb_pready high during the APB reset");
+    end
+    presetn = 1'b1;
+    repeat (4) @(negedge pclk);
+  endtask
+
+  // waits
+
+  task automatic wait_stream();
+    longint start;
+    start = cycle;
+    while (beat_queue.size() > 0 || in_valid) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        fail("stream stuck");
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic bit reads_idle();
+    return jobs_waiting.size() == 0 && port_queue[0].size() == 0 && port_queue[1].size() == 0
+        && outstanding[0].size() == 0 && outstanding[1].size() == 0;
+  endfunction
+
+  task automatic wait_idle();
+    longint start;
+    wait_stream();
+    start = cycle;
+    while (cycle - last_beat_cycle < SPEC_PLANE_LATENCY + 4 || cycle - last_desc_cycle < 8 || !reads_idle()) begin
+      @(negedge clk);
+      if (cycle - start > 30000) begin
+        fail("not idle");
+        finish_run();
+      end
+    end
+    if (expect_pointer < expect_end && record_tri(expect_pointer) <= pushed_tri_id)
+      fail($sformatf("triangle %0d: descriptors missing", record_tri(expect_pointer)));
+  endtask
+
+  // throughput and figures
+
+  function automatic real slot_mean(int slot);
+    if (measure_count[slot][1] == measure_count[slot][0])
+      return 0.0;
+    return real'(measure_cycle[slot][1] - measure_cycle[slot][0]) / real'(measure_count[slot][1] - measure_count[slot][0]);
+  endfunction
+
+  task automatic figure(int kind, int argument);
+    real value;
+    case (kind)
+      1: begin
+        value = slot_mean(0);
+        if (value <= 0.0)
+          fail("no throughput measurement");
+        $display("FIGURE tri_cycles %0.2f", value);
+      end
+      2: begin
+        value = (slot_mean(2) - slot_mean(1)) / real'(argument);
+        if (slot_mean(2) <= 0.0 || slot_mean(1) <= 0.0)
+          fail("no region measurement");
+        $display("FIGURE region_cycles %0.2f", value);
+      end
+      3: begin
+        if (max_read_latency != SPEC_READ_LATENCY)
+          fail($sformatf("largest conflict-free read latency %0d", max_read_latency));
+        $display("FIGURE read_latency %0d", max_read_latency);
+      end
+      4: begin
+        if (plane_latency_max == 0)
+          fail("no descriptor for the plane latency");
+        $display("FIGURE plane_latency %0d", plane_latency_max);
+      end
+      5: $display("FIGURE lanes %0d", LANES);
+      default: fail("unknown figure");
+    endcase
+  endtask
+
+  // special read ops
+
+  task automatic held_release(logic [23:0] a);
+    ReadJob job;
+    ReadJob partner;
+    int count;
+    int sync_next;
+    sync_next = 1;
+    count = a[7:0] == 0 ? jobs_held.size() : int'(a[7:0]);
+    for (int n = 0; n < count && jobs_held.size() > 0; n++) begin
+      int pick;
+      pick = 0;
+      if (a[11]) begin
+        pick = -1;
+        foreach (jobs_held[i])
+          if (jobs_held[i].tag == int'(a[17:12]) && pick < 0)
+            pick = i;
+        if (pick < 0) begin
+          fail($sformatf("no held job with tag %0d", a[17:12]));
+          return;
+        end
+      end
+      job = jobs_held[pick];
+      jobs_held.delete(pick);
+      if (a[8]) begin
+        partner = null;
+        foreach (jobs_held[i])
+          if (jobs_held[i].eye == job.eye && partner == null)
+            partner = jobs_held[i];
+        start_conflicting(job, partner, sync_next);
+      end else if (a[9] || a[10]) begin
+        start_double(job, a[9], a[10], sync_next);
+        expected_errors_injected += int'(a[9]) + int'(a[10]);
+      end else begin
+        job.start_cycle = cycle;
+        jobs_waiting.push_back(job);
+      end
+    end
+  endtask
+
+  task automatic read_pair(logic [23:0] a);
+    ReadJob job;
+    ReadRequest first;
+    ReadRequest second;
+    int kind0;
+    int kind1;
+    if (jobs_held.size() == 0) begin
+      fail("read pair without a held job");
+      return;
+    end
+    job = jobs_held[0];
+    kind0 = a[2:0] >= 3 ? int'(a[2:0]) - 3 : int'(a[2:0]) + 2;
+    kind1 = a[5:3] >= 3 ? int'(a[5:3]) - 3 : int'(a[5:3]) + 2;
+    first = make_request(job, kind0, 1'b0, 0);
+    second = make_request(job, kind1, 1'b0, 1);
+    first.sync_id = 1;
+    second.sync_id = 1;
+    if (a[6]) begin
+      first.expect_latency = -1;
+      second.expect_latency = -1;
+    end else begin
+      first.expect_latency = SPEC_READ_LATENCY;
+      second.expect_latency = SPEC_READ_LATENCY;
+    end
+    port_queue[0].push_back(first);
+    port_queue[1].push_back(second);
+    while (port_queue[0].size() + port_queue[1].size() + outstanding[0].size() + outstanding[1].size() > 0)
+      @(negedge clk);
+
+    // both ports on one macro: the turn gives one of them a cycle more, port 0 first after a reset
+    if (first.accept_cycle != second.accept_cycle)
+      fail("paired reads accepted in different cycles");
+    else if (a[6]) begin
+      if (first.latency + second.latency != 2 * SPEC_READ_LATENCY + 1 || first.latency < SPEC_READ_LATENCY
+          || second.latency < SPEC_READ_LATENCY)
+        fail($sformatf("conflicting reads: latencies %0d and %0d", first.latency, second.latency));
+      else if (a[7] && first.latency != SPEC_READ_LATENCY)
+        fail("port 1 won the first conflict after the reset");
+      else if (last_winner >= 0 && first.latency == SPEC_READ_LATENCY && last_winner == 0 && first.bank == last_pair_bank)
+        fail("port 0 won two conflicts in a row");
+      else if (last_winner >= 0 && second.latency == SPEC_READ_LATENCY && last_winner == 1 && first.bank == last_pair_bank)
+        fail("port 1 won two conflicts in a row");
+      last_winner = first.latency == SPEC_READ_LATENCY ? 0 : 1;
+      last_pair_bank = first.bank;
+    end
+  endtask
+
+  int last_winner = -1;
+  int last_pair_bank = -1;
+
+  task automatic read_vs_write(logic [23:0] a);
+    ReadJob job;
+    ReadRequest request;
+    longint due;
+    int eye;
+    int tri_id;
+    int offsets[3];
+    int kinds[3];
+    int ports[3];
+    int latencies[3];
+    eye = int'(a[0]);
+    tri_id = pushed_tri_id;
+    job = null;
+    foreach (jobs_held[i])
+      if (jobs_held[i].eye == eye && job == null)
+        job = jobs_held[i];
+    if (job == null) begin
+      fail("read against a write without a held job of that eye");
+      return;
+    end
+    while (!t_last_of.exists(tri_id))
+      @(negedge clk);
+    due = t_last_of[tri_id] + SPEC_PLANE_LATENCY;
+
+    // the first descriptor's entry is written in the cycle before it, where the middle read is arbitrated
+    offsets = '{3, 2, 1};
+    kinds = '{0, 0, 1};
+    ports = '{0, 1, 0};
+    latencies = '{SPEC_READ_LATENCY, SPEC_READ_LATENCY + 1, SPEC_READ_LATENCY};
+    for (int i = 0; i < 3; i++) begin
+      request = make_request(job, kinds[i], 1'b0, ports[i]);
+      request.expect_latency = latencies[i];
+      request.not_before = due - offsets[i];
+      port_queue[ports[i]].push_back(request);
+    end
+    while (port_queue[0].size() + port_queue[1].size() + outstanding[0].size() + outstanding[1].size() > 0)
+      @(negedge clk);
+  endtask
+
+  task automatic stray(logic [23:0] a);
+    for (int p = 0; p < 2; p++)
+      if (a[p]) begin
+        ReadRequest request;
+        request = new();
+        request.bank = int'(a[4:2]);
+        request.entry = int'(a[10:5]);
+        request.release_flag = 1'b1;
+        request.check_data = a[4:2] == 3'd7;
+        request.data = '0;
+        request.expect_latency = -1;
+        request.port = p;
+        if (a[1:0] == 2'b11)
+          request.sync_id = 99;
+        port_queue[p].push_back(request);
+      end
+    while (port_queue[0].size() + port_queue[1].size() + outstanding[0].size() + outstanding[1].size() > 0)
+      @(negedge clk);
+  endtask
+
+  task automatic token_probe(logic [23:0] a, logic [31:0] b, logic [255:0] data);
+    int delta;
+    delta = int'(signed'(a[15:8]));
+    fork
+      begin
+        repeat (delta < 0 ? -delta : 0) @(negedge clk);
+        if (a[17:16] == 2'd0)
+          apb_reset(int'(b));
+        else
+          apb_write(data[11:0], data[63:32], 1'b0);
+      end
+      begin
+        repeat (delta > 0 ? delta : 0) @(negedge clk);
+        gate_open = 1'b1;
+      end
+    join
+    gate_open = 1'b0;
+  endtask
+
+  // op interpreter
+
+  bit finished = 1'b0;
+
+  task automatic finish_run();
+    if (finished)
+      forever @(negedge clk);
+    finished = 1'b1;
+    if (expect_pointer < expect_end)
+      fail($sformatf("%0d expected descriptor lines left", expect_end - expect_pointer));
+    $display("%s: %0d cycles, %0d descriptors, %0d errors", test_name, cycle, descriptors_seen, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic run_ops();
+    int pointer;
+    logic [7:0] op;
+    logic [23:0] a;
+    logic [31:0] b;
+    logic [255:0] data;
+    logic [31:0] value;
+    beat_t beat;
+    pointer = 0;
+    forever begin
+      op = ops[pointer][319:312];
+      a = ops[pointer][311:288];
+      b = ops[pointer][287:256];
+      data = ops[pointer][255:0];
+      pointer++;
+      case (op)
+        OP_CONFIG: max_cycles = longint'(b);
+        OP_BEAT: begin
+          beat.data = data;
+          beat.first = a[0];
+          beat.frame = a[1];
+          beat.last = a[2];
+          beat.gated = a[3];
+          beat.beat = int'(a[6:4]);
+          beat.tri_id = int'(b);
+          if (int'(b) > pushed_tri_id)
+            pushed_tri_id = int'(b);
+          beat_queue.push_back(beat);
+        end
+        OP_APB_WRITE: apb_write(a[11:0], b, a[12]);
+        OP_APB_READ: apb_read(a[11:0], b, data[31:0], a[12], a[13], value);
+        OP_WAIT_STREAM: wait_stream();
+        OP_WAIT_IDLE: wait_idle();
+        OP_WAIT_CLK: repeat (int'(a)) @(negedge clk);
+        OP_WAIT_PCLK: repeat (int'(a)) @(negedge pclk);
+        OP_READER: begin
+          delay_min = int'(a[7:0]);
+          delay_max = int'(a[15:8]);
+          port_policy = int'(a[17:16]);
+          hold_jobs = a[18];
+          stall_percent = int'(b[7:0]);
+        end
+        OP_STREAM: gap_percent = int'(a[7:0]);
+        OP_MEASURE: begin
+          wait_stream();
+          if (!t_last_of.exists(int'(b)) || !t_last_of.exists(int'(data[31:0])))
+            fail("measured triangles not accepted");
+          else begin
+            measure_cycle[a[3:0]][0] = t_last_of[int'(b)];
+            measure_cycle[a[3:0]][1] = t_last_of[int'(data[31:0])];
+            measure_count[a[3:0]][0] = int'(b);
+            measure_count[a[3:0]][1] = int'(data[31:0]);
+          end
+        end
+        OP_FIGURE: figure(int'(a), int'(b));
+        OP_CORE_RESET: begin
+          trigger_stage = int'(a[23:16]);
+          trigger_tri = pushed_tri_id + 1;
+          trigger_length = int'(b);
+          trigger_presetn = a[8];
+          trigger_access = a[9];
+          reset_done = 1'b0;
+          if (a[3:0] == 0)
+            trigger_cycle = cycle + 1;
+          else
+            trigger_kind = int'(a[3:0]);
+        end
+        OP_WAIT_RESET: begin
+          longint start;
+          start = cycle;
+          while (!reset_done) begin
+            @(negedge clk);
+            if (cycle - start > 20000) begin
+              fail("reset trigger never fired");
+              finish_run();
+            end
+          end
+        end
+        OP_APB_RESET: apb_reset(int'(b));
+        OP_TOKEN_PROBE: token_probe(a, b, data);
+        OP_STRAY: begin
+          stray(a);
+        end
+        OP_HELD_RELEASE: held_release(a);
+        OP_CHECK_ERRORS: begin
+          repeat (25) @(negedge pclk);
+          apb_read(12'h008, b, 32'h0000_ffff, 1'b0, 1'b1, value);
+        end
+        OP_CHECK_BLOCKED: begin
+          if (!beat5_waiting)
+            fail("last beat accepted although every tag is held");
+        end
+        OP_READ_PAIR: read_pair(a);
+        OP_READ_VS_WRITE: read_vs_write(a);
+        OP_POLL_BUSY: begin
+          int polls;
+          polls = 0;
+          do begin
+            apb_read(12'h004, '0, '0, 1'b0, 1'b0, value);
+            polls++;
+          end while (value[0] && polls < 400);
+          if (value[0])
+            fail("COMMIT_BUSY never cleared");
+        end
+        OP_WAIT_HELD: begin
+          longint start;
+          start = cycle;
+          while (jobs_held.size() < int'(a)) begin
+            @(negedge clk);
+            if (cycle - start > 20000) begin
+              fail($sformatf("%0d of %0d descriptors held", jobs_held.size(), a));
+              finish_run();
+            end
+          end
+        end
+        OP_END: finish_run();
+        default: begin
+          fail($sformatf("unknown op %02h at line %0d", op, pointer));
+          finish_run();
+        end
+      endcase
+    end
+  endtask
+
+  // watchdog
+  always @(negedge clk)
+    if (cycle > max_cycles) begin
+      fail("watchdog");
+      finish_run();
+    end
+
+  initial begin
+    string base;
+    base = {"tests/cases/bench/", test_name};
+    for (int i = 0; i < EXPECT_MAX; i++)
+      expect_mem[i] = '0;
+    for (int i = 0; i < OPS_MAX; i++)
+      ops[i] = {OP_END, 312'h0};
+    $readmemh({base, ".ops.hex"}, ops);
+    $readmemh({base, ".expect.hex"}, expect_mem);
+    $readmemh({base, ".shared.hex"}, shared_mem);
+    expect_pointer = 1;
+    expect_end = 1 + int'(expect_mem[0][31:0]);
+    if (ops[0][319:312] != OP_CONFIG) begin
+      fail({"no case file for ", test_name});
+      finish_run();
+    end
+
+    // both resets from time zero; outputs are judged only after them
+    clear_scoreboard(0);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (8) @(negedge pclk);
+    presetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    reset_rise = cycle;
+    if (trace)
+      $display("TRACE %0d reset from %0d", cycle, reset_fall);
+    clear_scoreboard(cycle);
+    repeat (30) @(negedge clk);
+    if (in_ready !== 1'b1 || rd0_req_ready !== 1'b1 || rd1_req_ready !== 1'b1)
+      fail("readies not high after the first reset");
+    run_ops();
+  end
+
+endmodule
