@@ -73,3 +73,6 @@ bench:
 	$(SIM_TOOL) sim --top $(BENCH_TOP) --seed $(SEED) --threads $(THREADS) $(BENCH_FILES) \
 	  > $(SIM_DIR)/$(BENCH_TOP).$(SEED).log 2>&1; \
 	  status=$$?; tail -n 5 $(SIM_DIR)/$(BENCH_TOP).$(SEED).log; exit $$status
+
+# Four-state reset check of the RTL
+RESET_XCHECK ?= tools/run_reset_xcheck.sh
