@@ -76,6 +76,25 @@ count: $(COUNT_DIR)/counts.txt
 timing: $(TIMING_DIR)/paths.txt
 equiv: $(EQUIV_PASS)
 
+# Tests: models against exact arithmetic, unit benches, the top-level bench
+.PHONY: test test-models test-units test-bench
+test: test-models test-units test-bench
+
+test-models:
+	$(PYTHON) model/fp32.py
+	$(PYTHON) model/recip.py
+	$(PYTHON) model/tsu_model.py --self-test
+
+test-units:
+	sh tests/run_fp_tests.sh
+	sh tests/run_recip_test.sh
+	sh tests/run_unit_input.sh
+	sh tests/run_unit_plane.sh
+	sh tests/run_unit_banks.sh
+
+test-bench:
+	sh tests/run_bench.sh
+
 # Layout stages
 -include flow/flow.mk
 
@@ -84,3 +103,17 @@ clean:
 
 print-%:
 	@echo $($*)
+
+# Scan shift of the latest layout netlist, and the four-state reset check of the RTL
+SCAN_NETLIST ?= $(firstword $(wildcard build/final/$(TOP).v) $(PLACE_DIR)/$(TOP).v)
+SCAN_CHAINS ?= $(PLACE_DIR)/scan_chains.txt
+XCHECK_DIR ?= build/xcheck
+
+.PHONY: scan-shift reset-xcheck
+scan-shift:
+	THREADS=$(THREADS) scripts/run_scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
+
+reset-xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(RTL_FILES) > $(XCHECK_DIR)/rtl.f
+	THREADS=$(THREADS) XCHECK_DIR=$(XCHECK_DIR) $(RESET_XCHECK) $(XCHECK_DIR)/rtl.f

@@ -477,7 +477,7 @@ Resets
      - minimum length
      - effect
    * - ``rst_n``
-     - 4 clk cycles
+     - 4 clk cycles, 26 at power-up
      - Within 3 cycles of the pin falling the core drops ``in_ready`` and
        ``rdK_req_ready`` and clears the input stage, the plane path and the
        allocator (every tag and entry free), so no descriptor leaves after
@@ -493,7 +493,9 @@ Resets
        core has not applied. The held copy is never reset. ``apb_pready``
        rises at most 4 pclk cycles after the pin rises.
 
-A reset of one domain alone leaves the other running. A core reset with a
+At power-up ``rst_n`` must be held for 26 cycles of a running ``clk``,
+because the core reset sequence keeps a history of the request rather than
+a reset of its own. A reset of one domain alone leaves the other running. A core reset with a
 commit pending on the APB side is followed by that commit being applied at
 the next frame token. An APB reset never changes an active set, because the
 core applies a commit only while the request is present, and the held copy

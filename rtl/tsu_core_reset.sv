@@ -1,7 +1,10 @@
-// On a core reset request we raise quiesce at once, which drops every ready,
-// let the read pipeline drain for DRAIN_CYCLES cycles, and then hold rst for at
-// least two cycles and until the request has gone. The all-zero state is the
-// start of a drain, so a power-up without a request still clears the core once.
+// Core reset sequence: quiesce at once, let accepted reads drain for 20 cycles,
+// then hold rst for at least two cycles and until the request has gone.
+//
+// The state is a plain history of the synchronized request, with no reset of
+// its own, so a request held for HISTORY cycles brings every flop to a known
+// value from any power-up state. A rise of the request seen within the last
+// DRAIN_CYCLES + 1 cycles keeps the core quiet, which covers short pulses.
 module tsu_core_reset (
   input  logic clk,
   input  logic reset_request,
@@ -10,35 +13,32 @@ module tsu_core_reset (
 );
 
   localparam int DRAIN_CYCLES = 20;
+  localparam int HISTORY = DRAIN_CYCLES + 2;
 
-  logic       running;
-  logic       clearing;
-  logic [4:0] count;
-  logic       draining;
-  logic       drain_done;
-  logic       clear_done;
-
-  assign draining = ~running & ~clearing;
-  assign drain_done = count == 5'(DRAIN_CYCLES - 1);
-  assign clear_done = count == 5'd1;
+  logic [HISTORY-1:0] request_history;
+  logic [HISTORY-2:0] rise_seen;
+  logic               recent_rise;
+  logic               held_through_drain;
+  logic               drain_end;
 
   always_ff @(posedge clk) begin
-    if (clearing) begin
-      running <= clear_done & ~reset_request;
-      clearing <= ~clear_done | reset_request;
-      count <= 5'd1;
-    end else if (draining) begin
-      running <= 1'b0;
-      clearing <= drain_done;
-      count <= drain_done ? 5'd0 : count + 5'd1;
-    end else begin
-      running <= ~reset_request;
-      clearing <= 1'b0;
-      count <= 5'd0;
-    end
+    request_history <= {request_history[HISTORY-2:0], reset_request};
   end
 
-  assign rst = clearing;
-  assign quiesce = reset_request | ~running;
+  // rise k cycles ago
+  for (genvar k = 0; k < HISTORY - 1; k++) begin : g_rise
+    assign rise_seen[k] = request_history[k] & ~request_history[k+1];
+  end
+
+  assign recent_rise = |rise_seen;
+
+  // clear while a request that outlasted the drain is still present
+  assign held_through_drain = request_history[DRAIN_CYCLES-1] & reset_request;
+
+  // two clear cycles after the drain of every request
+  assign drain_end = rise_seen[DRAIN_CYCLES-1] | rise_seen[DRAIN_CYCLES];
+
+  assign rst = held_through_drain | drain_end;
+  assign quiesce = reset_request | recent_rise | rst;
 
 endmodule
