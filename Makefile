@@ -117,3 +117,16 @@ reset-xcheck:
 	@mkdir -p $(XCHECK_DIR)
 	@printf '%s\n' $(RTL_FILES) > $(XCHECK_DIR)/rtl.f
 	THREADS=$(THREADS) XCHECK_DIR=$(XCHECK_DIR) $(RESET_XCHECK) $(XCHECK_DIR)/rtl.f
+
+# CI after the flow through global placement: equivalence of its netlist with
+# scan held off, the early sign-off checks and the floorplan check
+.PHONY: equiv-place early check-floorplan
+equiv-place: ci-place
+	$(MAKE) equiv EQUIV_NAME=place EQUIV_NETLIST=$(CI_DIR)/tsu.v EQUIV_SCAN=1
+
+early: ci-place
+	signoff run signoff/tsu.toml --early $(CI_DIR)/tsu.def
+
+check-floorplan: ci-place
+	$(STAGE_ENV) TSU_UTILIZATION=$(TSU_UTILIZATION) DEF=$(CI_DIR)/tsu.def \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
