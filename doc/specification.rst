@@ -265,7 +265,9 @@ maximises ``s*(A*x + B*y)`` over the clipped rectangle, chosen per edge by
 the signs of ``s*A`` and ``s*B``. This needs one product per edge and column
 and one per edge and row, 18 products per eye, which the unit forms over a
 few cycles with a small set of 17 x 17-bit multipliers, then 27 sums per eye
-and their signs. It finishes within 8 cycles of beat 4.
+and their signs. It finishes 11 cycles after beat 4 reaches the port
+register, so the input takes a triangle at most every 18 cycles, inside the
+24 of the throughput target.
 
 Banks and read pipeline
 -----------------------

@@ -39,9 +39,11 @@ module tsu_allocator (
 
   // ------------------------------------------------------------ release registers
 
-  logic [1:0] release_pending;
-  logic [2:0] release_bank [2];
-  logic [5:0] release_index [2];
+  // The index is registered one-hot, so that it selects a count or an entry
+  // bit without a decoder and no flop drives the whole table.
+  logic [1:0]  release_pending;
+  logic [2:0]  release_bank [2];
+  logic [63:0] release_select [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -51,8 +53,8 @@ module tsu_allocator (
     end
     release_bank[0] <= release_bank0;
     release_bank[1] <= release_bank1;
-    release_index[0] <= release_index0;
-    release_index[1] <= release_index1;
+    release_select[0] <= 64'd1 << release_index0;
+    release_select[1] <= 64'd1 << release_index1;
   end
 
   logic [1:0] shared_release;
@@ -74,9 +76,16 @@ module tsu_allocator (
   logic       same_tag;
   logic [1:0] tag_release_ok;
 
-  assign count_at[0] = tag_count[release_index[0]];
-  assign count_at[1] = tag_count[release_index[1]];
-  assign same_tag = shared_release[0] & (release_index[0] == release_index[1]);
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      count_at[p] = 6'd0;
+      for (int t = 0; t < 64; t++) begin
+        count_at[p] = count_at[p] | (tag_count[t] & {6{release_select[p][t]}});
+      end
+    end
+  end
+
+  assign same_tag = shared_release[0] & (|(release_select[0] & release_select[1]));
   assign tag_release_ok[0] = shared_release[0] & (count_at[0] != 6'd0);
   assign tag_release_ok[1] = shared_release[1] & (same_tag ? (count_at[1] > 6'd1) : (count_at[1] != 6'd0));
 
@@ -86,7 +95,7 @@ module tsu_allocator (
   always_comb begin
     for (int t = 0; t < 64; t++) begin
       logic [1:0] decrement;
-      decrement = {1'b0, tag_release_ok[0] & (release_index[0] == 6'(t))} + {1'b0, tag_release_ok[1] & (release_index[1] == 6'(t))};
+      decrement = {1'b0, tag_release_ok[0] & release_select[0][t]} + {1'b0, tag_release_ok[1] & release_select[1][t]};
       if (rst) begin
         tag_count_next[t] = 6'd0;
       end else if (reserve & (reserve_tag == 6'(t))) begin
@@ -112,9 +121,19 @@ module tsu_allocator (
   logic        same_entry;
   logic [5:0]  entry_next [2];
 
-  assign same_entry = entry_release[0] & (release_eye[0] == release_eye[1]) & (release_index[0] == release_index[1]);
-  assign entry_release_ok[0] = entry_release[0] & allocated[release_eye[0]][release_index[0]];
-  assign entry_release_ok[1] = entry_release[1] & allocated[release_eye[1]][release_index[1]] & ~same_entry;
+  logic [1:0] allocated_at [2];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int e = 0; e < 2; e++) begin
+        allocated_at[p][e] = |(allocated[e] & release_select[p]);
+      end
+    end
+  end
+
+  assign same_entry = entry_release[0] & (release_eye[0] == release_eye[1]) & (|(release_select[0] & release_select[1]));
+  assign entry_release_ok[0] = entry_release[0] & allocated_at[0][release_eye[0]];
+  assign entry_release_ok[1] = entry_release[1] & allocated_at[1][release_eye[1]] & ~same_entry;
 
   for (genvar e = 0; e < 2; e++) begin : g_eye
     logic [63:0] taken;
@@ -130,10 +149,10 @@ module tsu_allocator (
         taken[entry_next[e]] = 1'b1;
       end
       if (entry_release_ok[0] & (release_eye[0] == 1'(e))) begin
-        freed[release_index[0]] = 1'b1;
+        freed = freed | release_select[0];
       end
       if (entry_release_ok[1] & (release_eye[1] == 1'(e))) begin
-        freed[release_index[1]] = 1'b1;
+        freed = freed | release_select[1];
       end
     end
 

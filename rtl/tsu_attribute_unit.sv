@@ -12,6 +12,7 @@ module tsu_attribute_unit (
 
   input  logic [255:0] port_data,
   input  logic [5:0]   beat,
+  input  logic         position_next,
   input  logic         reserve,
   input  logic [5:0]   reserve_tag,
 
@@ -60,21 +61,27 @@ module tsu_attribute_unit (
   end
 
   // subtractors
-  logic        position_beat;
+  //
+  // A position beat takes z and 1/w of beat 0 as its second operand. The
+  // select is registered from the decoded next beat, one copy per half word,
+  // so that it reaches the operand muxes straight from a flop.
+  logic [7:0]  position_pick;
   logic [31:0] subtrahend [8];
   logic [31:0] difference [8];
 
-  assign position_beat = beat[2] | beat[4];
+  always_ff @(posedge clk) begin
+    position_pick <= {8{position_next}};
+  end
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       subtrahend[k] = attributes0[32 * k +: 32];
     end
-    if (position_beat) begin
-      subtrahend[1] = vertex0[31:0];
-      subtrahend[2] = vertex0[63:32];
-      subtrahend[4] = vertex0[95:64];
-      subtrahend[5] = vertex0[127:96];
+    for (int h = 0; h < 2; h++) begin
+      subtrahend[1][16 * h +: 16] = position_pick[h] ? vertex0[16 * h +: 16] : attributes0[32 + 16 * h +: 16];
+      subtrahend[2][16 * h +: 16] = position_pick[h + 2] ? vertex0[32 + 16 * h +: 16] : attributes0[64 + 16 * h +: 16];
+      subtrahend[4][16 * h +: 16] = position_pick[h + 4] ? vertex0[64 + 16 * h +: 16] : attributes0[128 + 16 * h +: 16];
+      subtrahend[5][16 * h +: 16] = position_pick[h + 6] ? vertex0[96 + 16 * h +: 16] : attributes0[160 + 16 * h +: 16];
     end
   end
 

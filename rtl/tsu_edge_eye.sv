@@ -1,23 +1,29 @@
 // Edge equations, determinant and exact region coverage of one eye
 //
-// Edge 2 (vertices 0 and 1) and its constant are formed after beat 2, edges 0
-// and 1 and the determinant after beat 4. The coverage test then tests one
-// corner per edge and region: six multipliers form the nine A*x and nine B*y
-// products of the chosen corners over three cycles, one column and one row
-// per cycle, and the 27 edge sums are signed in one stage.
+// Multiplier operands are registered, and each multiplier leaves a carry-save
+// pair that the next cycle sums. Edge 2 and its constant come from beat 2,
+// edges 0 and 1 from beat 4, and the determinant is the sum of the three
+// constants a cycle after them. The coverage test takes one corner per edge
+// and region: the multipliers form the A*x and B*y products of one column and
+// one row per cycle, the next cycle adds the constants, and the 27 edge sums
+// of a region are signed in one stage.
 module tsu_edge_eye (
   input  logic               clk,
   input  logic               scan_en,
 
-  // beats in the port register and the coverage schedule
+  // beats, the decoded next beat and the coverage schedule
   input  logic               beat0,
   input  logic               beat2,
   input  logic               beat4,
+  input  logic               beat2_next,
+  input  logic               beat4_next,
   input  logic               stage_edge2,
-  input  logic [7:1]         stage,
+  input  logic [10:1]        stage,
   input  logic signed [15:0] position_x,
   input  logic signed [15:0] position_y,
-  input  logic [127:0]       bounds,
+  input  logic               set,
+  input  logic [127:0]       bounds_set0,
+  input  logic [127:0]       bounds_set1,
 
   output logic [200:0]       edges,
   output logic [34:0]        det,
@@ -109,13 +115,20 @@ module tsu_edge_eye (
 
   // ------------------------------------------------------------ region bounds
 
+  // One copy of the set flag per 16-bit field keeps the select fanout low.
+  // The set is loaded when the triangle opens, long before the bounds are read.
+  logic [7:0]         set_copy;
   logic signed [15:0] col [4];
   logic signed [15:0] row [4];
 
+  always_ff @(posedge clk) begin
+    set_copy <= {8{set}};
+  end
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      col[i] = bounds[16 * i +: 16];
-      row[i] = bounds[64 + 16 * i +: 16];
+      col[i] = set_copy[i] ? bounds_set1[16 * i +: 16] : bounds_set0[16 * i +: 16];
+      row[i] = set_copy[i + 4] ? bounds_set1[64 + 16 * i +: 16] : bounds_set0[64 + 16 * i +: 16];
     end
   end
 
@@ -133,110 +146,135 @@ module tsu_edge_eye (
   logic [2:0]         col_overlap_next;
   logic [2:0]         row_overlap_next;
 
+  // the upper corner is the last position inside the region, col[c+1] - 1
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       x_low_next[i] = (col[i] > x_min) ? col[i] : x_min;
-      x_high_next[i] = (col[i + 1] < x_max) ? col[i + 1] : x_max;
+      x_high_next[i] = (col[i + 1] <= x_max) ? col[i + 1] - 16'sd1 : x_max;
       y_low_next[i] = (row[i] > y_min) ? row[i] : y_min;
-      y_high_next[i] = (row[i + 1] < y_max) ? row[i + 1] : y_max;
+      y_high_next[i] = (row[i + 1] <= y_max) ? row[i + 1] - 16'sd1 : y_max;
       col_overlap_next[i] = (col[i] < col[i + 1]) & (col[i] <= x_max) & (col[i + 1] > x_min);
       row_overlap_next[i] = (row[i] < row[i + 1]) & (row[i] <= y_max) & (row[i + 1] > y_min);
     end
   end
 
-  // ------------------------------------------------------------ multipliers
+  // ------------------------------------------------------------ operand registers
 
-  logic signed [16:0] multiplicand [6];
-  logic signed [15:0] multiplier [6];
-  logic signed [24:0] partial_low [6];
-  logic signed [24:0] partial_high [6];
-  logic               corner_high [6];
-  logic signed [15:0] corner [6];
+  // Beat picks, by bit: multiplicands x0 into 0 (beat 2), x1 into 0, position
+  // x into 1, position x into 2 and x0 into 3; multipliers position y into 0,
+  // y0 into 1 (beat 2), y1 into 1, y0 into 2 and position y into 3. Group
+  // picks take the corners of one column and row, and corner_high tells which
+  // corner of each group. Every pick is a register with at most 17 loads.
+  logic [4:0] multiplicand_pick;
+  logic [4:0] multiplier_pick;
+  logic [3:0] coefficient_pick;
+  logic [2:0] group_pick [6];
+  logic [2:0] corner_high [6];
 
-  // corner maximising s*(A*x + B*y): the high side when A (or B) has the sign of det
-  always_comb begin
-    corner_high[0] = a0[16] == det[34];
-    corner_high[1] = a1[16] == det[34];
-    corner_high[2] = a2[16] == det[34];
-    corner_high[3] = b0[16] == det[34];
-    corner_high[4] = b1[16] == det[34];
-    corner_high[5] = b2[16] == det[34];
-    for (int k = 0; k < 3; k++) begin
-      corner[k] = 16'd0;
-      corner[k + 3] = 16'd0;
-      for (int g = 0; g < 3; g++) begin
-        if (stage[g + 2]) begin
-          corner[k] = corner_high[k] ? x_high[g] : x_low[g];
-          corner[k + 3] = corner_high[k + 3] ? y_high[g] : y_low[g];
-        end
-      end
+  always_ff @(posedge clk) begin
+    multiplicand_pick <= {beat4_next, beat4_next, beat2_next | beat4_next, beat4_next, beat2_next};
+    multiplier_pick <= {beat4_next, beat4_next, beat4_next, beat2_next, beat2_next | beat4_next};
+    coefficient_pick <= {~beat4_next, ~beat4_next, ~(beat2_next | beat4_next), ~(beat2_next | beat4_next)};
+    for (int i = 0; i < 6; i++) begin
+      group_pick[i] <= stage[5:3];
     end
   end
 
-  // operands: edge constants after beats 2 and 4, then the corner products
+  function automatic logic [16:0] pick17(input logic select, input logic [16:0] value);
+    return value & {17{select}};
+  endfunction
+
+  function automatic logic [15:0] pick16(input logic select, input logic [15:0] value);
+    return value & {16{select}};
+  endfunction
+
+  // C2 = x0*y1 - x1*y0 after beat 2, C0 = x1*y2 - x2*y1 and C1 = x2*y0 - x0*y2 after beat 4
+  logic signed [16:0] multiplicand_next [4];
+  logic signed [15:0] multiplier_next [6];
+  logic signed [15:0] corner_low [6][3];
+  logic signed [15:0] corner_top [6][3];
+
   always_comb begin
-    multiplicand[0] = beat2 ? 17'(x0) : (beat4 ? 17'(x1) : a0);
-    multiplier[0] = (beat2 | beat4) ? position_y : corner[0];
-    multiplicand[1] = (beat2 | beat4) ? 17'(position_x) : a1;
-    multiplier[1] = beat2 ? y0 : (beat4 ? y1 : corner[1]);
-    multiplicand[2] = beat4 ? 17'(position_x) : a2;
-    multiplier[2] = beat4 ? y0 : corner[2];
-    multiplicand[3] = beat4 ? 17'(x0) : b0;
-    multiplier[3] = beat4 ? position_y : corner[3];
-    multiplicand[4] = b1;
-    multiplier[4] = corner[4];
-    multiplicand[5] = b2;
-    multiplier[5] = corner[5];
+    multiplicand_next[0] = pick17(multiplicand_pick[0], 17'(x0)) | pick17(multiplicand_pick[1], 17'(x1)) | pick17(coefficient_pick[0], a0);
+    multiplicand_next[1] = pick17(multiplicand_pick[2], 17'(position_x)) | pick17(coefficient_pick[1], a1);
+    multiplicand_next[2] = pick17(multiplicand_pick[3], 17'(position_x)) | pick17(coefficient_pick[2], a2);
+    multiplicand_next[3] = pick17(multiplicand_pick[4], 17'(x0)) | pick17(coefficient_pick[3], b0);
+
+    for (int g = 0; g < 3; g++) begin
+      for (int i = 0; i < 3; i++) begin
+        corner_low[i][g] = x_low[g];
+        corner_top[i][g] = x_high[g];
+        corner_low[i + 3][g] = y_low[g];
+        corner_top[i + 3][g] = y_high[g];
+      end
+    end
+    for (int i = 0; i < 6; i++) begin
+      multiplier_next[i] = 16'd0;
+      for (int g = 0; g < 3; g++) begin
+        multiplier_next[i] = multiplier_next[i] | pick16(group_pick[i][g], corner_high[i][g] ? corner_top[i][g] : corner_low[i][g]);
+      end
+    end
+    multiplier_next[0] = multiplier_next[0] | pick16(multiplier_pick[0], position_y);
+    multiplier_next[1] = multiplier_next[1] | pick16(multiplier_pick[1], y0) | pick16(multiplier_pick[2], y1);
+    multiplier_next[2] = multiplier_next[2] | pick16(multiplier_pick[3], y0);
+    multiplier_next[3] = multiplier_next[3] | pick16(multiplier_pick[4], position_y);
   end
+
+  logic signed [16:0] multiplicand [6];
+  logic signed [15:0] multiplier [6];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      multiplicand[i] <= multiplicand_next[i];
+    end
+    multiplier <= multiplier_next;
+  end
+
+  // the last two multipliers only ever take B1 and B2
+  assign multiplicand[4] = b1;
+  assign multiplicand[5] = b2;
+
+  // ------------------------------------------------------------ multipliers
+
+  logic [32:0]  product_sum [6];
+  logic [32:1]  product_carry [6];
 
   for (genvar i = 0; i < 6; i++) begin : g_multiplier
     tsu_edge_multiplier u_multiplier (
       .clk(clk),
       .multiplicand(multiplicand[i]),
       .multiplier(multiplier[i]),
-      .partial_low(partial_low[i]),
-      .partial_high(partial_high[i])
+      .sum(product_sum[i]),
+      .carry(product_carry[i])
     );
-  end
-
-  // products as 35-bit terms, high partial shifted by a byte
-  logic signed [34:0] term_low [6];
-  logic signed [34:0] term_high [6];
-
-  always_comb begin
-    for (int i = 0; i < 6; i++) begin
-      term_low[i] = 35'(partial_low[i]);
-      term_high[i] = 35'(partial_high[i]) <<< 8;
-    end
   end
 
   // ------------------------------------------------------------ edge constants
 
+  // difference of two carry-save products, whose biases cancel
+  function automatic logic [32:0] product_difference(input logic [32:0] sum_a, input logic [32:1] carry_a,
+                                                     input logic [32:0] sum_b, input logic [32:1] carry_b);
+    return sum_a + {carry_a, 1'b0} + ~sum_b + ~{carry_b, 1'b0} + 33'd2;
+  endfunction
+
   logic signed [32:0] c0;
   logic signed [32:0] c1;
   logic signed [32:0] c2;
-  logic signed [34:0] pair01_sum;
-  logic signed [34:0] pair23_sum;
-  logic signed [34:0] det_sum;
   logic               clk_edge2;
   logic               clk_edges;
-
-  // multipliers 0 and 1 give C2 after beat 2 and C0 after beat 4
-  assign pair01_sum = term_high[0] + term_low[0] - term_high[1] - term_low[1];
-  assign pair23_sum = term_high[2] + term_low[2] - term_high[3] - term_low[3];
-  assign det_sum = term_high[0] + term_low[0] - term_high[1] - term_low[1] + term_high[2] + term_low[2] - term_high[3] - term_low[3] + 35'(c2);
+  logic               clk_constants;
+  logic               clk_det;
 
   tsu_clock_gate u_gate_edge2 (.clk(clk), .enable(stage_edge2), .scan_en(scan_en), .gated_clk(clk_edge2));
   tsu_clock_gate u_gate_edges (.clk(clk), .enable(stage[1]), .scan_en(scan_en), .gated_clk(clk_edges));
+  tsu_clock_gate u_gate_constants (.clk(clk), .enable(stage[2]), .scan_en(scan_en), .gated_clk(clk_constants));
+  tsu_clock_gate u_gate_det (.clk(clk), .enable(stage[3]), .scan_en(scan_en), .gated_clk(clk_det));
 
   always_ff @(posedge clk_edge2) begin
-    c2 <= pair01_sum[32:0];
+    c2 <= product_difference(product_sum[0], product_carry[0], product_sum[1], product_carry[1]);
   end
 
   always_ff @(posedge clk_edges) begin
-    c0 <= pair01_sum[32:0];
-    c1 <= pair23_sum[32:0];
-    det <= det_sum;
     for (int i = 0; i < 3; i++) begin
       x_low[i] <= x_low_next[i];
       x_high[i] <= x_high_next[i];
@@ -245,6 +283,30 @@ module tsu_edge_eye (
     end
     col_overlap <= col_overlap_next;
     row_overlap <= row_overlap_next;
+  end
+
+  always_ff @(posedge clk_constants) begin
+    c0 <= product_difference(product_sum[0], product_carry[0], product_sum[1], product_carry[1]);
+    c1 <= product_difference(product_sum[2], product_carry[2], product_sum[3], product_carry[3]);
+  end
+
+  // determinant, its sign for the corner sums and the mask, and the corner
+  // that maximises s*(A*x + B*y): high when A (or B) has the sign of det
+  logic [34:0] det_next;
+  logic [5:0]  coefficient_sign;
+  logic        negative;
+  logic [2:0]  negative_row;
+
+  assign det_next = 35'(c0) + 35'(c1) + 35'(c2);
+  assign coefficient_sign = {b2[16], b1[16], b0[16], a2[16], a1[16], a0[16]};
+  assign negative = det[34];
+
+  always_ff @(posedge clk_det) begin
+    det <= det_next;
+    negative_row <= {3{det_next[34]}};
+    for (int i = 0; i < 6; i++) begin
+      corner_high[i] <= {3{coefficient_sign[i] == det_next[34]}};
+    end
   end
 
   assign edges = {c2, b2, a2, c1, b1, a1, c0, b0, a0};
@@ -280,24 +342,22 @@ module tsu_edge_eye (
 
   // ------------------------------------------------------------ corner sums
 
-  // Both terms are multiplied by the sign s of det, so an edge excludes a
-  // region when their sum is negative: u = s*(A*x + C) and v = s*(B*y).
-  logic               negate;
-  logic [34:0]        flip;
+  // u = A*x + C and v = B*y for one column and row per cycle. With a negative
+  // det, u is one less, so that the sign of u + v, inverted, tells s*(u + v) < 0.
+  // The product bias less one is a constant, and the one comes back for a
+  // positive det in the free low bit of the carry vector.
   logic signed [32:0] edge_constant [3];
-  logic signed [34:0] u_next [3];
-  logic signed [34:0] v_next [3];
+  logic [33:0]        u_next [3];
+  logic [31:0]        v_next [3];
 
-  assign negate = det[34];
-  assign flip = {35{negate}};
   assign edge_constant[0] = c0;
   assign edge_constant[1] = c1;
   assign edge_constant[2] = c2;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      u_next[k] = (term_high[k] ^ flip) + (term_low[k] ^ flip) + (35'(edge_constant[k]) ^ flip) + 35'({negate, negate});
-      v_next[k] = (term_high[k + 3] ^ flip) + (term_low[k + 3] ^ flip) + 35'({negate, 1'b0});
+      u_next[k] = 34'(product_sum[k]) + 34'({product_carry[k], ~negative}) + 34'(edge_constant[k]) + 34'h3_5555_FFFF;
+      v_next[k] = product_sum[k + 3][31:0] + {product_carry[k + 3][31:1], 1'b0} + 32'h5556_0000;
     end
   end
 
@@ -309,12 +369,12 @@ module tsu_edge_eye (
     logic signed [31:0] v_group [3];
     logic               clk_group;
 
-    tsu_clock_gate u_gate_group (.clk(clk), .enable(stage[g + 3]), .scan_en(scan_en), .gated_clk(clk_group));
+    tsu_clock_gate u_gate_group (.clk(clk), .enable(stage[g + 6]), .scan_en(scan_en), .gated_clk(clk_group));
 
     always_ff @(posedge clk_group) begin
       for (int k = 0; k < 3; k++) begin
-        u_group[k] <= u_next[k][33:0];
-        v_group[k] <= v_next[k][31:0];
+        u_group[k] <= u_next[k];
+        v_group[k] <= v_next[k];
       end
     end
 
@@ -339,14 +399,14 @@ module tsu_edge_eye (
         outside = 1'b0;
         for (int k = 0; k < 3; k++) begin
           edge_sum = 35'(u[k][c]) + 35'(v[k][r]);
-          outside = outside | edge_sum[34];
+          outside = outside | (edge_sum[34] ^ negative_row[r]);
         end
         mask_next[3 * r + c] = col_overlap[c] & row_overlap[r] & ~outside;
       end
     end
   end
 
-  tsu_clock_gate u_gate_mask (.clk(clk), .enable(stage[6]), .scan_en(scan_en), .gated_clk(clk_mask));
+  tsu_clock_gate u_gate_mask (.clk(clk), .enable(stage[9]), .scan_en(scan_en), .gated_clk(clk_mask));
 
   always_ff @(posedge clk_mask) begin
     covered <= mask_next;
@@ -365,7 +425,7 @@ module tsu_edge_eye (
     end
   end
 
-  tsu_clock_gate u_gate_count (.clk(clk), .enable(stage[7]), .scan_en(scan_en), .gated_clk(clk_count));
+  tsu_clock_gate u_gate_count (.clk(clk), .enable(stage[10]), .scan_en(scan_en), .gated_clk(clk_count));
 
   always_ff @(posedge clk_count) begin
     kept <= kept_next;

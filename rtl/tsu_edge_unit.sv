@@ -1,8 +1,8 @@
 // Edge unit: both eyes' edges, determinants and coverage before the last beat
 //
 // The schedule runs from beat 4 in the port register (stage 1 is the next
-// cycle) to stage 7, where the kept eyes and their region counts are
-// registered, so coverage is known 8 cycles after beat 4. A new beat 0 stops
+// cycle) to stage 10, where the kept eyes and their region counts are
+// registered, so coverage is known 11 cycles after beat 4. A new beat 0 stops
 // the schedule of the triangle before it.
 module tsu_edge_unit (
   input  logic         clk,
@@ -12,6 +12,8 @@ module tsu_edge_unit (
   input  logic         beat0,
   input  logic         beat2,
   input  logic         beat4,
+  input  logic         beat2_next,
+  input  logic         beat4_next,
   input  logic [255:0] port_data,
   input  logic         set,
   input  logic [511:0] region_bounds,
@@ -34,23 +36,26 @@ module tsu_edge_unit (
 );
 
   // schedule
-  logic       stage_edge2;
-  logic [7:1] stage;
+  logic [1:0]  edge2_delay;
+  logic        stage_edge2;
+  logic [10:1] stage;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_edge2 <= 1'b0;
-      stage <= 7'd0;
+      edge2_delay <= 2'd0;
+      stage <= 10'd0;
       done <= 1'b0;
     end else begin
-      stage_edge2 <= beat2;
+      edge2_delay <= {edge2_delay[0], beat2};
       stage[1] <= beat4 & ~beat0;
-      for (int i = 2; i < 8; i++) begin
+      for (int i = 2; i < 11; i++) begin
         stage[i] <= stage[i - 1] & ~beat0;
       end
-      done <= ~beat0 & (done | stage[7]);
+      done <= ~beat0 & (done | stage[10]);
     end
   end
+
+  assign stage_edge2 = edge2_delay[1];
 
   // eyes
   logic [34:0] det [2];
@@ -72,11 +77,15 @@ module tsu_edge_unit (
       .beat0(beat0),
       .beat2(beat2),
       .beat4(beat4),
+      .beat2_next(beat2_next),
+      .beat4_next(beat4_next),
       .stage_edge2(stage_edge2),
       .stage(stage),
       .position_x(port_data[96 * e +: 16]),
       .position_y(port_data[96 * e + 16 +: 16]),
-      .bounds(region_bounds[128 * (2 * int'(set) + e) +: 128]),
+      .set(set),
+      .bounds_set0(region_bounds[128 * e +: 128]),
+      .bounds_set1(region_bounds[256 + 128 * e +: 128]),
       .edges(edges[e]),
       .det(det[e]),
       .mask(mask[e]),
@@ -102,7 +111,16 @@ module tsu_edge_unit (
   assign edges0 = edges[0];
   assign edges1 = edges[1];
   assign det_negative = {det[1][34], det[0][34]};
-  assign det_first = kept_eye[0] ? det[0] : det[1];
+  // Two copies of eye 0's kept flag split the det_first select. They trail
+  // kept by a cycle, which is before any acceptance can read det_first.
+  logic [1:0] first_copy;
+
+  always_ff @(posedge clk) begin
+    first_copy <= {2{kept_eye[0]}};
+  end
+
+  assign det_first[17:0] = first_copy[0] ? det[0][17:0] : det[1][17:0];
+  assign det_first[34:18] = first_copy[1] ? det[0][34:18] : det[1][34:18];
   assign det_second = det[1];
   assign position0 = {dy2_float[0], dx2_float[0], dy1_float[0], dx1_float[0], y0_float[0], x0_float[0]};
   assign position1 = {dy2_float[1], dx2_float[1], dy1_float[1], dx1_float[1], y0_float[1], x0_float[1]};

@@ -75,9 +75,7 @@ module tsu_input_stage (
   logic [2:0] pin_count_next;
 
   always_comb begin
-    if (!pin_accept) begin
-      pin_count_next = pin_count;
-    end else if (in_first) begin
+    if (in_first) begin
       pin_count_next = 3'd1;
     end else if ((pin_count == 3'd0) | (pin_count == 3'd5)) begin
       pin_count_next = 3'd0;
@@ -86,7 +84,11 @@ module tsu_input_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic clk_pin;
+
+  tsu_clock_gate u_gate_pin (.clk(clk), .enable(rst | pin_accept), .scan_en(scan_en), .gated_clk(clk_pin));
+
+  always_ff @(posedge clk_pin) begin
     if (rst) begin
       pin_count <= 3'd0;
     end else begin
@@ -96,15 +98,20 @@ module tsu_input_stage (
 
   // port registers: data, frame flag and the decoded beat of an open triangle
   logic [255:0] port_data;
+  logic [5:0]   beat_next;
   logic [5:0]   beat;
   logic         beat0_hold;
 
+  always_comb begin
+    beat_next[0] = pin_accept & in_first;
+    for (int k = 1; k < 6; k++) begin
+      beat_next[k] = pin_accept & ~in_first & (pin_count == 3'(k));
+    end
+  end
+
   always_ff @(posedge clk) begin
     port_data <= in_data;
-    beat[0] <= pin_accept & in_first;
-    for (int k = 1; k < 6; k++) begin
-      beat[k] <= pin_accept & ~in_first & (pin_count == 3'(k));
-    end
+    beat <= beat_next;
     beat0_hold <= pin_accept & frame_hold;
   end
 
@@ -260,6 +267,8 @@ module tsu_input_stage (
     .beat0(beat[0]),
     .beat2(beat[2]),
     .beat4(beat[4]),
+    .beat2_next(beat_next[2]),
+    .beat4_next(beat_next[4]),
     .port_data(port_data),
     .set(triangle_set),
     .region_bounds(region_bounds),
@@ -288,6 +297,7 @@ module tsu_input_stage (
     .scan_en(scan_en),
     .port_data(port_data),
     .beat(beat),
+    .position_next(beat_next[2] | beat_next[4]),
     .reserve(accepted),
     .reserve_tag(tag_at_accept),
     .eye_constants0(eye_constants0),

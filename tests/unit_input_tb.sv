@@ -469,9 +469,9 @@ module unit_input_tb;
         if (!(col[s][e][c] < col[s][e][c + 1] && row[s][e][r] < row[s][e][r + 1])) continue;
         if (!(col[s][e][c] <= x_max && col[s][e][c + 1] > x_min && row[s][e][r] <= y_max && row[s][e][r + 1] > y_min)) continue;
         cx[0] = col[s][e][c] > x_min ? col[s][e][c] : x_min;
-        cx[1] = col[s][e][c + 1] < x_max ? col[s][e][c + 1] : x_max;
+        cx[1] = col[s][e][c + 1] - 1 < x_max ? col[s][e][c + 1] - 1 : x_max;
         cy[0] = row[s][e][r] > y_min ? row[s][e][r] : y_min;
-        cy[1] = row[s][e][r + 1] < y_max ? row[s][e][r + 1] : y_max;
+        cy[1] = row[s][e][r + 1] - 1 < y_max ? row[s][e][r + 1] - 1 : y_max;
         outside = 1'b0;
         for (int k = 0; k < 3; k++) begin
           bit all_negative;
@@ -699,14 +699,16 @@ module unit_input_tb;
     check("frame: triangle accepted", 768'(accepts), 768'd1);
     check_triangle("small triangle", 1);
 
-    // ---- review case: boundaries 600 and 1400 on a 2000 x 2000 view
+    // ---- half view: boundaries 600 and 1400 on a 2000 x 2000 view
+    // The diagonal meets regions 3 and 7 (1 and 5 in eye 1) only at a corner
+    // just past their last position, so they are not covered.
     set_pixels(0, 0, 0, 2000, 0, 2000, 2000);
-    set_pixels(1, 0, 0, 2000, 0, 2000, 2000);
+    set_pixels(1, 0, 0, 2000, 2000, 0, 2000);
     send_triangle(1'b0);
-    check_triangle("review case", 1);
-    check("review case regions", 768'(got_mask0), 768'(9'b110_111_111));
-    check("review case eight regions", 768'(popcount9(got_mask1)), 768'd8);
-    check("review case coverage within 8 cycles of beat 4", 768'(beat_cycle[5] - beat_cycle[4] <= 10), 768'd1);
+    check_triangle("half view", 1);
+    check("half view regions below the diagonal", 768'(got_mask0), 768'(9'b100_110_111));
+    check("half view regions above the diagonal", 768'(got_mask1), 768'(9'b111_011_001));
+    check("half view coverage within 11 cycles of beat 4", 768'(beat_cycle[5] - beat_cycle[4] <= 13), 768'd1);
 
     // ---- the model's coverage cases, mirrored in eye 1
     set_pixels(0, 0, 0, 2000, 100, 100, 0);
@@ -720,6 +722,17 @@ module unit_input_tb;
     send_triangle(1'b0);
     check_triangle("strip both orientations", 1);
     check("strip regions", 768'(got_mask0), 768'(9'b000_110_010));
+
+    // ---- an edge through the last corner of regions 3 and 7, both orientations
+    // The diagonal y = x + 1 meets (9599, 9600) and (22399, 22400) exactly, so
+    // those regions are covered, with det negative in eye 0 and positive in eye 1.
+    set_vertices(0, 0, 1, 31999, 32000, 31999, 1);
+    set_vertices(1, 0, 1, 31999, 1, 31999, 32000);
+    send_triangle(1'b0);
+    check_triangle("corner on the edge", 1);
+    check("corner on the edge, negative det", 768'(got_mask0), 768'(9'b110_111_111));
+    check("corner on the edge, positive det", 768'(got_mask1), 768'(9'b110_111_111));
+    check("corner on the edge det signs", 768'(got_det_negative), 768'(2'b01));
 
     // ---- no region in eye 0, eye 1 first
     set_pixels(0, -20, 10, -10, 10, -10, 20);
