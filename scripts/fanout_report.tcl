@@ -64,7 +64,8 @@ if {[llength $failures]} {
 }
 close $report
 
-if {[llength $failures]} {
+set fanout_report_failed [llength $failures]
+if {[llength $failures] && ![info exists report_keep_going]} {
     puts "fanout report: [llength $failures] failures, see $fanout_report_file"
     exit 1
 }

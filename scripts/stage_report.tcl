@@ -44,13 +44,23 @@ foreach {stage patterns} $plane_stages {
         lappend failures "$stage: no register matches $patterns"
         continue
     }
-    set path_end [lindex [find_timing_paths -path_delay max -to $ends -group_path_count 1] 0]
-    if {$path_end eq ""} {
+    # Gated and ungated registers have different required times, so the
+    # longest path is sought among the worst few hundred, not by slack alone.
+    set path_ends [find_timing_paths -path_delay max -to $ends -group_path_count 400 -endpoint_path_count 1]
+    if {![llength $path_ends]} {
         lappend failures "$stage: no timed path"
         continue
     }
-    set delay_ps [expr {([$path_end data_arrival_time] - [$path_end source_clk_latency]) * 1e12}]
-    lappend rows [list $stage $delay_ps [get_full_name [$path_end pin]] [llength $ends]]
+    set delay_ps 0.0
+    set endpoint ""
+    foreach path_end $path_ends {
+        set delay [expr {([$path_end data_arrival_time] - [$path_end source_clk_latency]) * 1e12}]
+        if {$delay > $delay_ps} {
+            set delay_ps $delay
+            set endpoint [get_full_name [$path_end pin]]
+        }
+    }
+    lappend rows [list $stage $delay_ps $endpoint [llength $ends]]
 }
 
 set slowest 0.0
@@ -81,7 +91,8 @@ if {[llength $failures]} {
 }
 close $report
 
-if {[llength $failures]} {
+set stage_report_failed [llength $failures]
+if {[llength $failures] && ![info exists report_keep_going]} {
     puts "stage report: [llength $failures] failures, see $stage_report_file"
     exit 1
 }
