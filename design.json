@@ -66,7 +66,14 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=regions"
+   "+test=regions",
+   "+test=reads",
+   "+test=alloc",
+   "+test=resets",
+   "+test=apb_phases",
+   "+test=frames",
+   "+test=degenerate",
+   "+test=apb"
   ],
   "timescale": "1ns/1ps"
  },

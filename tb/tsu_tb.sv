@@ -33,6 +33,7 @@ module tsu_tb;
   localparam logic [7:0] OP_CHECK_BLOCKED = 8'h12;
   localparam logic [7:0] OP_READ_PAIR = 8'h13;
   localparam logic [7:0] OP_READ_VS_WRITE = 8'h14;
+  localparam logic [7:0] OP_FLOOD = 8'h15;
   localparam logic [7:0] OP_WAIT_RESET = 8'h18;
   localparam logic [7:0] OP_POLL_BUSY = 8'h19;
   localparam logic [7:0] OP_WAIT_HELD = 8'h1A;
@@ -155,6 +156,14 @@ module tsu_tb;
   always @(posedge clk) cycle <= cycle + 1;
   always @(posedge pclk) pcycle <= pcycle + 1;
 
+  // lost clock edges, which would shift every cycle count
+  realtime last_rise = -1.0;
+  always @(posedge clk) begin
+    if (last_rise >= 0.0 && $realtime - last_rise > 1.5 * period_ns)
+      fail($sformatf("clk edge missing before %0t", $realtime));
+    last_rise = $realtime;
+  end
+
   // error reporting
   int errors = 0;
   bit trace = 1'b0;
@@ -179,8 +188,11 @@ module tsu_tb;
     logic frame;
     logic last;
     logic gated;
+    logic prompt;
+    int hold_for;
     int beat;
     int tri_id;
+    int waited;
   } beat_t;
 
   beat_t beat_queue[$];
@@ -192,11 +204,13 @@ module tsu_tb;
   longint last_beat_cycle = 0;
   int last_beat_count = 0;
   bit beat5_waiting = 1'b0;
-  longint waiting_t4 = 0;
+  bit token_open = 1'b0;
+  bit prompt_open = 1'b0;
+  int hold_open = -1;
+  longint last_descriptor_of[int];
 
-  // triangles seen at beat 4, for the shared-write window
-  longint window_start[$];
-  longint window_end[$];
+  // triangles that reserve a tag, from the expected records
+  bit tri_reserves[int];
 
   // throughput slots
   longint measure_cycle[4][2];
@@ -237,6 +251,9 @@ module tsu_tb;
     bit counted;
     bit extra_release;
     longint accept_cycle;
+    longint first_arbitration;
+    int lost;
+    longint win_cycle;
     int port;
   endclass
 
@@ -250,9 +267,17 @@ module tsu_tb;
   bit hold_jobs = 1'b0;
   int stall_percent = 0;
   int max_read_latency = 0;
-  int figure_read_latency = -1;
-  longint last_accept[2][8];
-  longint eye_write_cycle[4][$];
+
+  // bank arbitration as the read ports' text gives it, two cycles behind the ports
+  ReadRequest arbiter_queue[2][$];
+  longint arbiter_cycle = 0;
+  bit turn = 1'b0;
+  longint eye_write_arbitration[2][$];
+  longint shared_write_arbitration[$];
+  int conflicts_seen = 0;
+  int write_decided_seen = 0;
+  int write_losses_seen = 0;
+  int head_waits_seen = 0;
   int alt_choice[int];
 
   // allocation scoreboard
@@ -379,6 +404,9 @@ module tsu_tb;
     entry = int'(word[211:206]);
     tag = int'(word[217:212]);
 
+    if (index == count - 1)
+      last_descriptor_of[tri_id] = cycle;
+
     if ((word & desc_mask()) != expect_mem[at + 1])
       fail($sformatf("triangle %0d descriptor %0d: got %h, expected %h (entry and tag masked)",
                      tri_id, index, word & desc_mask(), expect_mem[at + 1]));
@@ -432,8 +460,7 @@ module tsu_tb;
       end
     entry_live[eye][entry] = 1'b1;
     entry_free_from[eye][entry] = -1;
-    eye_write_cycle[2 * eye].push_back(cycle - 1);
-    eye_write_cycle[2 * eye + 1].push_back(cycle - 1);
+    eye_write_arbitration[eye].push_back(cycle - 2);
 
     job = new();
     job.eye = eye;
@@ -574,29 +601,84 @@ module tsu_tb;
 
   // responses
 
-  function automatic bit shared_write_possible(longint arbitration);
-    for (int i = 0; i < window_start.size(); i++)
-      if (window_start[i] <= arbitration && (window_end[i] < 0 || arbitration <= window_end[i]))
-        return 1'b1;
-    if (beat5_waiting && waiting_t4 + 1 <= arbitration)
-      return 1'b1;
-    return 1'b0;
-  endfunction
-
-  function automatic bit conflict_possible(ReadRequest request);
-    longint arbitration;
-    arbitration = request.accept_cycle + 1;
-    if (request.bank == 7)
-      return 1'b0;
-    if (last_accept[1 - request.port][request.bank] >= request.accept_cycle - 3)
-      return 1'b1;
-    if (request.bank >= 3) begin
-      foreach (eye_write_cycle[request.bank - 3][i])
-        if (eye_write_cycle[request.bank - 3][i] >= arbitration && eye_write_cycle[request.bank - 3][i] <= arbitration + 3)
+  function automatic bit write_at(longint arbitration, int bank);
+    if (bank >= 3 && bank < 7) begin
+      foreach (eye_write_arbitration[(bank - 3) / 2][i])
+        if (eye_write_arbitration[(bank - 3) / 2][i] == arbitration)
           return 1'b1;
       return 1'b0;
     end
-    return shared_write_possible(arbitration);
+    if (bank < 3)
+      foreach (shared_write_arbitration[i])
+        if (shared_write_arbitration[i] == arbitration)
+          return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // One arbitration cycle: writes win, then the turn bit settles a read-read conflict.
+  function automatic void arbitrate(longint arbitration);
+    ReadRequest head[2];
+    bit win[2];
+    bit blocked[2];
+    for (int p = 0; p < 2; p++) begin
+      head[p] = null;
+      win[p] = 1'b0;
+      blocked[p] = 1'b0;
+      if (arbiter_queue[p].size() > 0 && arbiter_queue[p][0].accept_cycle < arbitration)
+        head[p] = arbiter_queue[p][0];
+      if (head[p] != null) begin
+        if (head[p].first_arbitration < 0)
+          head[p].first_arbitration = arbitration;
+        blocked[p] = write_at(arbitration, head[p].bank);
+        win[p] = !blocked[p];
+        if (blocked[p])
+          write_losses_seen++;
+      end
+    end
+
+    if (head[0] != null && head[1] != null && head[0].bank == head[1].bank && head[0].bank != 7) begin
+      if (blocked[0])
+        write_decided_seen++;
+      else begin
+        win[turn ? 0 : 1] = 1'b0;
+        turn = !turn;
+        conflicts_seen++;
+      end
+    end
+
+    for (int p = 0; p < 2; p++)
+      if (head[p] != null) begin
+        if (win[p]) begin
+          head[p].win_cycle = arbitration;
+          void'(arbiter_queue[p].pop_front());
+        end else
+          head[p].lost++;
+      end
+
+    while (eye_write_arbitration[0].size() > 0 && eye_write_arbitration[0][0] <= arbitration)
+      void'(eye_write_arbitration[0].pop_front());
+    while (eye_write_arbitration[1].size() > 0 && eye_write_arbitration[1][0] <= arbitration)
+      void'(eye_write_arbitration[1].pop_front());
+    while (shared_write_arbitration.size() > 0 && shared_write_arbitration[0] <= arbitration)
+      void'(shared_write_arbitration.pop_front());
+  endfunction
+
+  // Cycle t is arbitrated at cycle t+2, once the descriptor whose write it may hold has shown.
+  function automatic void arbiter_step();
+    while (arbiter_cycle <= cycle - 2) begin
+      arbitrate(arbiter_cycle);
+      arbiter_cycle++;
+    end
+  endfunction
+
+  function automatic void arbiter_clear(longint from_cycle);
+    arbiter_queue[0].delete();
+    arbiter_queue[1].delete();
+    eye_write_arbitration[0].delete();
+    eye_write_arbitration[1].delete();
+    shared_write_arbitration.delete();
+    arbiter_cycle = from_cycle;
+    turn = 1'b0;
   endfunction
 
   function automatic void take_response(int port, logic [255:0] data);
@@ -634,19 +716,20 @@ module tsu_tb;
     end
 
     if (!in_core_reset) begin
+      int predicted;
+      predicted = request.win_cycle < 0 ? -1 : int'(request.win_cycle + SPEC_READ_LATENCY - 1 - request.accept_cycle);
+      if (request.first_arbitration > request.accept_cycle + 1)
+        head_waits_seen++;
       if (latency < SPEC_READ_LATENCY)
         fail($sformatf("port %0d bank %0d: read latency %0d", port, request.bank, latency));
-      if (request.expect_latency >= 0) begin
-        if (latency != request.expect_latency)
-          fail($sformatf("port %0d bank %0d: read latency %0d, expected %0d", port, request.bank, latency,
-                         request.expect_latency));
-      end else if (!conflict_possible(request) && latency != SPEC_READ_LATENCY) begin
-        fail($sformatf("port %0d bank %0d entry %0d: read latency %0d without a known conflict (accepted %0d, other port %0d)",
-                       port, request.bank, request.entry, latency, request.accept_cycle,
-                       last_accept[1 - port][request.bank]));
-      end
-      if ((request.expect_latency == SPEC_READ_LATENCY || (request.expect_latency < 0 && !conflict_possible(request)))
-          && latency > max_read_latency)
+      if (latency != predicted)
+        fail($sformatf("port %0d bank %0d entry %0d: read latency %0d, predicted %0d (accepted %0d, %0d lost, first arbitrated %0d)",
+                       port, request.bank, request.entry, latency, predicted, request.accept_cycle, request.lost,
+                       request.first_arbitration));
+      if (request.expect_latency >= 0 && latency != request.expect_latency)
+        fail($sformatf("port %0d bank %0d: read latency %0d, expected %0d", port, request.bank, latency,
+                       request.expect_latency));
+      if (request.lost == 0 && request.first_arbitration == request.accept_cycle + 1 && latency > max_read_latency)
         max_read_latency = latency;
     end
 
@@ -668,11 +751,13 @@ module tsu_tb;
     if (trace)
       $display("TRACE %0d read port %0d bank %0d entry %0d release %0d", cycle, port, request.bank, request.entry,
                request.release_flag);
+    request.first_arbitration = -1;
+    request.win_cycle = -1;
+    request.lost = 0;
     outstanding[port].push_back(request);
+    arbiter_queue[port].push_back(request);
     if (trigger_kind == 2 && trigger_cycle < 0)
       trigger_cycle = cycle + trigger_stage;
-    if (request.bank < 8)
-      last_accept[port][request.bank] = cycle;
     if (request.job == null)
       return;
     if (request.word_kind < 2 && !request.release_flag)
@@ -782,6 +867,37 @@ module tsu_tb;
       head[ready[0] ? 1 : 0].sync_id = 0;
   endtask
 
+  // Only beat 5 may wait, and beat 1 after a frame token while the commit's target set is busy.
+  // The case files mark tokens whose target set is known to be free (prompt) or known to hold
+  // a given triangle (hold_for).
+  function automatic void check_beat_wait(beat_t beat);
+    if (beat.first) begin
+      token_open = beat.frame;
+      prompt_open = beat.prompt;
+      hold_open = beat.hold_for;
+      if (hold_open >= 0 && last_descriptor_of.exists(hold_open))
+        fail($sformatf("triangle %0d: token after the last descriptor of triangle %0d, nothing to wait for",
+                       beat.tri_id, hold_open));
+    end
+    if (beat.tri_id >= 0 && beat.beat == 1 && hold_open >= 0) begin
+      if (!last_descriptor_of.exists(hold_open))
+        fail($sformatf("triangle %0d: beat 1 accepted while triangle %0d of the target set is in flight",
+                       beat.tri_id, hold_open));
+      else if (last_descriptor_of[hold_open] >= cycle)
+        fail($sformatf("triangle %0d: beat 1 accepted in the cycle of the last descriptor of triangle %0d",
+                       beat.tri_id, hold_open));
+    end
+    if (beat.waited == 0 || beat.beat == 5)
+      return;
+    if (beat.beat == 1 && token_open && !prompt_open)
+      return;
+    if (beat.beat == 1 && token_open)
+      fail($sformatf("triangle %0d: beat 1 waited %0d cycles after a token whose target set was free",
+                     beat.tri_id, beat.waited));
+    else
+      fail($sformatf("triangle %0d: beat %0d waited %0d cycles", beat.tri_id, beat.beat, beat.waited));
+  endfunction
+
   task automatic stream_step();
     beat_t beat;
     bit show;
@@ -797,28 +913,24 @@ module tsu_tb;
     in_first = beat.first;
     in_frame = beat.frame;
     in_data = beat.data;
+    if (show && in_ready !== 1'b1 && ready_deadline < 0)
+      beat_queue[0].waited++;
     if (!(show && in_ready === 1'b1))
       return;
 
     void'(beat_queue.pop_front());
+    check_beat_wait(beat);
     if (beat.beat == 4) begin
       t4_of[beat.tri_id] = cycle;
       beat5_waiting = 1'b1;
-      waiting_t4 = cycle;
     end
     if (trace)
       $display("TRACE %0d beat %0d of triangle %0d", cycle, beat.beat, beat.tri_id);
     if (beat.last) begin
       t_last_of[beat.tri_id] = cycle;
       beat5_waiting = 1'b0;
-      if (t4_of.exists(beat.tri_id)) begin
-        window_start.push_back(t4_of[beat.tri_id] + 1);
-        window_end.push_back(cycle + SPEC_PLANE_LATENCY);
-        if (window_start.size() > 8) begin
-          void'(window_start.pop_front());
-          void'(window_end.pop_front());
-        end
-      end
+      if (tri_reserves.exists(beat.tri_id))
+        shared_write_arbitration.push_back(cycle + 5);
       last_beat_cycle = cycle;
       last_beat_count++;
     end
@@ -862,7 +974,9 @@ module tsu_tb;
         take_descriptor(desc_data);
       else if (desc_valid !== 1'b0 && rst_n === 1'b1 && cycle > reset_rise + 40)
         fail("desc_valid unknown");
-    end
+    end else if (cycle >= reset_fall + 3 && desc_valid !== 1'b0)
+      fail($sformatf("descriptor %0d cycles after rst_n fell", cycle - reset_fall));
+    arbiter_step();
     if (rd0_rsp_valid === 1'b1)
       take_response(0, rd0_rsp_data);
     if (rd1_rsp_valid === 1'b1)
@@ -923,12 +1037,7 @@ module tsu_tb;
     if (trace)
       $display("TRACE %0d reset from %0d", cycle, reset_fall);
     clear_scoreboard(cycle);
-    eye_write_cycle[0].delete();
-    eye_write_cycle[1].delete();
-    eye_write_cycle[2].delete();
-    eye_write_cycle[3].delete();
-    window_start.delete();
-    window_end.delete();
+    arbiter_clear(cycle);
     ready_deadline = (fall + 28 > cycle + 4 ? fall + 28 : cycle + 4) + 1;
     in_core_reset = 1'b0;
     last_desc_cycle = -100;
@@ -941,6 +1050,9 @@ module tsu_tb;
       stray.frame = 1'b0;
       stray.last = 1'b0;
       stray.gated = 1'b0;
+      stray.prompt = 1'b0;
+      stray.hold_for = -1;
+      stray.waited = 0;
       stray.beat = 3;
       stray.tri_id = -1;
       beat_queue.push_front(stray);
@@ -984,11 +1096,13 @@ module tsu_tb;
       fail($sformatf("APB access to %03h never completed", address));
     rdata = apb_prdata;
     slverr = apb_pslverr === 1'b1;
+
+    // Release the bus with nonblocking writes at the edge that ends the access. A delay after
+    // the edge can land on a clk edge, and the simulator was seen to lose that clk edge.
     @(posedge pclk);
-    #0.1;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
   endtask
 
   task automatic apb_write(logic [11:0] address, logic [31:0] value, bit expect_error);
@@ -1185,7 +1299,7 @@ module tsu_tb;
 
   task automatic read_vs_write(logic [23:0] a);
     ReadJob job;
-    ReadRequest request;
+    ReadRequest requests[3];
     longint due;
     int eye;
     int tri_id;
@@ -1207,19 +1321,43 @@ module tsu_tb;
       @(negedge clk);
     due = t_last_of[tri_id] + SPEC_PLANE_LATENCY;
 
-    // the first descriptor's entry is written in the cycle before it, where the middle read is arbitrated
-    offsets = '{3, 2, 1};
+    // Both ports meet the write: it decides, so the turn bit stays for their conflict a cycle later.
+    if (a[1]) begin
+      for (int p = 0; p < 2; p++) begin
+        requests[p] = make_request(job, 0, 1'b0, p);
+        requests[p].not_before = due - 3;
+        requests[p].sync_id = 1;
+        port_queue[p].push_back(requests[p]);
+      end
+      while (port_queue[0].size() + port_queue[1].size() + outstanding[0].size() + outstanding[1].size() > 0)
+        @(negedge clk);
+      if (requests[0].accept_cycle != due - 3 || requests[1].accept_cycle != due - 3)
+        fail($sformatf("reads against the write accepted in cycles %0d and %0d, planned %0d",
+                       requests[0].accept_cycle, requests[1].accept_cycle, due - 3));
+      else if (requests[0].latency + requests[1].latency != 2 * SPEC_READ_LATENCY + 3
+               || requests[0].latency < SPEC_READ_LATENCY + 1 || requests[1].latency < SPEC_READ_LATENCY + 1)
+        fail($sformatf("reads against the write: latencies %0d and %0d", requests[0].latency,
+                       requests[1].latency));
+      return;
+    end
+
+    // the first descriptor's write is arbitrated two cycles before it, with the middle read
+    offsets = '{4, 3, 2};
     kinds = '{0, 0, 1};
     ports = '{0, 1, 0};
     latencies = '{SPEC_READ_LATENCY, SPEC_READ_LATENCY + 1, SPEC_READ_LATENCY};
     for (int i = 0; i < 3; i++) begin
-      request = make_request(job, kinds[i], 1'b0, ports[i]);
-      request.expect_latency = latencies[i];
-      request.not_before = due - offsets[i];
-      port_queue[ports[i]].push_back(request);
+      requests[i] = make_request(job, kinds[i], 1'b0, ports[i]);
+      requests[i].expect_latency = latencies[i];
+      requests[i].not_before = due - offsets[i];
+      port_queue[ports[i]].push_back(requests[i]);
     end
     while (port_queue[0].size() + port_queue[1].size() + outstanding[0].size() + outstanding[1].size() > 0)
       @(negedge clk);
+    for (int i = 0; i < 3; i++)
+      if (requests[i].accept_cycle != due - offsets[i])
+        fail($sformatf("read against the write: request %0d accepted in cycle %0d, planned %0d", i,
+                       requests[i].accept_cycle, due - offsets[i]));
   endtask
 
   task automatic stray(logic [23:0] a);
@@ -1236,6 +1374,25 @@ module tsu_tb;
         request.port = p;
         if (a[1:0] == 2'b11)
           request.sync_id = 99;
+        port_queue[p].push_back(request);
+      end
+    while (port_queue[0].size() + port_queue[1].size() + outstanding[0].size() + outstanding[1].size() > 0)
+      @(negedge clk);
+  endtask
+
+  // bank 7 reads back to back on both ports, each one an error
+  task automatic flood(int count);
+    for (int i = 0; i < count; i++)
+      for (int p = 0; p < 2; p++) begin
+        ReadRequest request;
+        request = new();
+        request.bank = 7;
+        request.entry = i % 64;
+        request.release_flag = 1'b1;
+        request.check_data = 1'b1;
+        request.data = '0;
+        request.expect_latency = SPEC_READ_LATENCY;
+        request.port = p;
         port_queue[p].push_back(request);
       end
     while (port_queue[0].size() + port_queue[1].size() + outstanding[0].size() + outstanding[1].size() > 0)
@@ -1272,6 +1429,8 @@ module tsu_tb;
     if (expect_pointer < expect_end)
       fail($sformatf("%0d expected descriptor lines left", expect_end - expect_pointer));
     $display("%s: %0d cycles, %0d descriptors, %0d errors", test_name, cycle, descriptors_seen, errors);
+    $display("reads: %0d read-read conflicts, %0d more decided by a write, %0d lost to writes, %0d waited behind an earlier read",
+             conflicts_seen, write_decided_seen, write_losses_seen, head_waits_seen);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1302,6 +1461,9 @@ module tsu_tb;
           beat.frame = a[1];
           beat.last = a[2];
           beat.gated = a[3];
+          beat.prompt = a[7];
+          beat.hold_for = a[8] ? int'(a[23:12]) : -1;
+          beat.waited = 0;
           beat.beat = int'(a[6:4]);
           beat.tri_id = int'(b);
           if (int'(b) > pushed_tri_id)
@@ -1373,6 +1535,7 @@ module tsu_tb;
         end
         OP_READ_PAIR: read_pair(a);
         OP_READ_VS_WRITE: read_vs_write(a);
+        OP_FLOOD: flood(int'(a));
         OP_POLL_BUSY: begin
           int polls;
           polls = 0;
@@ -1422,6 +1585,8 @@ module tsu_tb;
     $readmemh({base, ".shared.hex"}, shared_mem);
     expect_pointer = 1;
     expect_end = 1 + int'(expect_mem[0][31:0]);
+    for (int at = 1; at < expect_end; at += record_lines(at))
+      tri_reserves[record_tri(at)] = 1'b1;
     if (ops[0][319:312] != OP_CONFIG) begin
       fail({"no case file for ", test_name});
       finish_run();
@@ -1439,6 +1604,7 @@ module tsu_tb;
     if (trace)
       $display("TRACE %0d reset from %0d", cycle, reset_fall);
     clear_scoreboard(cycle);
+    arbiter_clear(cycle);
     repeat (30) @(negedge clk);
     if (in_ready !== 1'b1 || rd0_req_ready !== 1'b1 || rd1_req_ready !== 1'b1)
       fail("readies not high after the first reset");

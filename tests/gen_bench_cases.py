@@ -36,6 +36,7 @@ OP_CHECK_ERRORS = 0x11
 OP_CHECK_BLOCKED = 0x12
 OP_READ_PAIR = 0x13
 OP_READ_VS_WRITE = 0x14
+OP_FLOOD = 0x15
 OP_WAIT_RESET = 0x18
 OP_POLL_BUSY = 0x19
 OP_WAIT_HELD = 0x1A
@@ -43,8 +44,9 @@ OP_END = 0xFF
 
 FIG_TRI, FIG_REGION, FIG_READ, FIG_PLANE, FIG_LANES = 1, 2, 3, 4, 5
 
-# commit must be pending at the core before the token that applies it
-COMMIT_SETTLE_PCLK = 20
+# A commit is pending at the core 2 pclk and 4 clk cycles (13.8 ns) after its access phase.
+# The op interpreter resumes on the 4th falling pclk edge after that phase, 17.5 ns later.
+COMMIT_SETTLE_PCLK = 4
 
 QNAN = 0x7FC00000
 SPECIALS = [0x7FC00000, 0x7F800001, 0xFFC00000, 0x7F800000, 0xFF800000, 0x00000001, 0x807FFFFF,
@@ -116,13 +118,16 @@ class Run:
 
     # triangles
 
-    def beats(self, beats, frame=False, gated=False, count=6):
+    def beats(self, beats, frame=False, gated=False, count=6, prompt=False, hold_for=None):
+        """prompt: beat 1 must not wait; hold_for: beat 1 waits for that triangle's last descriptor."""
         tri_id = self.tri_id
         self.tri_id += 1
         result = None
         for i, data in enumerate(beats[:count]):
             flags = (1 if i == 0 else 0) | (2 if frame and i == 0 else 0) | (4 if i == 5 else 0)
             flags |= (8 if gated and i == 0 else 0) | (i << 4)
+            if i == 0:
+                flags |= (0x80 if prompt else 0) | (0 if hold_for is None else 0x100 | hold_for << 12)
             self.op(OP_BEAT, a=flags, b=tri_id, data=data)
             result = self.core.beat(i == 0, frame and i == 0, data)
         if result is not None and result.descriptors:
@@ -144,10 +149,10 @@ class Run:
                     lines += [other.low, other.high]
             self.records.append([meta] + lines)
 
-    def triangle(self, eye0, eye1, attributes=None, frame=False):
+    def triangle(self, eye0, eye1, attributes=None, frame=False, **flags):
         if attributes is None:
             attributes = [self.attributes() for _ in range(3)]
-        return self.beats(model.triangle_beats(eye0, eye1, attributes), frame=frame)
+        return self.beats(model.triangle_beats(eye0, eye1, attributes), frame=frame, **flags)
 
     def attributes(self):
         return [fp(self.rng.uniform(-100.0, 100.0)) for _ in range(8)]
@@ -168,7 +173,7 @@ class Run:
         y0, y1 = eyeset.rows[r] / 16, eyeset.rows[r + 1] / 16
         return self.rng.uniform(x0 + margin, x1 - margin), self.rng.uniform(y0 + margin, y1 - margin)
 
-    def one_region_triangle(self, frame=False):
+    def one_region_triangle(self, frame=False, **flags):
         """Both eyes inside one region each, never degenerate."""
         while True:
             region = self.rng.randrange(9)
@@ -182,7 +187,7 @@ class Run:
                 edges, det = model.edge_equations(verts[eye])
                 counts.append(0 if det == 0 else len(model.covered_regions(verts[eye], edges, det, self.sets[eye])))
             if counts == [1, 1]:
-                return self.triangle(eye0, eye1, frame=frame)
+                return self.triangle(eye0, eye1, frame=frame, **flags)
 
     def token(self, eyesets, triangles=1):
         """Commit, then a frame of one-region triangles opened by a token."""
@@ -347,9 +352,11 @@ def gen_reads():
     run.core.read(7, 0)
 
     # a read arbitrated against the first descriptor's bank write
-    for eye in (0, 1):
+    for eye in (0, 1, 1, 0):
         eye_only(run, eye)
         run.op(OP_READ_VS_WRITE, a=eye)
+        eye_only(run, eye)
+        run.op(OP_READ_VS_WRITE, a=eye | 2)
     run.op(OP_HELD_RELEASE)
     run.reader(0, 0)
     run.op(OP_WAIT_IDLE)
@@ -432,6 +439,14 @@ def gen_alloc():
         else:
             run.one_region_triangle()
     run.op(OP_WAIT_IDLE)
+    run.check_errors()
+
+    # the error count saturates at 16 bits
+    count = 33000
+    run.op(OP_FLOOD, a=count)
+    for _ in range(2 * count):
+        run.core.read(7, 0, release=True)
+    assert run.core.allocator.errors == 0xFFFF
     run.check_errors()
     run.write()
 
@@ -602,6 +617,36 @@ def gen_frames():
         wide = [random_scales(run.rng, wide[0]), random_scales(run.rng, wide[1])]
         run.op(OP_WAIT_IDLE)
 
+    # A token whose target set still holds a nine-region triangle must wait for it. The next set is
+    # written to the shadows while a commit is held, and the last one moves two edges of eye 1, whose
+    # descriptors leave last. Three tokens a pass, so the second pass waits on the other set.
+    for scale in (1.5, 0.75):
+        first = [grid_set(view, view, scale), grid_set(view, view, 0.5)]
+        second = [random_scales(run.rng, first[0]), random_scales(run.rng, first[1])]
+        run.commit(first)
+        run.program(second)
+        run.sets = first
+        for n in range(2):
+            eyes = [[run.vertex(-100, -100), run.vertex(2000, -100), run.vertex(-100, 2000)] for _ in range(2)]
+            busy, _ = run.triangle(*eyes, frame=n == 0)
+        run.op(OP_POLL_BUSY)
+        run.apb_write(CTRL, 1)
+        run.op(OP_WAIT_PCLK, a=COMMIT_SETTLE_PCLK)
+        run.sets = second
+        run.one_region_triangle(frame=True)
+        run.op(OP_POLL_BUSY)
+        third = [second[0], second[1].copy()]
+        third[1].cols[1] = px(416)
+        third[1].rows[2] = px(816)
+        run.apb_write(EYE_BASE[1] + 0x04, third[1].cols[1])
+        run.apb_write(EYE_BASE[1] + 0x18, third[1].rows[2])
+        run.apb_write(CTRL, 1)
+        run.op(OP_WAIT_PCLK, a=COMMIT_SETTLE_PCLK)
+        run.sets = third
+        run.one_region_triangle(frame=True, hold_for=busy)
+        run.op(OP_POLL_BUSY)
+        run.op(OP_WAIT_IDLE)
+
     # frames of a few triangles with random gaps
     run.stream(25)
     run.reader(0, 12, stall=10)
@@ -609,6 +654,51 @@ def gen_frames():
         run.token([random_scales(run.rng, standard_sets()[0]), random_scales(run.rng, standard_sets()[1])],
                   triangles=3)
     run.op(OP_WAIT_IDLE)
+    run.check_errors()
+    run.write()
+
+
+def gen_tokens():
+    run = Run("tokens", 10)
+    start(run)
+    run.reader(0, 4)
+    run.op(OP_WAIT_IDLE)
+
+    # tokens with nothing in flight: beat 1 follows beat 0 at once
+    for _ in range(4):
+        run.commit([random_scales(run.rng, run.sets[0]), random_scales(run.rng, run.sets[1])])
+        run.sets = run.core.held
+        run.one_region_triangle(frame=True, prompt=True)
+        run.one_region_triangle()
+        run.op(OP_POLL_BUSY)
+        run.op(OP_WAIT_IDLE)
+
+    # tokens whose target set still holds a nine-region triangle: beat 1 waits for its last descriptor
+    view = (0, 400, 800, 1200)
+    for scale in (1.5, 0.75):
+        first = [grid_set(view, view, scale), grid_set(view, view, 0.5)]
+        second = [random_scales(run.rng, first[0]), random_scales(run.rng, first[1])]
+        third = [random_scales(run.rng, first[0]), random_scales(run.rng, first[1])]
+        run.commit(first)
+        run.program(second)
+        run.sets = first
+        for n in range(2):
+            eyes = [[run.vertex(-100, -100), run.vertex(2000, -100), run.vertex(-100, 2000)] for _ in range(2)]
+            busy, _ = run.triangle(*eyes, frame=n == 0)
+        run.op(OP_POLL_BUSY)
+        run.apb_write(CTRL, 1)
+        run.op(OP_WAIT_PCLK, a=COMMIT_SETTLE_PCLK)
+        run.sets = second
+        run.one_region_triangle(frame=True)
+        run.op(OP_POLL_BUSY)
+        for address, value in third[0].registers(0)[8:10]:
+            run.apb_write(address, value)
+        run.apb_write(CTRL, 1)
+        run.op(OP_WAIT_PCLK, a=COMMIT_SETTLE_PCLK)
+        run.sets = run.core.held
+        run.one_region_triangle(frame=True, hold_for=busy)
+        run.op(OP_POLL_BUSY)
+        run.op(OP_WAIT_IDLE)
     run.check_errors()
     run.write()
 
@@ -666,6 +756,19 @@ def gen_degenerate():
         eye = [(x, y, fp(rng.uniform(0, 1)), fp(rng.uniform(0.1, 1))) for x, y in points]
         _, triangle = run.triangle(eye, eye)
         assert triangle.descriptors
+
+    # determinants whose reciprocal lies close to a decision of a division step, so that one wrong
+    # remainder bit moves the last bit of rdet
+    for n, det in enumerate((671088455, 767738713, 354760783, 36100389, 347154705, 1071605730)):
+        x1 = 32767
+        y2 = -(-det // x1)
+        x2 = x1 * y2 - det
+        points = [(0, 0), (x1, 1), (x2, y2)]
+        if n % 2:
+            points = [points[0], points[2], points[1]]
+        eye = [(x, y, fp(rng.uniform(0, 1)), fp(rng.uniform(0.1, 1))) for x, y in points]
+        _, triangle = run.triangle(eye, eye)
+        assert triangle.descriptors
     for _ in range(20):
         eyes = []
         for _ in range(2):
@@ -685,6 +788,22 @@ def gen_degenerate():
         attributes = [[rng.choice(SPECIALS) if rng.random() < 0.4 else fp(rng.uniform(-9, 9)) for _ in range(8)]
                       for _ in range(3)]
         run.triangle(*eyes, attributes=attributes)
+
+    # differences that overflow to infinity
+    largest = [0x7F7FFFFF, 0xFF7FFFFF]
+    for sign in (0, 1):
+        attributes = [[largest[sign ^ 1]] * 8, [largest[sign]] * 8, [largest[sign] - 7] * 8]
+        cx, cy = run.inside_region(run.sets[0], rng.randrange(9))
+        run.triangle(run.small(cx, cy), run.small(cx, cy), attributes=attributes)
+
+    # subnormal minuends against zeros and the smallest normals, where a flushed operand decides the result
+    tiny = [0x00000000, 0x80000000, 0x00800000, 0x80800000, 0x00000001, 0x807FFFFF, 0x00400000]
+    subnormal = [0x00000001, 0x807FFFFF, 0x00400000, 0x80000003]
+    for _ in range(8):
+        attributes = [[rng.choice(subnormal) for _ in range(8)]]
+        attributes += [[rng.choice(tiny) for _ in range(8)] for _ in range(2)]
+        cx, cy = run.inside_region(run.sets[0], rng.randrange(9))
+        run.triangle(run.small(cx, cy), run.small(cx, cy), attributes=attributes)
 
     # the same with random gaps
     run.stream(30)
@@ -715,9 +834,8 @@ def gen_apb():
         run.apb_read(address)
     for address, (eye, group, index) in sorted(model.REGISTERS.items()):
         run.apb_write(address, rng.getrandbits(32))
-    for address, (eye, group, index) in sorted(model.REGISTERS.items()):
-        mask = 0xFFFF if group in ("cols", "rows") else 0xFFFFFFFF
-        run.apb_read(address, mask=mask)
+    for address in sorted(model.REGISTERS):
+        run.apb_read(address)
 
     # addresses that are not listed, and writes to read-only registers
     for address in (0x00C, 0x010, 0x0FC, 0x12C, 0x13C, 0x14C, 0x15C, 0x160, 0x17C, 0x1AC, 0x1E0, 0x200, 0xFFC):
@@ -728,7 +846,7 @@ def gen_apb():
     for address in (EYE_BASE[0] + 0x2C, EYE_BASE[1] + 0x5C):
         run.apb_read(address)
     for address in sorted(model.REGISTERS):
-        run.apb_read(address, mask=0xFFFF if model.REGISTERS[address][1] in ("cols", "rows") else 0xFFFFFFFF)
+        run.apb_read(address)
 
     # commit while busy is refused and leaves the held copy as it was
     first = standard_sets()
@@ -766,7 +884,7 @@ def gen_apb():
 
 def main():
     for generate in (gen_workload, gen_regions, gen_reads, gen_alloc, gen_resets, gen_apb_phases, gen_frames,
-                     gen_degenerate, gen_apb):
+                     gen_degenerate, gen_apb, gen_tokens):
         generate()
 
 

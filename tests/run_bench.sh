@@ -3,16 +3,18 @@
 set -u
 cd "$(dirname "$0")/.."
 
-runs="workload regions reads alloc resets apb_phases frames degenerate apb"
+runs="workload regions reads alloc resets apb_phases frames degenerate apb tokens"
 if [ $# -gt 0 ]; then
   runs="$*"
 fi
 period_ns=0.943
-work=build/tb
+work=${WORK_DIR:-build/tb}
 mkdir -p "$work"
 
 # sources: the RTL list, the cell and macro models, then the bench
-sources=$(grep -v '^#' rtl/files.f | grep -v '^$')
+# RTL_DIR builds from a copy of rtl/, for example while the input stage is being edited
+rtl_dir=${RTL_DIR:-rtl}
+sources=$(grep -v '^#' rtl/files.f | grep -v '^$' | sed "s|^rtl/|$rtl_dir/|")
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --top-module tsu_tb -Mdir "$work/obj" -o tsu_tb \
   $sources tb/models/icg_cell.sv tb/models/fakeram7_64x256.sv tb/tsu_tb.sv \
