@@ -181,9 +181,10 @@ incomplete, its beats are discarded. A beat without ``in_first`` is accepted
 and discarded while no triangle is open (after a reset, for example).
 
 ``in_ready`` is a registered output. Beats 0 to 4 are accepted as they come,
-with ``in_ready`` high, except that after a beat 0 with ``in_frame``, while a
-commit is pending and its target register set still has triangles in flight,
-beat 1 waits (see Register sets). Beat 5, the last beat, is held (``in_ready`` low) until
+with ``in_ready`` high, except after a beat 0 with ``in_frame`` while a
+commit is pending: beat 1 then waits for at least one cycle, in which the
+commit is copied, and for as long as the target register set still has
+triangles in flight (see Register sets). Beat 5, the last beat, is held (``in_ready`` low) until
 the triangle's coverage is known and, for a triangle that covers anything,
 its shared tag, its eye-bank entries and its lane time are reserved. Nothing
 after the last beat ever waits.
@@ -403,8 +404,9 @@ APB side then holds a copy of the shadows, unchanged until the core has taken
 it, so software can go on writing the shadows. The core keeps two active sets.
 At the next beat 0 with ``in_frame`` while a commit is pending, the core
 copies the held set into the active set that is not current, makes it current
-and acknowledges; if that set still has triangles in flight, the copy and the
-triangle's next beat wait (``in_ready`` low) until it has none. A commit that
+and acknowledges; if that set still has triangles in flight, the copy waits
+until it has none. The triangle's beat 1 is not accepted before the cycle
+after the copy. A commit that
 arrives at the core after a frame's beat 0 waits for the next frame token. A triangle uses the set that is current
 at its beat 0 until its last descriptor.
 
