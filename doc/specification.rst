@@ -340,6 +340,109 @@ A core reset goes through ``tsu_core_reset``: the synchronized reset first
 drops every ready, lets the read pipeline drain for 20 cycles, then holds the
 internal reset for at least two cycles and until the pin rises.
 
+Floorplan
+---------
+
+The block fills the channel between the shader cluster (north) and the
+raster block (south), so the outline is a 5:1 rectangle with its long edges
+north and south. Its area comes from the first synthesis with every flop
+counted as its scan flop (SDFHx1), plus the seven macros, at 53%
+utilization:
+
+.. list-table:: Outline (first synthesis, run 01)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells, flops as SDFHx1
+     - 14,098 um2
+   * - seven fakeram7_64x256
+     - 10,622 um2
+   * - core at 53%
+     - 46,642 um2
+   * - outline at 5:1
+     - 482.9 x 96.7 um
+
+The macros stand in one row along the north edge, west to east the shared
+bank (0 to 2), then eye 0 (3, 4) and eye 1 (5, 6), starting east of an 85 um
+west end. The west end holds the input stage, edge unit, attribute unit and
+reciprocal next to the stream pins, and the APB registers in its north-west
+corner. The band under the macros, about 49 um high, holds the lanes, the
+write and descriptor stage and the crossbar, with the read and descriptor
+pins on the south edge under the banks.
+
+Every macro pin sits on its west edge. Macro 0 stands alone in R0; the
+others form mirrored pairs (MY beside R0) that face one shared pin channel,
+which halves the channels. A macro is never turned by 90 degrees, because
+ASAP7 is a FinFET process and the macro's devices must run parallel to
+those of the cells. At global route the mirrored pairs had 37% less
+first-pass overflow than R0 macros (run 01).
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west
+     - ``in_*``
+   * - south
+     - ``desc_*``, ``rd0_*``, ``rd1_*`` under the banks; ``clk``, ``rst_n`` at the centre
+   * - north, west end
+     - ``apb_*``, ``pclk``, ``presetn``, ``scan_*``
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the registers. With 28 ps of
+uncertainty, an input with a 380 ps budget leaves 535 ps to the first
+register, and the descriptor outputs (330 ps) leave 585 ps from their
+register, so every stream, descriptor and read port has its own register
+at its pin with at most a buffer in between. The APB budgets of 2.5 ns
+against 5 ns leave 2.35 ns and bind nothing.
+
+Power grid
+~~~~~~~~~~
+
+Signals use M1 to M7. Power uses M1 and M2 rails, M5 and M6 straps, and an
+M8 and M9 mesh whose M9 straps are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch (um)
+   * - M5
+     - 0.12
+     - 10.8
+   * - M6
+     - 0.288
+     - 10.8
+   * - M7
+     - 0.544
+     - 21.6
+   * - M8
+     - 1.6
+     - 10.8
+   * - M9
+     - 1.6
+     - 21.6
+
+The limit is 3% of 0.63 V, 18.9 mV per rail. The straps were sized for
+0.2 A per net, which covers the seven macros at 5 mW each accessed every
+cycle (35 mW, an estimate from the specification) and the logic with a
+margin. Each macro gets M5 straps at 5.4 um with vias to its M4 supply
+pins. The static drop is measured by the sign-off command at the workload's
+power.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built to a 300 ps insertion-delay target at SS, with clock wires
+on M5. The macros' clock pins are taken off the tree builder and hung on the
+register tree afterwards, about 30 ps early, because the macro needs about
+55 ps of hold and its address and data registers sit beside it.
+
 Internal interfaces
 -------------------
 

@@ -25,3 +25,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+# Crossings between clk and pclk, and the asynchronous reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both reset pins are asynchronous and enter through their reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.commit_req", "u_apb_regs.status_req", "u_region_sets.commit_ack", "u_region_sets.status_ack"]
+reason = "request and acknowledge levels of the commit and status four-phase handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.held_set"]
+to = ["u_region_sets.g_set[*].held_copy"]
+reason = "the held copy is unchanged while the commit request is high; the core copies it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_region_sets.status_data"]
+to = ["u_apb_regs.errors_image", "u_apb_regs.set_valid_image"]
+reason = "status words are loaded on the core side only on a new request level and copied on the synchronized acknowledge"
+
+[[coverage.exclude]]
+module = "tsu_reset_sync"
+text = ["scan_mode"]
+reason = "the scan-mode reset bypass is a test-mode path; every functional run holds scan_mode low"
+
+[[coverage.exclude]]
+module = "tsu_sequencer"
+text = ["tri_first_eye ? tri_mask0 : tri_mask1"]
+reason = "the second kept eye is eye 0 only if eye 1 is first, which needs eye 0 dropped, so that arm is never taken"
