@@ -132,7 +132,7 @@ Ports
      - in
      - 1
      -
-     - scan test mode: resets come straight from the pins
+     - scan test mode: internal resets held inactive
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8, 8
@@ -514,4 +514,4 @@ Test mode
 ---------
 
 In scan shift (``scan_en`` high) every SRAM chip enable is held off and every
-clock gate is open. In ``scan_mode`` the reset synchronizers are bypassed.
+clock gate is open. In ``scan_mode`` the internal resets are held inactive.

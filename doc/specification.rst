@@ -66,7 +66,7 @@ Units
    * - wrappers
      - ``tsu_clock_gate``, ``tsu_sync``, ``tsu_reset_sync``, ``tsu_sram``
      - ICG with SE on ``scan_en``, two-flop synchronizer, reset
-       synchronizer with the scan bypass, SRAM
+       synchronizer held off in scan mode, SRAM
    * - core reset control
      - ``tsu_core_reset``
      - the drain and clear sequence of a core reset
@@ -319,8 +319,8 @@ Clocks, resets and crossings
 
 Both reset pins pass through ``tsu_reset_sync`` (two flops of the reset
 level, no asynchronous reset because ASAP7 scan flops have none). In
-``scan_mode`` the synchronizer is bypassed so that test reset comes straight
-from the pin.
+``scan_mode`` the internal reset is held inactive, so that capture follows
+the chains and the raw pin reaches nothing but the synchronizer.
 
 The commit crosses as a four-phase handshake. The APB side loads the held
 copy and then raises ``commit_req``. The core synchronizes it, waits for a
@@ -446,44 +446,126 @@ register tree afterwards, about 30 ps early, because the macro needs about
 Internal interfaces
 -------------------
 
-These signals join the units in ``tsu``. They are binding for every unit.
+These signals join the units in ``tsu``. All are in the core clock domain
+unless the table says otherwise.
 
-Common signals (core domain unless stated): ``clk``; ``rst`` (internal synchronous core reset, active high, from tsu_core_reset); ``quiesce`` (active high while a core reset drains: every ready low); ``scan_en`` (to every tsu_clock_gate SE pin and SRAM enable hold-off); ``pclk`` and ``prst`` (internal APB reset, active high) for the APB domain. Wrappers that exist already in rtl/: ``tsu_clock_gate (clk, enable, scan_en, gated_clk)`` (ICGx1_ASAP7_75t_R inside), ``tsu_sync #(WIDTH) (clk, async_in, sync_out)``, ``tsu_reset_sync (clk, reset_n_pin, scan_mode, reset)``. rtl/tsu_pkg.sv holds LANES=3, FMA_LATENCY=4, RECIP_LATENCY=12, SUB_LATENCY=3, JOB_INTERVAL=6, PLANE_LATENCY=37, READ_LATENCY=5 and FP constants. Units being written in parallel: rtl/tsu_fma.sv (``tsu_fma (clk, a, b, c, result_next)``: operands in cycle t, combinational result_next of the 4th stage in cycle t+3; the lane registers it, so the result register shows it in t+4), rtl/tsu_recip.sv (``tsu_recip (clk, det[34:0], rdet[31:0])``, det presented in cycle t gives rdet in its output register in cycle t+12, one det per cycle), rtl/tsu_fp_sub.sv (``tsu_fp_sub (clk, a, b, result)``: operands from registers in cycle t, registered result visible in cycle t+3).
+.. list-table:: Common signals
+   :header-rows: 1
 
-Field layouts:
-- region bounds of one set and eye, 128 bits: {row3,row2,row1,row0,col3,col2,col1,col0}, 16 bits each, col0 in bits 15:0.
-- region params of one set and eye, 384 bits: sx0 in bits 31:0, then sx1, sx2, ox0, ox1, ox2, sy0, sy1, sy2, oy0, oy1, oy2 (oy2 in 383:352).
-- ``region_bounds[511:0]`` = four 128-bit groups, group index set*2+eye. ``region_params[1535:0]`` = four 384-bit groups, index set*2+eye.
-- held copy (APB to core) ``held_set[1023:0]``: eye e at [e*512 +: 512], each {params 384 bits (bits 511:128), bounds 128 bits (bits 127:0)}.
-- edges of one eye, 201 bits: descriptor bits 200:0 (A0 16:0, B0 33:17, C0 66:34, A1, B1, C1, A2, B2, C2).
-- triangle constants of one eye, 448 bits, 14 FP32 words, word 0 lowest: x0, y0, z0, q0, dx1, dy1, dx2, dy2, d1z, d2z, d1q, d2q, q1, q2 (x0 = x/16 exact, dx1 = (x1-x0)/16 exact, q = 1/w as received, deltas from the attribute unit).
+   * - signal
+     - meaning
+   * - ``rst``
+     - internal synchronous core reset from ``tsu_core_reset`` (the banks'
+       read pipeline and the register sets)
+   * - ``quiesce``
+     - high while a core reset is seen or drains: every ready is low; the
+       input stage and plane path are cleared by ``quiesce | rst``
+   * - ``prst``
+     - internal APB reset (pclk domain)
+   * - ``scan_en``
+     - test enable of every clock gate, and SRAM chip-enable hold-off
 
-A. tsu_region_sets (core side) <-> tsu_input_stage and tsu_plane_path
-- region_sets outputs: ``set_valid``, ``current_set``, ``commit_pending`` (a synchronized commit request is present and not yet applied), ``target_free`` (the in-flight count of set ~current_set is zero), ``region_bounds[511:0]``, ``region_params[1535:0]``.
-- input stage outputs: ``apply_commit`` (one-cycle pulse, only when commit_pending & target_free; region_sets copies held_set into set ~current_set, makes it current, sets set_valid, raises commit_ack), ``open_triangle`` (pulse; counts a triangle in the current set; never in the same cycle as apply_commit), ``input_close`` and ``input_close_set`` (pulse + set: a triangle dropped by the input stage after it was opened: aborted by a new in_first, no kept eye).
-- plane path outputs: ``plane_close`` and ``plane_close_set`` (pulse + set at the triangle's last descriptor). Both closes can come in one cycle.
+.. list-table:: Arithmetic units
+   :header-rows: 1
 
-B. tsu_input_stage -> tsu_plane_path, at acceptance
-- ``accept`` is high in the cycle c0 in which the last beat is accepted for a triangle with at least one kept eye; these are valid in c0: ``tri_kept[1:0]``, ``tri_first_eye``, ``tri_mask0[8:0]``, ``tri_mask1[8:0]``, ``tri_tag[5:0]``, ``tri_set``, ``tri_edges0[200:0]``, ``tri_edges1[200:0]``, ``tri_det_negative[1:0]``, ``tri_const0[447:0]``, ``tri_const1[447:0]``, ``det_first[34:0]`` (the first kept eye's determinant, valid in c0). ``det_second[34:0]`` (the second kept eye's) is valid in c0+1.
-- plane path -> input stage: ``accept_slot_next``: high in cycle t when a last beat accepted in cycle t+1 can start its first job in cycle t+2 (t+2 is on the job grid and no job of an earlier triangle is left to issue at or after t+2). The input stage registers in_ready from it.
-- plane path -> allocator (inside the input stage): ``entry_take[1:0]`` (pulse per eye when an R job starts), allocator -> plane path: ``entry_next0[5:0]``, ``entry_next1[5:0]`` (registered lowest free entry of each eye, valid for a take in that cycle; takes of one eye are at least 6 cycles apart).
+   * - unit
+     - ports
+     - timing
+   * - ``tsu_fma``
+     - ``a``, ``b``, ``c``, ``result_next``
+     - operands in cycle t, ``result_next`` (the fourth stage's logic) in
+       t+3, the lane's result register in t+4
+   * - ``tsu_recip``
+     - ``det[34:0]``, ``rdet[31:0]``
+     - one determinant a cycle, result in its output register 12 cycles
+       later
+   * - ``tsu_fp_sub``
+     - ``a``, ``b``, ``result``
+     - operands from registers in cycle t, registered result in t+3
 
-C. Writes into tsu_banks
-- plane path: ``eye_write[1:0]`` high in the cycle before the macro write edge (banks load the macro's address register at the end of that cycle with we=1), with ``eye_write_entry0[5:0]``, ``eye_write_entry1[5:0]``; ``eye_write_data0[511:0]``, ``eye_write_data1[511:0]`` are the gather registers and must be valid in the next cycle (the macro samples them at its end; bits 255:0 to macro 3 or 5, 511:256 to macro 4 or 6).
-- input stage (attribute unit): ``shared_write`` high in cycle c0+5, ``shared_write_tag[5:0]``, ``shared_write_data[767:0]`` valid in c0+6 (bits 255:0 macro 0 bases, 511:256 macro 1 d1, 767:512 macro 2 d2).
-- Bank writes always win arbitration.
+.. list-table:: Field layouts
+   :header-rows: 1
 
-D. Releases and errors
-- banks -> allocator: ``release_valid[1:0]`` (per port, pulse in the cycle the read is granted), ``release_bank0[2:0]``, ``release_index0[5:0]``, ``release_bank1[2:0]``, ``release_index1[5:0]``. Banks 0-2: tag count down by one (tag free at zero); banks 3-6: free entry of eye (bank-3)/2. Two releases of one resource in one cycle count twice.
-- allocator -> region_sets: ``release_error[1:0]`` (pulse per port: ignored release); banks -> region_sets: ``bank7_error[1:0]`` (pulse per port: request of bank 7). region_sets keeps RELEASE_ERRORS (16 bits, saturating, cleared by rst).
+   * - field
+     - layout
+   * - region bounds (one set and eye, 128 bits)
+     - col0 to col3, then row0 to row3, 16 bits each, col0 lowest
+   * - region parameters (one set and eye, 384 bits)
+     - sx0 to sx2, ox0 to ox2, sy0 to sy2, oy0 to oy2, 32 bits each, sx0
+       lowest
+   * - ``region_bounds[511:0]``, ``region_params[1535:0]``
+     - four groups, index set*2 + eye
+   * - ``held_set[1023:0]``
+     - eye e in bits e*512 + 511 to e*512: bounds in the low 128 bits,
+       parameters above
+   * - edges of one eye (201 bits)
+     - descriptor bits 200:0
+   * - triangle constants of one eye (448 bits)
+     - x0, y0, z0, q0, dx1, dy1, dx2, dy2, d1z, d2z, d1q, d2q, q1, q2, FP32,
+       x0 lowest
 
-E. APB side <-> core side (crossings)
-- tsu_apb_regs (pclk) -> tsu_region_sets (clk): ``commit_req`` (level, from a pclk register), ``held_set[1023:0]`` (pclk registers, unchanged while commit_req is high or commit_ack_synced is high), ``status_req`` (level).
-- tsu_region_sets -> tsu_apb_regs: ``commit_ack`` (level, clk register), ``status_ack`` (level), ``status_data[16:0]`` = {set_valid, release_errors[15:0]} (clk registers, loaded only when the core sees a new status_req level, unchanged while the handshake is open).
-- Each side synchronizes the other's level with tsu_sync.
+.. list-table:: Signals between units
+   :header-rows: 1
 
-F. Ports (registers at the pins; port registers are never gated)
-- tsu_input_stage: in_valid, in_ready, in_first, in_frame, in_data.
-- tsu_plane_path: desc_valid, desc_data (descriptor register loaded at the macro write edge of each R job).
-- tsu_banks: rd0_*, rd1_*.
-- tsu_apb_regs: apb_*.
+   * - from
+     - to
+     - signals
+     - rule
+   * - register sets
+     - input stage, plane path
+     - ``set_valid``, ``current_set``, ``commit_pending``, ``target_free``,
+       ``region_bounds``, ``region_params``
+     - ``target_free`` when set ~current_set has no triangle in flight
+   * - input stage
+     - register sets
+     - ``apply_commit``, ``open_triangle``, ``input_close``,
+       ``input_close_set``
+     - apply and open never in one cycle; close for a triangle dropped
+       after it was opened
+   * - plane path
+     - register sets
+     - ``plane_close``, ``plane_close_set``
+     - at a triangle's last descriptor; both closes may come in one cycle
+   * - input stage
+     - plane path
+     - ``accept``, ``tri_kept``, ``tri_first_eye``, ``tri_mask0/1``,
+       ``tri_tag``, ``tri_set``, ``tri_edges0/1``, ``tri_det_negative``,
+       ``tri_const0/1``, ``det_first``
+     - valid in c0, the cycle the last beat is accepted; ``det_second``
+       valid in c0+1
+   * - plane path
+     - input stage
+     - ``accept_slot_next``
+     - high in cycle t when a last beat accepted in t+1 can start its first
+       job in t+2
+   * - plane path, allocator
+     - each other
+     - ``entry_take[1:0]``, ``entry_next0/1``
+     - one take per R job start; takes of one eye at least 6 cycles apart
+   * - plane path
+     - banks
+     - ``eye_write[1:0]``, ``eye_write_entry0/1``, ``eye_write_data0/1``
+     - request in the cycle before the write edge, data valid in the next
+       cycle
+   * - attribute unit
+     - banks
+     - ``shared_write``, ``shared_write_tag``, ``shared_write_data``
+     - request in c0+5, data valid in c0+6
+   * - banks
+     - allocator
+     - ``release_valid[1:0]``, ``release_bank0/1``, ``release_index0/1``
+     - in the grant cycle of the read
+   * - allocator, banks
+     - register sets
+     - ``release_error[1:0]``, ``bank7_error[1:0]``
+     - one pulse per ignored release or bank-7 request
+   * - APB registers (pclk)
+     - register sets
+     - ``commit_req``, ``held_set``, ``status_req``
+     - ``held_set`` unchanged while the request or its acknowledgement is
+       high
+   * - register sets
+     - APB registers (pclk)
+     - ``commit_ack``, ``status_ack``, ``status_data``
+     - ``status_data`` = {set_valid, release_errors}, loaded only on a new
+       request level

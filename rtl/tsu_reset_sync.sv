@@ -1,4 +1,4 @@
-// Reset synchronizer with the scan-mode bypass
+// Reset synchronizer, held off in scan mode
 module tsu_reset_sync (
   input  logic clk,
   input  logic reset_n_pin,
@@ -14,7 +14,8 @@ module tsu_reset_sync (
     .sync_out(reset_n_synced)
   );
 
-  // Test reset comes straight from the pin, so capture can reset every flop
-  assign reset = scan_mode ? ~reset_n_pin : ~reset_n_synced;
+  // Scan mode holds the internal reset off, so that capture follows the chains
+  // and the raw pin reaches nothing but the synchronizer.
+  assign reset = ~reset_n_synced & ~scan_mode;
 
 endmodule
