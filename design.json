@@ -73,7 +73,8 @@
    "+test=apb_phases",
    "+test=frames",
    "+test=degenerate",
-   "+test=apb"
+   "+test=apb",
+   "+test=tokens"
   ],
   "timescale": "1ns/1ps"
  },

@@ -51,11 +51,6 @@ to = ["u_apb_regs.errors_image", "u_apb_regs.set_valid_image"]
 reason = "status words are loaded on the core side only on a new request level and copied on the synchronized acknowledge"
 
 [[coverage.exclude]]
-module = "tsu_reset_sync"
-text = ["scan_mode"]
-reason = "the scan-mode reset bypass is a test-mode path; every functional run holds scan_mode low"
-
-[[coverage.exclude]]
 module = "tsu_sequencer"
 text = ["tri_first_eye ? tri_mask0 : tri_mask1"]
 reason = "the second kept eye is eye 0 only if eye 1 is first, which needs eye 0 dropped, so that arm is never taken"

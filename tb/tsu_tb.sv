@@ -193,6 +193,7 @@ module tsu_tb;
     int beat;
     int tri_id;
     int waited;
+    int late;
   } beat_t;
 
   beat_t beat_queue[$];
@@ -207,6 +208,7 @@ module tsu_tb;
   bit token_open = 1'b0;
   bit prompt_open = 1'b0;
   int hold_open = -1;
+  longint token_cycle = 0;
   longint last_descriptor_of[int];
 
   // triangles that reserve a tag, from the expected records
@@ -867,14 +869,36 @@ module tsu_tb;
       head[ready[0] ? 1 : 0].sync_id = 0;
   endtask
 
-  // Only beat 5 may wait, and beat 1 after a frame token while the commit's target set is busy.
-  // The case files mark tokens whose target set is known to be free (prompt) or known to hold
-  // a given triangle (hold_for).
+  // Only beat 5 may wait, and beat 1 after a frame token with a commit pending. The case files mark
+  // tokens whose commit is pending and whose target set is known to be free (prompt) or known to
+  // hold a given triangle (hold_for). The triangle holds its set up to its last descriptor (cycle L),
+  // so the copy comes in L+1 at the earliest, or in the cycle after beat 0 when the set is free, and
+  // beat 1 is due in the cycle after the copy.
+  function automatic bit token_marked();
+    return token_open && (prompt_open || hold_open >= 0);
+  endfunction
+
+  // the first cycle in which a marked token's beat 1 must find in_ready high
+  function automatic bit beat1_due();
+    longint due;
+    if (!token_marked())
+      return 1'b0;
+    due = token_cycle + 2;
+    if (hold_open >= 0) begin
+      if (!last_descriptor_of.exists(hold_open))
+        return 1'b0;
+      if (last_descriptor_of[hold_open] + 2 > due)
+        due = last_descriptor_of[hold_open] + 2;
+    end
+    return cycle >= due;
+  endfunction
+
   function automatic void check_beat_wait(beat_t beat);
     if (beat.first) begin
       token_open = beat.frame;
       prompt_open = beat.prompt;
       hold_open = beat.hold_for;
+      token_cycle = cycle;
       if (hold_open >= 0 && last_descriptor_of.exists(hold_open))
         fail($sformatf("triangle %0d: token after the last descriptor of triangle %0d, nothing to wait for",
                        beat.tri_id, hold_open));
@@ -883,19 +907,22 @@ module tsu_tb;
       if (!last_descriptor_of.exists(hold_open))
         fail($sformatf("triangle %0d: beat 1 accepted while triangle %0d of the target set is in flight",
                        beat.tri_id, hold_open));
-      else if (last_descriptor_of[hold_open] >= cycle)
-        fail($sformatf("triangle %0d: beat 1 accepted in the cycle of the last descriptor of triangle %0d",
-                       beat.tri_id, hold_open));
+      else if (last_descriptor_of[hold_open] + 2 > cycle)
+        fail($sformatf("triangle %0d: beat 1 accepted %0d cycle after the last descriptor of triangle %0d",
+                       beat.tri_id, cycle - last_descriptor_of[hold_open], hold_open));
+    end
+    if (beat.tri_id >= 0 && beat.beat == 1 && token_marked()) begin
+      if (cycle < token_cycle + 2)
+        fail($sformatf("triangle %0d: beat 1 accepted %0d cycle after a token with a commit pending, before the copy",
+                       beat.tri_id, cycle - token_cycle));
+      if (beat.late > 0)
+        fail($sformatf("triangle %0d: beat 1 waited %0d cycles after the copy was due", beat.tri_id, beat.late));
     end
     if (beat.waited == 0 || beat.beat == 5)
       return;
-    if (beat.beat == 1 && token_open && !prompt_open)
-      return;
     if (beat.beat == 1 && token_open)
-      fail($sformatf("triangle %0d: beat 1 waited %0d cycles after a token whose target set was free",
-                     beat.tri_id, beat.waited));
-    else
-      fail($sformatf("triangle %0d: beat %0d waited %0d cycles", beat.tri_id, beat.beat, beat.waited));
+      return;
+    fail($sformatf("triangle %0d: beat %0d waited %0d cycles", beat.tri_id, beat.beat, beat.waited));
   endfunction
 
   task automatic stream_step();
@@ -913,8 +940,11 @@ module tsu_tb;
     in_first = beat.first;
     in_frame = beat.frame;
     in_data = beat.data;
-    if (show && in_ready !== 1'b1 && ready_deadline < 0)
+    if (show && in_ready !== 1'b1 && ready_deadline < 0) begin
       beat_queue[0].waited++;
+      if (beat.beat == 1 && beat1_due())
+        beat_queue[0].late++;
+    end
     if (!(show && in_ready === 1'b1))
       return;
 
@@ -1464,6 +1494,7 @@ module tsu_tb;
           beat.prompt = a[7];
           beat.hold_for = a[8] ? int'(a[23:12]) : -1;
           beat.waited = 0;
+          beat.late = 0;
           beat.beat = int'(a[6:4]);
           beat.tri_id = int'(b);
           if (int'(b) > pushed_tri_id)

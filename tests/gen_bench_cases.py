@@ -119,7 +119,8 @@ class Run:
     # triangles
 
     def beats(self, beats, frame=False, gated=False, count=6, prompt=False, hold_for=None):
-        """prompt: beat 1 must not wait; hold_for: beat 1 waits for that triangle's last descriptor."""
+        """prompt: a commit is pending and its target set is free, so beat 1 waits only the copy cycle;
+        hold_for: beat 1 also waits for that triangle's last descriptor."""
         tri_id = self.tri_id
         self.tri_id += 1
         result = None
@@ -189,12 +190,12 @@ class Run:
             if counts == [1, 1]:
                 return self.triangle(eye0, eye1, frame=frame, **flags)
 
-    def token(self, eyesets, triangles=1):
+    def token(self, eyesets, triangles=1, prompt=False):
         """Commit, then a frame of one-region triangles opened by a token."""
         self.commit(eyesets)
         self.sets = eyesets
         for n in range(triangles):
-            self.one_region_triangle(frame=n == 0)
+            self.one_region_triangle(frame=n == 0, prompt=prompt and n == 0)
         self.op(OP_POLL_BUSY)
 
     # readers and checks
@@ -250,7 +251,7 @@ def standard_sets(scale=2.0):
 def start(run, sets=None):
     run.reader(0, 3)
     run.stream(0)
-    run.token(sets or standard_sets())
+    run.token(sets or standard_sets(), prompt=True)
 
 
 def gen_workload():
@@ -664,7 +665,7 @@ def gen_tokens():
     run.reader(0, 4)
     run.op(OP_WAIT_IDLE)
 
-    # tokens with nothing in flight: beat 1 follows beat 0 at once
+    # tokens with nothing in flight: beat 1 waits only for the copy
     for _ in range(4):
         run.commit([random_scales(run.rng, run.sets[0]), random_scales(run.rng, run.sets[1])])
         run.sets = run.core.held
@@ -684,12 +685,12 @@ def gen_tokens():
         run.sets = first
         for n in range(2):
             eyes = [[run.vertex(-100, -100), run.vertex(2000, -100), run.vertex(-100, 2000)] for _ in range(2)]
-            busy, _ = run.triangle(*eyes, frame=n == 0)
+            busy, _ = run.triangle(*eyes, frame=n == 0, prompt=n == 0)
         run.op(OP_POLL_BUSY)
         run.apb_write(CTRL, 1)
         run.op(OP_WAIT_PCLK, a=COMMIT_SETTLE_PCLK)
         run.sets = second
-        run.one_region_triangle(frame=True)
+        run.one_region_triangle(frame=True, prompt=True)
         run.op(OP_POLL_BUSY)
         for address, value in third[0].registers(0)[8:10]:
             run.apb_write(address, value)
