@@ -130,3 +130,33 @@ early: ci-place
 check-floorplan: ci-place
 	$(STAGE_ENV) TSU_UTILIZATION=$(TSU_UTILIZATION) DEF=$(CI_DIR)/tsu.def \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Sign-off: the whole layout from a clean checkout, the sign-off command, and
+# the project's own checks of what the command does not measure
+.PHONY: signoff own-checks layout-reports slvt-final check-floorplan-final
+REPORTS_DIR ?= build/reports
+
+layout-reports: final
+	@mkdir -p $(REPORTS_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DIR)/tsu.def OUT=$(REPORTS_DIR) SDC_FUNC=$(SDC_FUNC) ROUTED=1 \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_reports.tcl > $(REPORTS_DIR)/layout_reports.log 2>&1; \
+	  status=$$?; cat $(REPORTS_DIR)/stage_report.txt $(REPORTS_DIR)/fanout_report.txt; exit $$status
+
+slvt-final: final
+	$(PYTHON) scripts/slvt_share.py $(FINAL_DIR)/tsu.v
+
+check-floorplan-final: final
+	$(STAGE_ENV) TSU_UTILIZATION=$(TSU_UTILIZATION) DEF=$(FINAL_DIR)/tsu.def \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+own-checks: final
+	status=0; \
+	for check in scan-shift reset-xcheck layout-reports slvt-final check-floorplan-final; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; exit $$status
+
+signoff: final views
+	status=0; \
+	signoff run signoff/tsu.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -43,13 +43,18 @@ if {$style eq "r0"} {
   error "floorplan: macro style $style is neither r0 nor mirrored"
 }
 set channels [tcl::mathop::+ {*}$channel_before]
-# Each macro snaps east by up to a site, so the channels leave seven sites.
-set channel [expr {($die_width - $west_end - 7 * ($macro_width + $site_width)) / $channels}]
+# Each macro snaps east by up to a site, so the channels leave seven sites,
+# and two more at each macro placed back to back with its neighbour.
+set channel [expr {($die_width - $west_end - 7 * ($macro_width + $site_width)
+                    - 2 * (7 - $channels) * $site_width) / $channels}]
 puts [format "macro channel %.2f um, %d channels, macro row at y %.3f" $channel $channels $macro_y]
 
+# Back to back, the full-size M1 to M4 obstructions of two macros need the
+# 72 nm spacing of wide metal, so such a macro keeps two sites from its
+# neighbour.
 set x $west_end
 foreach inst $macros orient $orients open $channel_before {
-  set x [expr {$x + $open * $channel}]
+  set x [expr {$x + ($open ? $channel : 2 * $site_width)}]
   set snapped [expr {ceil($x / $site_width - 1e-6) * $site_width}]
   place_macro -macro_name [$inst getName] -location [list $snapped $macro_y] -orientation $orient
   $inst setPlacementStatus FIRM
@@ -83,9 +88,17 @@ foreach inst $macros {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
+# Routing layers
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Power grid
+source $flow_dir/tsu/pdn.tcl
+
 # Pins
 # Stream on the west edge, descriptors and read ports on the south under the
 # banks, clock and reset at the south centre, APB and scan at the north-west.
+# Pins follow the grid, so that they keep clear of its M5 straps at the north
+# and south edges.
 set_io_pin_constraint -region left:* -pin_names [get_ports {in_*}]
 set_io_pin_constraint -region [format "bottom:%.1f-%.1f" $west_end $die_width] \
   -pin_names [get_ports {desc_* rd0_* rd1_*}]
@@ -94,13 +107,9 @@ set_io_pin_constraint -region [format "bottom:%.1f-%.1f" [expr {$centre - 4}] [e
   -pin_names [get_ports {clk rst_n}]
 set_io_pin_constraint -region [format "top:0-%.1f" [expr {$west_end - 2}]] \
   -pin_names [get_ports {apb_* pclk presetn scan_*}]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1
-
-# Routing layers
-set_routing_layers -signal M2-M7 -clock M4-M7
-
-# Power grid
-source $flow_dir/tsu/pdn.tcl
+# Pins stand four tracks apart. At two, the M4 landings of neighbouring M5
+# pins on the south edge broke spacing that the router could not mend.
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1 -min_distance 4 -min_distance_in_tracks
 
 # Scan flops
 scan_swap_flops

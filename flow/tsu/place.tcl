@@ -32,6 +32,11 @@ if {$ci} {
 # Scan chains
 scan_stitch_chains $out/scan_chains.txt
 
+# Port buffers
+# Every port that switches gets a buffer of its own at its pin, as sign-off
+# asks. Clock ports and the ports under case analysis are left out.
+buffer_ports -inputs -outputs
+
 # Repair and legalization
 # repair_design also builds the scan_en tree.
 estimate_parasitics -placement
