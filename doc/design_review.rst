@@ -4,7 +4,7 @@ Fibrolite-TSU design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second review of the plan added the
 cases R1 to R5. The project added its own findings (P1 onwards) while the
-design was built. Each row gives the failing case, its severity, the fix and
+design was built; those still open are marked so. Each row gives the failing case, its severity, the fix and
 the test or run that covers it. Test names are runs of the top-level
 testbench (``+test=NAME``); runs are records under runs/.
 
@@ -42,7 +42,7 @@ choose R90, which the process forbids.
        of one ulp in about a quarter of large determinants.
      - serious
      - The reciprocal takes the exact 35-bit determinant and rounds once.
-     - reciprocal unit test; test ``arith``
+     - reciprocal unit test; test ``degenerate``
    * - DR4
      - Eye 0 collinear, eye 1 not: dropping eye 0 moved eye 1's first
        descriptor, so the latency was no longer constant.
@@ -56,7 +56,7 @@ choose R90, which the process forbids.
      - serious
      - A held copy, frozen while the request is high; presetn withdraws the
        request but never clears the held copy.
-     - test ``apb_reset``; sign-off crossings check
+     - test ``apb_phases``; sign-off crossings check
    * - DR6
      - A 9+9-region triangle is still read when a one-triangle frame's
        token reloads its set.
@@ -70,7 +70,7 @@ choose R90, which the process forbids.
      - serious
      - in_first on every first beat and beats dropped until one comes; the
        core reset drains accepted reads before it clears.
-     - test ``core_reset``
+     - test ``resets``
    * - DR8
      - Double or stray releases push an entry twice onto a free list.
      - serious
@@ -83,39 +83,39 @@ choose R90, which the process forbids.
      - serious
      - The outline comes from the first synthesis with every flop counted
        as its scan flop.
-     - first-synthesis count (runs/)
+     - run 01 (first-synthesis count and outline)
    * - DR10
      - A separate write stage is about 280 ps against FMA stages of 530 ps
        or more.
      - moderate
      - Gather registers beside the macros load from the last FMA stage; the
        latency is the schedule's own.
-     - stage report on the placed netlist
+     - stage report (scripts/stage_report.tcl) on the routed layout; three side stages still thin, see P7
    * - DR11
      - One operand select drives 32 loads in one lane.
      - moderate
      - One-hot selects registered per lane and per 16-bit half.
-     - broadcast fanout report
+     - broadcast fanout report on the routed layout
    * - DR12
      - Macro hold of 50 ps plus uncertainty against 39 to 57 ps of
        clock-to-output at FF from registers beside the macro.
      - moderate
      - Macro clock pins hung on the tree about 30 ps early.
-     - FF hold report after the clock tree
+     - FF hold after the clock tree and sign-off slack (run 02)
    * - DR13
      - 521 macro pins on one 46.8 um edge with M1 to M4 blocked on both
        sides of a 12 um channel.
      - moderate
      - Wider channels, and mirrored pairs that share a channel, compared at
        global route.
-     - floorplan run record
+     - run 01 (R0 against mirrored pairs at global route)
    * - DR14
      - Port registers far from the mean clock arrival miss the port skew
        bound, and a gated port register adds latency.
      - moderate
      - Port registers ungated and at their pins; a tree built to an
        insertion-delay target.
-     - sign-off clocks and port checks
+     - sign-off clocks check (run 02); 843 port registers are still gated, see P8
    * - DR15
      - A read that meets a bank write answers in 6 cycles.
      - moderate
@@ -157,4 +157,62 @@ choose R90, which the process forbids.
      - moderate
      - A core reset invalidates both sets (STATUS.SET_VALID low);
        triangles are dropped until a commit is applied at a frame token.
-     - test ``core_reset``
+     - test ``resets``
+   * - P1
+     - With the region's upper edges inclusive, a triangle touching a
+       region only at its far corner was charged for it: the DR2 triangle
+       gave eight regions.
+     - serious
+     - Clipped corners stop at the last 12.4 position inside the region.
+     - test ``regions``; edge unit test
+   * - P2
+     - The plane path ran on through the 20-cycle read drain of a core
+       reset, so descriptors of voided triangles left after rst_n rose.
+     - serious
+     - The input stage and plane path clear as soon as the reset is seen.
+     - test ``resets``
+   * - P3
+     - The core reset controller had no reset of its own: a four-state
+       netlist run left every core ready unknown.
+     - moderate
+     - The sequence is a history of the synchronized request; power-up
+       needs 26 cycles of rst_n.
+     - four-state reset check (make reset-xcheck)
+   * - P4
+     - The reset synchronizer's scan bypass let the raw presetn reach clock
+       gate enables.
+     - moderate
+     - Scan mode holds the internal resets off instead.
+     - sign-off crossings check
+   * - P5
+     - A read delayed by a lost conflict also delays the later reads of its
+       port, which the first interface text did not say.
+     - minor
+     - The interface states the head-of-line rule; the bench predicts every
+       read's latency.
+     - test ``reads``
+   * - P6
+     - The reciprocal input select drove 47 loads.
+     - moderate
+     - Three select copies, one per 12-bit slice.
+     - broadcast fanout report
+   * - P7
+     - The context, select and descriptor registers of the plane path are
+       200 to 270 ps faster than the slowest stage.
+     - moderate, open
+     - None yet: merging them would add latency or move logic across the
+       acceptance cycle.
+     - stage report (listed in signoff/pending)
+   * - P8
+     - 843 of 1,156 port registers are behind clock gates, against the
+       plan's ungated port registers.
+     - moderate, open
+     - Port skew passes sign-off; ungating them is left for the next RTL
+       change.
+     - sign-off clocks check
+   * - P9
+     - The design has 83,800 cells against about 52,000 planned.
+     - moderate, open
+     - The schedule exists for three lanes only; two lanes would save about
+       9,000 cells and leave the design far above the plan.
+     - run 01
