@@ -1,4 +1,4 @@
-# Plane-path stage balance: worst path delay into each stage's registers
+# Plane-path stage balance: longest path from a register output into each stage's registers
 #
 # Sourced in a timing session with the design linked, constraints read and
 # parasitics estimated. Writes $stage_report_file and exits 1 when a stage
@@ -54,7 +54,11 @@ foreach {stage patterns} $plane_stages {
     set delay_ps 0.0
     set endpoint ""
     foreach path_end $path_ends {
-        set delay [expr {([$path_end data_arrival_time] - [$path_end source_clk_latency]) * 1e12}]
+        # from the launch register's output, so that propagated clock
+        # latency does not count; ps from the first point, seconds from the end
+        set points [get_property $path_end points]
+        set launch [get_property [lindex $points 0] arrival]
+        set delay [expr {[$path_end data_arrival_time] * 1e12 - $launch}]
         if {$delay > $delay_ps} {
             set delay_ps $delay
             set endpoint [get_full_name [$path_end pin]]
