@@ -497,7 +497,9 @@ Resets
 
 At power-up ``rst_n`` must be held for 26 cycles of a running ``clk``,
 because the core reset sequence keeps a history of the request rather than
-a reset of its own. A reset of one domain alone leaves the other running. A core reset with a
+a reset of its own. Until that first reset has ended (the readies rise),
+the read ports' responses, like every other output, are undefined: the read
+pipeline drains whatever state it powered up with. A reset of one domain alone leaves the other running. A core reset with a
 commit pending on the APB side is followed by that commit being applied at
 the next frame token. An APB reset never changes an active set, because the
 core applies a commit only while the request is present, and the held copy
