@@ -6,6 +6,7 @@ module tsu_tb;
 
   localparam int SPEC_PLANE_LATENCY = 37;
   localparam int SPEC_READ_LATENCY = 5;
+  localparam int POWER_UP_RESET_CYCLES = 26;
   localparam int OPS_MAX = 8192;
   localparam int EXPECT_MAX = 16384;
   localparam int SHARED_MAX = 4096;
@@ -220,43 +221,43 @@ module tsu_tb;
 
   // reader
   class ReadJob;
-    int eye;
-    int entry;
-    int tag;
-    int tri_id;
-    int record;
-    logic [255:0] eye_low;
-    logic [255:0] eye_high;
-    logic [255:0] eye_low_alt;
-    logic [255:0] eye_high_alt;
-    bit has_alt;
-    int alt_group;
-    int shared_index;
-    int pending_eye;
-    int pending_shared;
-    longint start_cycle;
+    int eye = 0;
+    int entry = 0;
+    int tag = 0;
+    int tri_id = -1;
+    int record = 0;
+    logic [255:0] eye_low = '0;
+    logic [255:0] eye_high = '0;
+    logic [255:0] eye_low_alt = '0;
+    logic [255:0] eye_high_alt = '0;
+    bit has_alt = 1'b0;
+    int alt_group = 0;
+    int shared_index = 0;
+    int pending_eye = 0;
+    int pending_shared = 0;
+    longint start_cycle = 0;
   endclass
 
   class ReadRequest;
-    int bank;
-    int entry;
-    bit release_flag;
-    bit check_data;
-    bit alt_word;
-    int word_kind;
-    logic [255:0] data;
-    ReadJob job;
-    int sync_id;
-    longint not_before;
-    int expect_latency;
-    int latency;
-    bit counted;
-    bit extra_release;
-    longint accept_cycle;
-    longint first_arbitration;
-    int lost;
-    longint win_cycle;
-    int port;
+    int bank = 0;
+    int entry = 0;
+    bit release_flag = 1'b0;
+    bit check_data = 1'b0;
+    bit alt_word = 1'b0;
+    int word_kind = 0;
+    logic [255:0] data = '0;
+    ReadJob job = null;
+    int sync_id = 0;
+    longint not_before = 0;
+    int expect_latency = -1;
+    int latency = 0;
+    bit counted = 1'b0;
+    bit extra_release = 1'b0;
+    longint accept_cycle = 0;
+    longint first_arbitration = -1;
+    int lost = 0;
+    longint win_cycle = -1;
+    int port = 0;
   endclass
 
   ReadJob jobs_waiting[$];
@@ -304,6 +305,7 @@ module tsu_tb;
   int voided_below = 0;
 
   // reset control
+  bit powered_up = 1'b0;
   bit in_core_reset = 1'b0;
   longint reset_fall = 0;
   longint reset_rise = 0;
@@ -795,9 +797,6 @@ module tsu_tb;
 
   // per-cycle work, at the falling edge so that same-cycle reactions are possible
 
-  ReadRequest presented[2];
-  bit present_valid[2];
-
   task automatic drive_port(int port, ReadRequest request);
     if (port == 0) begin
       rd0_req_valid = request != null;
@@ -989,6 +988,8 @@ module tsu_tb;
   endtask
 
   task automatic core_step();
+    if (!powered_up)
+      return;
     if (trigger_cycle >= 0 && cycle >= trigger_cycle) begin
       trigger_cycle = -1;
       trigger_kind = 0;
@@ -1083,6 +1084,7 @@ module tsu_tb;
       stray.prompt = 1'b0;
       stray.hold_for = -1;
       stray.waited = 0;
+      stray.late = 0;
       stray.beat = 3;
       stray.tri_id = -1;
       beat_queue.push_front(stray);
@@ -1609,8 +1611,15 @@ module tsu_tb;
     base = {"tests/cases/bench/", test_name};
     for (int i = 0; i < EXPECT_MAX; i++)
       expect_mem[i] = '0;
+    for (int i = 0; i < SHARED_MAX; i++)
+      shared_mem[i] = '0;
     for (int i = 0; i < OPS_MAX; i++)
       ops[i] = {OP_END, 312'h0};
+    for (int slot = 0; slot < 4; slot++)
+      for (int end_point = 0; end_point < 2; end_point++) begin
+        measure_cycle[slot][end_point] = 0;
+        measure_count[slot][end_point] = 0;
+      end
     $readmemh({base, ".ops.hex"}, ops);
     $readmemh({base, ".expect.hex"}, expect_mem);
     $readmemh({base, ".shared.hex"}, shared_mem);
@@ -1623,20 +1632,42 @@ module tsu_tb;
       finish_run();
     end
 
-    // both resets from time zero; outputs are judged only after them
+    // power-up reset, both domains from time zero
     clear_scoreboard(0);
     rst_n = 1'b0;
     presetn = 1'b0;
-    repeat (8) @(negedge pclk);
+    reset_fall = 0;
+    fork
+      repeat (POWER_UP_RESET_CYCLES + 1) @(posedge clk);
+      repeat (8) @(negedge pclk);
+    join
     presetn = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
     reset_rise = cycle;
     if (trace)
       $display("TRACE %0d reset from %0d", cycle, reset_fall);
+
+    // Every output, read responses included, is undefined until the readies first rise, because the
+    // read pipeline drains whatever state it powered up with. Judging starts in that cycle.
+    ready_deadline = (reset_fall + 28 > reset_rise + 4 ? reset_fall + 28 : reset_rise + 4) + 1;
+    while (in_ready !== 1'b1 || rd0_req_ready !== 1'b1 || rd1_req_ready !== 1'b1) begin
+      if (cycle >= ready_deadline) begin
+        fail("readies not high after the power-up reset");
+        break;
+      end
+      @(negedge clk);
+    end
+    ready_deadline = -1;
     clear_scoreboard(cycle);
     arbiter_clear(cycle);
-    repeat (30) @(negedge clk);
+    outstanding[0].delete();
+    outstanding[1].delete();
+    last_desc_cycle = -100;
+    powered_up = 1'b1;
+
+    while (cycle < reset_rise + 30)
+      @(negedge clk);
     if (in_ready !== 1'b1 || rd0_req_ready !== 1'b1 || rd1_req_ready !== 1'b1)
       fail("readies not high after the first reset");
     run_ops();
