@@ -5,6 +5,7 @@ import re
 import sys
 
 INSTANCE = re.compile(r"^\s*(\w+_ASAP7_75t_(R|L|SL))\s+\S+\s*\(", re.M)
+PHYSICAL_ONLY = ("FILLER", "TAPCELL", "DECAP")
 
 
 def main():
@@ -13,8 +14,11 @@ def main():
     parser.add_argument("--limit", type=float, default=0.25)
     args = parser.parse_args()
 
+    # Fill, tap and decap cells carry no logic and would dilute the share
     counts = {"R": 0, "L": 0, "SL": 0}
-    for _, flavour in INSTANCE.findall(open(args.netlist).read()):
+    for cell, flavour in INSTANCE.findall(open(args.netlist).read()):
+        if cell.startswith(PHYSICAL_ONLY):
+            continue
         counts[flavour] += 1
     total = sum(counts.values())
     if not total:
