@@ -35,3 +35,12 @@ clock tree use ideal clocks and estimated wires.
      - 0 (18,058 in the first pass)
      - not routed
      - 12,642 (synthesis)
+   * - run02, first routed layout
+     - 5eaab27
+     - routed, GDS, whole sign-off
+     - +27.6 (sign-off)
+     - 0
+     - +11.3 (sign-off, FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 16,156
