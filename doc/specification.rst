@@ -349,19 +349,25 @@ north and south. Its area comes from the first synthesis with every flop
 counted as its scan flop (SDFHx1), plus the seven macros, at 53%
 utilization:
 
-.. list-table:: Outline (first synthesis, run 01)
+.. list-table:: Outline (synthesis of the frozen RTL, commit 5eaab27)
    :header-rows: 1
 
    * - item
      - value
+   * - standard cells
+     - 83,754
    * - standard cells, flops as SDFHx1
-     - 14,098 um2
+     - 14,363 um2
    * - seven fakeram7_64x256
      - 10,622 um2
-   * - core at 53%
-     - 46,642 um2
-   * - outline at 5:1
-     - 482.9 x 96.7 um
+   * - die at 53%
+     - 487.728 x 96.660 um (47,144 um2)
+
+The width is rounded so that the macro row sits flush with the north edge
+on the M4 pin grid, which leaves the aspect at 5.05. The RTL is frozen at
+commit 5eaab27 and the outline with it; synthesis gives the same netlist
+for the same inputs, so the generated outline file does not move unless the
+RTL does.
 
 The macros stand in one row along the north edge, west to east the shared
 bank (0 to 2), then eye 0 (3, 4) and eye 1 (5, 6), starting east of an 85 um
