@@ -44,3 +44,12 @@ clock tree use ideal clocks and estimated wires.
      - 0
      - 0 router markers; DRC and LVS pass
      - 16,156
+   * - run03, whole sign-off (SIGNOFF PASS)
+     - 5eaab27 (layout), bench and configuration of this run
+     - routed, whole sign-off
+     - +27.6
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 16,156
