@@ -24,13 +24,18 @@ if {[llength $faults]} {
 set start [clock seconds]
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
-if {$ci} {
-  write_def $out/tsu_global.def
-  exit
-}
 
 # Scan chains
 scan_stitch_chains $out/scan_chains.txt
+
+# CI stops here, legalized and with the chains stitched, so that its
+# equivalence proof and floorplan check see the netlist the flow goes on with.
+if {$ci} {
+  detailed_placement
+  write_def $out/tsu.def
+  write_verilog $out/tsu.v
+  exit
+}
 
 # Port buffers
 # Every port that switches gets a buffer of its own at its pin, as sign-off
