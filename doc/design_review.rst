@@ -216,3 +216,16 @@ choose R90, which the process forbids.
      - The schedule exists for three lanes only; two lanes would save about
        9,000 cells and leave the design far above the plan.
      - run 01
+   * - P10
+     - Gate-level runs from a random start judged read responses that the
+       read pipeline drains from its power-up state during the first reset.
+     - moderate
+     - The interface calls outputs undefined until the power-up reset has
+       ended; the bench waits for it and starts its variables explicitly.
+     - sign-off gatesim (run 03)
+   * - P11
+     - Beat 1 waits one cycle after every frame token with a commit
+       pending, also when the target set is already empty.
+     - minor
+     - The interface states the one-cycle wait for the copy.
+     - test ``tokens``
