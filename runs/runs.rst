@@ -53,3 +53,12 @@ clock tree use ideal clocks and estimated wires.
      - 0
      - 0 router markers; DRC and LVS pass
      - 16,156
+   * - run04, make signoff from a clean checkout (SIGNOFF PASS)
+     - see run04 record
+     - routed, whole sign-off, own checks
+     - +27.6
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 16,156

@@ -147,22 +147,38 @@ foreach bterm [$block getBTerms] {
 }
 
 # Signal wires no higher than the routing top layer
-set top_level [[$tech findLayer $top_layer] getRoutingLevel]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+# Regular wiring is read from the DEF's NETS section (special nets, the
+# supply, are a section of their own), because wire shapes are not reachable
+# from Tcl here.
+set above {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > [[$tech findLayer $top_layer] getRoutingLevel]} {
+    lappend above [$layer getName]
+  }
+}
+set channel [open $def r]
+set in_nets 0
+set net_name ""
+while {[gets $channel line] >= 0} {
+  if {!$in_nets} {
+    if {[regexp {^NETS\s} $line]} {
+      set in_nets 1
+    }
     continue
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
+  if {[regexp {^END NETS} $line]} {
+    break
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      miss "net [$net getName] is routed on [[$shape getTechLayer] getName]"
-      break
+  if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
+    set net_name $name
+  }
+  foreach layer $above {
+    if {[regexp "(ROUTED|NEW) $layer\\s" $line]} {
+      miss "net $net_name is routed on $layer"
     }
   }
 }
+close $channel
 
 # Clock domain of a sequential cell: the port that its clock pin traces back
 # to, through buffers, inverters and clock gates.
