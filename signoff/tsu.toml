@@ -3,10 +3,15 @@ include = "signoff/tsu.limits.toml"
 design = "design.json"
 patience = 4
 
+# A layout trial in another folder: signoff run ... -D flow_build=build/NAME
+[vars]
+flow_build = "build"
+synth_dir = "build/synth"
+
 [files]
-synth = "build/synth/tsu.v"
-def = "build/final/tsu.def"
-gds = "build/final/tsu.gds"
+synth = "$synth_dir/tsu.v"
+def = "$flow_build/final/tsu.def"
+gds = "$flow_build/final/tsu.gds"
 
 [[mode]]
 name = "func"
