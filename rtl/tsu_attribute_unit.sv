@@ -3,8 +3,9 @@
 // Eight subtractors take their first operand straight from the port register,
 // because attribute k and the z and 1/w fields of a position beat sit in the
 // same 32-bit slot. The second operand is the held beat 0 for position beats
-// and the held beat 1 for attribute beats. Results appear three cycles after
-// their beat: eye deltas after beats 2 and 4, shared deltas after beats 3 and 5.
+// and the held beat 1 for attribute beats. The subtractors end in their
+// rounding logic, which loads the delta registers here two cycles after the
+// beat: eye deltas after beats 2 and 4, shared deltas after beats 3 and 5.
 module tsu_attribute_unit (
   input  logic         clk,
   input  logic         rst,
@@ -94,22 +95,22 @@ module tsu_attribute_unit (
     );
   end
 
-  // result strobes, three cycles after the beat
-  logic [2:0] beat2_delay;
-  logic [2:0] beat3_delay;
-  logic [2:0] beat4_delay;
+  // result strobes, two cycles after the beat
+  logic [1:0] beat2_delay;
+  logic [1:0] beat3_delay;
+  logic [1:0] beat4_delay;
   logic [3:0] reserve_delay;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      beat2_delay <= 3'd0;
-      beat3_delay <= 3'd0;
-      beat4_delay <= 3'd0;
+      beat2_delay <= 2'd0;
+      beat3_delay <= 2'd0;
+      beat4_delay <= 2'd0;
       reserve_delay <= 4'd0;
     end else begin
-      beat2_delay <= {beat2_delay[1:0], beat[2]};
-      beat3_delay <= {beat3_delay[1:0], beat[3]};
-      beat4_delay <= {beat4_delay[1:0], beat[4]};
+      beat2_delay <= {beat2_delay[0], beat[2]};
+      beat3_delay <= {beat3_delay[0], beat[3]};
+      beat4_delay <= {beat4_delay[0], beat[4]};
       reserve_delay <= {reserve_delay[2:0], reserve};
     end
   end
@@ -120,8 +121,8 @@ module tsu_attribute_unit (
   logic        clk_delta1;
   logic        clk_delta2;
 
-  tsu_clock_gate u_gate_delta1 (.clk(clk), .enable(beat2_delay[2]), .scan_en(scan_en), .gated_clk(clk_delta1));
-  tsu_clock_gate u_gate_delta2 (.clk(clk), .enable(beat4_delay[2]), .scan_en(scan_en), .gated_clk(clk_delta2));
+  tsu_clock_gate u_gate_delta1 (.clk(clk), .enable(beat2_delay[1]), .scan_en(scan_en), .gated_clk(clk_delta1));
+  tsu_clock_gate u_gate_delta2 (.clk(clk), .enable(beat4_delay[1]), .scan_en(scan_en), .gated_clk(clk_delta2));
 
   always_ff @(posedge clk_delta1) begin
     d1z_d1q[0] <= {difference[2], difference[1]};
@@ -144,9 +145,9 @@ module tsu_attribute_unit (
   // shared write registers
   //
   // The d1 deltas go straight into their write register when they appear,
-  // three cycles after beat 3, which is at least two cycles after the previous
+  // two cycles after beat 3, which is at least one cycle after the previous
   // triangle's shared write has sampled it. Bases are copied at acceptance and
-  // d2 arrives at the end of c0+4.
+  // d2 arrives at the end of c0+3, a cycle before the write needs it.
   logic [255:0] shared_base;
   logic [255:0] shared_d1;
   logic [255:0] shared_d2;
@@ -162,8 +163,8 @@ module tsu_attribute_unit (
   end
 
   tsu_clock_gate u_gate_shared_base (.clk(clk), .enable(reserve), .scan_en(scan_en), .gated_clk(clk_shared_base));
-  tsu_clock_gate u_gate_shared_d1 (.clk(clk), .enable(beat3_delay[2]), .scan_en(scan_en), .gated_clk(clk_shared_d1));
-  tsu_clock_gate u_gate_shared_d2 (.clk(clk), .enable(reserve_delay[2]), .scan_en(scan_en), .gated_clk(clk_shared_d2));
+  tsu_clock_gate u_gate_shared_d1 (.clk(clk), .enable(beat3_delay[1]), .scan_en(scan_en), .gated_clk(clk_shared_d1));
+  tsu_clock_gate u_gate_shared_d2 (.clk(clk), .enable(reserve_delay[1]), .scan_en(scan_en), .gated_clk(clk_shared_d2));
 
   always_ff @(posedge clk_shared_base) begin
     shared_base <= attributes0;

@@ -327,18 +327,16 @@ module tsu_edge_eye (
   tsu_edge_to_float u_float_b1 (.value(b1), .result(b1_float));
   tsu_edge_to_float u_float_a1 (.value(a1), .result(a1_float));
 
-  // dx1 = B2, dy1 = -A2, dx2 = -B1, dy2 = A1; a zero keeps its positive sign
-  always_ff @(posedge clk_edge2) begin
-    x0_float <= x0_next;
-    y0_float <= y0_next;
-    dx1_float <= b2_float;
-    dy1_float <= {a2_float[31] ^ (|a2_float[30:0]), a2_float[30:0]};
-  end
-
-  always_ff @(posedge clk_edges) begin
-    dx2_float <= {b1_float[31] ^ (|b1_float[30:0]), b1_float[30:0]};
-    dy2_float <= a1_float;
-  end
+  // dx1 = B2, dy1 = -A2, dx2 = -B1, dy2 = A1; a zero keeps its positive sign.
+  // The conversions have no register of their own: their integers hold until
+  // the next triangle's beats, and the plane path's triangle context takes the
+  // floats at acceptance, so the conversion lies in the context's load path.
+  assign x0_float = x0_next;
+  assign y0_float = y0_next;
+  assign dx1_float = b2_float;
+  assign dy1_float = {a2_float[31] ^ (|a2_float[30:0]), a2_float[30:0]};
+  assign dx2_float = {b1_float[31] ^ (|b1_float[30:0]), b1_float[30:0]};
+  assign dy2_float = a1_float;
 
   // ------------------------------------------------------------ corner sums
 

@@ -3,7 +3,8 @@
 // The larger operand by magnitude stays in place and the smaller one is shifted
 // right with guard, round and a jammed sticky bit. The second stage adds or
 // subtracts and counts leading zeros, and the last stage normalizes, rounds and
-// flushes into the result register. Subnormal inputs count as zeros.
+// flushes without a register of its own: the user's register takes the result
+// two edges after the operands. Subnormal inputs count as zeros.
 module tsu_fp_sub (
   input  logic        clk,
   input  logic [31:0] a,
@@ -159,19 +160,19 @@ module tsu_fp_sub (
   assign final_exponent = st2_exponent + $signed({9'd0, rounded[24]});
 
   // flush, overflow and specials
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (st2_special_nan) begin
-      result <= 32'h7FC0_0000;
+      result = 32'h7FC0_0000;
     end else if (st2_special_inf) begin
-      result <= {st2_special_sign, 8'hFF, 23'd0};
+      result = {st2_special_sign, 8'hFF, 23'd0};
     end else if (st2_zero) begin
-      result <= {st2_negative_zero, 31'd0};
+      result = {st2_negative_zero, 31'd0};
     end else if (final_exponent <= 10'sd0) begin
-      result <= {st2_sign, 31'd0};
+      result = {st2_sign, 31'd0};
     end else if (final_exponent >= 10'sd255) begin
-      result <= {st2_sign, 8'hFF, 23'd0};
+      result = {st2_sign, 8'hFF, 23'd0};
     end else begin
-      result <= {st2_sign, final_exponent[7:0], rounded[22:0]};
+      result = {st2_sign, final_exponent[7:0], rounded[22:0]};
     end
   end
 

@@ -3,7 +3,7 @@
 module fp_sub_tb;
 
   localparam int DEPTH = 8192;
-  localparam int LATENCY = 3;
+  localparam int LATENCY = 2;
 
   logic        clk = 1'b0;
   logic [31:0] a;
