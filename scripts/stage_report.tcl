@@ -23,6 +23,9 @@ set plane_stages {
     recip_10 {u_plane_path.u_recip.st10_*}
     recip_11 {u_plane_path.u_recip.st11_*}
     recip_12 {u_plane_path.u_recip.rdet*}
+    sub_1 {u_input_stage.u_attribute.g_subtractor*.u_subtractor.st1_*}
+    sub_2 {u_input_stage.u_attribute.g_subtractor*.u_subtractor.st2_*}
+    attribute_out {u_input_stage.u_attribute.shared_d* u_input_stage.u_attribute.d1z_d1q* u_input_stage.u_attribute.d2z_d2q*}
     context {u_plane_path.u_plane_context.ctx_* u_plane_path.u_eye_context.rdet_*}
     broadcast {u_plane_path.u_plane_context.bc_*}
     select {u_plane_path.u_lane*.sel_* u_plane_path.u_sequencer.sel_*}
