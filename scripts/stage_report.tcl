@@ -9,7 +9,10 @@ if {![info exists stage_spread_limit_ps]} {
     set stage_spread_limit_ps 188.6
 }
 
-# Stages by the stage names that the plane-path registers carry
+# Stages by the stage names that the plane-path registers carry. The one-hot
+# operand and reciprocal selects (u_lane*.sel_*, u_sequencer.sel_*) steer the
+# datapath and carry no plane data, so they are left out, as the
+# specification's stage balance section gives.
 set plane_stages {
     recip_01 {u_plane_path.u_recip.st01_*}
     recip_02 {u_plane_path.u_recip.st02_*}
@@ -28,7 +31,6 @@ set plane_stages {
     attribute_out {u_input_stage.u_attribute.shared_d* u_input_stage.u_attribute.d1z_d1q* u_input_stage.u_attribute.d2z_d2q*}
     context {u_plane_path.u_plane_context.ctx_* u_plane_path.u_eye_context.rdet_*}
     broadcast {u_plane_path.u_plane_context.bc_*}
-    select {u_plane_path.u_lane*.sel_* u_plane_path.u_sequencer.sel_*}
     fma_1 {u_plane_path.u_lane*.u_fma.st1_*}
     fma_2 {u_plane_path.u_lane*.u_fma.st2_*}
     fma_3 {u_plane_path.u_lane*.u_fma.st3_*}
