@@ -254,6 +254,47 @@ Because the determinant is exact, the result is the correctly rounded
 RN(256/det). Twelve stages are used, and both eyes' determinants follow each
 other in consecutive cycles.
 
+Stage balance
+-------------
+
+The plane path's stages are the register ranks that plane data passes through
+from the port register of a triangle's last beat to the bank writes and the
+descriptor register. No stage's worst path may lie more than 20% of the period
+(189 ps) below the slowest stage's. The stage report groups the ranks by the
+stage names that their registers carry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+   * - ``recip_01`` to ``recip_12``
+     - the reciprocal's twelve ranks, the last one its rounded result
+   * - ``sub_1``, ``sub_2``
+     - the attribute unit's subtractors
+   * - ``attribute_out``
+     - the eye deltas and the shared write registers, loaded from the
+       subtractors' rounding logic
+   * - ``context``
+     - the triangle context, loaded at acceptance through the edge unit's
+       FP32 conversions, and the reciprocal's copies per eye
+   * - ``broadcast``
+     - the region offset, scale and vertex position of an R job
+   * - ``fma_1`` to ``fma_4``
+     - the FMA ranks of every lane, the fourth with the lane result, the eye
+       context, the slot registers and the gather registers that load from
+       the last FMA stage
+   * - ``descriptor``
+     - the descriptor port registers
+
+Two kinds of path are outside the check. The port register's own input path
+is the stream's 380 ps input budget, and the path from a write register into
+a macro is the macro's setup. The one-hot operand and reciprocal selects
+(``sel_*``) are left out too, because they only steer the operand muxes and
+carry no plane data. They are decoded from a few bits of the job history, so
+their paths stay short without any effect on the ranks around them, and the
+sign-off timing check covers them like every other path.
+
 Edge unit
 ---------
 
