@@ -71,8 +71,16 @@ Units
      - ``tsu_core_reset``
      - the drain and clear sequence of a core reset
 
-Every register with an enable is clocked through ``tsu_clock_gate``. Port
-registers are not gated.
+Every register with an enable is clocked through ``tsu_clock_gate``, except
+the port registers. A port register takes its D straight from an input pin, or
+drives an output pin, through at most a buffer. Port registers run on the
+ungated clock, so that no gate adds latency between the tree and the pin. A
+port register that must hold a value (the read ports' port and skid registers)
+holds it by a recirculating mux. One whose readers only look at it in a
+qualified cycle loads every cycle with no mux. These are the stream data
+register, whose readers wait for a beat strobe, and the read data output,
+whose crossbar register changes only with a new word. The read data pins
+therefore still show the last word between responses.
 
 Plane path
 ----------
@@ -246,13 +254,60 @@ Reciprocal unit
 ---------------
 
 The reciprocal takes the exact determinant, normalises it without rounding
-(leading-one detection and shift), divides 1 by the normalised mantissa
+(leading-one detection and shift) and divides 1 by the normalised mantissa
 (34 bits, because the magnitude never exceeds 2^34) with a restoring
-recurrence of two or three quotient bits per stage,
-and rounds once to nearest even with the final remainder as the sticky bit.
-Because the determinant is exact, the result is the correctly rounded
-RN(256/det). Twelve stages are used, and both eyes' determinants follow each
-other in consecutive cycles.
+recurrence. Quotient bit 1 is always one, bits 2 to 24 are the 23 fraction
+bits and bit 25 is the guard bit. The result is rounded once to nearest even
+with the final remainder as the sticky bit. Because the determinant is exact,
+the result is the correctly rounded RN(256/det). Twelve stages are used, and
+both eyes' determinants follow each other in consecutive cycles.
+
+.. list-table:: Reciprocal stages
+   :header-rows: 1
+
+   * - stage
+     - registers
+     - quotient bits
+     - steps
+   * - 1
+     - ``st01_*``
+     - none
+     - magnitude, leading-one detection and shift
+   * - 2
+     - ``st02_*``
+     - 1 to 3
+     - bit 1 from r = 1, then one radix-4 step
+   * - 3
+     - ``st03_*``
+     - 4, 5
+     - two radix-2 steps
+   * - 4
+     - ``st04_*``
+     - 6 to 8
+     - one radix-4 and one radix-2 step
+   * - 5 to 7
+     - ``st05_*`` to ``st07_*``
+     - 9 to 14, two a stage
+     - two radix-2 steps
+   * - 8
+     - ``st08_*``
+     - 15 to 17
+     - one radix-4 and one radix-2 step
+   * - 9 to 11
+     - ``st09_*`` to ``st11_*``
+     - 18 to 23, two a stage
+     - two radix-2 steps, and stage 11 also forms the exponent
+   * - 12
+     - ``rdet``
+     - 24 and the guard bit
+     - one radix-2 step, the guard trial, sticky and rounding
+
+A radix-4 step and a radix-2 step take about as long as two radix-2 steps,
+and stage 12 does two steps' worth of work as well, so no stage stands out.
+In stage 12 the guard trial's remainder is zero only when twice the remainder
+equals the divisor. That equality is formed beside the trial's subtraction
+and gives the sticky bit, so the rounding waits for one subtraction and not
+for a zero test behind it. The divisor is carried into stage 12 for this.
 
 Stage balance
 -------------

@@ -84,19 +84,19 @@ module tsu_input_stage (
     end
   end
 
-  logic clk_pin;
-
-  tsu_clock_gate u_gate_pin (.clk(clk), .enable(rst | pin_accept), .scan_en(scan_en), .gated_clk(clk_pin));
-
-  always_ff @(posedge clk_pin) begin
+  // The beat count takes in_first at the pin, so it runs on the ungated clock
+  // and holds by a recirculating mux between accepted beats.
+  always_ff @(posedge clk) begin
     if (rst) begin
       pin_count <= 3'd0;
-    end else begin
+    end else if (pin_accept) begin
       pin_count <= pin_count_next;
     end
   end
 
-  // port registers: data, frame flag and the decoded beat of an open triangle
+  // Port registers: data, frame flag and the decoded beat of an open triangle.
+  // They load every cycle with no mux because every reader of port_data waits
+  // for a beat strobe, and the strobes are themselves decoded at the pin.
   logic [255:0] port_data;
   logic [5:0]   beat_next;
   logic [5:0]   beat;

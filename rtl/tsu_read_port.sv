@@ -30,11 +30,9 @@ module tsu_read_port (
   logic         accept;
   logic         head_free;
   logic         head_load;
-  logic         head_clk;
   logic         skid_valid;
   logic         skid_valid_next;
   logic         skid_load;
-  logic         skid_clk;
   logic [2:0]   skid_bank;
   logic [5:0]   skid_entry;
   logic         skid_release;
@@ -47,7 +45,6 @@ module tsu_read_port (
   logic         crossbar_valid;
   logic         crossbar_clk;
   logic [255:0] crossbar_data;
-  logic         output_clk;
 
   // port register and skid
   assign accept = req_valid & req_ready;
@@ -56,30 +53,19 @@ module tsu_read_port (
   assign skid_load = accept & ~head_free;
   assign skid_valid_next = ~head_free & (skid_valid | accept);
 
-  tsu_clock_gate u_head_gate (
-    .clk(clk),
-    .enable(head_load),
-    .scan_en(scan_en),
-    .gated_clk(head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head_bank <= skid_valid ? skid_bank : req_bank;
-    head_entry <= skid_valid ? skid_entry : req_entry;
-    head_release <= skid_valid ? skid_release : req_release;
-  end
-
-  tsu_clock_gate u_skid_gate (
-    .clk(clk),
-    .enable(skid_load),
-    .scan_en(scan_en),
-    .gated_clk(skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_bank <= req_bank;
-    skid_entry <= req_entry;
-    skid_release <= req_release;
+  // The port and skid registers sit at the pins on the ungated clock, so they
+  // hold by a recirculating mux. A waiting request must not follow the pins.
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_bank <= skid_valid ? skid_bank : req_bank;
+      head_entry <= skid_valid ? skid_entry : req_entry;
+      head_release <= skid_valid ? skid_release : req_release;
+    end
+    if (skid_load) begin
+      skid_bank <= req_bank;
+      skid_entry <= req_entry;
+      skid_release <= req_release;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -141,14 +127,10 @@ module tsu_read_port (
     crossbar_data <= mux_data;
   end
 
-  tsu_clock_gate u_output_gate (
-    .clk(clk),
-    .enable(crossbar_valid),
-    .scan_en(scan_en),
-    .gated_clk(output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
+  // The output register loads every cycle without a mux. The crossbar register
+  // changes only with a new word, so rsp_data still holds the last word between
+  // responses and its flops toggle only when a word arrives.
+  always_ff @(posedge clk) begin
     rsp_data <= crossbar_data;
   end
 

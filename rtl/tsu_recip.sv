@@ -2,10 +2,9 @@
 //
 // Stage 1 takes the magnitude of the exact 35-bit determinant and shifts its
 // leading one to the top, so the divisor m lies in [1, 2) with nothing lost.
-// Stages 2 to 11 run a restoring division of 1 by m, two or three quotient bits
-// a stage, until the 23 fraction bits and a guard bit are known. Stage 12 only
-// takes the sticky bit from the last remainder, rounds once and packs sign and
-// exponent, because rdet has a long wire to the lanes.
+// Stages 2 to 12 run a restoring division of 1 by m, two or three quotient bits
+// a stage. Stage 12 takes the last fraction bit and the guard bit, and rounds
+// once with the sticky bit taken from the last remainder.
 module tsu_recip (
   input  logic        clk,
   input  logic [34:0] det,
@@ -119,11 +118,11 @@ module tsu_recip (
 
   assign divisor02 = {1'b1, st02_fraction};
 
-  // stage 3: bits 4 to 6
-  logic [MANTISSA_BITS+1:0] step03a;
+  // stage 3: bits 4 and 5
+  logic [MANTISSA_BITS:0] step03a;
   logic [MANTISSA_BITS:0] step03b;
 
-  assign step03a = radix4(st02_remainder, divisor02);
+  assign step03a = radix2(st02_remainder, divisor02);
   assign step03b = radix2(step03a[MANTISSA_BITS-1:0], divisor02);
 
   logic st03_sign;
@@ -131,7 +130,7 @@ module tsu_recip (
   logic [5:0] st03_shift;
   logic [FRACTION_BITS-1:0] st03_fraction;
   word_t st03_remainder;
-  logic [4:0] st03_quotient;
+  logic [3:0] st03_quotient;
 
   always_ff @(posedge clk) begin
     st03_sign <= st02_sign;
@@ -139,14 +138,14 @@ module tsu_recip (
     st03_shift <= st02_shift;
     st03_fraction <= st02_fraction;
     st03_remainder <= step03b[MANTISSA_BITS-1:0];
-    st03_quotient <= {st02_quotient, step03a[MANTISSA_BITS+1:MANTISSA_BITS], step03b[MANTISSA_BITS]};
+    st03_quotient <= {st02_quotient, step03a[MANTISSA_BITS], step03b[MANTISSA_BITS]};
   end
 
   word_t divisor03;
 
   assign divisor03 = {1'b1, st03_fraction};
 
-  // stage 4: bits 7 to 9
+  // stage 4: bits 6 to 8
   logic [MANTISSA_BITS+1:0] step04a;
   logic [MANTISSA_BITS:0] step04b;
 
@@ -158,7 +157,7 @@ module tsu_recip (
   logic [5:0] st04_shift;
   logic [FRACTION_BITS-1:0] st04_fraction;
   word_t st04_remainder;
-  logic [7:0] st04_quotient;
+  logic [6:0] st04_quotient;
 
   always_ff @(posedge clk) begin
     st04_sign <= st03_sign;
@@ -173,7 +172,7 @@ module tsu_recip (
 
   assign divisor04 = {1'b1, st04_fraction};
 
-  // stage 5: bits 10 and 11
+  // stage 5: bits 9 and 10
   logic [MANTISSA_BITS:0] step05a;
   logic [MANTISSA_BITS:0] step05b;
 
@@ -185,7 +184,7 @@ module tsu_recip (
   logic [5:0] st05_shift;
   logic [FRACTION_BITS-1:0] st05_fraction;
   word_t st05_remainder;
-  logic [9:0] st05_quotient;
+  logic [8:0] st05_quotient;
 
   always_ff @(posedge clk) begin
     st05_sign <= st04_sign;
@@ -200,11 +199,11 @@ module tsu_recip (
 
   assign divisor05 = {1'b1, st05_fraction};
 
-  // stage 6: bits 12 to 14
-  logic [MANTISSA_BITS+1:0] step06a;
+  // stage 6: bits 11 and 12
+  logic [MANTISSA_BITS:0] step06a;
   logic [MANTISSA_BITS:0] step06b;
 
-  assign step06a = radix4(st05_remainder, divisor05);
+  assign step06a = radix2(st05_remainder, divisor05);
   assign step06b = radix2(step06a[MANTISSA_BITS-1:0], divisor05);
 
   logic st06_sign;
@@ -212,7 +211,7 @@ module tsu_recip (
   logic [5:0] st06_shift;
   logic [FRACTION_BITS-1:0] st06_fraction;
   word_t st06_remainder;
-  logic [12:0] st06_quotient;
+  logic [10:0] st06_quotient;
 
   always_ff @(posedge clk) begin
     st06_sign <= st05_sign;
@@ -220,14 +219,14 @@ module tsu_recip (
     st06_shift <= st05_shift;
     st06_fraction <= st05_fraction;
     st06_remainder <= step06b[MANTISSA_BITS-1:0];
-    st06_quotient <= {st05_quotient, step06a[MANTISSA_BITS+1:MANTISSA_BITS], step06b[MANTISSA_BITS]};
+    st06_quotient <= {st05_quotient, step06a[MANTISSA_BITS], step06b[MANTISSA_BITS]};
   end
 
   word_t divisor06;
 
   assign divisor06 = {1'b1, st06_fraction};
 
-  // stage 7: bits 15 and 16
+  // stage 7: bits 13 and 14
   logic [MANTISSA_BITS:0] step07a;
   logic [MANTISSA_BITS:0] step07b;
 
@@ -239,7 +238,7 @@ module tsu_recip (
   logic [5:0] st07_shift;
   logic [FRACTION_BITS-1:0] st07_fraction;
   word_t st07_remainder;
-  logic [14:0] st07_quotient;
+  logic [12:0] st07_quotient;
 
   always_ff @(posedge clk) begin
     st07_sign <= st06_sign;
@@ -254,11 +253,11 @@ module tsu_recip (
 
   assign divisor07 = {1'b1, st07_fraction};
 
-  // stage 8: bits 17 and 18
-  logic [MANTISSA_BITS:0] step08a;
+  // stage 8: bits 15 to 17
+  logic [MANTISSA_BITS+1:0] step08a;
   logic [MANTISSA_BITS:0] step08b;
 
-  assign step08a = radix2(st07_remainder, divisor07);
+  assign step08a = radix4(st07_remainder, divisor07);
   assign step08b = radix2(step08a[MANTISSA_BITS-1:0], divisor07);
 
   logic st08_sign;
@@ -266,7 +265,7 @@ module tsu_recip (
   logic [5:0] st08_shift;
   logic [FRACTION_BITS-1:0] st08_fraction;
   word_t st08_remainder;
-  logic [16:0] st08_quotient;
+  logic [15:0] st08_quotient;
 
   always_ff @(posedge clk) begin
     st08_sign <= st07_sign;
@@ -274,18 +273,18 @@ module tsu_recip (
     st08_shift <= st07_shift;
     st08_fraction <= st07_fraction;
     st08_remainder <= step08b[MANTISSA_BITS-1:0];
-    st08_quotient <= {st07_quotient, step08a[MANTISSA_BITS], step08b[MANTISSA_BITS]};
+    st08_quotient <= {st07_quotient, step08a[MANTISSA_BITS+1:MANTISSA_BITS], step08b[MANTISSA_BITS]};
   end
 
   word_t divisor08;
 
   assign divisor08 = {1'b1, st08_fraction};
 
-  // stage 9: bits 19 to 21
-  logic [MANTISSA_BITS+1:0] step09a;
+  // stage 9: bits 18 and 19
+  logic [MANTISSA_BITS:0] step09a;
   logic [MANTISSA_BITS:0] step09b;
 
-  assign step09a = radix4(st08_remainder, divisor08);
+  assign step09a = radix2(st08_remainder, divisor08);
   assign step09b = radix2(step09a[MANTISSA_BITS-1:0], divisor08);
 
   logic st09_sign;
@@ -293,7 +292,7 @@ module tsu_recip (
   logic [5:0] st09_shift;
   logic [FRACTION_BITS-1:0] st09_fraction;
   word_t st09_remainder;
-  logic [19:0] st09_quotient;
+  logic [17:0] st09_quotient;
 
   always_ff @(posedge clk) begin
     st09_sign <= st08_sign;
@@ -301,14 +300,14 @@ module tsu_recip (
     st09_shift <= st08_shift;
     st09_fraction <= st08_fraction;
     st09_remainder <= step09b[MANTISSA_BITS-1:0];
-    st09_quotient <= {st08_quotient, step09a[MANTISSA_BITS+1:MANTISSA_BITS], step09b[MANTISSA_BITS]};
+    st09_quotient <= {st08_quotient, step09a[MANTISSA_BITS], step09b[MANTISSA_BITS]};
   end
 
   word_t divisor09;
 
   assign divisor09 = {1'b1, st09_fraction};
 
-  // stage 10: bits 22 and 23
+  // stage 10: bits 20 and 21
   logic [MANTISSA_BITS:0] step10a;
   logic [MANTISSA_BITS:0] step10b;
 
@@ -320,7 +319,7 @@ module tsu_recip (
   logic [5:0] st10_shift;
   logic [FRACTION_BITS-1:0] st10_fraction;
   word_t st10_remainder;
-  logic [21:0] st10_quotient;
+  logic [19:0] st10_quotient;
 
   always_ff @(posedge clk) begin
     st10_sign <= st09_sign;
@@ -335,7 +334,7 @@ module tsu_recip (
 
   assign divisor10 = {1'b1, st10_fraction};
 
-  // stage 11: bits 24 and 25, the guard bit
+  // stage 11: bits 22 and 23
   logic [MANTISSA_BITS:0] step11a;
   logic [MANTISSA_BITS:0] step11b;
 
@@ -345,27 +344,43 @@ module tsu_recip (
   logic st11_sign;
   logic st11_zero;
   logic [7:0] st11_exponent;
+  logic [FRACTION_BITS-1:0] st11_fraction;
   word_t st11_remainder;
-  logic [23:0] st11_quotient;
+  logic [21:0] st11_quotient;
 
   always_ff @(posedge clk) begin
     st11_sign <= st10_sign;
     st11_zero <= st10_zero;
     st11_exponent <= EXPONENT_BASE + 8'(st10_shift);
+    st11_fraction <= st10_fraction;
     st11_remainder <= step11b[MANTISSA_BITS-1:0];
     st11_quotient <= {st10_quotient, step11a[MANTISSA_BITS], step11b[MANTISSA_BITS]};
   end
 
-  // stage 12: sticky from the last remainder, one rounding
+  word_t divisor11;
+
+  assign divisor11 = {1'b1, st11_fraction};
+
+  // stage 12: bit 24, the guard bit and one rounding
+  logic [MANTISSA_BITS:0] step12;
+  logic [MANTISSA_BITS+1:0] guard_trial;
+  logic guard;
   logic sticky;
   logic round_up;
   logic [30:0] packed_magnitude;
 
-  assign sticky = st11_remainder != '0;
-  assign round_up = st11_quotient[0] & (sticky | st11_quotient[1]);
+  assign step12 = radix2(st11_remainder, divisor11);
+
+  // The guard bit is the sign of the next trial. Its remainder is nonzero unless
+  // the trial is exactly zero, so the sticky bit comes from an equality that
+  // runs beside the subtraction instead of after it.
+  assign guard_trial = {1'b0, step12[MANTISSA_BITS-1:0], 1'b0} - {2'b00, divisor11};
+  assign guard = ~guard_trial[MANTISSA_BITS+1];
+  assign sticky = {step12[MANTISSA_BITS-1:0], 1'b0} != {1'b0, divisor11};
+  assign round_up = guard & (sticky | step12[MANTISSA_BITS]);
 
   // a carry out of the fraction moves into the exponent field
-  assign packed_magnitude = {st11_exponent, st11_quotient[23:1]} + 31'(round_up);
+  assign packed_magnitude = {st11_exponent, st11_quotient, step12[MANTISSA_BITS]} + 31'(round_up);
 
   always_ff @(posedge clk) begin
     if (st11_zero) begin

@@ -3,7 +3,7 @@
 set -e
 cd "$(dirname "$0")/.."
 
-build=build/recip_test
+build=${WORK_DIR:-build/recip_test}
 mkdir -p "$build"
 verilator --binary --timing -Wno-fatal -Mdir "$build" --top-module recip_tb -o recip_tb \
   rtl/tsu_pkg.sv rtl/tsu_recip.sv tests/recip_tb.sv > "$build/verilate.log" 2>&1 \

@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 status=0
 for bench in banks apb; do
-  folder=build/unit_banks/$bench
+  folder=${WORK_DIR:-build/unit_banks}/$bench
   mkdir -p "$folder"
   case $bench in
     banks) sources="rtl/tsu_read_port.sv rtl/tsu_banks.sv rtl/tsu_sram.sv rtl/tsu_core_reset.sv rtl/tsu_reset_sync.sv tb/models/fakeram7_64x256.sv" ;;

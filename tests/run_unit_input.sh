@@ -3,7 +3,7 @@
 set -e
 cd "$(dirname "$0")/.."
 
-build=build/unit_input
+build=${WORK_DIR:-build/unit_input}
 mkdir -p "$build"
 verilator --binary --timing -Wno-fatal -Mdir "$build" --top-module unit_input_tb -o unit_input_tb \
   rtl/tsu_pkg.sv tb/models/icg_cell.sv rtl/tsu_clock_gate.sv rtl/tsu_fp_sub.sv \
