@@ -82,6 +82,13 @@ register, whose readers wait for a beat strobe, and the read data output,
 whose crossbar register changes only with a new word. The read data pins
 therefore still show the last word between responses.
 
+The rule is kept on ``clk``, whose port budgets leave a few hundred
+picoseconds. The APB shadow registers are the exception. Each takes
+``apb_pwdata`` straight from the pins under a clock gate of its own, because
+the gate's latency is a few tens of picoseconds against the 2.5 ns budgets of
+a 5 ns ``pclk`` period, and holding 1,024 registers by muxes would cost more
+area and power than the gates.
+
 Plane path
 ----------
 
