@@ -74,7 +74,8 @@
    "+test=frames",
    "+test=degenerate",
    "+test=apb",
-   "+test=tokens"
+   "+test=tokens",
+   "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7"
   ],
   "timescale": "1ns/1ps"
  },

@@ -389,6 +389,43 @@ its request is arbitrated. A release of a free entry, or of a tag whose count
 is zero, is ignored and counted in ``RELEASE_ERRORS``. Two releases of one
 resource in one cycle (one on each port) count as two releases.
 
+**Macro enables.** A macro is enabled only in the cycles in which it is
+accessed. Its chip enable is high in the cycle of a bank write of that macro
+or of a granted read of it, and low in every other cycle, because an idle
+access costs power and counts in the supply drop. The macro samples its
+enable, write enable and address at the edge that ends that cycle. Bank 7
+has no macro, so its requests enable nothing. In scan shift every chip
+enable is held off (see Test mode).
+
+.. list-table:: Macro access cycles
+   :header-rows: 1
+
+   * - access
+     - macros
+     - enabled in cycle
+     - write enable
+     - address
+   * - eye-bank write of a descriptor valid in cycle d
+     - 3 and 4 (eye 0), 5 and 6 (eye 1)
+     - d-1
+     - high
+     - eye-bank entry
+   * - shared write of a triangle whose last beat was accepted in cycle c0
+     - 0, 1 and 2
+     - c0+6
+     - high
+     - shared tag
+   * - read whose response is valid in cycle r
+     - the requested macro
+     - r-3 (one cycle after its grant)
+     - low
+     - requested entry
+
+A core reset may cut a write short. From the cycle before ``rst_n`` falls to
+six cycles after, a bank write of a descriptor or triangle that the reset
+voids may or may not take place. Reads accepted before the reset are still
+made, each in the cycle given above.
+
 **Allocation.** A triangle reserves the lowest free shared tag and, for each
 kept eye, as many entries as it covers regions. Entries are taken in ascending
 order of free index at the time each eye-region's computation starts. Readers
@@ -495,13 +532,20 @@ Resets
        core has not applied. The held copy is never reset. ``apb_pready``
        rises at most 4 pclk cycles after the pin rises.
 
+A reset held for n cycles has its pin low at n consecutive rising edges of
+its own clock. A core reset of the minimum length drains for the same 20
+cycles as a long one, so the pin may rise while responses are still being
+returned.
+
 At power-up ``rst_n`` must be held for 26 cycles of a running ``clk``,
 because the core reset sequence keeps a history of the request rather than
 a reset of its own. Until that first reset has ended (the readies rise),
 the read ports' responses, like every other output, are undefined: the read
 pipeline drains whatever state it powered up with. A reset of one domain alone leaves the other running. A core reset with a
 commit pending on the APB side is followed by that commit being applied at
-the next frame token. An APB reset never changes an active set, because the
+the next frame token. A commit that the core applied before the reset is lost
+with the active sets, and COMMIT_BUSY still clears, so software commits
+again. An APB reset never changes an active set, because the
 core applies a commit only while the request is present, and the held copy
 never changes while a request is present.
 

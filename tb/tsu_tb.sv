@@ -4,11 +4,18 @@
 module tsu_tb;
   import tsu_pkg::*;
 
-  localparam int SPEC_PLANE_LATENCY = 37;
+  // schedule figures of the specification for two and three lanes
+  localparam bit SPEC_LANES_KNOWN = LANES == 2 || LANES == 3;
+  localparam int SPEC_PLANE_LATENCY = LANES == 2 ? 35 : 37;
+  localparam int SPEC_JOB_INTERVAL = LANES == 2 ? 9 : 6;
+  localparam real SPEC_TRI_CYCLES = LANES == 2 ? 36.0 : 24.0;
+  localparam real SPEC_REGION_CYCLES = LANES == 2 ? 9.0 : 6.0;
   localparam int SPEC_READ_LATENCY = 5;
   localparam int POWER_UP_RESET_CYCLES = 26;
-  localparam int OPS_MAX = 8192;
-  localparam int EXPECT_MAX = 16384;
+  localparam int CORE_RESET_CYCLES = 4;
+  localparam int APB_RESET_CYCLES = 4;
+  localparam int OPS_MAX = 32768;
+  localparam int EXPECT_MAX = 32768;
   localparam int SHARED_MAX = 4096;
   localparam int ERROR_PRINTS = 30;
 
@@ -38,6 +45,9 @@ module tsu_tb;
   localparam logic [7:0] OP_WAIT_RESET = 8'h18;
   localparam logic [7:0] OP_POLL_BUSY = 8'h19;
   localparam logic [7:0] OP_WAIT_HELD = 8'h1A;
+  localparam logic [7:0] OP_ANCHOR = 8'h1B;
+  localparam logic [7:0] OP_SWEEP_RESET = 8'h1C;
+  localparam logic [7:0] OP_CHECK_OPTIONAL = 8'h1D;
   localparam logic [7:0] OP_END = 8'hFF;
 
   // ports
@@ -304,6 +314,46 @@ module tsu_tb;
   int descriptors_seen = 0;
   int voided_below = 0;
 
+  // triangles whose descriptors may be missing as a whole (bit 49 of the record)
+  bit tri_optional[int];
+  int optional_state[int];
+  localparam int OPTIONAL_OPEN = 0;
+  localparam int OPTIONAL_PRESENT = 1;
+  localparam int OPTIONAL_ABSENT = 2;
+  longint t_beat0_of[int];
+  longint t_beat1_of[int];
+
+  // Macro accesses. Each macro's chip enable is high in the cycle of a bank write or of a granted
+  // read of that macro and in no other. A read granted in cycle g shows in cycle g+1, which is its
+  // response less three; a bank write shows in the cycle before its descriptor, a shared write in
+  // c0+6. Each cycle is judged once every source of its expectation has shown.
+  localparam int MACROS = 7;
+  localparam int MACRO_READ = 1;
+  localparam int MACRO_WRITE = 2;
+  localparam int MACRO_LAG = SPEC_PLANE_LATENCY + 8;
+  int macro_expected[longint];
+  int macro_expected_address[longint];
+  int macro_seen[longint];
+  int macro_seen_address[longint];
+  logic [255:0] macro_image[int];
+  logic [255:0] macro_read_word[longint];
+  int shared_due_at[longint];
+  longint macro_judged = -1;
+  longint macro_from = -1;
+  int macro_reads_seen = 0;
+  int macro_writes_seen = 0;
+  longint core_reset_falls[$];
+
+  // reset episodes
+  longint anchor_cycle = 0;
+  longint anchor_pcycle = 0;
+  int episode = 0;
+  beat_t reset_beats[$];
+  int reset_first_access = 0;
+  bit last_reset_with_apb = 1'b0;
+  bit last_reset_with_core = 1'b0;
+  int reset_episodes = 0;
+
   // reset control
   bit powered_up = 1'b0;
   bit in_core_reset = 1'b0;
@@ -314,10 +364,12 @@ module tsu_tb;
   int trigger_stage = 0;
   int trigger_length = 0;
   bit trigger_presetn = 1'b0;
-  bit trigger_access = 1'b0;
+  int trigger_access = 0;
   longint trigger_cycle = -1;
   int trigger_tri = -1;
   bit reset_done = 1'b1;
+  logic [11:0] reset_check_address = '0;
+  logic [31:0] reset_check_value = '0;
   bit apb_reset_busy = 1'b0;
   int resets_done = 0;
 
@@ -372,6 +424,160 @@ module tsu_tb;
     end
   endfunction
 
+  // macro accesses
+
+  // keys of the access tables: cycle and macro, and macro and address for the image
+  function automatic longint macro_key(int macro, longint at);
+    return at * MACROS + macro;
+  endfunction
+
+  function automatic int image_key(int macro, int address);
+    return macro * 64 + address;
+  endfunction
+
+  function automatic bit in_reset_window(longint at);
+    foreach (core_reset_falls[i])
+      if (at >= core_reset_falls[i] - 1 && at <= core_reset_falls[i] + 6)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void expect_macro(int macro, longint at, int kind, int address);
+    if (macro_expected.exists(macro_key(macro, at))) begin
+      fail($sformatf("macro %0d: two accesses due in cycle %0d", macro, at));
+      return;
+    end
+    macro_expected[macro_key(macro, at)] = kind;
+    macro_expected_address[macro_key(macro, at)] = address;
+  endfunction
+
+  function automatic string access_name(int kind, int address);
+    if (kind == MACRO_WRITE)
+      return $sformatf("write of address %0d", address);
+    return $sformatf("read of address %0d", address);
+  endfunction
+
+  function automatic void check_trace_instances();
+    int count[MACROS];
+    foreach (fakeram_trace::instances[i]) begin
+      int number;
+      number = fakeram_trace::macro_number(fakeram_trace::instances[i]);
+      if (number < 0 || number >= MACROS)
+        fail($sformatf("macro %s has no bank number", fakeram_trace::instances[i]));
+      else
+        count[number]++;
+    end
+    for (int b = 0; b < MACROS; b++)
+      if (count[b] != 1)
+        fail($sformatf("%0d macros of bank %0d in the trace", count[b], b));
+  endfunction
+
+  // accesses sampled at the edge that ended the previous cycle
+  function automatic void trace_macros();
+    fakeram_trace::access_t access;
+    longint at;
+    at = cycle - 1;
+    while (fakeram_trace::accesses.size() > 0) begin
+      access = fakeram_trace::accesses.pop_front();
+      if (!powered_up)
+        continue;
+      if (access.macro < 0 || access.macro >= MACROS) begin
+        fail($sformatf("access of a macro without a bank number (%0d)", access.macro));
+        continue;
+      end
+      if (access.enable !== 1'b1 || $isunknown(access.write) || $isunknown(access.address)) begin
+        fail($sformatf("macro %0d in cycle %0d: chip enable %b, write enable %b, address %b", access.macro, at,
+                       access.enable, access.write, access.address));
+        continue;
+      end
+      macro_seen[macro_key(access.macro, at)] = access.write ? MACRO_WRITE : MACRO_READ;
+      macro_seen_address[macro_key(access.macro, at)] = int'(access.address);
+      if (access.write) begin
+        macro_image[image_key(access.macro, int'(access.address))] = access.data;
+        macro_writes_seen++;
+      end else begin
+        if (macro_image.exists(image_key(access.macro, int'(access.address))))
+          macro_read_word[macro_key(access.macro, at)] = macro_image[image_key(access.macro, int'(access.address))];
+        macro_reads_seen++;
+      end
+    end
+  endfunction
+
+  // Around a core reset (from the cycle before the fall to six after) a bank write may or may not
+  // happen, because descriptors and shared writes of voided triangles may be cut short there.
+  function automatic void judge_macros(longint upto);
+    while (macro_judged < upto) begin
+      longint at;
+      bit window;
+      macro_judged++;
+      at = macro_judged;
+      window = in_reset_window(at);
+      if (shared_due_at.exists(at)) begin
+        int tri_id;
+        tri_id = shared_due_at[at];
+        shared_due_at.delete(at);
+        if (tri_optional.exists(tri_id) && optional_state[tri_id] == OPTIONAL_OPEN)
+          fail($sformatf("triangle %0d: shared write in cycle %0d judged before its descriptors", tri_id, at));
+        else if (!window && !(tri_optional.exists(tri_id) && optional_state[tri_id] == OPTIONAL_ABSENT))
+          for (int b = 0; b < 3; b++)
+            expect_macro(b, at, MACRO_WRITE, tri_tag.exists(tri_id) ? tri_tag[tri_id] : -1);
+      end
+      for (int b = 0; b < MACROS; b++) begin
+        longint key;
+        bit due;
+        bit seen;
+        key = macro_key(b, at);
+        due = macro_expected.exists(key);
+        seen = macro_seen.exists(key);
+        if (macro_from >= 0 && at >= macro_from) begin
+          if (seen && !due && !(window && macro_seen[key] == MACRO_WRITE))
+            fail($sformatf("macro %0d enabled in cycle %0d (%s) with no grant or bank write", b, at,
+                           access_name(macro_seen[key], macro_seen_address[key])));
+          else if (due && !seen)
+            fail($sformatf("macro %0d not enabled in cycle %0d for its %s", b, at,
+                           access_name(macro_expected[key], macro_expected_address[key])));
+          else if (due && seen && (macro_seen[key] != macro_expected[key]
+                                   || (macro_expected_address[key] >= 0
+                                       && macro_seen_address[key] != macro_expected_address[key])))
+            fail($sformatf("macro %0d in cycle %0d: %s, expected %s", b, at,
+                           access_name(macro_seen[key], macro_seen_address[key]),
+                           access_name(macro_expected[key], macro_expected_address[key])));
+        end
+        macro_expected.delete(key);
+        macro_expected_address.delete(key);
+        macro_seen.delete(key);
+        macro_seen_address.delete(key);
+        macro_read_word.delete(key);
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    trace_macros();
+    if (powered_up)
+      judge_macros(cycle - MACRO_LAG);
+  end
+
+  // optional triangles are settled at the cycle of their first descriptor, whose latency is exact
+  function automatic void settle_optional();
+    while (expect_pointer < expect_end && expect_mem[expect_pointer][49]) begin
+      int tri_id;
+      tri_id = record_tri(expect_pointer);
+      if (optional_state[tri_id] == OPTIONAL_OPEN) begin
+        if (!t_last_of.exists(tri_id) || cycle < t_last_of[tri_id] + SPEC_PLANE_LATENCY)
+          return;
+        optional_state[tri_id] = desc_valid === 1'b1 && cycle == t_last_of[tri_id] + SPEC_PLANE_LATENCY
+                                 ? OPTIONAL_PRESENT : OPTIONAL_ABSENT;
+        if (trace)
+          $display("TRACE %0d triangle %0d %s", cycle, tri_id,
+                   optional_state[tri_id] == OPTIONAL_PRESENT ? "present" : "absent");
+      end
+      if (optional_state[tri_id] == OPTIONAL_PRESENT)
+        return;
+      expect_pointer += record_lines(expect_pointer);
+    end
+  endfunction
+
   // descriptor arrival
 
   function automatic void take_descriptor(logic [255:0] word);
@@ -391,7 +597,7 @@ module tsu_tb;
     if (trace)
       $display("TRACE %0d descriptor eye %0d region %0d entry %0d tag %0d", cycle, word[201], word[205:202],
                word[211:206], word[217:212]);
-    if (cycle - last_desc_cycle < JOB_INTERVAL)
+    if (cycle - last_desc_cycle < SPEC_JOB_INTERVAL)
       fail($sformatf("descriptors %0d cycles apart", cycle - last_desc_cycle));
     last_desc_cycle = cycle;
 
@@ -465,6 +671,8 @@ module tsu_tb;
     entry_live[eye][entry] = 1'b1;
     entry_free_from[eye][entry] = -1;
     eye_write_arbitration[eye].push_back(cycle - 2);
+    expect_macro(3 + 2 * eye, cycle - 1, MACRO_WRITE, entry);
+    expect_macro(4 + 2 * eye, cycle - 1, MACRO_WRITE, entry);
 
     job = new();
     job.eye = eye;
@@ -696,6 +904,13 @@ module tsu_tb;
     request = outstanding[port].pop_front();
     latency = int'(cycle - request.accept_cycle);
     request.latency = latency;
+    if (request.bank < MACROS) begin
+      expect_macro(request.bank, cycle - 3, MACRO_READ, request.entry);
+      if (!request.check_data && macro_read_word.exists(macro_key(request.bank, cycle - 3))
+          && data != macro_read_word[macro_key(request.bank, cycle - 3)])
+        fail($sformatf("port %0d bank %0d entry %0d: got %h, the macro holds %h", port, request.bank,
+                       request.entry, data, macro_read_word[macro_key(request.bank, cycle - 3)]));
+    end
 
     if (request.check_data) begin
       expected = request.data;
@@ -949,6 +1164,10 @@ module tsu_tb;
 
     void'(beat_queue.pop_front());
     check_beat_wait(beat);
+    if (beat.tri_id >= 0 && beat.beat == 0)
+      t_beat0_of[beat.tri_id] = cycle;
+    if (beat.tri_id >= 0 && beat.beat == 1)
+      t_beat1_of[beat.tri_id] = cycle;
     if (beat.beat == 4) begin
       t4_of[beat.tri_id] = cycle;
       beat5_waiting = 1'b1;
@@ -958,8 +1177,11 @@ module tsu_tb;
     if (beat.last) begin
       t_last_of[beat.tri_id] = cycle;
       beat5_waiting = 1'b0;
-      if (tri_reserves.exists(beat.tri_id))
-        shared_write_arbitration.push_back(cycle + 5);
+      if (tri_reserves.exists(beat.tri_id)) begin
+        if (!tri_optional.exists(beat.tri_id))
+          shared_write_arbitration.push_back(cycle + 5);
+        shared_due_at[cycle + 6] = beat.tri_id;
+      end
       last_beat_cycle = cycle;
       last_beat_count++;
     end
@@ -975,6 +1197,7 @@ module tsu_tb;
     rst_n = 1'b0;
     in_core_reset = 1'b1;
     reset_fall = cycle;
+    core_reset_falls.push_back(cycle);
     in_valid = 1'b0;
     beat_queue.delete();
     beat5_waiting = 1'b0;
@@ -1000,7 +1223,19 @@ module tsu_tb;
       join_none
     end
 
+    // For the bench a core reset lasts until the pin is back and a ready has risen. Responses of
+    // reads accepted before it are still taken, without their latency checks.
+    if (in_core_reset && rst_n === 1'b1) begin
+      if (in_ready === 1'b1 || rd0_req_ready === 1'b1 || rd1_req_ready === 1'b1)
+        end_core_reset();
+      else if (cycle >= ready_deadline) begin
+        fail("readies not back after the reset");
+        end_core_reset();
+      end
+    end
+
     if (!in_core_reset) begin
+      settle_optional();
       if (desc_valid === 1'b1)
         take_descriptor(desc_data);
       else if (desc_valid !== 1'b0 && rst_n === 1'b1 && cycle > reset_rise + 40)
@@ -1036,46 +1271,73 @@ module tsu_tb;
     end
   end
 
-  task automatic run_core_reset(int length, bit with_presetn, bit first_access);
+  function automatic void end_core_reset();
+    if (outstanding[0].size() + outstanding[1].size() > 0)
+      fail($sformatf("%0d reads accepted before the reset got no response",
+                     outstanding[0].size() + outstanding[1].size()));
+    outstanding[0].delete();
+    outstanding[1].delete();
+    clear_scoreboard(cycle);
+    arbiter_clear(cycle);
+    in_core_reset = 1'b0;
+    last_desc_cycle = -100;
+    resets_done++;
+    if (trace)
+      $display("TRACE %0d readies back after the reset from %0d", cycle, reset_fall);
+  endfunction
+
+  function automatic ReadRequest first_read(int port, int bank, bit check);
     ReadRequest request;
+    request = new();
+    request.bank = bank;
+    request.entry = 0;
+    request.release_flag = 1'b1;
+    request.check_data = check;
+    request.data = '0;
+    request.expect_latency = SPEC_READ_LATENCY;
+    request.port = port;
+    return request;
+  endfunction
+
+  // The pin is held for exactly the given number of rising clk edges. First accesses wait at the
+  // ports from the rise of the pin, so that each is accepted in the first cycle of its ready.
+  task automatic run_core_reset(int length, bit with_presetn, int first_access);
     beat_t stray;
     longint fall;
     fall = reset_fall;
+    last_reset_with_core = 1'b1;
+    last_reset_with_apb = with_presetn;
     if (with_presetn) begin
       apb_reset_busy = 1'b1;
       fork
         begin
-          apb_reset(4);
+          if (first_access == 2)
+            apb_reset_first(APB_RESET_CYCLES, reset_check_address);
+          else
+            apb_reset(APB_RESET_CYCLES);
+          apb_reset_busy = 1'b0;
+        end
+      join_none
+    end else if (first_access == 2) begin
+      apb_reset_busy = 1'b1;
+      fork
+        begin
+          repeat (2) @(negedge clk);
+          apb_running_read(reset_check_address, reset_check_value);
           apb_reset_busy = 1'b0;
         end
       join_none
     end
     repeat (length) @(negedge clk);
-    if (outstanding[0].size() + outstanding[1].size() > 0) begin
-      repeat (40) begin
-        if (outstanding[0].size() + outstanding[1].size() == 0)
-          break;
-        @(negedge clk);
-      end
-    end
-    if (outstanding[0].size() + outstanding[1].size() > 0)
-      fail("reads accepted before the reset got no response");
-    outstanding[0].delete();
-    outstanding[1].delete();
 
     rst_n = 1'b1;
     reset_rise = cycle;
     if (trace)
       $display("TRACE %0d reset from %0d", cycle, reset_fall);
-    clear_scoreboard(cycle);
-    arbiter_clear(cycle);
     ready_deadline = (fall + 28 > cycle + 4 ? fall + 28 : cycle + 4) + 1;
-    in_core_reset = 1'b0;
-    last_desc_cycle = -100;
-    resets_done++;
 
-    // an access in the first cycle after the reset: a stray beat and a bank 7 read
-    if (first_access) begin
+    // a stray beat and a bank 7 read
+    if (first_access == 1) begin
       stray.data = '1;
       stray.first = 1'b0;
       stray.frame = 1'b0;
@@ -1088,30 +1350,106 @@ module tsu_tb;
       stray.beat = 3;
       stray.tri_id = -1;
       beat_queue.push_front(stray);
-      request = new();
-      request.bank = 7;
-      request.entry = 0;
-      request.release_flag = 1'b1;
-      request.check_data = 1'b1;
-      request.data = '0;
-      request.expect_latency = SPEC_READ_LATENCY;
-      request.port = 0;
-      port_queue[0].push_front(request);
+      port_queue[0].push_front(first_read(0, 7, 1'b1));
+    end
+
+    // the case's next beats, a bank 7 read on port 0 and a release of a free entry on port 1
+    if (first_access == 2) begin
+      while (reset_beats.size() > 0) begin
+        if (reset_beats[0].tri_id > pushed_tri_id)
+          pushed_tri_id = reset_beats[0].tri_id;
+        beat_queue.push_back(reset_beats.pop_front());
+      end
+      port_queue[0].push_front(first_read(0, 7, 1'b1));
+      port_queue[1].push_front(first_read(1, 3, 1'b0));
+      drive_port(0, port_queue[0][0]);
+      drive_port(1, port_queue[1][0]);
+    end
+    if (beat_queue.size() > 0) begin
       in_valid = 1'b1;
-      in_first = 1'b0;
-      in_data = '1;
+      in_first = beat_queue[0].first;
+      in_frame = beat_queue[0].frame;
+      in_data = beat_queue[0].data;
     end
     last_winner = -1;
-    wait (ready_deadline < 0 && !apb_reset_busy);
+    wait (!in_core_reset && ready_deadline < 0 && !apb_reset_busy);
     reset_done = 1'b1;
+  endtask
+
+  // a reset of each clock at a fixed offset from the anchor
+  task automatic sweep_reset(logic [23:0] a, int offset);
+    int this_episode;
+    int gate_delay;
+    this_episode = episode;
+    gate_delay = int'(a[15:8]);
+    reset_episodes++;
+    fork
+      begin
+        while (cycle < anchor_cycle + gate_delay)
+          @(negedge clk);
+        if (episode == this_episode)
+          gate_open = 1'b1;
+      end
+    join_none
+    reset_done = 1'b0;
+    if (a[0]) begin
+      trigger_length = CORE_RESET_CYCLES;
+      trigger_presetn = a[1];
+      trigger_access = a[3] ? 2 : 0;
+      trigger_cycle = anchor_cycle + offset;
+      return;
+    end
+    fork
+      begin
+        while (pcycle < anchor_pcycle + offset)
+          @(negedge pclk);
+        last_reset_with_core = 1'b0;
+        last_reset_with_apb = 1'b1;
+        apb_reset_busy = 1'b1;
+        apb_reset_first(APB_RESET_CYCLES, reset_check_address);
+        apb_reset_busy = 1'b0;
+        reset_done = 1'b1;
+      end
+    join_none
+  endtask
+
+  // After a reset that met a commit, the triangle after it applies the commit or is dropped. A
+  // core reset alone keeps a commit that the core has not applied (no token accepted before the
+  // fall), and loses one that it has (beat 1 of the token accepted). STATUS shows which.
+  task automatic check_optional(int tri_id, int token_id);
+    logic [31:0] value;
+    bit present;
+    if (!tri_optional.exists(tri_id) || optional_state[tri_id] == OPTIONAL_OPEN) begin
+      fail($sformatf("triangle %0d: not settled", tri_id));
+      return;
+    end
+    present = optional_state[tri_id] == OPTIONAL_PRESENT;
+    apb_read(12'h004, '0, '0, 1'b0, 1'b0, value);
+    if (value[0])
+      fail("COMMIT_BUSY set after the reset and the next token");
+    if (value[1] != present)
+      fail($sformatf("SET_VALID %0d, but triangle %0d %s", value[1], tri_id, present ? "was kept" : "was dropped"));
+    if (last_reset_with_core && !last_reset_with_apb) begin
+      if (!t_beat0_of.exists(token_id) && !present)
+        fail($sformatf("commit lost: reset at cycle %0d before its token, and triangle %0d dropped", reset_fall, tri_id));
+      if (t_beat1_of.exists(token_id) && present)
+        fail($sformatf("commit applied twice: token beat 1 at cycle %0d, reset at %0d, triangle %0d kept",
+                       t_beat1_of[token_id], reset_fall, tri_id));
+    end
+    if (trace)
+      $display("TRACE %0d reset at %0d: triangle %0d %s", cycle, reset_fall, tri_id, present ? "kept" : "dropped");
   endtask
 
   // APB
 
+  int apb_waited = 0;
+
+  // the setup phase starts at the next falling pclk edge, or at once with now
   task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata,
-                            output logic slverr);
+                            output logic slverr, input bit now = 1'b0);
     int waited;
-    @(negedge pclk);
+    if (!now)
+      @(negedge pclk);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -1126,6 +1464,7 @@ module tsu_tb;
     end
     if (waited >= 200)
       fail($sformatf("APB access to %03h never completed", address));
+    apb_waited = waited;
     rdata = apb_prdata;
     slverr = apb_pslverr === 1'b1;
 
@@ -1165,6 +1504,37 @@ module tsu_tb;
     end
     presetn = 1'b1;
     repeat (4) @(negedge pclk);
+  endtask
+
+  // The pin is held for exactly the given number of rising pclk edges, and the setup phase of a
+  // read of a shadow register starts with the rise. The register reads zero after the reset.
+  task automatic apb_reset_first(int length, logic [11:0] address);
+    logic [31:0] value;
+    logic slverr;
+    @(negedge pclk);
+    presetn = 1'b0;
+    for (int i = 0; i < length; i++) begin
+      @(negedge pclk);
+      if (i >= 3 && apb_pready !== 1'b0)
+        fail("apb_pready high during the APB reset");
+    end
+    presetn = 1'b1;
+    apb_access(1'b0, address, '0, value, slverr, 1'b1);
+    if (apb_waited > 3)
+      fail($sformatf("apb_pready rose %0d pclk cycles after presetn", apb_waited + 1));
+    if (slverr || value !== 32'h0)
+      fail($sformatf("APB read %03h after the APB reset: %08h, pslverr %0d", address, value, slverr));
+  endtask
+
+  // an access during a core reset, which must not wait
+  task automatic apb_running_read(logic [11:0] address, logic [31:0] expected);
+    logic [31:0] value;
+    logic slverr;
+    apb_access(1'b0, address, '0, value, slverr);
+    if (apb_waited != 0)
+      fail($sformatf("APB read %03h waited %0d pclk cycles during a core reset", address, apb_waited));
+    if (slverr || value !== expected)
+      fail($sformatf("APB read %03h during a core reset: %08h, expected %08h", address, value, expected));
   endtask
 
   // waits
@@ -1216,12 +1586,16 @@ module tsu_tb;
         value = slot_mean(0);
         if (value <= 0.0)
           fail("no throughput measurement");
+        else if (value > SPEC_TRI_CYCLES + 0.005)
+          fail($sformatf("%0.2f cycles a triangle, specified %0.0f", value, SPEC_TRI_CYCLES));
         $display("FIGURE tri_cycles %0.2f", value);
       end
       2: begin
         value = (slot_mean(2) - slot_mean(1)) / real'(argument);
         if (slot_mean(2) <= 0.0 || slot_mean(1) <= 0.0)
           fail("no region measurement");
+        else if (value > SPEC_REGION_CYCLES + 0.005)
+          fail($sformatf("%0.2f cycles an eye-region, specified %0.0f", value, SPEC_REGION_CYCLES));
         $display("FIGURE region_cycles %0.2f", value);
       end
       3: begin
@@ -1458,8 +1832,16 @@ module tsu_tb;
     if (finished)
       forever @(negedge clk);
     finished = 1'b1;
+    settle_optional();
     if (expect_pointer < expect_end)
       fail($sformatf("%0d expected descriptor lines left", expect_end - expect_pointer));
+    if (reset_beats.size() > 0)
+      fail($sformatf("%0d beats waited for a reset that never came", reset_beats.size()));
+    judge_macros(cycle - 4);
+    if (descriptors_seen > 0 && macro_writes_seen == 0)
+      fail("no macro write in the trace");
+    $display("macros: %0d reads and %0d writes seen; %0d reset episodes", macro_reads_seen, macro_writes_seen,
+             reset_episodes);
     $display("%s: %0d cycles, %0d descriptors, %0d errors", test_name, cycle, descriptors_seen, errors);
     $display("reads: %0d read-read conflicts, %0d more decided by a write, %0d lost to writes, %0d waited behind an earlier read",
              conflicts_seen, write_decided_seen, write_losses_seen, head_waits_seen);
@@ -1499,9 +1881,13 @@ module tsu_tb;
           beat.late = 0;
           beat.beat = int'(a[6:4]);
           beat.tri_id = int'(b);
-          if (int'(b) > pushed_tri_id)
-            pushed_tri_id = int'(b);
-          beat_queue.push_back(beat);
+          if (a[9])
+            reset_beats.push_back(beat);
+          else begin
+            if (int'(b) > pushed_tri_id)
+              pushed_tri_id = int'(b);
+            beat_queue.push_back(beat);
+          end
         end
         OP_APB_WRITE: apb_write(a[11:0], b, a[12]);
         OP_APB_READ: apb_read(a[11:0], b, data[31:0], a[12], a[13], value);
@@ -1551,6 +1937,8 @@ module tsu_tb;
               finish_run();
             end
           end
+          episode++;
+          gate_open = 1'b0;
         end
         OP_APB_RESET: apb_reset(int'(b));
         OP_TOKEN_PROBE: token_probe(a, b, data);
@@ -1590,6 +1978,16 @@ module tsu_tb;
             end
           end
         end
+        OP_ANCHOR: begin
+          anchor_cycle = cycle;
+          anchor_pcycle = pcycle;
+        end
+        OP_SWEEP_RESET: begin
+          reset_check_address = data[11:0];
+          reset_check_value = data[63:32];
+          sweep_reset(a, int'(b));
+        end
+        OP_CHECK_OPTIONAL: check_optional(int'(b), int'(data[31:0]));
         OP_END: finish_run();
         default: begin
           fail($sformatf("unknown op %02h at line %0d", op, pointer));
@@ -1625,26 +2023,51 @@ module tsu_tb;
     $readmemh({base, ".shared.hex"}, shared_mem);
     expect_pointer = 1;
     expect_end = 1 + int'(expect_mem[0][31:0]);
-    for (int at = 1; at < expect_end; at += record_lines(at))
+    for (int at = 1; at < expect_end; at += record_lines(at)) begin
       tri_reserves[record_tri(at)] = 1'b1;
+      if (expect_mem[at][49]) begin
+        tri_optional[record_tri(at)] = 1'b1;
+        optional_state[record_tri(at)] = OPTIONAL_OPEN;
+      end
+    end
+    if (!SPEC_LANES_KNOWN)
+      fail($sformatf("no specified schedule for %0d lanes", LANES));
     if (ops[0][319:312] != OP_CONFIG) begin
       fail({"no case file for ", test_name});
       finish_run();
     end
 
-    // power-up reset, both domains from time zero
+    // Power-up reset, both domains from time zero. Bit 0 of the configuration's a field holds each
+    // pin for exactly its minimum number of rising edges.
     clear_scoreboard(0);
+    fakeram_trace::enabled = 1'b1;
     rst_n = 1'b0;
     presetn = 1'b0;
     reset_fall = 0;
-    fork
-      repeat (POWER_UP_RESET_CYCLES + 1) @(posedge clk);
-      repeat (8) @(negedge pclk);
-    join
-    presetn = 1'b1;
-    @(negedge clk);
-    rst_n = 1'b1;
-    reset_rise = cycle;
+    if (ops[0][288]) begin
+      fork
+        begin
+          repeat (POWER_UP_RESET_CYCLES) @(posedge clk);
+          @(negedge clk);
+          rst_n = 1'b1;
+          reset_rise = cycle;
+        end
+        begin
+          repeat (APB_RESET_CYCLES) @(posedge pclk);
+          @(negedge pclk);
+          presetn = 1'b1;
+        end
+      join
+    end else begin
+      fork
+        repeat (POWER_UP_RESET_CYCLES + 1) @(posedge clk);
+        repeat (8) @(negedge pclk);
+      join
+      presetn = 1'b1;
+      @(negedge clk);
+      rst_n = 1'b1;
+      reset_rise = cycle;
+    end
     if (trace)
       $display("TRACE %0d reset from %0d", cycle, reset_fall);
 
@@ -1665,6 +2088,9 @@ module tsu_tb;
     outstanding[1].delete();
     last_desc_cycle = -100;
     powered_up = 1'b1;
+    macro_from = cycle;
+    macro_judged = cycle - 1;
+    check_trace_instances();
 
     while (cycle < reset_rise + 30)
       @(negedge clk);

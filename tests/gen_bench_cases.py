@@ -40,6 +40,9 @@ OP_FLOOD = 0x15
 OP_WAIT_RESET = 0x18
 OP_POLL_BUSY = 0x19
 OP_WAIT_HELD = 0x1A
+OP_ANCHOR = 0x1B
+OP_SWEEP_RESET = 0x1C
+OP_CHECK_OPTIONAL = 0x1D
 OP_END = 0xFF
 
 FIG_TRI, FIG_REGION, FIG_READ, FIG_PLANE, FIG_LANES = 1, 2, 3, 4, 5
@@ -79,7 +82,7 @@ def random_scales(rng, eyeset):
 
 
 class Run:
-    def __init__(self, name, seed, max_cycles=150000):
+    def __init__(self, name, seed, max_cycles=150000, exact_power_up=False):
         self.name = name
         self.rng = random.Random(seed)
         self.core = Core()
@@ -89,7 +92,7 @@ class Run:
         self.tri_id = 0
         self.errors = 0
         self.sets = None
-        self.op(OP_CONFIG, b=max_cycles)
+        self.op(OP_CONFIG, a=int(exact_power_up), b=max_cycles)
 
     def op(self, code, a=0, b=0, data=0):
         self.ops.append(f"{code:02x}{a & 0xFFFFFF:06x}{b & 0xFFFFFFFF:08x}{data & ((1 << 256) - 1):064x}")
@@ -135,12 +138,12 @@ class Run:
             self.add_records(tri_id, result)
         return tri_id, result
 
-    def add_records(self, tri_id, triangle, alternative=None, group=0):
+    def add_records(self, tri_id, triangle, alternative=None, group=0, optional=False):
         shared_index = len(self.shared)
         self.shared += triangle.shared
         count = len(triangle.descriptors)
         for index, d in enumerate(triangle.descriptors):
-            meta = tri_id | (count << 32) | (index << 40) | (shared_index << 64)
+            meta = tri_id | (count << 32) | (index << 40) | (shared_index << 64) | (int(optional) << 49)
             lines = [d.word, d.low, d.high]
             if alternative is not None:
                 other = alternative.descriptors[index]
@@ -522,6 +525,194 @@ def gen_resets():
     run.write()
 
 
+# Reset episodes: bits of the sweep op's a field
+SWEEP_CORE, SWEEP_APB, SWEEP_PCLK, SWEEP_FIRST = 1, 2, 4, 8
+AFTER_RESET = 1 << 9
+
+# The token after a commit is let through 22 clk cycles after the COMMIT access phase, once the
+# commit is pending at the core (2 pclk and 4 clk, 14.5 cycles).
+TOKEN_GATE_CLK = 22
+
+# Offsets that cover the whole commit handshake (up to COMMIT_BUSY clearing, about 60 clk cycles
+# or 12 pclk cycles after the access phase) and two rounds of the status handshake.
+COMMIT_SWEEP_CLK = range(0, 64)
+COMMIT_SWEEP_PCLK = range(0, 14)
+STATUS_SWEEP_CLK = range(0, 24)
+STATUS_SWEEP_PCLK = range(0, 5)
+
+
+def program_changes(run, eyesets):
+    """Writes the shadow registers that differ from eyesets."""
+    for eye in (0, 1):
+        for address, value in eyesets[eye].registers(eye):
+            if run.core.shadow.get(address, 0) != value:
+                run.apb_write(address, value)
+
+
+def light_commit(run, eyesets, triangles=2):
+    """Commit by changed registers only, then a frame of one-region triangles."""
+    program_changes(run, eyesets)
+    run.apb_write(CTRL, 1)
+    run.op(OP_WAIT_PCLK, a=COMMIT_SETTLE_PCLK)
+    run.sets = eyesets
+    for n in range(triangles):
+        run.one_region_triangle(frame=n == 0)
+    run.op(OP_POLL_BUSY)
+    run.op(OP_WAIT_IDLE)
+
+
+def shared_region_data(run, old, new):
+    """Beats of a stereo triangle with one region per eye, whose descriptor words are equal under both sets."""
+    while True:
+        cx, cy = run.inside_region(old[0], run.rng.randrange(9))
+        eye0 = run.small(cx, cy)
+        eye1 = [(x + 16, y, z, q) for x, y, z, q in eye0]
+        data = model.triangle_beats(eye0, eye1, [run.attributes() for _ in range(3)])
+        first = model.process_triangle(data, old)
+        second = model.process_triangle(data, new)
+        if len(first.descriptors) == 2 and len(second.descriptors) == 2:
+            return data, first, second
+
+
+def push_beats(run, data, frame=False, gated=False, after_reset=False):
+    tri_id = run.tri_id
+    run.tri_id += 1
+    for i, word in enumerate(data):
+        flags = (1 if i == 0 else 0) | (2 if frame and i == 0 else 0) | (4 if i == 5 else 0)
+        flags |= (8 if gated and i == 0 else 0) | (i << 4) | (AFTER_RESET if after_reset else 0)
+        run.op(OP_BEAT, a=flags, b=tri_id, data=word)
+    return tri_id
+
+
+def model_beats(run, data, frame=False):
+    for i, word in enumerate(data):
+        run.core.beat(i == 0, frame and i == 0, word)
+
+
+def sweep(run, flags, offset, gate=0):
+    """One reset at offset cycles after the anchor. A core reset alone reads SX0 of eye 0
+    during the reset, an APB reset reads it when its pin rises."""
+    address = EYE_BASE[0] + 0x20
+    value = run.core.shadow.get(address, 0)
+    run.op(OP_SWEEP_RESET, a=flags | SWEEP_FIRST | (gate << 8), b=offset, data=address | (value << 32))
+
+
+def core_side_reset(run, apb):
+    """Model side of a core reset and its first reads (a bank 7 read and a release of a free entry)."""
+    run.core.reset_core()
+    if apb:
+        run.core.reset_apb()
+    run.core.read(7, 0, release=True)
+    run.core.read(3, 0, release=True)
+
+
+def commit_episode(run, group, core, apb, offset, in_pclk):
+    """A reset swept over the commit handshake: COMMIT, then a token let through once the commit
+    is pending. After a core reset a token waits at the port; it applies the commit if the core
+    still had it, and is dropped otherwise."""
+    old = run.sets
+    new = [random_scales(run.rng, old[0]), random_scales(run.rng, old[1])]
+    program_changes(run, new)
+    data0, first0, second0 = shared_region_data(run, old, new)
+    token = push_beats(run, data0, frame=True, gated=True)
+    if core:
+        run.add_records(token, second0)
+    else:
+        run.add_records(token, first0, second0, group)
+        data_next, first_next, second_next = shared_region_data(run, old, new)
+        following = push_beats(run, data_next)
+        run.add_records(following, first_next, second_next, group)
+    run.apb_write(CTRL, 1)
+    run.op(OP_ANCHOR)
+    flags = (SWEEP_CORE if core else 0) | (SWEEP_APB if apb else 0) | (SWEEP_PCLK if in_pclk else 0)
+    sweep(run, flags, offset, gate=TOKEN_GATE_CLK)
+    model_beats(run, data0, frame=True)
+    if core:
+        data1, _, _ = shared_region_data(run, new, new)
+        waiting = push_beats(run, data1, frame=True, after_reset=True)
+        run.add_records(waiting, model.process_triangle(data1, new), optional=True)
+        run.op(OP_WAIT_RESET)
+        core_side_reset(run, apb)
+        model_beats(run, data1, frame=True)
+        run.op(OP_WAIT_IDLE)
+        run.op(OP_WAIT_PCLK, a=25)
+        run.op(OP_CHECK_OPTIONAL, b=waiting, data=token)
+        run.check_errors()
+    else:
+        model_beats(run, data_next)
+        run.op(OP_WAIT_RESET)
+        run.core.reset_apb()
+        run.op(OP_WAIT_IDLE)
+        run.op(OP_POLL_BUSY)
+        run.apb_read(STATUS)
+        run.check_errors()
+    light_commit(run, [random_scales(run.rng, new[0]), random_scales(run.rng, new[1])])
+
+
+def status_episode(run, core, apb, offset, in_pclk):
+    """A reset swept over the status handshake while the error count is not zero."""
+    run.op(OP_STRAY, a=3 | (7 << 2))
+    run.core.read(7, 0, release=True)
+    run.core.read(7, 0, release=True)
+    run.op(OP_WAIT_PCLK, a=25)
+    run.check_errors()
+    run.op(OP_ANCHOR)
+    flags = (SWEEP_CORE if core else 0) | (SWEEP_APB if apb else 0) | (SWEEP_PCLK if in_pclk else 0)
+    if core:
+        sweep(run, flags, offset)
+        cx, cy = run.inside_region(run.sets[0], run.rng.randrange(9))
+        data = model.triangle_beats(run.small(cx, cy), run.small(cx, cy), [run.attributes() for _ in range(3)])
+        push_beats(run, data, after_reset=True)
+        run.op(OP_WAIT_RESET)
+        core_side_reset(run, apb)
+        model_beats(run, data)
+        run.op(OP_WAIT_IDLE)
+        run.op(OP_WAIT_PCLK, a=25)
+        run.apb_read(STATUS)
+        run.check_errors()
+        light_commit(run, [random_scales(run.rng, run.sets[0]), random_scales(run.rng, run.sets[1])])
+    else:
+        sweep(run, flags, offset)
+        run.one_region_triangle()
+        run.one_region_triangle()
+        run.op(OP_WAIT_RESET)
+        run.core.reset_apb()
+        run.apb_read(STATUS)
+        run.check_errors()
+        run.op(OP_WAIT_IDLE)
+
+
+def gen_reset_min():
+    """Both resets at their minimum lengths, from the power-up on."""
+    run = Run("reset_min", 11, max_cycles=400000, exact_power_up=True)
+    start(run)
+    run.reader(0, 2)
+    run.op(OP_WAIT_IDLE)
+    group = 1
+    for offset in COMMIT_SWEEP_CLK:
+        commit_episode(run, group, True, False, offset, False)
+    for offset in COMMIT_SWEEP_PCLK:
+        commit_episode(run, group, False, True, offset, True)
+        group += 1
+    for offset in COMMIT_SWEEP_CLK:
+        commit_episode(run, group, True, True, offset, False)
+    for offset in STATUS_SWEEP_CLK:
+        status_episode(run, True, False, offset, False)
+    for offset in STATUS_SWEEP_PCLK:
+        status_episode(run, False, True, offset, True)
+    for offset in STATUS_SWEEP_CLK:
+        status_episode(run, True, True, offset, False)
+
+    # traffic goes on against the model
+    run.reader(0, 6, stall=10)
+    run.stream(10)
+    for _ in range(40):
+        run.one_region_triangle()
+    run.op(OP_WAIT_IDLE)
+    run.check_errors()
+    run.write()
+
+
 def gen_apb_phases():
     run = Run("apb_phases", 6)
     old = standard_sets(2.0)
@@ -885,7 +1076,7 @@ def gen_apb():
 
 def main():
     for generate in (gen_workload, gen_regions, gen_reads, gen_alloc, gen_resets, gen_apb_phases, gen_frames,
-                     gen_degenerate, gen_apb, gen_tokens):
+                     gen_degenerate, gen_apb, gen_tokens, gen_reset_min):
         generate()
 
 
