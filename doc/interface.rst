@@ -309,14 +309,33 @@ Every covered eye-region of a kept eye sends one descriptor:
      - zero
 
 Descriptors leave in triangle order. Within a triangle the first kept eye's
-regions leave first, in ascending region number, then the other eye's. One
-descriptor leaves every 6 cycles at most.
+regions leave first, in ascending region number, then the other eye's.
 
-**Plane latency.** The first descriptor of a triangle is valid exactly 37
-cycles after the cycle in which its last beat was accepted, for every
-triangle. Its eye-bank entry and the triangle's shared entry have been written
-by then: an entry is written at the clock edge that starts its descriptor's
-cycle, and the shared entry earlier.
+**Plane latency.** The first descriptor of a triangle is valid a fixed number
+of cycles after the cycle in which its last beat was accepted, the same for
+every triangle. Its eye-bank entry and the triangle's shared entry have been
+written by then: an entry is written at the clock edge that starts its
+descriptor's cycle, and the shared entry earlier. The latency and the spacing
+of descriptors follow the lane count (``LANES``, 2 by default):
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - plane latency
+     - descriptors at most
+     - stereo triangle, one region per eye
+     - each further eye-region
+   * - 2
+     - 40 cycles
+     - one every 9 cycles
+     - 36 cycles
+     - 9 cycles
+   * - 3
+     - 37 cycles
+     - one every 6 cycles
+     - 24 cycles
+     - 6 cycles
 
 Banks
 -----

@@ -47,8 +47,8 @@ Units
      - the correctly rounded reciprocal of the exact 35-bit determinant
    * - plane path
      - ``tsu_plane_path``
-     - the sequencer, the triangle and eye contexts, three FMA lanes and the
-       write and descriptor stage
+     - the sequencer, the triangle and eye contexts, two FMA lanes (three as
+       a build option) and the write and descriptor stage
    * - FMA lane
      - ``tsu_plane_lane``, ``tsu_fma``
      - operand selection, one pipelined FP32 FMA, the result register
@@ -78,9 +78,11 @@ ungated clock, so that no gate adds latency between the tree and the pin. A
 port register that must hold a value (the read ports' port and skid registers)
 holds it by a recirculating mux. One whose readers only look at it in a
 qualified cycle loads every cycle with no mux. These are the stream data
-register, whose readers wait for a beat strobe, and the read data output,
-whose crossbar register changes only with a new word. The read data pins
-therefore still show the last word between responses.
+register, whose readers wait for a beat strobe, the read data output, whose
+crossbar register changes only with a new word, and the descriptor data,
+which is read only with ``desc_valid``. The read data pins therefore still
+show the last word between responses, while ``desc_data`` shows the fields
+of the job in the descriptor slot between descriptors.
 
 The rule is kept on ``clk``, whose port budgets leave a few hundred
 picoseconds. The APB shadow registers are the exception. Each takes
@@ -94,25 +96,93 @@ Plane path
 
 The lanes run a static modulo schedule. Work is cut into jobs of 18 FMA
 operations. A per-eye job (E) forms the eye's planes, and a per-eye-region job
-(R) rederives them for one region. With three lanes a job issues every 6
-cycles (the job interval), and every job of either kind uses exactly one slot
-of each lane in each of the six phases. Jobs that start on the 6-cycle grid
-therefore never collide, whatever their kind.
+(R) rederives them for one region. The number of lanes is the sizing parameter
+``LANES`` of ``tsu_pkg``, set by the define ``TSU_LANES``. The default is two
+lanes, with a job every 9 cycles (the job interval). Three lanes are kept as a
+build option, with a job every 6 cycles. Other values have no slot table, and
+the sequencer stops elaboration with an error.
+
+Every job of either kind uses exactly one slot of each lane in each phase of
+the job interval, and both kinds use the same offsets on each lane. Jobs that
+start on the grid therefore never collide, whatever their kinds. The shared
+offsets are needed because both orders occur one interval apart. The second E
+job is followed by the first R job, and a triangle's last R job by the next
+triangle's first E job.
 
 A triangle's jobs are issued back to back in this order: E of the first kept
 eye, E of the second kept eye (or an idle slot when only one eye is kept), the
 first kept eye's R jobs in ascending region number, then the second eye's.
-The idle slot keeps the first R job 12 cycles after the first E job, which
-its operands need, so the first descriptor always leaves at the same
-latency. A stereo triangle with one region per eye takes 4 jobs (24 cycles),
-and each further eye-region adds one (6 cycles).
+The idle slot keeps the first R job two intervals after the first E job,
+which its operands need, so the first descriptor always leaves at the same
+latency. A stereo triangle with one region per eye takes 4 jobs (36 cycles
+with two lanes, 24 with three), and each further eye-region adds one job.
 
 Operation slots
 ~~~~~~~~~~~~~~~
 
 An operation at offset o of a job that starts in cycle s has its operands
 selected in cycle s+o and its result in the lane's result register in cycle
-s+o+4. Lane 0 runs the early operations and lanes 1 and 2 the late ones.
+s+o+4. With two lanes both lanes use offsets 0, 4, 8, 10, 11, 12, 14, 15 and
+16, one in each phase. Lane 0 takes the a values of the planes and lane 1 the
+b values.
+
+.. list-table:: Slot table (LANES = 2)
+   :header-rows: 1
+
+   * - offset
+     - E job, lane 0
+     - E job, lane 1
+     - R job, lane 0
+     - R job, lane 1
+   * - 0
+     - mza
+     - mzb
+     - offx
+     - offy
+   * - 4
+     - mqa
+     - mqb
+     - p of z
+     - p of w1
+   * - 8
+     - nqa
+     - nqb
+     - p of 1/w
+     - p of w2
+   * - 10
+     - nza
+     - nzb
+     - c' of z
+     - c' of w1
+   * - 11
+     - t1
+     - t2
+     - a' of z
+     - b' of z
+   * - 12
+     - aq
+     - bq
+     - c' of 1/w
+     - c' of w2
+   * - 14
+     - az
+     - bz
+     - a' of 1/w
+     - b' of 1/w
+   * - 15
+     - aw1
+     - bw1
+     - a' of w1
+     - b' of w1
+   * - 16
+     - aw2
+     - bw2
+     - a' of w2
+     - b' of w2
+
+With three lanes lane 0 runs the early operations and lanes 1 and 2 the late
+ones. Lane 0 uses offsets 2, 7, 9, 10, 11 and 12 (phases 2, 1, 3, 4, 5 and 0),
+and lanes 1 and 2 use offsets 14 to 19.
 
 .. list-table:: Slot table (LANES = 3)
    :header-rows: 1
@@ -170,30 +240,47 @@ s+o+4. Lane 0 runs the early operations and lanes 1 and 2 the late ones.
      - aq, bq
      - b' of z, b' of 1/w
 
-Each offset falls in a different phase of the job interval on lane 0 (2, 1, 3,
-4, 5 and 0), and lanes 1 and 2 take offsets 14 to 19, one per phase.
-
 Operands come from these places:
 
 * triangle constants (per kept eye: x0, y0, z0, 1/w0, dx1, dy1, dx2, dy2, the
   eye deltas and q1, q2), loaded at acceptance into a context that
   alternates between two copies by triangle, because the last R job of a
   triangle still reads them after the next triangle is accepted;
-* the eye context (a and b of the four planes, and mza), one copy for the
-  first kept eye and one for the second, written when the E job's results
-  arrive;
-* the slot registers: each lane-0 result is held for six cycles after it
-  appears (offx, offy, the m and t values and the four p values are read 5 to
-  8 cycles after they appear), and n values are read straight from the lane
-  result register four cycles after they were issued;
+* the eye context (a and b of the four planes, and with three lanes mza), one
+  copy for the first kept eye and one for the second, written when the E
+  job's results arrive;
+* a lane's result register, read by any lane exactly four cycles after the
+  operation was issued;
+* the slot registers, which hold a lane result until the next job's result
+  of the same lane and offset replaces it;
 * ``rdet`` of each kept eye, and the region's scale and offset, loaded into
   broadcast registers just before the operations that read them;
 * the constants -1.0 and -0.
 
-mza is the one value that waits 12 cycles (from offset 2 to offset 14), so it
-lives in the eye context. Operand selects are one-hot, decoded a cycle ahead
-and registered per lane and per 16-bit half of each operand, so that no
-select drives more than 24 loads.
+A slot register loads in the cycle its result sits in the lane result
+register, and its value must be read within the next nine cycles.
+
+.. list-table:: Slot registers
+   :header-rows: 1
+
+   * - lanes
+     - results held, by lane and offset of the operation
+   * - 2
+     - lane 0 offset 0 (mza, offx), lane 0 offset 4 (p of z), lane 1 offset 0
+       (mzb, offy), lane 1 offset 4 (p of w1), lane 1 offset 11 (t2)
+   * - 3
+     - lane 0 offsets 2, 7, 9, 10, 11 and 12
+
+With three lanes mza waits 12 cycles (from offset 2 to offset 14), longer
+than a slot register holds it, so it lives in the eye context. With two lanes
+offx and offy both run at offset 0, so x0, ox, y0 and oy load together into
+two broadcast pairs at the end of the previous job's last phase. That job slot
+cannot see an acceptance while R jobs are pending, so the sequencer knows the
+next R job from its pending regions alone. The E operands of offset 0 are
+selected whenever no R job follows, and their results are read only if an E
+job did start. Operand selects are one-hot, decoded a cycle ahead and
+registered per lane and per 16-bit half of each operand, so that no select
+drives more than 24 loads.
 
 Latency
 ~~~~~~~
@@ -202,45 +289,68 @@ Latency
    :header-rows: 1
 
    * - event
-     - cycle
+     - two lanes
+     - three lanes
    * - last beat accepted
+     - c0
      - c0
    * - first E job starts; determinant of the first kept eye enters the
        reciprocal at the end of c0
      - c0+1
-   * - reciprocal of the first eye in its output register (12 cycles)
-     - c0+12, read by t1 at offset 11
+     - c0+1
    * - second E job starts
+     - c0+10
      - c0+7
+   * - reciprocal of the first eye in its output register (12 cycles), read
+       by t1 at offset 11
+     - c0+12
+     - c0+12
    * - first R job starts
+     - c0+19
      - c0+13
-   * - last result of the first R job (offset 19 + 4)
-     - c0+36
+   * - last result of the first R job
+     - c0+39 (offset 16 + 4)
+     - c0+36 (offset 19 + 4)
    * - entry written to the macro at the edge that ends the cycle above;
        descriptor valid
+     - c0+40
      - c0+37
 
-The plane latency is therefore 37 cycles, against the specification's limit
-of 46. It is the schedule's own length, with no delay stage. The first R
-job's operands set it: the weights' a values appear at offset 16 of the E
-job, which is offset 9 of the R job one slot later, where p of w1 needs them.
+The plane latency is therefore 40 cycles with two lanes and 37 with three,
+against the specification's limit of 46. It is the schedule's own length,
+with no delay stage. With two lanes the E job sets it. The reciprocal of the
+first eye is first read at offset 11, so t1 and t2 issue at 11 at the
+earliest and the four weight values at 15 at the earliest, which takes two
+offsets on two lanes (15 and 16). The R job uses the same offsets, and its
+operation at offset 16 is one of its results, so its last result appears at
+offset 20. With three lanes the first R job's operands set it: the weights'
+a values appear at offset 16 of the E job, which is offset 9 of the R job one
+slot later, where p of w1 needs them.
 
 Write and descriptor stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The twelve results of an R job (a', b', c' of four planes) appear in six
-consecutive cycles (offsets 18 to 23). Each lands in a gather register of its
-eye's entry, placed beside that eye's macros and loaded from the last FMA
-stage of its lane, so the write takes no stage of its own. The scissor,
-shared tag and region fields are loaded from the triangle context in the
-same window. The eye's two macros write the 512-bit entry at the edge that
-ends offset 23, and the descriptor register at the south edge loads at that
-same edge. The next R job of the same eye fills its gather registers from
-offset 24 on, after the write.
+The twelve results of an R job (a', b', c' of four planes) appear two at a
+time in six cycles, at offsets 14, 15, 16, 18, 19 and 20 with two lanes and at
+offsets 18 to 23 with three. Each lands in a gather register of its eye's
+entry, placed beside that eye's macros and loaded from the last FMA stage of
+its lane, so the write takes no stage of its own. The scissor, shared tag and
+region fields are loaded from the triangle context with the first results.
+The eye's two macros write the 512-bit entry at the edge that ends the last
+result cycle (offset 20 or 23), and the descriptor register at the south edge
+loads at that same edge. The next R job of the same eye fills its gather
+registers one job interval later (from offset 23 or 24 on), after the write.
 
-The shared entry is written at the edge that ends cycle c0+6: the bases and
-d1 deltas are copied into the shared write registers at acceptance, and d2,
-whose last operands arrive with the last beat, at the end of c0+4.
+The descriptor port registers run on the ungated clock. ``desc_valid`` is
+reset and loads every cycle. ``desc_data`` loads every cycle with no mux,
+because the rasterizer looks at it only while ``desc_valid`` is high, so
+between descriptors it shows the fields of the job in the descriptor slot.
+
+The shared entry is written at the edge that ends cycle c0+6. The bases are
+copied into the shared write registers at acceptance, and the d1 deltas two
+cycles after beat 3. The d2 deltas, whose last operands arrive with the last
+beat, load at the end of c0+3 straight from the subtractors' rounding logic,
+which has no register of its own.
 
 Entries are taken at the start of each R job, as the lowest free entry of its
 eye. The acceptance of the last beat checks that enough entries are free or
@@ -650,7 +760,8 @@ unless the table says otherwise.
    * - plane path, allocator
      - each other
      - ``entry_take[1:0]``, ``entry_next0/1``
-     - one take per R job start; takes of one eye at least 6 cycles apart
+     - one take per R job start; takes of one eye at least one job
+       interval apart
    * - plane path
      - banks
      - ``eye_write[1:0]``, ``eye_write_entry0/1``, ``eye_write_data0/1``

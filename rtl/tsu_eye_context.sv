@@ -1,46 +1,54 @@
 // Eye context, reciprocal captures and slot registers of the plane path
 //
 // Each eye slot (first and second kept eye) holds the a and b values of the four
-// planes and mza from its E job. The six slot registers hold the lane-0 result of
-// each lane-0 offset for the six cycles after it sits in the result register,
-// until the next job's result of the same offset replaces it.
-module tsu_eye_context (
-  input  logic         clk,
-  input  logic         scan_en,
+// planes from its E job, and with three lanes also mza. The slot registers hold
+// a lane result for up to one job interval after it sits in the lane result
+// register, until the next job's result of the same lane and offset replaces it.
+module tsu_eye_context
+  import tsu_pkg::*;
+#(
+  parameter int SLOTS = 6
+) (
+  input  logic               clk,
+  input  logic               scan_en,
 
-  input  logic [31:0]  lane0_result,
-  input  logic [31:0]  lane1_result,
-  input  logic [31:0]  lane2_result,
-  input  logic [31:0]  recip_rdet,
+  // lane results: the slot sources, the lanes of the a and b values, lane 0
+  input  logic [SLOTS*32-1:0] slot_results,
+  input  logic [31:0]        plane_a_result,
+  input  logic [31:0]        plane_b_result,
+  input  logic [31:0]        mza_result,
+  input  logic [31:0]        recip_rdet,
 
-  input  logic         rdet_first_load,
-  input  logic         rdet_second_load,
-  input  logic [5:0]   slot_load,
-  input  logic [1:0]   mza_load,
-  input  logic [1:0]   weight1_load,
-  input  logic [1:0]   weight2_load,
-  input  logic [1:0]   z_load,
-  input  logic [1:0]   q_load,
+  input  logic               rdet_first_load,
+  input  logic               rdet_second_load,
+  input  logic [SLOTS-1:0]   slot_load,
+  input  logic [1:0]         mza_load,
+  input  logic [1:0]         weight1_load,
+  input  logic [1:0]         weight2_load,
+  input  logic [1:0]         z_load,
+  input  logic [1:0]         q_load,
 
-  output logic [31:0]  rdet_first,
-  output logic [31:0]  rdet_second,
-  output logic [191:0] slots,
+  output logic [31:0]        rdet_first,
+  output logic [31:0]        rdet_second,
+  output logic [SLOTS*32-1:0] slots,
 
   // per eye slot, first in bits 31:0
-  output logic [63:0]  mza,
-  output logic [63:0]  aw1,
-  output logic [63:0]  bw1,
-  output logic [63:0]  aw2,
-  output logic [63:0]  bw2,
-  output logic [63:0]  az,
-  output logic [63:0]  bz,
-  output logic [63:0]  aq,
-  output logic [63:0]  bq
+  output logic [63:0]        mza,
+  output logic [63:0]        aw1,
+  output logic [63:0]        bw1,
+  output logic [63:0]        aw2,
+  output logic [63:0]        bw2,
+  output logic [63:0]        az,
+  output logic [63:0]        bz,
+  output logic [63:0]        aq,
+  output logic [63:0]        bq
 );
 
-  // Reciprocal captures. rdet_first is read at offsets 12, 18 and 19 of the first
-  // E job (to c0+20), rdet_second at offsets 11 to 19 of the second (to c0+26).
-  // The next triangle captures again at c0+30 at the earliest.
+  // Reciprocal captures. With three lanes rdet_first is read at offsets 12, 18
+  // and 19 of the first E job (to c0+20) and rdet_second at offsets 11 to 19 of
+  // the second (to c0+26). With two lanes both are read to offset 14 of their
+  // E job (c0+15 and c0+24). The next triangle captures again at c0+30 at the
+  // earliest with three lanes and at c0+39 with two.
   logic rdet_first_clk;
   logic rdet_second_clk;
 
@@ -66,10 +74,9 @@ module tsu_eye_context (
     rdet_second <= recip_rdet;
   end
 
-  // Slot registers for lane-0 offsets 2, 7, 9, 10, 11 and 12. offx (offset 2) is
-  // read up to offset 12 and offy (offset 7) up to offset 17, both in the last
-  // cycle before the next job's result of the same offset is loaded.
-  for (genvar i = 0; i < 6; i++) begin : g_slot
+  // Slot registers. A value is read at the latest in the last cycle before the
+  // next job's result of the same lane and offset is loaded.
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     logic slot_clk;
     logic [31:0] slot_value;
 
@@ -81,22 +88,21 @@ module tsu_eye_context (
     );
 
     always_ff @(posedge slot_clk) begin
-      slot_value <= lane0_result;
+      slot_value <= slot_results[i*32 +: 32];
     end
 
     assign slots[i*32 +: 32] = slot_value;
   end
 
-  // Eye context per slot. mza is loaded at offset 6 and read at offset 14, the
-  // a and b pairs at offsets 20 to 23, the first pair read by the slot's first R
-  // job at its offset 9, one cycle after the load.
+  // Eye context per slot. Each a and b pair is loaded at the end of the cycle in
+  // which it sits in the lane result registers, and the slot's first R job
+  // reads it one cycle after the load at the earliest. The next triangle's E job
+  // of the same slot loads it again only after the last R job that reads it.
   for (genvar k = 0; k < 2; k++) begin : g_eye
-    logic mza_clk;
     logic weight1_clk;
     logic weight2_clk;
     logic z_clk;
     logic q_clk;
-    logic [31:0] ctx_mza;
     logic [31:0] ctx_aw1;
     logic [31:0] ctx_bw1;
     logic [31:0] ctx_aw2;
@@ -105,13 +111,6 @@ module tsu_eye_context (
     logic [31:0] ctx_bz;
     logic [31:0] ctx_aq;
     logic [31:0] ctx_bq;
-
-    tsu_clock_gate u_mza_gate (
-      .clk(clk),
-      .enable(mza_load[k]),
-      .scan_en(scan_en),
-      .gated_clk(mza_clk)
-    );
 
     tsu_clock_gate u_weight1_gate (
       .clk(clk),
@@ -141,31 +140,26 @@ module tsu_eye_context (
       .gated_clk(q_clk)
     );
 
-    always_ff @(posedge mza_clk) begin
-      ctx_mza <= lane0_result;
-    end
-
     always_ff @(posedge weight1_clk) begin
-      ctx_aw1 <= lane1_result;
-      ctx_bw1 <= lane2_result;
+      ctx_aw1 <= plane_a_result;
+      ctx_bw1 <= plane_b_result;
     end
 
     always_ff @(posedge weight2_clk) begin
-      ctx_aw2 <= lane1_result;
-      ctx_bw2 <= lane2_result;
+      ctx_aw2 <= plane_a_result;
+      ctx_bw2 <= plane_b_result;
     end
 
     always_ff @(posedge z_clk) begin
-      ctx_az <= lane1_result;
-      ctx_bz <= lane2_result;
+      ctx_az <= plane_a_result;
+      ctx_bz <= plane_b_result;
     end
 
     always_ff @(posedge q_clk) begin
-      ctx_aq <= lane1_result;
-      ctx_bq <= lane2_result;
+      ctx_aq <= plane_a_result;
+      ctx_bq <= plane_b_result;
     end
 
-    assign mza[k*32 +: 32] = ctx_mza;
     assign aw1[k*32 +: 32] = ctx_aw1;
     assign bw1[k*32 +: 32] = ctx_bw1;
     assign aw2[k*32 +: 32] = ctx_aw2;
@@ -174,6 +168,28 @@ module tsu_eye_context (
     assign bz[k*32 +: 32] = ctx_bz;
     assign aq[k*32 +: 32] = ctx_aq;
     assign bq[k*32 +: 32] = ctx_bq;
+
+    // With three lanes mza waits 12 cycles (offset 6 to 14). Two lanes read it
+    // from a slot register instead.
+    if (LANES == 3) begin : g_mza
+      logic mza_clk;
+      logic [31:0] ctx_mza;
+
+      tsu_clock_gate u_mza_gate (
+        .clk(clk),
+        .enable(mza_load[k]),
+        .scan_en(scan_en),
+        .gated_clk(mza_clk)
+      );
+
+      always_ff @(posedge mza_clk) begin
+        ctx_mza <= mza_result;
+      end
+
+      assign mza[k*32 +: 32] = ctx_mza;
+    end else begin : g_no_mza
+      assign mza[k*32 +: 32] = '0;
+    end
   end
 
 endmodule

@@ -1,8 +1,14 @@
 // Fibrolite-TSU shared parameters and field layouts
+
+// FMA lanes of the plane path, 2 unless a build sets TSU_LANES (3 is the other schedule)
+`ifndef TSU_LANES
+`define TSU_LANES 2
+`endif
+
 package tsu_pkg;
 
   // sizes
-  localparam int LANES = 3;
+  localparam int LANES = `TSU_LANES;
   localparam int ENTRIES = 64;
   localparam int TAGS = 64;
   localparam int REGIONS = 9;
@@ -11,9 +17,10 @@ package tsu_pkg;
   // plane path timing, in core clock cycles
   localparam int FMA_LATENCY = 4;
   localparam int RECIP_LATENCY = 12;
-  localparam int SUB_LATENCY = 3;
-  localparam int JOB_INTERVAL = 6;
-  localparam int PLANE_LATENCY = 37;
+  localparam int SUB_LATENCY = 2;
+  // A LANES value without a schedule gets zeros here and stops elaboration in tsu_sequencer.
+  localparam int JOB_INTERVAL = LANES == 2 ? 9 : LANES == 3 ? 6 : 0;
+  localparam int PLANE_LATENCY = LANES == 2 ? 40 : LANES == 3 ? 37 : 0;
   localparam int READ_LATENCY = 5;
 
   // FP32 constants

@@ -2,12 +2,16 @@
 //
 // The values that R jobs and the descriptor read (x0, y0, z0, q0, edges, tag,
 // set, det sign) are kept in two copies that alternate by triangle. The E job
-// constants are kept once per eye slot: the second E job reads them last at
-// offset 17 (c0+24), and the next acceptance is never before c0+24 when both
-// eyes are kept, nor before c0+18 when only the first is. The broadcast
-// registers take the region's offset, scale and the vertex position of the
-// job one cycle before the lanes read them.
-module tsu_plane_context (
+// constants are kept once per eye slot, because the next acceptance always
+// comes after the last E job has read them: with three lanes the second E job
+// reads them last at offset 17 (c0+24), and the next acceptance is never before
+// c0+24 when both eyes are kept, nor before c0+18 when only the first is. With
+// two lanes the last reads are at offset 16 (c0+26 and c0+17) against c0+36 and
+// c0+27. The broadcast registers take the region's offset, scale and the vertex
+// position of the job one cycle before the lanes read them.
+module tsu_plane_context
+  import tsu_pkg::*;
+(
   input  logic          clk,
   input  logic          scan_en,
 
@@ -46,6 +50,8 @@ module tsu_plane_context (
   input  logic [3:0]    scale_region,
   output logic [31:0]   bc_position,
   output logic [31:0]   bc_offset,
+  output logic [31:0]   bc_position_row,
+  output logic [31:0]   bc_offset_row,
   output logic [31:0]   bc_sx,
   output logic [31:0]   bc_sy,
 
@@ -105,9 +111,10 @@ module tsu_plane_context (
   assign constants_first = ctx_constants_first;
   assign constants_second = ctx_constants_second;
 
-  // Two copies by triangle. A copy is reloaded by the triangle after next, at the
-  // earliest in the cycle that ends offset 23 of the last R job that reads it
-  // (one-eye triangle of 3 jobs in between), which still sees the old value.
+  // Two copies by triangle. With three lanes a copy is reloaded by the triangle
+  // after next, at the earliest in the cycle that ends offset 23 of the last R
+  // job that reads it (one-eye triangle of 3 jobs in between), which still sees
+  // the old value. With two lanes that reload comes 15 cycles after the last read.
   logic copy0_clk;
   logic copy1_clk;
 
@@ -164,9 +171,12 @@ module tsu_plane_context (
   assign base_z = {ctx_base_second1[95:64], ctx_base_second0[95:64], ctx_base_first1[95:64], ctx_base_first0[95:64]};
   assign base_q = {ctx_base_second1[127:96], ctx_base_second0[127:96], ctx_base_first1[127:96], ctx_base_first0[127:96]};
 
-  // Early broadcast: x0 and ox before offset 2, y0 and oy before offset 7. Each
-  // value is read in the cycle after its load, and y0/oy lives for that one
-  // cycle only, because the next R job loads x0/ox at the end of it.
+  // Early broadcast. With three lanes x0 and ox load before offset 2 and y0 and
+  // oy before offset 7, into one register pair. Each value is read in the cycle
+  // after its load, and y0/oy lives for that one cycle only, because the next R
+  // job loads x0/ox at the end of it. With two lanes offx and offy both run at
+  // offset 0, so the row pair has registers of its own and both pairs load
+  // together.
   logic [63:0]  early_base;
   logic         early_set;
   logic [383:0] early_params;
@@ -174,6 +184,7 @@ module tsu_plane_context (
   logic [1:0]   early_row_index;
   logic [31:0]  early_position;
   logic [31:0]  early_offset;
+  logic [31:0]  early_row_offset;
 
   always_comb begin
     case ({early_parity, early_slot})
@@ -188,8 +199,9 @@ module tsu_plane_context (
   assign early_params = region_params[{early_set, early_eye} * 384 +: 384];
   assign early_column_index = region_column(early_region);
   assign early_row_index = region_row(early_region);
+  assign early_row_offset = early_params[(9 + 32'(early_row_index)) * 32 +: 32];
   assign early_position = early_column ? early_base[31:0] : early_base[63:32];
-  assign early_offset = early_column ? early_params[(3 + 32'(early_column_index)) * 32 +: 32] : early_params[(9 + 32'(early_row_index)) * 32 +: 32];
+  assign early_offset = early_column ? early_params[(3 + 32'(early_column_index)) * 32 +: 32] : early_row_offset;
 
   logic early_clk;
 
@@ -205,8 +217,19 @@ module tsu_plane_context (
     bc_offset <= early_offset;
   end
 
-  // Scale broadcast, loaded at offset 13 and read from 14 to 19. The next R job
-  // reloads it at the end of its offset 13, the cycle of this job's offset 19.
+  if (LANES == 2) begin : g_row
+    always_ff @(posedge early_clk) begin
+      bc_position_row <= early_base[63:32];
+      bc_offset_row <= early_row_offset;
+    end
+  end else begin : g_no_row
+    assign bc_position_row = '0;
+    assign bc_offset_row = '0;
+  end
+
+  // Scale broadcast, loaded at offset 13 and read from 14 to 19 with three
+  // lanes, loaded at offset 10 and read from 11 to 16 with two. The next R job
+  // reloads it one job interval later, at the end of the last read.
   logic         scale_set;
   logic [383:0] scale_params;
   logic [1:0]   scale_column_index;

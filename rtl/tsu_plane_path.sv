@@ -1,10 +1,11 @@
-// Plane path: sequencer, contexts, reciprocal, three FMA lanes and the write stage
+// Plane path: sequencer, contexts, reciprocal, FMA lanes and the write stage
 //
 // Every kept eye runs one E job for its planes and one R job per covered region,
-// all on a static modulo schedule of three lanes with a job every 6 cycles. The
-// sequencer selects the lane operands from the contexts, the slot registers and
-// the broadcast registers, and the write stage gathers the R results into the
-// eye banks and the descriptor port 37 cycles after acceptance.
+// all on a static modulo schedule of LANES lanes with a job every JOB_INTERVAL
+// cycles (two lanes and 9 cycles, or three lanes and 6). The sequencer selects
+// the lane operands from the contexts, the slot registers and the broadcast
+// registers, and the write stage gathers the R results into the eye banks and
+// the descriptor port PLANE_LATENCY cycles after acceptance.
 module tsu_plane_path
   import tsu_pkg::*;
 (
@@ -52,15 +53,19 @@ module tsu_plane_path
   output logic [255:0]  desc_data
 );
 
-  localparam int LANE0_A_INPUTS = 14;
-  localparam int LANE0_B_INPUTS = 16;
-  localparam int LANE0_C_INPUTS = 10;
-  localparam int LANE1_A_INPUTS = 14;
-  localparam int LANE1_B_INPUTS = 13;
-  localparam int LANE1_C_INPUTS = 8;
-  localparam int LANE2_A_INPUTS = 15;
-  localparam int LANE2_B_INPUTS = 14;
-  localparam int LANE2_C_INPUTS = 3;
+  // Operand sources per lane. With two lanes the sequencer's lane-2 selects
+  // are one bit wide and unused.
+  localparam bit TWO_LANES = LANES == 2;
+  localparam int LANE0_A_INPUTS = TWO_LANES ? 25 : 14;
+  localparam int LANE0_B_INPUTS = TWO_LANES ? 14 : 16;
+  localparam int LANE0_C_INPUTS = TWO_LANES ? 14 : 10;
+  localparam int LANE1_A_INPUTS = TWO_LANES ? 26 : 14;
+  localparam int LANE1_B_INPUTS = TWO_LANES ? 14 : 13;
+  localparam int LANE1_C_INPUTS = TWO_LANES ? 6 : 8;
+  localparam int LANE2_A_INPUTS = TWO_LANES ? 1 : 15;
+  localparam int LANE2_B_INPUTS = TWO_LANES ? 1 : 14;
+  localparam int LANE2_C_INPUTS = TWO_LANES ? 1 : 3;
+  localparam int SLOTS = TWO_LANES ? 5 : 6;
 
   function automatic logic [63:0] negate_pair(input logic [63:0] pair);
     return pair ^ {1'b1, 31'd0, 1'b1, 31'd0};
@@ -81,7 +86,7 @@ module tsu_plane_path
   logic [34:0]               recip_det;
   logic                      rdet_first_load;
   logic                      rdet_second_load;
-  logic [5:0]                slot_load;
+  logic [SLOTS-1:0]          slot_load;
   logic [1:0]                mza_load;
   logic [1:0]                weight1_load;
   logic [1:0]                weight2_load;
@@ -122,7 +127,8 @@ module tsu_plane_path
     .LANE1_C_INPUTS(LANE1_C_INPUTS),
     .LANE2_A_INPUTS(LANE2_A_INPUTS),
     .LANE2_B_INPUTS(LANE2_B_INPUTS),
-    .LANE2_C_INPUTS(LANE2_C_INPUTS)
+    .LANE2_C_INPUTS(LANE2_C_INPUTS),
+    .SLOTS(SLOTS)
   ) u_sequencer (
     .clk(clk),
     .rst(rst),
@@ -189,6 +195,8 @@ module tsu_plane_path
   logic [127:0] base_q;
   logic [31:0]  bc_position;
   logic [31:0]  bc_offset;
+  logic [31:0]  bc_position_row;
+  logic [31:0]  bc_offset_row;
   logic [31:0]  bc_sx;
   logic [31:0]  bc_sy;
   logic [5:0]   gather_tag;
@@ -228,6 +236,8 @@ module tsu_plane_path
     .scale_region(scale_region),
     .bc_position(bc_position),
     .bc_offset(bc_offset),
+    .bc_position_row(bc_position_row),
+    .bc_offset_row(bc_offset_row),
     .bc_sx(bc_sx),
     .bc_sy(bc_sy),
     .gather_parity(gather_parity),
@@ -278,31 +288,81 @@ module tsu_plane_path
     .rdet(recip_rdet)
   );
 
-  // eye context and slot registers
-  logic [31:0]  lane0_result;
-  logic [31:0]  lane1_result;
-  logic [31:0]  lane2_result;
-  logic [31:0]  lane1_result_next;
-  logic [31:0]  lane2_result_next;
-  logic [31:0]  rdet_first;
-  logic [31:0]  rdet_second;
-  logic [191:0] slots;
-  logic [63:0]  mza;
-  logic [63:0]  aw1;
-  logic [63:0]  bw1;
-  logic [63:0]  aw2;
-  logic [63:0]  bw2;
-  logic [63:0]  az;
-  logic [63:0]  bz;
-  logic [63:0]  aq;
-  logic [63:0]  bq;
+  // lanes and their results
+  logic [31:0] lane0_result;
+  logic [31:0] lane1_result;
+  logic [31:0] lane2_result;
+  logic [31:0] lane0_result_next;
+  logic [31:0] lane1_result_next;
+  logic [31:0] lane2_result_next;
 
-  tsu_eye_context u_eye_context (
+  logic [LANE0_A_INPUTS*32-1:0] lane0_a_sources;
+  logic [LANE0_B_INPUTS*32-1:0] lane0_b_sources;
+  logic [LANE0_C_INPUTS*32-1:0] lane0_c_sources;
+  logic [LANE1_A_INPUTS*32-1:0] lane1_a_sources;
+  logic [LANE1_B_INPUTS*32-1:0] lane1_b_sources;
+  logic [LANE1_C_INPUTS*32-1:0] lane1_c_sources;
+
+  tsu_plane_lane #(
+    .A_INPUTS(LANE0_A_INPUTS),
+    .B_INPUTS(LANE0_B_INPUTS),
+    .C_INPUTS(LANE0_C_INPUTS)
+  ) u_lane0 (
+    .clk(clk),
+    .a_sources(lane0_a_sources),
+    .b_sources(lane0_b_sources),
+    .c_sources(lane0_c_sources),
+    .a_select_next(lane0_a_select_next),
+    .b_select_next(lane0_b_select_next),
+    .c_select_next(lane0_c_select_next),
+    .result_next(lane0_result_next),
+    .result(lane0_result)
+  );
+
+  tsu_plane_lane #(
+    .A_INPUTS(LANE1_A_INPUTS),
+    .B_INPUTS(LANE1_B_INPUTS),
+    .C_INPUTS(LANE1_C_INPUTS)
+  ) u_lane1 (
+    .clk(clk),
+    .a_sources(lane1_a_sources),
+    .b_sources(lane1_b_sources),
+    .c_sources(lane1_c_sources),
+    .a_select_next(lane1_a_select_next),
+    .b_select_next(lane1_b_select_next),
+    .c_select_next(lane1_c_select_next),
+    .result_next(lane1_result_next),
+    .result(lane1_result)
+  );
+
+  // eye context and slot registers
+  logic [31:0]         rdet_first;
+  logic [31:0]         rdet_second;
+  logic [SLOTS*32-1:0] slot_results;
+  logic [SLOTS*32-1:0] slots;
+  logic [31:0]         plane_a_result;
+  logic [31:0]         plane_b_result;
+  logic [31:0]         gather_result_first;
+  logic [31:0]         gather_result_second;
+  logic [63:0]         mza;
+  logic [63:0]         aw1;
+  logic [63:0]         bw1;
+  logic [63:0]         aw2;
+  logic [63:0]         bw2;
+  logic [63:0]         az;
+  logic [63:0]         bz;
+  logic [63:0]         aq;
+  logic [63:0]         bq;
+
+  tsu_eye_context #(
+    .SLOTS(SLOTS)
+  ) u_eye_context (
     .clk(clk),
     .scan_en(scan_en),
-    .lane0_result(lane0_result),
-    .lane1_result(lane1_result),
-    .lane2_result(lane2_result),
+    .slot_results(slot_results),
+    .plane_a_result(plane_a_result),
+    .plane_b_result(plane_b_result),
+    .mza_result(lane0_result),
     .recip_rdet(recip_rdet),
     .rdet_first_load(rdet_first_load),
     .rdet_second_load(rdet_second_load),
@@ -326,100 +386,108 @@ module tsu_plane_path
     .bq(bq)
   );
 
-  logic [31:0] slot_offset2;
-  logic [31:0] slot_offset7;
-  logic [31:0] slot_offset9;
-  logic [31:0] slot_offset10;
-  logic [31:0] slot_offset11;
-  logic [31:0] slot_offset12;
+  // Lane sources, index 0 in the lowest word, in the order of the sequencer's
+  // select decode. A slot word is named by the offset of the operation whose
+  // result it holds, and with two lanes also by its lane.
+  if (LANES == 2) begin : g_two
+    logic [31:0] slot_lane0_offset0;
+    logic [31:0] slot_lane0_offset4;
+    logic [31:0] slot_lane1_offset0;
+    logic [31:0] slot_lane1_offset11;
+    logic [31:0] slot_lane1_offset4;
 
-  assign slot_offset2 = slots[0*32 +: 32];
-  assign slot_offset7 = slots[1*32 +: 32];
-  assign slot_offset9 = slots[2*32 +: 32];
-  assign slot_offset10 = slots[3*32 +: 32];
-  assign slot_offset11 = slots[4*32 +: 32];
-  assign slot_offset12 = slots[5*32 +: 32];
+    assign slot_results = {lane1_result, lane1_result, lane1_result, lane0_result, lane0_result};
+    assign slot_lane0_offset0 = slots[0*32 +: 32];
+    assign slot_lane0_offset4 = slots[1*32 +: 32];
+    assign slot_lane1_offset0 = slots[2*32 +: 32];
+    assign slot_lane1_offset11 = slots[3*32 +: 32];
+    assign slot_lane1_offset4 = slots[4*32 +: 32];
 
-  // Lane sources, index 0 in the lowest word, in the order of the sequencer's select decode
-  logic [LANE0_A_INPUTS*32-1:0] lane0_a_sources;
-  logic [LANE0_B_INPUTS*32-1:0] lane0_b_sources;
-  logic [LANE0_C_INPUTS*32-1:0] lane0_c_sources;
-  logic [LANE1_A_INPUTS*32-1:0] lane1_a_sources;
-  logic [LANE1_B_INPUTS*32-1:0] lane1_b_sources;
-  logic [LANE1_C_INPUTS*32-1:0] lane1_c_sources;
-  logic [LANE2_A_INPUTS*32-1:0] lane2_a_sources;
-  logic [LANE2_B_INPUTS*32-1:0] lane2_b_sources;
-  logic [LANE2_C_INPUTS*32-1:0] lane2_c_sources;
+    // a values of the planes come from lane 0, b values from lane 1
+    assign plane_a_result = lane0_result;
+    assign plane_b_result = lane1_result;
+    assign gather_result_first = lane0_result_next;
+    assign gather_result_second = lane1_result_next;
 
-  assign lane0_a_sources = {slot_offset2, bc_position, q2, q1, d1q, d2q, d1z, d2z};
-  assign lane0_b_sources = {aq, az, aw2, aw1, FP_MINUS_ONE, rdet_second, rdet_first, recip_rdet, dx2, dy1};
-  assign lane0_c_sources = {base_q, base_z, bc_offset, FP_MINUS_ZERO};
+    assign lane0_a_sources = {aw2, aw1, bq, bz, aq, az, bc_position, slot_lane1_offset11, lane0_result,
+                              q1, d1z, d1q, d2q, d2z};
+    assign lane0_b_sources = {bc_sx, slot_lane1_offset0, slot_lane0_offset0, lane0_result, FP_MINUS_ONE,
+                              negate_pair(dy1), rdet_second, rdet_first, recip_rdet, dy2, dy1};
+    assign lane0_c_sources = {lane0_result, slot_lane0_offset4, base_q, base_z, slot_lane0_offset0 ^ 32'h8000_0000,
+                              lane0_result ^ 32'h8000_0000, bc_offset, FP_MINUS_ZERO};
 
-  assign lane1_a_sources = {bc_sy, bc_sx, slot_offset7, bw2, bw1, lane1_result, slot_offset12, slot_offset11, d1q, d1z};
-  assign lane1_b_sources = {az, bq, bz, slot_offset7, rdet_second, rdet_first, negate_pair(dy1), dy2};
-  assign lane1_c_sources = {slot_offset12, slot_offset11, slot_offset10, slot_offset9, slot_offset9 ^ 32'h8000_0000,
-                            negate_pair(mza), FP_MINUS_ZERO};
+    assign lane1_a_sources = {bq, bw2, bz, bw1, aw2, aw1, bc_position_row, slot_lane1_offset11, lane0_result,
+                              lane1_result, q2, d2z, d2q, d1q, d1z};
+    assign lane1_b_sources = {bc_sy, slot_lane1_offset0, slot_lane0_offset0, lane0_result, FP_MINUS_ONE,
+                              negate_pair(dx2), rdet_second, rdet_first, recip_rdet, dx1, dx2};
+    assign lane1_c_sources = {lane1_result, slot_lane1_offset4, slot_lane1_offset0 ^ 32'h8000_0000,
+                              lane1_result ^ 32'h8000_0000, bc_offset_row, FP_MINUS_ZERO};
 
-  assign lane2_a_sources = {bc_sy, bc_sx, aq, bw1, aw1, lane2_result, slot_offset12, slot_offset11, d2q, d2z};
-  assign lane2_b_sources = {bq, bw2, aw2, bc_sy, bc_sx, rdet_second, rdet_first, negate_pair(dx2), dx1};
-  assign lane2_c_sources = {slot_offset10 ^ 32'h8000_0000, slot_offset7 ^ 32'h8000_0000, FP_MINUS_ZERO};
+    assign lane2_result = '0;
+    assign lane2_result_next = '0;
+  end else begin : g_three
+    logic [31:0] slot_offset2;
+    logic [31:0] slot_offset7;
+    logic [31:0] slot_offset9;
+    logic [31:0] slot_offset10;
+    logic [31:0] slot_offset11;
+    logic [31:0] slot_offset12;
 
-  // lanes
-  tsu_plane_lane #(
-    .A_INPUTS(LANE0_A_INPUTS),
-    .B_INPUTS(LANE0_B_INPUTS),
-    .C_INPUTS(LANE0_C_INPUTS)
-  ) u_lane0 (
-    .clk(clk),
-    .a_sources(lane0_a_sources),
-    .b_sources(lane0_b_sources),
-    .c_sources(lane0_c_sources),
-    .a_select_next(lane0_a_select_next),
-    .b_select_next(lane0_b_select_next),
-    .c_select_next(lane0_c_select_next),
-    .result_next(),
-    .result(lane0_result)
-  );
+    assign slot_results = {6{lane0_result}};
+    assign slot_offset2 = slots[0*32 +: 32];
+    assign slot_offset7 = slots[1*32 +: 32];
+    assign slot_offset9 = slots[2*32 +: 32];
+    assign slot_offset10 = slots[3*32 +: 32];
+    assign slot_offset11 = slots[4*32 +: 32];
+    assign slot_offset12 = slots[5*32 +: 32];
 
-  tsu_plane_lane #(
-    .A_INPUTS(LANE1_A_INPUTS),
-    .B_INPUTS(LANE1_B_INPUTS),
-    .C_INPUTS(LANE1_C_INPUTS)
-  ) u_lane1 (
-    .clk(clk),
-    .a_sources(lane1_a_sources),
-    .b_sources(lane1_b_sources),
-    .c_sources(lane1_c_sources),
-    .a_select_next(lane1_a_select_next),
-    .b_select_next(lane1_b_select_next),
-    .c_select_next(lane1_c_select_next),
-    .result_next(lane1_result_next),
-    .result(lane1_result)
-  );
+    // a values of the planes come from lane 1, b values from lane 2
+    assign plane_a_result = lane1_result;
+    assign plane_b_result = lane2_result;
+    assign gather_result_first = lane1_result_next;
+    assign gather_result_second = lane2_result_next;
 
-  tsu_plane_lane #(
-    .A_INPUTS(LANE2_A_INPUTS),
-    .B_INPUTS(LANE2_B_INPUTS),
-    .C_INPUTS(LANE2_C_INPUTS)
-  ) u_lane2 (
-    .clk(clk),
-    .a_sources(lane2_a_sources),
-    .b_sources(lane2_b_sources),
-    .c_sources(lane2_c_sources),
-    .a_select_next(lane2_a_select_next),
-    .b_select_next(lane2_b_select_next),
-    .c_select_next(lane2_c_select_next),
-    .result_next(lane2_result_next),
-    .result(lane2_result)
-  );
+    logic [LANE2_A_INPUTS*32-1:0] lane2_a_sources;
+    logic [LANE2_B_INPUTS*32-1:0] lane2_b_sources;
+    logic [LANE2_C_INPUTS*32-1:0] lane2_c_sources;
+
+    assign lane0_a_sources = {slot_offset2, bc_position, q2, q1, d1q, d2q, d1z, d2z};
+    assign lane0_b_sources = {aq, az, aw2, aw1, FP_MINUS_ONE, rdet_second, rdet_first, recip_rdet, dx2, dy1};
+    assign lane0_c_sources = {base_q, base_z, bc_offset, FP_MINUS_ZERO};
+
+    assign lane1_a_sources = {bc_sy, bc_sx, slot_offset7, bw2, bw1, lane1_result, slot_offset12, slot_offset11, d1q, d1z};
+    assign lane1_b_sources = {az, bq, bz, slot_offset7, rdet_second, rdet_first, negate_pair(dy1), dy2};
+    assign lane1_c_sources = {slot_offset12, slot_offset11, slot_offset10, slot_offset9, slot_offset9 ^ 32'h8000_0000,
+                              negate_pair(mza), FP_MINUS_ZERO};
+
+    assign lane2_a_sources = {bc_sy, bc_sx, aq, bw1, aw1, lane2_result, slot_offset12, slot_offset11, d2q, d2z};
+    assign lane2_b_sources = {bq, bw2, aw2, bc_sy, bc_sx, rdet_second, rdet_first, negate_pair(dx2), dx1};
+    assign lane2_c_sources = {slot_offset10 ^ 32'h8000_0000, slot_offset7 ^ 32'h8000_0000, FP_MINUS_ZERO};
+
+    tsu_plane_lane #(
+      .A_INPUTS(LANE2_A_INPUTS),
+      .B_INPUTS(LANE2_B_INPUTS),
+      .C_INPUTS(LANE2_C_INPUTS)
+    ) u_lane2 (
+      .clk(clk),
+      .a_sources(lane2_a_sources),
+      .b_sources(lane2_b_sources),
+      .c_sources(lane2_c_sources),
+      .a_select_next(lane2_a_select_next),
+      .b_select_next(lane2_b_select_next),
+      .c_select_next(lane2_c_select_next),
+      .result_next(lane2_result_next),
+      .result(lane2_result)
+    );
+  end
 
   // write and descriptor stage
   tsu_write_stage u_write_stage (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .lane1_result_next(lane1_result_next),
-    .lane2_result_next(lane2_result_next),
+    .gather_result_first(gather_result_first),
+    .gather_result_second(gather_result_second),
     .gather_load0(gather_load0),
     .gather_load1(gather_load1),
     .gather_load2(gather_load2),

@@ -1,10 +1,11 @@
-// Sequencer of the plane path: job order, job history and the slot table
+// Sequencer of the plane path: job order, job history and the slot tables
 //
-// Jobs start on a 6-cycle grid counted by a one-hot phase register, and every job
-// start falls in phase 0. The job to start is chosen in phase 5 and shifted into a
-// four-deep job history, so the job at offset o of any cycle is history entry
-// (o - phase) / 6. The slot table is decoded from the history one cycle ahead into
-// one-hot operand selects, context loads and write strobes.
+// Jobs start on a grid of JOB_INTERVAL cycles counted by a one-hot phase
+// register, and every job start falls in phase 0. The job to start is chosen in
+// the last phase and shifted into the job history, so the job at offset o of any
+// cycle is history entry (o - phase) / JOB_INTERVAL. The slot table of the lane
+// count in use is decoded from the history one cycle ahead into one-hot operand
+// selects, context loads and write strobes.
 module tsu_sequencer
   import tsu_pkg::*;
 #(
@@ -16,7 +17,8 @@ module tsu_sequencer
   parameter int LANE1_C_INPUTS = 8,
   parameter int LANE2_A_INPUTS = 15,
   parameter int LANE2_B_INPUTS = 14,
-  parameter int LANE2_C_INPUTS = 3
+  parameter int LANE2_C_INPUTS = 3,
+  parameter int SLOTS = 6
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -51,7 +53,7 @@ module tsu_sequencer
   output logic [2:0]                recip_select_first,
   output logic                      rdet_first_load,
   output logic                      rdet_second_load,
-  output logic [5:0]                slot_load,
+  output logic [SLOTS-1:0]          slot_load,
 
   // eye context loads, per eye slot
   output logic [1:0]                mza_load,
@@ -90,11 +92,18 @@ module tsu_sequencer
   output logic                      desc_last
 );
 
-  if (LANES != 3) begin : g_lanes_check
-    $error("the slot table of tsu_sequencer needs LANES = 3, tsu_pkg has %0d", LANES);
+  localparam int LAST = JOB_INTERVAL - 1;
+  localparam int DEPTH = LANES == 2 ? 3 : 4;
+
+  // The slot tables hold for these lane counts and latencies only.
+  if (LANES != 2 && LANES != 3) begin : g_lanes_check
+    $error("tsu_pkg sets LANES = %0d, but the plane path has slot tables for 2 and 3 lanes only", LANES);
   end
 
-  localparam int DEPTH = 4;
+  if (FMA_LATENCY != 4 || RECIP_LATENCY != 12) begin : g_latency_check
+    $error("the slot tables need FMA_LATENCY = 4 and RECIP_LATENCY = 12, tsu_pkg has %0d and %0d",
+           FMA_LATENCY, RECIP_LATENCY);
+  end
 
   function automatic logic [3:0] lowest_region(input logic [8:0] mask);
     lowest_region = 4'd0;
@@ -106,14 +115,14 @@ module tsu_sequencer
   endfunction
 
   // phase of the job grid
-  logic [5:0] seq_phase;
-  logic [5:0] phase_next;
+  logic [LAST:0] seq_phase;
+  logic [LAST:0] phase_next;
 
-  assign phase_next = {seq_phase[4:0], seq_phase[5]};
+  assign phase_next = {seq_phase[LAST-1:0], seq_phase[LAST]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      seq_phase <= 6'b000001;
+      seq_phase <= {{LAST{1'b0}}, 1'b1};
     end else begin
       seq_phase <= phase_next;
     end
@@ -204,12 +213,12 @@ module tsu_sequencer
     end
   end
 
-  // issue group: loads at the end of phase 5
+  // issue group: loads at the end of the last phase
   logic issue_clk;
 
   tsu_clock_gate u_issue_gate (
     .clk(clk),
-    .enable(seq_phase[5] | rst),
+    .enable(seq_phase[LAST] | rst),
     .scan_en(scan_en),
     .gated_clk(issue_clk)
   );
@@ -275,259 +284,503 @@ module tsu_sequencer
       seq_accept_slot <= 1'b0;
       seq_entry_take <= 2'b00;
     end else begin
-      seq_accept_slot <= seq_phase[3] & ~pending_any;
-      seq_entry_take[0] <= seq_phase[5] & next_valid & next_region_job & ~next_eye;
-      seq_entry_take[1] <= seq_phase[5] & next_valid & next_region_job & next_eye;
+      seq_accept_slot <= seq_phase[LAST-2] & ~pending_any;
+      seq_entry_take[0] <= seq_phase[LAST] & next_valid & next_region_job & ~next_eye;
+      seq_entry_take[1] <= seq_phase[LAST] & next_valid & next_region_job & next_eye;
     end
   end
 
   assign accept_slot_next = seq_accept_slot;
   assign entry_take = seq_entry_take;
 
-  // Lane 0 runs offsets 2 to 12: in the next cycle that is offset 2 of job 0
-  // when this is phase 1, and an offset of job 1 otherwise.
-  logic lane0_valid;
-  logic lane0_region_job;
-  logic lane0_slot;
-  logic lane0_parity;
-
-  assign lane0_valid = seq_phase[1] ? seq_job_valid[0] : seq_job_valid[1];
-  assign lane0_region_job = seq_phase[1] ? seq_job_region_job[0] : seq_job_region_job[1];
-  assign lane0_slot = seq_phase[1] ? seq_job_slot[0] : seq_job_slot[1];
-  assign lane0_parity = seq_phase[1] ? seq_job_parity[0] : seq_job_parity[1];
-
-  // Lanes 1 and 2 run offsets 14 to 19: offset 19 of job 3 when this is phase 0,
-  // an offset of job 2 otherwise.
-  logic lane12_valid;
-  logic lane12_region_job;
-  logic lane12_slot;
-
-  assign lane12_valid = seq_phase[0] ? seq_job_valid[3] : seq_job_valid[2];
-  assign lane12_region_job = seq_phase[0] ? seq_job_region_job[3] : seq_job_region_job[2];
-  assign lane12_slot = seq_phase[0] ? seq_job_slot[3] : seq_job_slot[2];
-
-  // Lane 0 sources. a: d2z, d1z, d2q, d1q, q1, q2 (first and second slot each),
-  // bc_position, slot_offset2. b: dy1, dx2 (per slot), reciprocal output,
-  // rdet_first, rdet_second, -1.0, aw1, aw2, az, aq (per slot). c: -0, bc_offset,
-  // z0 and q0 (per slot and copy, index slot*2 + copy).
-  logic lane0_e;
-  logic lane0_r;
-
-  assign lane0_e = lane0_valid & ~lane0_region_job;
-  assign lane0_r = lane0_valid & lane0_region_job;
-
-  always_comb begin
-    lane0_a_select_next = '0;
-    lane0_b_select_next = '0;
-    lane0_c_select_next = '0;
-
-    // E job: mza, mzb, mqa, mqb, t1, t2
-    lane0_a_select_next[0 + lane0_slot] = lane0_e & phase_next[2];
-    lane0_a_select_next[2 + lane0_slot] = lane0_e & phase_next[1];
-    lane0_a_select_next[4 + lane0_slot] = lane0_e & phase_next[3];
-    lane0_a_select_next[6 + lane0_slot] = lane0_e & phase_next[4];
-    lane0_a_select_next[8 + lane0_slot] = lane0_e & phase_next[5];
-    lane0_a_select_next[10 + lane0_slot] = lane0_e & phase_next[0];
-    lane0_b_select_next[0 + lane0_slot] = lane0_e & (phase_next[2] | phase_next[3]);
-    lane0_b_select_next[2 + lane0_slot] = lane0_e & (phase_next[1] | phase_next[4]);
-    lane0_b_select_next[4] = lane0_e & ~lane0_slot & phase_next[5];
-    lane0_b_select_next[5] = lane0_e & ~lane0_slot & phase_next[0];
-    lane0_b_select_next[6] = lane0_e & lane0_slot & (phase_next[5] | phase_next[0]);
-    lane0_c_select_next[0] = lane0_e | (lane0_r & (phase_next[3] | phase_next[4]));
-
-    // R job: offx, offy, then p of w1, w2, z, q
-    lane0_a_select_next[12] = lane0_r & (phase_next[2] | phase_next[1]);
-    lane0_a_select_next[13] = lane0_r & (phase_next[3] | phase_next[4] | phase_next[5] | phase_next[0]);
-    lane0_b_select_next[7] = lane0_r & (phase_next[2] | phase_next[1]);
-    lane0_b_select_next[8 + lane0_slot] = lane0_r & phase_next[3];
-    lane0_b_select_next[10 + lane0_slot] = lane0_r & phase_next[4];
-    lane0_b_select_next[12 + lane0_slot] = lane0_r & phase_next[5];
-    lane0_b_select_next[14 + lane0_slot] = lane0_r & phase_next[0];
-    lane0_c_select_next[1] = lane0_r & (phase_next[2] | phase_next[1]);
-    lane0_c_select_next[2 + 2 * lane0_slot + lane0_parity] = lane0_r & phase_next[5];
-    lane0_c_select_next[6 + 2 * lane0_slot + lane0_parity] = lane0_r & phase_next[0];
-  end
-
-  // Lane 1 sources. a: d1z, d1q (per slot), slot_offset11, slot_offset12, own
-  // result, bw1, bw2 (per slot), slot_offset7, bc_sx, bc_sy. b: dy2, -dy1 (per
-  // slot), rdet_first, rdet_second, slot_offset7, bz, bq, az (per slot). c: -0,
-  // -mza (per slot), -slot_offset9, slot_offset9, 10, 11, 12.
-  logic lane12_e;
-  logic lane12_r;
-
-  assign lane12_e = lane12_valid & ~lane12_region_job;
-  assign lane12_r = lane12_valid & lane12_region_job;
-
-  always_comb begin
-    lane1_a_select_next = '0;
-    lane1_b_select_next = '0;
-    lane1_c_select_next = '0;
-
-    // E job: nza, nqa, aw1, aw2, az, aq
-    lane1_a_select_next[0 + lane12_slot] = lane12_e & phase_next[2];
-    lane1_a_select_next[2 + lane12_slot] = lane12_e & phase_next[3];
-    lane1_a_select_next[4] = lane12_e & phase_next[4];
-    lane1_a_select_next[5] = lane12_e & phase_next[5];
-    lane1_a_select_next[6] = lane12_e & (phase_next[0] | phase_next[1]);
-    lane1_b_select_next[0 + lane12_slot] = lane12_e & (phase_next[2] | phase_next[3] | phase_next[4]);
-    lane1_b_select_next[2 + lane12_slot] = lane12_e & phase_next[5];
-    lane1_b_select_next[4 + lane12_slot] = lane12_e & (phase_next[0] | phase_next[1]);
-    lane1_c_select_next[1 + lane12_slot] = lane12_e & phase_next[2];
-    lane1_c_select_next[3] = lane12_e & phase_next[3];
-    lane1_c_select_next[0] = (lane12_e & (phase_next[4] | phase_next[5] | phase_next[0] | phase_next[1])) |
-                             (lane12_r & (phase_next[0] | phase_next[1]));
-
-    // R job: c' of w1, w2, z, q, then a' and b' of z
-    lane1_a_select_next[7 + lane12_slot] = lane12_r & phase_next[2];
-    lane1_a_select_next[9 + lane12_slot] = lane12_r & phase_next[3];
-    lane1_a_select_next[11] = lane12_r & (phase_next[4] | phase_next[5]);
-    lane1_a_select_next[12] = lane12_r & phase_next[0];
-    lane1_a_select_next[13] = lane12_r & phase_next[1];
-    lane1_b_select_next[6] = lane12_r & (phase_next[2] | phase_next[3]);
-    lane1_b_select_next[7 + lane12_slot] = lane12_r & (phase_next[4] | phase_next[1]);
-    lane1_b_select_next[9 + lane12_slot] = lane12_r & phase_next[5];
-    lane1_b_select_next[11 + lane12_slot] = lane12_r & phase_next[0];
-    lane1_c_select_next[4] = lane12_r & phase_next[2];
-    lane1_c_select_next[5] = lane12_r & phase_next[3];
-    lane1_c_select_next[6] = lane12_r & phase_next[4];
-    lane1_c_select_next[7] = lane12_r & phase_next[5];
-  end
-
-  // Lane 2 sources. a: d2z, d2q (per slot), slot_offset11, slot_offset12, own
-  // result, aw1, bw1, aq (per slot), bc_sx, bc_sy. b: dx1, -dx2 (per slot),
-  // rdet_first, rdet_second, bc_sx, bc_sy, aw2, bw2, bq (per slot). c: -0,
-  // -slot_offset7, -slot_offset10.
-  always_comb begin
-    lane2_a_select_next = '0;
-    lane2_b_select_next = '0;
-    lane2_c_select_next = '0;
-
-    // E job: nzb, nqb, bw1, bw2, bz, bq
-    lane2_a_select_next[0 + lane12_slot] = lane12_e & phase_next[2];
-    lane2_a_select_next[2 + lane12_slot] = lane12_e & phase_next[3];
-    lane2_a_select_next[4] = lane12_e & phase_next[4];
-    lane2_a_select_next[5] = lane12_e & phase_next[5];
-    lane2_a_select_next[6] = lane12_e & (phase_next[0] | phase_next[1]);
-    lane2_b_select_next[0 + lane12_slot] = lane12_e & (phase_next[2] | phase_next[3] | phase_next[5]);
-    lane2_b_select_next[2 + lane12_slot] = lane12_e & phase_next[4];
-    lane2_b_select_next[4 + lane12_slot] = lane12_e & (phase_next[0] | phase_next[1]);
-    lane2_c_select_next[1] = lane12_e & phase_next[2];
-    lane2_c_select_next[2] = lane12_e & phase_next[3];
-    lane2_c_select_next[0] = (lane12_e & (phase_next[4] | phase_next[5] | phase_next[0] | phase_next[1])) | lane12_r;
-
-    // R job: a' of w1, b' of w1, a' of w2, b' of w2, a' of q, b' of q
-    lane2_a_select_next[7 + lane12_slot] = lane12_r & phase_next[2];
-    lane2_a_select_next[9 + lane12_slot] = lane12_r & phase_next[3];
-    lane2_a_select_next[11 + lane12_slot] = lane12_r & phase_next[0];
-    lane2_a_select_next[13] = lane12_r & phase_next[4];
-    lane2_a_select_next[14] = lane12_r & (phase_next[5] | phase_next[1]);
-    lane2_b_select_next[6] = lane12_r & (phase_next[2] | phase_next[0]);
-    lane2_b_select_next[7] = lane12_r & phase_next[3];
-    lane2_b_select_next[8 + lane12_slot] = lane12_r & phase_next[4];
-    lane2_b_select_next[10 + lane12_slot] = lane12_r & phase_next[5];
-    lane2_b_select_next[12 + lane12_slot] = lane12_r & phase_next[1];
-  end
-
-  // The first eye's determinant enters the reciprocal in phase 5 (c0), the
-  // second's in phase 0. The select is a copy of phase 5, so that acceptance
-  // stays off the reciprocal's first stage. Three copies, one per 12-bit
-  // slice of the determinant, keep each under the broadcast load limit.
+  // The first eye's determinant enters the reciprocal in the last phase (c0),
+  // the second's in phase 0. The select is a copy of the phase before, so that
+  // acceptance stays off the reciprocal's first stage. Three copies, one per
+  // 12-bit slice of the determinant, keep each under the broadcast load limit.
   logic [2:0] sel_recip_first;
 
   always_ff @(posedge clk) begin
-    sel_recip_first <= {3{seq_phase[4]}};
+    sel_recip_first <= {3{seq_phase[LAST-1]}};
   end
 
   assign recip_select_first = sel_recip_first;
 
-  // The reciprocal of the first eye is in its output register at offset 11 of the
-  // first E job (phase 5), the second eye's one cycle later (phase 0, the second
-  // E job is then job 1). Each is read until offset 19 of its own E job.
-  assign rdet_first_load = seq_phase[5] & seq_job_valid[1] & ~seq_job_region_job[1] & ~seq_job_slot[1];
-  assign rdet_second_load = seq_phase[0] & seq_job_valid[1] & ~seq_job_region_job[1] & seq_job_slot[1];
+  // slot tables
+  if (LANES == 3) begin : g_three
+    // Lane 0 runs offsets 2 to 12: in the next cycle that is offset 2 of job 0
+    // when this is phase 1, and an offset of job 1 otherwise.
+    logic lane0_valid;
+    logic lane0_region_job;
+    logic lane0_slot;
+    logic lane0_parity;
 
-  // Lane-0 results of offsets 2, 7, 9, 10, 11 and 12 sit in the result register
-  // four cycles after issue, in phases 0, 5, 1, 2, 3 and 4.
-  assign slot_load[0] = seq_phase[0] & seq_job_valid[1];
-  assign slot_load[1] = seq_phase[5] & seq_job_valid[1];
-  assign slot_load[2] = seq_phase[1] & seq_job_valid[2];
-  assign slot_load[3] = seq_phase[2] & seq_job_valid[2];
-  assign slot_load[4] = seq_phase[3] & seq_job_valid[2];
-  assign slot_load[5] = seq_phase[4] & seq_job_valid[2];
+    assign lane0_valid = seq_phase[1] ? seq_job_valid[0] : seq_job_valid[1];
+    assign lane0_region_job = seq_phase[1] ? seq_job_region_job[0] : seq_job_region_job[1];
+    assign lane0_slot = seq_phase[1] ? seq_job_slot[0] : seq_job_slot[1];
+    assign lane0_parity = seq_phase[1] ? seq_job_parity[0] : seq_job_parity[1];
 
-  // eye context: mza at offset 6, the a and b pairs at offsets 20 to 23
-  logic       e_job1;
-  logic       e_job3;
+    // Lanes 1 and 2 run offsets 14 to 19: offset 19 of job 3 when this is phase 0,
+    // an offset of job 2 otherwise.
+    logic lane12_valid;
+    logic lane12_region_job;
+    logic lane12_slot;
 
-  assign e_job1 = seq_job_valid[1] & ~seq_job_region_job[1];
-  assign e_job3 = seq_job_valid[3] & ~seq_job_region_job[3];
+    assign lane12_valid = seq_phase[0] ? seq_job_valid[3] : seq_job_valid[2];
+    assign lane12_region_job = seq_phase[0] ? seq_job_region_job[3] : seq_job_region_job[2];
+    assign lane12_slot = seq_phase[0] ? seq_job_slot[3] : seq_job_slot[2];
 
-  assign mza_load[0] = seq_phase[0] & e_job1 & ~seq_job_slot[1];
-  assign mza_load[1] = seq_phase[0] & e_job1 & seq_job_slot[1];
-  assign weight1_load[0] = seq_phase[2] & e_job3 & ~seq_job_slot[3];
-  assign weight1_load[1] = seq_phase[2] & e_job3 & seq_job_slot[3];
-  assign weight2_load[0] = seq_phase[3] & e_job3 & ~seq_job_slot[3];
-  assign weight2_load[1] = seq_phase[3] & e_job3 & seq_job_slot[3];
-  assign z_load[0] = seq_phase[4] & e_job3 & ~seq_job_slot[3];
-  assign z_load[1] = seq_phase[4] & e_job3 & seq_job_slot[3];
-  assign q_load[0] = seq_phase[5] & e_job3 & ~seq_job_slot[3];
-  assign q_load[1] = seq_phase[5] & e_job3 & seq_job_slot[3];
+    // Lane 0 sources. a: d2z, d1z, d2q, d1q, q1, q2 (first and second slot each),
+    // bc_position, slot_offset2. b: dy1, dx2 (per slot), reciprocal output,
+    // rdet_first, rdet_second, -1.0, aw1, aw2, az, aq (per slot). c: -0, bc_offset,
+    // z0 and q0 (per slot and copy, index slot*2 + copy).
+    logic lane0_e;
+    logic lane0_r;
 
-  // x0 and ox load at offset 1 (job 0, phase 1), y0 and oy at offset 6 (job 1,
-  // phase 0). sx and sy load at offset 13 (job 2, phase 1).
-  logic r_job0;
-  logic r_job1;
-  logic r_job2;
-  logic r_job3;
+    assign lane0_e = lane0_valid & ~lane0_region_job;
+    assign lane0_r = lane0_valid & lane0_region_job;
 
-  assign r_job0 = seq_job_valid[0] & seq_job_region_job[0];
-  assign r_job1 = seq_job_valid[1] & seq_job_region_job[1];
-  assign r_job2 = seq_job_valid[2] & seq_job_region_job[2];
-  assign r_job3 = seq_job_valid[3] & seq_job_region_job[3];
+    always_comb begin
+      lane0_a_select_next = '0;
+      lane0_b_select_next = '0;
+      lane0_c_select_next = '0;
 
-  assign early_load = (seq_phase[1] & r_job0) | (seq_phase[0] & r_job1);
-  assign early_column = seq_phase[1];
-  assign early_slot = seq_phase[1] ? seq_job_slot[0] : seq_job_slot[1];
-  assign early_parity = seq_phase[1] ? seq_job_parity[0] : seq_job_parity[1];
-  assign early_eye = seq_phase[1] ? seq_job_eye[0] : seq_job_eye[1];
-  assign early_region = seq_phase[1] ? seq_job_region[0] : seq_job_region[1];
+      // E job: mza, mzb, mqa, mqb, t1, t2
+      lane0_a_select_next[0 + lane0_slot] = lane0_e & phase_next[2];
+      lane0_a_select_next[2 + lane0_slot] = lane0_e & phase_next[1];
+      lane0_a_select_next[4 + lane0_slot] = lane0_e & phase_next[3];
+      lane0_a_select_next[6 + lane0_slot] = lane0_e & phase_next[4];
+      lane0_a_select_next[8 + lane0_slot] = lane0_e & phase_next[5];
+      lane0_a_select_next[10 + lane0_slot] = lane0_e & phase_next[0];
+      lane0_b_select_next[0 + lane0_slot] = lane0_e & (phase_next[2] | phase_next[3]);
+      lane0_b_select_next[2 + lane0_slot] = lane0_e & (phase_next[1] | phase_next[4]);
+      lane0_b_select_next[4] = lane0_e & ~lane0_slot & phase_next[5];
+      lane0_b_select_next[5] = lane0_e & ~lane0_slot & phase_next[0];
+      lane0_b_select_next[6] = lane0_e & lane0_slot & (phase_next[5] | phase_next[0]);
+      lane0_c_select_next[0] = lane0_e | (lane0_r & (phase_next[3] | phase_next[4]));
 
-  assign scale_load = seq_phase[1] & r_job2;
-  assign scale_parity = seq_job_parity[2];
-  assign scale_eye = seq_job_eye[2];
-  assign scale_region = seq_job_region[2];
+      // R job: offx, offy, then p of w1, w2, z, q
+      lane0_a_select_next[12] = lane0_r & (phase_next[2] | phase_next[1]);
+      lane0_a_select_next[13] = lane0_r & (phase_next[3] | phase_next[4] | phase_next[5] | phase_next[0]);
+      lane0_b_select_next[7] = lane0_r & (phase_next[2] | phase_next[1]);
+      lane0_b_select_next[8 + lane0_slot] = lane0_r & phase_next[3];
+      lane0_b_select_next[10 + lane0_slot] = lane0_r & phase_next[4];
+      lane0_b_select_next[12 + lane0_slot] = lane0_r & phase_next[5];
+      lane0_b_select_next[14 + lane0_slot] = lane0_r & phase_next[0];
+      lane0_c_select_next[1] = lane0_r & (phase_next[2] | phase_next[1]);
+      lane0_c_select_next[2 + 2 * lane0_slot + lane0_parity] = lane0_r & phase_next[5];
+      lane0_c_select_next[6 + 2 * lane0_slot + lane0_parity] = lane0_r & phase_next[0];
+    end
 
-  // R results leave the last FMA stage at offsets 17 to 22, lanes 1 and 2 together
-  assign gather_load0[0] = seq_phase[5] & r_job2 & ~seq_job_eye[2];
-  assign gather_load0[1] = seq_phase[5] & r_job2 & seq_job_eye[2];
-  assign gather_load1[0] = seq_phase[0] & r_job3 & ~seq_job_eye[3];
-  assign gather_load1[1] = seq_phase[0] & r_job3 & seq_job_eye[3];
-  assign gather_load2[0] = seq_phase[1] & r_job3 & ~seq_job_eye[3];
-  assign gather_load2[1] = seq_phase[1] & r_job3 & seq_job_eye[3];
-  assign gather_load3[0] = seq_phase[2] & r_job3 & ~seq_job_eye[3];
-  assign gather_load3[1] = seq_phase[2] & r_job3 & seq_job_eye[3];
-  assign gather_load4[0] = seq_phase[3] & r_job3 & ~seq_job_eye[3];
-  assign gather_load4[1] = seq_phase[3] & r_job3 & seq_job_eye[3];
-  assign gather_load5[0] = seq_phase[4] & r_job3 & ~seq_job_eye[3];
-  assign gather_load5[1] = seq_phase[4] & r_job3 & seq_job_eye[3];
-  assign gather_parity = seq_job_parity[2];
-  assign gather_region = seq_job_region[2];
+    // Lane 1 sources. a: d1z, d1q (per slot), slot_offset11, slot_offset12, own
+    // result, bw1, bw2 (per slot), slot_offset7, bc_sx, bc_sy. b: dy2, -dy1 (per
+    // slot), rdet_first, rdet_second, slot_offset7, bz, bq, az (per slot). c: -0,
+    // -mza (per slot), -slot_offset9, slot_offset9, 10, 11, 12.
+    logic lane12_e;
+    logic lane12_r;
 
-  // eye_write is registered from offset 21, the descriptor loads at offset 23
-  assign write_strobe_next[0] = seq_phase[3] & r_job3 & ~seq_job_eye[3];
-  assign write_strobe_next[1] = seq_phase[3] & r_job3 & seq_job_eye[3];
-  assign write_entry = seq_job_entry[3];
-  assign desc_load = seq_phase[5] & r_job3;
-  assign desc_eye = seq_job_eye[3];
-  assign desc_region = seq_job_region[3];
-  assign desc_parity = seq_job_parity[3];
-  assign desc_last = seq_job_last[3];
+    assign lane12_e = lane12_valid & ~lane12_region_job;
+    assign lane12_r = lane12_valid & lane12_region_job;
+
+    always_comb begin
+      lane1_a_select_next = '0;
+      lane1_b_select_next = '0;
+      lane1_c_select_next = '0;
+
+      // E job: nza, nqa, aw1, aw2, az, aq
+      lane1_a_select_next[0 + lane12_slot] = lane12_e & phase_next[2];
+      lane1_a_select_next[2 + lane12_slot] = lane12_e & phase_next[3];
+      lane1_a_select_next[4] = lane12_e & phase_next[4];
+      lane1_a_select_next[5] = lane12_e & phase_next[5];
+      lane1_a_select_next[6] = lane12_e & (phase_next[0] | phase_next[1]);
+      lane1_b_select_next[0 + lane12_slot] = lane12_e & (phase_next[2] | phase_next[3] | phase_next[4]);
+      lane1_b_select_next[2 + lane12_slot] = lane12_e & phase_next[5];
+      lane1_b_select_next[4 + lane12_slot] = lane12_e & (phase_next[0] | phase_next[1]);
+      lane1_c_select_next[1 + lane12_slot] = lane12_e & phase_next[2];
+      lane1_c_select_next[3] = lane12_e & phase_next[3];
+      lane1_c_select_next[0] = (lane12_e & (phase_next[4] | phase_next[5] | phase_next[0] | phase_next[1])) |
+                               (lane12_r & (phase_next[0] | phase_next[1]));
+
+      // R job: c' of w1, w2, z, q, then a' and b' of z
+      lane1_a_select_next[7 + lane12_slot] = lane12_r & phase_next[2];
+      lane1_a_select_next[9 + lane12_slot] = lane12_r & phase_next[3];
+      lane1_a_select_next[11] = lane12_r & (phase_next[4] | phase_next[5]);
+      lane1_a_select_next[12] = lane12_r & phase_next[0];
+      lane1_a_select_next[13] = lane12_r & phase_next[1];
+      lane1_b_select_next[6] = lane12_r & (phase_next[2] | phase_next[3]);
+      lane1_b_select_next[7 + lane12_slot] = lane12_r & (phase_next[4] | phase_next[1]);
+      lane1_b_select_next[9 + lane12_slot] = lane12_r & phase_next[5];
+      lane1_b_select_next[11 + lane12_slot] = lane12_r & phase_next[0];
+      lane1_c_select_next[4] = lane12_r & phase_next[2];
+      lane1_c_select_next[5] = lane12_r & phase_next[3];
+      lane1_c_select_next[6] = lane12_r & phase_next[4];
+      lane1_c_select_next[7] = lane12_r & phase_next[5];
+    end
+
+    // Lane 2 sources. a: d2z, d2q (per slot), slot_offset11, slot_offset12, own
+    // result, aw1, bw1, aq (per slot), bc_sx, bc_sy. b: dx1, -dx2 (per slot),
+    // rdet_first, rdet_second, bc_sx, bc_sy, aw2, bw2, bq (per slot). c: -0,
+    // -slot_offset7, -slot_offset10.
+    always_comb begin
+      lane2_a_select_next = '0;
+      lane2_b_select_next = '0;
+      lane2_c_select_next = '0;
+
+      // E job: nzb, nqb, bw1, bw2, bz, bq
+      lane2_a_select_next[0 + lane12_slot] = lane12_e & phase_next[2];
+      lane2_a_select_next[2 + lane12_slot] = lane12_e & phase_next[3];
+      lane2_a_select_next[4] = lane12_e & phase_next[4];
+      lane2_a_select_next[5] = lane12_e & phase_next[5];
+      lane2_a_select_next[6] = lane12_e & (phase_next[0] | phase_next[1]);
+      lane2_b_select_next[0 + lane12_slot] = lane12_e & (phase_next[2] | phase_next[3] | phase_next[5]);
+      lane2_b_select_next[2 + lane12_slot] = lane12_e & phase_next[4];
+      lane2_b_select_next[4 + lane12_slot] = lane12_e & (phase_next[0] | phase_next[1]);
+      lane2_c_select_next[1] = lane12_e & phase_next[2];
+      lane2_c_select_next[2] = lane12_e & phase_next[3];
+      lane2_c_select_next[0] = (lane12_e & (phase_next[4] | phase_next[5] | phase_next[0] | phase_next[1])) | lane12_r;
+
+      // R job: a' of w1, b' of w1, a' of w2, b' of w2, a' of q, b' of q
+      lane2_a_select_next[7 + lane12_slot] = lane12_r & phase_next[2];
+      lane2_a_select_next[9 + lane12_slot] = lane12_r & phase_next[3];
+      lane2_a_select_next[11 + lane12_slot] = lane12_r & phase_next[0];
+      lane2_a_select_next[13] = lane12_r & phase_next[4];
+      lane2_a_select_next[14] = lane12_r & (phase_next[5] | phase_next[1]);
+      lane2_b_select_next[6] = lane12_r & (phase_next[2] | phase_next[0]);
+      lane2_b_select_next[7] = lane12_r & phase_next[3];
+      lane2_b_select_next[8 + lane12_slot] = lane12_r & phase_next[4];
+      lane2_b_select_next[10 + lane12_slot] = lane12_r & phase_next[5];
+      lane2_b_select_next[12 + lane12_slot] = lane12_r & phase_next[1];
+    end
+
+    // The reciprocal of the first eye is in its output register at offset 11 of the
+    // first E job (phase 5), the second eye's one cycle later (phase 0, the second
+    // E job is then job 1). Each is read until offset 19 of its own E job.
+    assign rdet_first_load = seq_phase[5] & seq_job_valid[1] & ~seq_job_region_job[1] & ~seq_job_slot[1];
+    assign rdet_second_load = seq_phase[0] & seq_job_valid[1] & ~seq_job_region_job[1] & seq_job_slot[1];
+
+    // Lane-0 results of offsets 2, 7, 9, 10, 11 and 12 sit in the result register
+    // four cycles after issue, in phases 0, 5, 1, 2, 3 and 4.
+    assign slot_load[0] = seq_phase[0] & seq_job_valid[1];
+    assign slot_load[1] = seq_phase[5] & seq_job_valid[1];
+    assign slot_load[2] = seq_phase[1] & seq_job_valid[2];
+    assign slot_load[3] = seq_phase[2] & seq_job_valid[2];
+    assign slot_load[4] = seq_phase[3] & seq_job_valid[2];
+    assign slot_load[5] = seq_phase[4] & seq_job_valid[2];
+
+    // eye context: mza at offset 6, the a and b pairs at offsets 20 to 23
+    logic       e_job1;
+    logic       e_job3;
+
+    assign e_job1 = seq_job_valid[1] & ~seq_job_region_job[1];
+    assign e_job3 = seq_job_valid[3] & ~seq_job_region_job[3];
+
+    assign mza_load[0] = seq_phase[0] & e_job1 & ~seq_job_slot[1];
+    assign mza_load[1] = seq_phase[0] & e_job1 & seq_job_slot[1];
+    assign weight1_load[0] = seq_phase[2] & e_job3 & ~seq_job_slot[3];
+    assign weight1_load[1] = seq_phase[2] & e_job3 & seq_job_slot[3];
+    assign weight2_load[0] = seq_phase[3] & e_job3 & ~seq_job_slot[3];
+    assign weight2_load[1] = seq_phase[3] & e_job3 & seq_job_slot[3];
+    assign z_load[0] = seq_phase[4] & e_job3 & ~seq_job_slot[3];
+    assign z_load[1] = seq_phase[4] & e_job3 & seq_job_slot[3];
+    assign q_load[0] = seq_phase[5] & e_job3 & ~seq_job_slot[3];
+    assign q_load[1] = seq_phase[5] & e_job3 & seq_job_slot[3];
+
+    // x0 and ox load at offset 1 (job 0, phase 1), y0 and oy at offset 6 (job 1,
+    // phase 0). sx and sy load at offset 13 (job 2, phase 1).
+    logic r_job0;
+    logic r_job1;
+    logic r_job2;
+    logic r_job3;
+
+    assign r_job0 = seq_job_valid[0] & seq_job_region_job[0];
+    assign r_job1 = seq_job_valid[1] & seq_job_region_job[1];
+    assign r_job2 = seq_job_valid[2] & seq_job_region_job[2];
+    assign r_job3 = seq_job_valid[3] & seq_job_region_job[3];
+
+    assign early_load = (seq_phase[1] & r_job0) | (seq_phase[0] & r_job1);
+    assign early_column = seq_phase[1];
+    assign early_slot = seq_phase[1] ? seq_job_slot[0] : seq_job_slot[1];
+    assign early_parity = seq_phase[1] ? seq_job_parity[0] : seq_job_parity[1];
+    assign early_eye = seq_phase[1] ? seq_job_eye[0] : seq_job_eye[1];
+    assign early_region = seq_phase[1] ? seq_job_region[0] : seq_job_region[1];
+
+    assign scale_load = seq_phase[1] & r_job2;
+    assign scale_parity = seq_job_parity[2];
+    assign scale_eye = seq_job_eye[2];
+    assign scale_region = seq_job_region[2];
+
+    // R results leave the last FMA stage at offsets 17 to 22, lanes 1 and 2 together
+    assign gather_load0[0] = seq_phase[5] & r_job2 & ~seq_job_eye[2];
+    assign gather_load0[1] = seq_phase[5] & r_job2 & seq_job_eye[2];
+    assign gather_load1[0] = seq_phase[0] & r_job3 & ~seq_job_eye[3];
+    assign gather_load1[1] = seq_phase[0] & r_job3 & seq_job_eye[3];
+    assign gather_load2[0] = seq_phase[1] & r_job3 & ~seq_job_eye[3];
+    assign gather_load2[1] = seq_phase[1] & r_job3 & seq_job_eye[3];
+    assign gather_load3[0] = seq_phase[2] & r_job3 & ~seq_job_eye[3];
+    assign gather_load3[1] = seq_phase[2] & r_job3 & seq_job_eye[3];
+    assign gather_load4[0] = seq_phase[3] & r_job3 & ~seq_job_eye[3];
+    assign gather_load4[1] = seq_phase[3] & r_job3 & seq_job_eye[3];
+    assign gather_load5[0] = seq_phase[4] & r_job3 & ~seq_job_eye[3];
+    assign gather_load5[1] = seq_phase[4] & r_job3 & seq_job_eye[3];
+    assign gather_parity = seq_job_parity[2];
+    assign gather_region = seq_job_region[2];
+
+    // eye_write is registered from offset 21, the descriptor loads at offset 23
+    assign write_strobe_next[0] = seq_phase[3] & r_job3 & ~seq_job_eye[3];
+    assign write_strobe_next[1] = seq_phase[3] & r_job3 & seq_job_eye[3];
+    assign write_entry = seq_job_entry[3];
+    assign desc_load = seq_phase[5] & r_job3;
+    assign desc_eye = seq_job_eye[3];
+    assign desc_region = seq_job_region[3];
+    assign desc_parity = seq_job_parity[3];
+    assign desc_last = seq_job_last[3];
+
+  end else begin : g_two
+    // Both lanes use offsets 0, 4, 8, 10, 11, 12, 14, 15 and 16, one in each
+    // phase, for either job kind. Offset 0 of the next cycle belongs to the job
+    // chosen at the end of this one. An R job can only follow a triangle that
+    // is still issuing, which rules out an acceptance, so the pending state
+    // alone tells whether it will be an R job and which. Otherwise the lanes
+    // run E operands at offset 0 whether or not a job starts, and nothing
+    // reads their results unless one did.
+    logic       upcoming_region_job;
+    logic       upcoming_slot;
+    logic       upcoming_eye;
+    logic [3:0] upcoming_region;
+
+    assign upcoming_region_job = ~seq_pending_second & ((seq_mask_first != 9'd0) | (seq_mask_second != 9'd0));
+    assign upcoming_slot = seq_pending_second | ((seq_mask_first == 9'd0) & (seq_mask_second != 9'd0));
+    assign upcoming_eye = upcoming_slot ? ~seq_first_eye : seq_first_eye;
+    assign upcoming_region = lowest_region((seq_mask_first != 9'd0) ? seq_mask_first : seq_mask_second);
+
+    // job at the lanes in the next cycle: offsets 4 and 8 of job 0, 10 to 16 of job 1
+    logic lane_e;
+    logic lane_r;
+    logic lane_slot;
+    logic lane_parity;
+
+    always_comb begin
+      if (phase_next[0]) begin
+        lane_e = ~upcoming_region_job;
+        lane_r = upcoming_region_job;
+        lane_slot = upcoming_slot;
+        lane_parity = seq_parity;
+      end else if (phase_next[4] | phase_next[8]) begin
+        lane_e = seq_job_valid[0] & ~seq_job_region_job[0];
+        lane_r = seq_job_valid[0] & seq_job_region_job[0];
+        lane_slot = seq_job_slot[0];
+        lane_parity = seq_job_parity[0];
+      end else begin
+        lane_e = seq_job_valid[1] & ~seq_job_region_job[1];
+        lane_r = seq_job_valid[1] & seq_job_region_job[1];
+        lane_slot = seq_job_slot[1];
+        lane_parity = seq_job_parity[1];
+      end
+    end
+
+    // Lane 0 sources. a: d2z, d2q, d1q, d1z, q1 (per slot), own result, slot
+    // of lane 1 offset 11, bc_position, az, aq, bz, bq, aw1, aw2 (per slot).
+    // b: dy1, dy2 (per slot), reciprocal output, rdet_first, rdet_second, -dy1
+    // (per slot), -1.0, own result, slot of lane 0 offset 0, slot of lane 1
+    // offset 0, bc_sx. c: -0, bc_offset, minus own result, minus slot of lane 0
+    // offset 0, z0 and q0 (per slot and copy, index slot*2 + copy), slot of
+    // lane 0 offset 4, own result.
+    always_comb begin
+      lane0_a_select_next = '0;
+      lane0_b_select_next = '0;
+      lane0_c_select_next = '0;
+
+      // E job: mza, mqa, nqa, nza, t1, aq, az, aw1, aw2
+      lane0_a_select_next[0 + lane_slot] = lane_e & phase_next[0];
+      lane0_a_select_next[2 + lane_slot] = lane_e & phase_next[4];
+      lane0_a_select_next[4 + lane_slot] = lane_e & phase_next[8];
+      lane0_a_select_next[6 + lane_slot] = lane_e & phase_next[1];
+      lane0_a_select_next[8 + lane_slot] = lane_e & phase_next[2];
+      lane0_a_select_next[10] = lane_e & (phase_next[3] | phase_next[5] | phase_next[6]);
+      lane0_a_select_next[11] = lane_e & phase_next[7];
+      lane0_b_select_next[0 + lane_slot] = lane_e & (phase_next[0] | phase_next[4]);
+      lane0_b_select_next[2 + lane_slot] = lane_e & (phase_next[8] | phase_next[1] | phase_next[6]);
+      lane0_b_select_next[4] = lane_e & ~lane_slot & phase_next[2];
+      lane0_b_select_next[5] = lane_e & ~lane_slot & (phase_next[3] | phase_next[5]);
+      lane0_b_select_next[6] = lane_e & lane_slot & (phase_next[2] | phase_next[3] | phase_next[5]);
+      lane0_b_select_next[7 + lane_slot] = lane_e & phase_next[7];
+      lane0_c_select_next[2] = lane_e & phase_next[8];
+      lane0_c_select_next[3] = lane_e & phase_next[1];
+      lane0_c_select_next[0] = (lane_e & ~(phase_next[8] | phase_next[1])) |
+                               (lane_r & (phase_next[2] | phase_next[5] | phase_next[6] | phase_next[7]));
+
+      // R job: offx, p of z, p of q, c' of z, a' of z, c' of q, a' of q, w1, w2
+      lane0_a_select_next[12] = lane_r & phase_next[0];
+      lane0_a_select_next[13 + lane_slot] = lane_r & (phase_next[4] | phase_next[2]);
+      lane0_a_select_next[15 + lane_slot] = lane_r & (phase_next[8] | phase_next[5]);
+      lane0_a_select_next[17 + lane_slot] = lane_r & phase_next[1];
+      lane0_a_select_next[19 + lane_slot] = lane_r & phase_next[3];
+      lane0_a_select_next[21 + lane_slot] = lane_r & phase_next[6];
+      lane0_a_select_next[23 + lane_slot] = lane_r & phase_next[7];
+      lane0_b_select_next[9] = lane_r & phase_next[0];
+      lane0_b_select_next[10] = lane_r & phase_next[4];
+      lane0_b_select_next[11] = lane_r & phase_next[8];
+      lane0_b_select_next[12] = lane_r & (phase_next[1] | phase_next[3]);
+      lane0_b_select_next[13] = lane_r & (phase_next[2] | phase_next[5] | phase_next[6] | phase_next[7]);
+      lane0_c_select_next[1] = lane_r & phase_next[0];
+      lane0_c_select_next[4 + 2 * lane_slot + lane_parity] = lane_r & phase_next[4];
+      lane0_c_select_next[8 + 2 * lane_slot + lane_parity] = lane_r & phase_next[8];
+      lane0_c_select_next[12] = lane_r & phase_next[1];
+      lane0_c_select_next[13] = lane_r & phase_next[3];
+    end
+
+    // Lane 1 sources. a: d1z, d1q, d2q, d2z, q2 (per slot), own result, lane 0
+    // result, slot of lane 1 offset 11, bc_position_row, aw1, aw2, bw1, bz,
+    // bw2, bq (per slot). b: dx2, dx1 (per slot), reciprocal output,
+    // rdet_first, rdet_second, -dx2 (per slot), -1.0, lane 0 result, slot of
+    // lane 0 offset 0, slot of lane 1 offset 0, bc_sy. c: -0, bc_offset_row,
+    // minus own result, minus slot of lane 1 offset 0, slot of lane 1 offset 4,
+    // own result.
+    always_comb begin
+      lane1_a_select_next = '0;
+      lane1_b_select_next = '0;
+      lane1_c_select_next = '0;
+
+      // E job: mzb, mqb, nqb, nzb, t2, bq, bz, bw1, bw2
+      lane1_a_select_next[0 + lane_slot] = lane_e & phase_next[0];
+      lane1_a_select_next[2 + lane_slot] = lane_e & phase_next[4];
+      lane1_a_select_next[4 + lane_slot] = lane_e & phase_next[8];
+      lane1_a_select_next[6 + lane_slot] = lane_e & phase_next[1];
+      lane1_a_select_next[8 + lane_slot] = lane_e & phase_next[2];
+      lane1_a_select_next[10] = lane_e & (phase_next[3] | phase_next[5]);
+      lane1_a_select_next[11] = lane_e & phase_next[6];
+      lane1_a_select_next[12] = lane_e & phase_next[7];
+      lane1_b_select_next[0 + lane_slot] = lane_e & (phase_next[0] | phase_next[4]);
+      lane1_b_select_next[2 + lane_slot] = lane_e & (phase_next[8] | phase_next[1] | phase_next[7]);
+      lane1_b_select_next[4] = lane_e & ~lane_slot & phase_next[2];
+      lane1_b_select_next[5] = lane_e & ~lane_slot & (phase_next[3] | phase_next[5]);
+      lane1_b_select_next[6] = lane_e & lane_slot & (phase_next[2] | phase_next[3] | phase_next[5]);
+      lane1_b_select_next[7 + lane_slot] = lane_e & phase_next[6];
+      lane1_c_select_next[2] = lane_e & phase_next[8];
+      lane1_c_select_next[3] = lane_e & phase_next[1];
+      lane1_c_select_next[0] = (lane_e & ~(phase_next[8] | phase_next[1])) |
+                               (lane_r & ~(phase_next[0] | phase_next[1] | phase_next[3]));
+
+      // R job: offy, p of w1, p of w2, c' of w1, b' of z, c' of w2, b' of q, w1, w2
+      lane1_a_select_next[13] = lane_r & phase_next[0];
+      lane1_a_select_next[14 + lane_slot] = lane_r & phase_next[4];
+      lane1_a_select_next[16 + lane_slot] = lane_r & phase_next[8];
+      lane1_a_select_next[18 + lane_slot] = lane_r & (phase_next[1] | phase_next[6]);
+      lane1_a_select_next[20 + lane_slot] = lane_r & phase_next[2];
+      lane1_a_select_next[22 + lane_slot] = lane_r & (phase_next[3] | phase_next[7]);
+      lane1_a_select_next[24 + lane_slot] = lane_r & phase_next[5];
+      lane1_b_select_next[9] = lane_r & phase_next[0];
+      lane1_b_select_next[10] = lane_r & phase_next[4];
+      lane1_b_select_next[11] = lane_r & phase_next[8];
+      lane1_b_select_next[12] = lane_r & (phase_next[1] | phase_next[3]);
+      lane1_b_select_next[13] = lane_r & (phase_next[2] | phase_next[5] | phase_next[6] | phase_next[7]);
+      lane1_c_select_next[1] = lane_r & phase_next[0];
+      lane1_c_select_next[4] = lane_r & phase_next[1];
+      lane1_c_select_next[5] = lane_r & phase_next[3];
+    end
+
+    assign lane2_a_select_next = '0;
+    assign lane2_b_select_next = '0;
+    assign lane2_c_select_next = '0;
+
+    // job history taps by kind
+    logic e_job0;
+    logic e_job1;
+    logic e_job2;
+    logic r_job0;
+    logic r_job1;
+    logic r_job2;
+
+    assign e_job0 = seq_job_valid[0] & ~seq_job_region_job[0];
+    assign e_job1 = seq_job_valid[1] & ~seq_job_region_job[1];
+    assign e_job2 = seq_job_valid[2] & ~seq_job_region_job[2];
+    assign r_job0 = seq_job_valid[0] & seq_job_region_job[0];
+    assign r_job1 = seq_job_valid[1] & seq_job_region_job[1];
+    assign r_job2 = seq_job_valid[2] & seq_job_region_job[2];
+
+    // The first eye's reciprocal is in the output register at offset 11 of the
+    // first E job (phase 2), the second eye's one cycle later (offset 3 of the
+    // second E job, phase 3). Each is read until offset 14 of its own E job.
+    assign rdet_first_load = seq_phase[2] & e_job1 & ~seq_job_slot[1];
+    assign rdet_second_load = seq_phase[3] & e_job0 & seq_job_slot[0];
+
+    // Slot registers: lane 0 offset 0 (mza, offx), lane 0 offset 4 (p of z),
+    // lane 1 offset 0 (mzb, offy), lane 1 offset 11 (t2) and lane 1 offset 4
+    // (p of w1), each loaded in the cycle its result sits in the lane result
+    // register.
+    assign slot_load[0] = seq_phase[4] & seq_job_valid[0];
+    assign slot_load[1] = seq_phase[8] & r_job0;
+    assign slot_load[2] = seq_phase[4] & seq_job_valid[0];
+    assign slot_load[3] = seq_phase[6] & e_job1;
+    assign slot_load[4] = seq_phase[8] & r_job0;
+
+    // eye context: the q pair at offset 16, z at 18, w1 at 19, w2 at 20
+    assign mza_load = 2'b00;
+    assign q_load[0] = seq_phase[7] & e_job1 & ~seq_job_slot[1];
+    assign q_load[1] = seq_phase[7] & e_job1 & seq_job_slot[1];
+    assign z_load[0] = seq_phase[0] & e_job2 & ~seq_job_slot[2];
+    assign z_load[1] = seq_phase[0] & e_job2 & seq_job_slot[2];
+    assign weight1_load[0] = seq_phase[1] & e_job2 & ~seq_job_slot[2];
+    assign weight1_load[1] = seq_phase[1] & e_job2 & seq_job_slot[2];
+    assign weight2_load[0] = seq_phase[2] & e_job2 & ~seq_job_slot[2];
+    assign weight2_load[1] = seq_phase[2] & e_job2 & seq_job_slot[2];
+
+    // x0, ox, y0 and oy load together before offset 0 for the upcoming R job,
+    // sx and sy at offset 10 (job 1, phase 1) for offsets 11 to 16.
+    assign early_load = seq_phase[LAST] & upcoming_region_job;
+    assign early_column = 1'b1;
+    assign early_slot = upcoming_slot;
+    assign early_parity = seq_parity;
+    assign early_eye = upcoming_eye;
+    assign early_region = upcoming_region;
+
+    assign scale_load = seq_phase[1] & r_job1;
+    assign scale_parity = seq_job_parity[1];
+    assign scale_eye = seq_job_eye[1];
+    assign scale_region = seq_job_region[1];
+
+    // R results leave the last FMA stage at offsets 13, 14, 15, 17, 18 and 19,
+    // lanes 0 and 1 together
+    assign gather_load0[0] = seq_phase[4] & r_job1 & ~seq_job_eye[1];
+    assign gather_load0[1] = seq_phase[4] & r_job1 & seq_job_eye[1];
+    assign gather_load1[0] = seq_phase[5] & r_job1 & ~seq_job_eye[1];
+    assign gather_load1[1] = seq_phase[5] & r_job1 & seq_job_eye[1];
+    assign gather_load2[0] = seq_phase[6] & r_job1 & ~seq_job_eye[1];
+    assign gather_load2[1] = seq_phase[6] & r_job1 & seq_job_eye[1];
+    assign gather_load3[0] = seq_phase[8] & r_job1 & ~seq_job_eye[1];
+    assign gather_load3[1] = seq_phase[8] & r_job1 & seq_job_eye[1];
+    assign gather_load4[0] = seq_phase[0] & r_job2 & ~seq_job_eye[2];
+    assign gather_load4[1] = seq_phase[0] & r_job2 & seq_job_eye[2];
+    assign gather_load5[0] = seq_phase[1] & r_job2 & ~seq_job_eye[2];
+    assign gather_load5[1] = seq_phase[1] & r_job2 & seq_job_eye[2];
+    assign gather_parity = seq_job_parity[1];
+    assign gather_region = seq_job_region[1];
+
+    // eye_write is registered from offset 18, the descriptor loads at offset 20
+    assign write_strobe_next[0] = seq_phase[0] & r_job2 & ~seq_job_eye[2];
+    assign write_strobe_next[1] = seq_phase[0] & r_job2 & seq_job_eye[2];
+    assign write_entry = seq_job_entry[2];
+    assign desc_load = seq_phase[2] & r_job2;
+    assign desc_eye = seq_job_eye[2];
+    assign desc_region = seq_job_region[2];
+    assign desc_parity = seq_job_parity[2];
+    assign desc_last = seq_job_last[2];
+  end
 
   // an acceptance outside the window would lose the triangle
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!accept || (seq_phase[5] && !pending_any))
+      assert (!accept || (seq_phase[LAST] && !pending_any))
         else $error("accept outside the job slot window");
+    end
+  end
+
+  // the operand muxes are AND-OR trees, so two selects at once would mix operands
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert ($onehot0(lane0_a_select_next) && $onehot0(lane0_b_select_next) && $onehot0(lane0_c_select_next) &&
+              $onehot0(lane1_a_select_next) && $onehot0(lane1_b_select_next) && $onehot0(lane1_c_select_next) &&
+              $onehot0(lane2_a_select_next) && $onehot0(lane2_b_select_next) && $onehot0(lane2_c_select_next))
+        else $error("more than one operand select of a lane in one cycle");
     end
   end
 

@@ -1,19 +1,22 @@
 // Write and descriptor stage: gather registers of both eyes and the descriptor port
 //
-// An R job's twelve results leave the last FMA stage of lanes 1 and 2 at offsets
-// 17 to 22, two per cycle, and each goes straight into its field of the job's
-// eye, so every gather field has exactly one source. The banks write the
-// gathered entry at the edge that ends offset 23, and the descriptor register
-// loads at the same edge.
-module tsu_write_stage (
+// An R job's twelve results leave the last FMA stage of two lanes (lanes 1 and 2
+// of three, or both of two) in six cycles, two per cycle, and each goes straight
+// into its field of the job's eye, so every gather field has exactly one source.
+// The banks write the gathered entry at the edge that ends the job's last result
+// cycle, and the descriptor register loads at the same edge.
+module tsu_write_stage
+  import tsu_pkg::*;
+(
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
 
-  input  logic [31:0]  lane1_result_next,
-  input  logic [31:0]  lane2_result_next,
+  // results of the two gathering lanes, one cycle before their result registers
+  input  logic [31:0]  gather_result_first,
+  input  logic [31:0]  gather_result_second,
 
-  // gather loads per eye, for the results of offsets 14 to 19
+  // gather loads per eye, one per result cycle
   input  logic [1:0]   gather_load0,
   input  logic [1:0]   gather_load1,
   input  logic [1:0]   gather_load2,
@@ -97,65 +100,77 @@ module tsu_write_stage (
       );
     end
 
-    // a', b', c' of the z, q, w1 and w2 planes
-    logic [31:0] gather_z_a;
-    logic [31:0] gather_z_b;
-    logic [31:0] gather_z_c;
-    logic [31:0] gather_q_a;
-    logic [31:0] gather_q_b;
-    logic [31:0] gather_q_c;
-    logic [31:0] gather_w1_a;
-    logic [31:0] gather_w1_b;
-    logic [31:0] gather_w1_c;
-    logic [31:0] gather_w2_a;
-    logic [31:0] gather_w2_b;
-    logic [31:0] gather_w2_c;
+    // One word per lane and result cycle, with the scissor, tag and region of
+    // the job in the first group. The next R job of the same eye loads the first
+    // group at the edge at which the macros sample the entry, so the write still
+    // sees the old values.
+    logic [31:0] gather_first0;
+    logic [31:0] gather_first1;
+    logic [31:0] gather_first2;
+    logic [31:0] gather_first3;
+    logic [31:0] gather_first4;
+    logic [31:0] gather_first5;
+    logic [31:0] gather_second0;
+    logic [31:0] gather_second1;
+    logic [31:0] gather_second2;
+    logic [31:0] gather_second3;
+    logic [31:0] gather_second4;
+    logic [31:0] gather_second5;
     logic [63:0] gather_scissor;
     logic [5:0]  gather_tag_field;
     logic [3:0]  gather_region_field;
 
-    // Offset 14 results, with the scissor, tag and region of the job. The next R
-    // job of the same eye loads this group at the edge that ends offset 23, the
-    // same edge at which the macros sample the entry, so the write still sees
-    // the old values.
     always_ff @(posedge group_clk[0]) begin
-      gather_w1_c <= lane1_result_next;
-      gather_w1_a <= lane2_result_next;
+      gather_first0 <= gather_result_first;
+      gather_second0 <= gather_result_second;
       gather_scissor <= scissor;
       gather_tag_field <= gather_tag;
       gather_region_field <= gather_region;
     end
 
     always_ff @(posedge group_clk[1]) begin
-      gather_w2_c <= lane1_result_next;
-      gather_w1_b <= lane2_result_next;
+      gather_first1 <= gather_result_first;
+      gather_second1 <= gather_result_second;
     end
 
     always_ff @(posedge group_clk[2]) begin
-      gather_z_c <= lane1_result_next;
-      gather_w2_a <= lane2_result_next;
+      gather_first2 <= gather_result_first;
+      gather_second2 <= gather_result_second;
     end
 
     always_ff @(posedge group_clk[3]) begin
-      gather_q_c <= lane1_result_next;
-      gather_w2_b <= lane2_result_next;
+      gather_first3 <= gather_result_first;
+      gather_second3 <= gather_result_second;
     end
 
     always_ff @(posedge group_clk[4]) begin
-      gather_z_a <= lane1_result_next;
-      gather_q_a <= lane2_result_next;
+      gather_first4 <= gather_result_first;
+      gather_second4 <= gather_result_second;
     end
 
     always_ff @(posedge group_clk[5]) begin
-      gather_z_b <= lane1_result_next;
-      gather_q_b <= lane2_result_next;
+      gather_first5 <= gather_result_first;
+      gather_second5 <= gather_result_second;
+    end
+
+    // a', b', c' of the w2, w1, q and z planes, highest first
+    logic [383:0] planes;
+
+    if (LANES == 2) begin : g_two
+      assign planes = {gather_second2, gather_second5, gather_first5,
+                       gather_second0, gather_second4, gather_first4,
+                       gather_first2, gather_second3, gather_first3,
+                       gather_first0, gather_second1, gather_first1};
+    end else begin : g_three
+      assign planes = {gather_first1, gather_second3, gather_second2,
+                       gather_first0, gather_second1, gather_second0,
+                       gather_first3, gather_second5, gather_second4,
+                       gather_first2, gather_first5, gather_first4};
     end
 
     logic [511:0] entry;
 
-    assign entry = {54'd0, gather_region_field, gather_tag_field, gather_scissor,
-                    gather_w2_c, gather_w2_b, gather_w2_a, gather_w1_c, gather_w1_b, gather_w1_a,
-                    gather_q_c, gather_q_b, gather_q_a, gather_z_c, gather_z_b, gather_z_a};
+    assign entry = {54'd0, gather_region_field, gather_tag_field, gather_scissor, planes};
 
     if (eye == 0) begin : g_data0
       assign eye_write_data0 = entry;
@@ -164,8 +179,8 @@ module tsu_write_stage (
     end
   end
 
-  // Bank write strobe. Only one R job is at offset 22 at a time, so both eyes
-  // share the entry of that job.
+  // Bank write strobe. Only one R job writes at a time, so both eyes share the
+  // entry of that job.
   logic [1:0] gather_write;
 
   always_ff @(posedge clk) begin
@@ -181,17 +196,10 @@ module tsu_write_stage (
   assign eye_write_entry0 = write_entry;
   assign eye_write_entry1 = write_entry;
 
-  // descriptor port register
-  logic desc_clk;
-
-  tsu_clock_gate u_desc_gate (
-    .clk(clk),
-    .enable(desc_load),
-    .scan_en(scan_en),
-    .gated_clk(desc_clk)
-  );
-
-  always_ff @(posedge desc_clk) begin
+  // Descriptor port registers run on the ungated clock. desc_data loads every
+  // cycle, because the rasterizer reads it only with desc_valid, so between
+  // descriptors it shows the fields of the job in the descriptor slot.
+  always_ff @(posedge clk) begin
     desc_data <= {37'd0, desc_det_negative, desc_tag, write_entry, desc_region, desc_eye, desc_edges};
   end
 

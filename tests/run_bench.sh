@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-runs="workload regions reads alloc resets apb_phases frames degenerate apb tokens"
+runs="workload regions reads alloc resets apb_phases frames degenerate apb tokens reset_min"
 if [ $# -gt 0 ]; then
   runs="$*"
 fi
@@ -12,12 +12,15 @@ work=${WORK_DIR:-build/tb}
 mkdir -p "$work"
 
 # sources: the RTL list, the cell and macro models, then the bench
-# RTL_DIR builds from a copy of rtl/, for example while the input stage is being edited
+# RTL_DIR builds from a copy of rtl/, for example while the input stage is being edited,
+# BENCH_FILE from a copy of the bench, and LANES=3 builds the three-lane plane path
 rtl_dir=${RTL_DIR:-rtl}
+bench=${BENCH_FILE:-tb/tsu_tb.sv}
+lanes=${LANES:+-DTSU_LANES=$LANES}
 sources=$(grep -v '^#' rtl/files.f | grep -v '^$' | sed "s|^rtl/|$rtl_dir/|")
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-  --top-module tsu_tb -Mdir "$work/obj" -o tsu_tb \
-  $sources tb/models/icg_cell.sv tb/models/fakeram7_64x256.sv tb/tsu_tb.sv \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Werror-USERERROR \
+  --top-module tsu_tb -Mdir "$work/obj" -o tsu_tb $lanes \
+  $sources tb/models/icg_cell.sv tb/models/fakeram7_64x256.sv "$bench" \
   > "$work/build.log" 2>&1
 status=$?
 if [ $status -ne 0 ]; then

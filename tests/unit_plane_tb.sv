@@ -7,6 +7,10 @@ module unit_plane_tb;
   localparam int MAX_DESCRIPTORS = 4096;
   localparam int TIMEOUT = 100000;
 
+  // The first R job starts two job slots after acceptance, so its descriptor
+  // is valid DESC_OFFSET cycles after the job start.
+  localparam int DESC_OFFSET = PLANE_LATENCY - 1 - 2 * JOB_INTERVAL;
+
   logic clk = 1'b0;
   logic rst = 1'b1;
   logic scan_en = 1'b0;
@@ -254,9 +258,10 @@ module unit_plane_tb;
           want = expected[seen][255:0];
           entry_want = expected[seen][767:256];
           eye = want[201];
-          start = cycle - 24;
+          start = cycle - DESC_OFFSET;
 
-          // entry taken at the R job start, written at offset 22, data at offset 23
+          // entry taken at the R job start, written two cycles before the
+          // descriptor, data one cycle before
           check(take_eye.exists(start) && take_eye[start] == eye,
                 $sformatf("descriptor %0d: no entry_take of eye %0d at job start", seen, eye));
           if (take_entry.exists(start)) begin
@@ -264,7 +269,7 @@ module unit_plane_tb;
           end
           check(desc_data == want, $sformatf("descriptor %0d: data %h, expected %h", seen, desc_data, want));
           check(write_eye.exists(cycle - 2) && write_eye[cycle - 2] == eye,
-                $sformatf("descriptor %0d: eye_write not at offset 22", seen));
+                $sformatf("descriptor %0d: eye_write not at offset %0d", seen, DESC_OFFSET - 2));
           check(write_entry.exists(cycle - 2) && write_entry[cycle - 2] == want[211:206],
                 $sformatf("descriptor %0d: eye_write entry", seen));
           check(write_data.exists(cycle - 1) && write_data[cycle - 1] == entry_want,
@@ -302,9 +307,9 @@ module unit_plane_tb;
     // jobs have issued: two jobs plus one per covered eye-region.
     for (int i = 1; i < next_triangle; i++) begin
       if (field_gap(triangles[i]) == 0) begin
-        check(accept_cycle[i] - accept_cycle[i - 1] == 6 * field_jobs(triangles[i - 1]),
+        check(accept_cycle[i] - accept_cycle[i - 1] == JOB_INTERVAL * field_jobs(triangles[i - 1]),
               $sformatf("triangle %0d: accepted %0d cycles after the previous, expected %0d", i,
-                        accept_cycle[i] - accept_cycle[i - 1], 6 * field_jobs(triangles[i - 1])));
+                        accept_cycle[i] - accept_cycle[i - 1], JOB_INTERVAL * field_jobs(triangles[i - 1])));
       end
     end
 
