@@ -7,16 +7,17 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 read_def $::env(DEF)
 
-# Under the GUI the upper straps are hidden so that cells show.
+# The supply nets are hidden on every layer, so that cells and signal wires show.
+set hidden {Nets/Power Nets/Ground}
 if {[gui::enabled]} {
-  foreach layer {M1 M2 M8 M9 V1 V7 V8} {
-    gui::set_display_controls "Layers/$layer" visible false
+  foreach control $hidden {
+    gui::set_display_controls $control visible false
   }
 }
 set options {}
 if {![gui::enabled]} {
-  foreach layer {M1 M2 M8 M9 V1 V7 V8} {
-    lappend options -display_option [list Layers/$layer false]
+  foreach control $hidden {
+    lappend options -display_option [list $control false]
   }
 }
 set width 2400
@@ -24,4 +25,3 @@ if {[info exists ::env(PICTURE_WIDTH)]} {
   set width $::env(PICTURE_WIDTH)
 }
 save_image -width $width {*}$options $::env(PNG)
-
