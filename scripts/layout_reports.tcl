@@ -35,11 +35,27 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
-# Both reports run; the exit status says whether either failed.
-set stage_report_file $out/stage_report.txt
-set fanout_report_file $out/fanout_report.txt
+# Both reports run unless REPORTS names one; the exit status says whether either failed.
+set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : {stage fanout}}]
 set report_keep_going 1
-source [file dirname [info script]]/stage_report.tcl
-source [file dirname [info script]]/fanout_report.tcl
+set stage_report_failed 0
+set fanout_report_failed 0
+if {"stage" in $reports} {
+  set stage_report_file $out/stage_report.txt
+  source [file dirname [info script]]/stage_report.tcl
+}
+
+# Fanout against the merged run of the placed database (FANOUT_BEFORE)
+if {"fanout" in $reports} {
+  set fanout_report_file $out/fanout_report.txt
+  set fanout_registers_file $out/fanout_registers.txt
+  if {[info exists ::env(FANOUT_BEFORE)]} {
+    set fanout_before_file $::env(FANOUT_BEFORE)
+  }
+  if {[info exists ::env(FANOUT_LIMIT)]} {
+    set fanout_limit $::env(FANOUT_LIMIT)
+  }
+  source [file dirname [info script]]/fanout_report.tcl
+}
 puts "stage report: $stage_report_failed failures, fanout report: $fanout_report_failed failures"
 exit [expr {($stage_report_failed + $fanout_report_failed) > 0}]
