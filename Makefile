@@ -77,8 +77,8 @@ timing: $(TIMING_DIR)/paths.txt
 equiv: $(EQUIV_PASS)
 
 # Tests: models against exact arithmetic, unit benches, the top-level bench
-.PHONY: test test-models test-units test-bench
-test: test-models test-units test-bench
+.PHONY: test test-models test-units test-bench test-bench-lanes3 test-formal
+test: test-models test-units test-bench test-bench-lanes3 test-formal
 
 test-models:
 	$(PYTHON) model/fp32.py
@@ -95,6 +95,14 @@ test-units:
 test-bench:
 	sh tests/run_bench.sh
 
+# The three-lane plane path is a build option and keeps its own schedule
+test-bench-lanes3:
+	LANES=3 WORK_DIR=build/tb_lanes3 sh tests/run_bench.sh
+
+# Proof that the input stage's count mutant changes no output
+test-formal:
+	sh tests/formal/run_pin_count.sh
+
 # Layout stages
 -include flow/flow.mk
 
@@ -105,8 +113,8 @@ print-%:
 	@echo $($*)
 
 # Scan shift of the latest layout netlist, and the four-state reset check of the RTL
-SCAN_NETLIST ?= $(firstword $(wildcard build/final/$(TOP).v) $(PLACE_DIR)/$(TOP).v)
-SCAN_CHAINS ?= $(PLACE_DIR)/scan_chains.txt
+SCAN_NETLIST ?= $(FINAL_DIR)/$(TOP).v
+SCAN_CHAINS ?= $(CTS_DIR)/scan_chains.txt
 XCHECK_DIR ?= build/xcheck
 
 .PHONY: scan-shift reset-xcheck
@@ -136,9 +144,10 @@ check-floorplan: ci-place
 .PHONY: signoff own-checks layout-reports slvt-final check-floorplan-final
 REPORTS_DIR ?= build/reports
 
-layout-reports: final
+layout-reports: final $(FANOUT_MERGED)
 	@mkdir -p $(REPORTS_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DIR)/tsu.def OUT=$(REPORTS_DIR) SDC_FUNC=$(SDC_FUNC) ROUTED=1 \
+	  FANOUT_BEFORE=$(FANOUT_MERGED) FANOUT_LIMIT=$(FANOUT_LIMIT) \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_reports.tcl > $(REPORTS_DIR)/layout_reports.log 2>&1; \
 	  status=$$?; cat $(REPORTS_DIR)/stage_report.txt $(REPORTS_DIR)/fanout_report.txt; exit $$status
 
@@ -148,6 +157,74 @@ slvt-final: final
 check-floorplan-final: final
 	$(STAGE_ENV) TSU_UTILIZATION=$(TSU_UTILIZATION) DEF=$(FINAL_DIR)/tsu.def \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Hand-off reports of the final layout in HANDOFF_DIR: cells, area and workload
+# power by unit, the static drop map, the clock tree at SS and FF, the SLVT
+# share, and the stage and fanout reports. Power and drop are read from the
+# sign-off run in SIGNOFF_RUN, which must have been made on this layout. The
+# fanout report needs the placed database, and without it layout-reports would
+# rebuild the whole flow from synthesis, so a trial folder without one skips
+# both reports and fails.
+HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
+SIGNOFF_RUN ?= build/signoff/tsu
+VIEW_TOLERANCE_PS ?= 5
+STA ?= sta
+LAYOUT_NAME = $(FINAL_DIR)/tsu.def, sha256 $$(sha256sum $(FINAL_DIR)/tsu.def | cut -c1-12)
+.PHONY: handoff-reports layout-picture view-check
+
+$(HANDOFF_DIR)/units.tsv: $(FINAL_DIR)/tsu.gds $(CELL_LIBS) scripts/unit_map.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/unit_map.py --netlist $(FINAL_DIR)/tsu.v --liberty $(CELL_LIBS) $(MACRO_LIBS) \
+	  --lef $(PLATFORM_LEFS) --map $@.part --cells $(@D)/cells_by_unit.txt
+	mv $@.part $@
+
+handoff-reports: $(HANDOFF_DIR)/units.tsv views
+	status=0; \
+	$(PYTHON) scripts/unit_map.py --netlist $(FINAL_DIR)/tsu.v --liberty $(CELL_LIBS) $(MACRO_LIBS) \
+	  --lef $(PLATFORM_LEFS) --map $(HANDOFF_DIR)/units.tsv --cells $(HANDOFF_DIR)/cells_by_unit.txt \
+	  --signoff $(SIGNOFF_RUN) --def $(FINAL_DIR)/tsu.def --power $(HANDOFF_DIR)/power_by_unit.txt || status=1; \
+	$(KLAYOUT) -zz -r scripts/ir_picture.py -rd ir_dir=$(SIGNOFF_RUN)/ir -rd def_file=$(FINAL_DIR)/tsu.def \
+	  -rd lefs="$(PLATFORM_LEFS)" -rd png=$(abspath $(HANDOFF_DIR))/ir_drop.png || status=1; \
+	for corner in ss ff; do \
+	  CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DEF=$(FINAL_DIR)/tsu.def \
+	    SPEF=$(VIEWS_DIR)/tsu_$$corner.spef SDC=$(SDC_FUNC) OUT=$(HANDOFF_DIR)/clock_tree_$$corner.txt \
+	    LAYOUT="$(LAYOUT_NAME)" $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree_report.tcl \
+	    > $(HANDOFF_DIR)/clock_tree_$$corner.log 2>&1 || { tail -n 5 $(HANDOFF_DIR)/clock_tree_$$corner.log; status=1; }; \
+	done; \
+	$(PYTHON) scripts/slvt_share.py $(FINAL_DIR)/tsu.v > $(HANDOFF_DIR)/slvt_share.txt || status=1; \
+	if [ -f $(PLACE_DIR)/tsu.odb ]; then \
+	  $(MAKE) --no-print-directory layout-reports REPORTS_DIR=$(HANDOFF_DIR) || status=1; \
+	else echo "handoff-reports: no stage or fanout report, $(PLACE_DIR)/tsu.odb is missing"; status=1; fi; \
+	cat $(HANDOFF_DIR)/cells_by_unit.txt $(HANDOFF_DIR)/power_by_unit.txt $(HANDOFF_DIR)/clock_tree_ss.txt \
+	  $(HANDOFF_DIR)/clock_tree_ff.txt $(HANDOFF_DIR)/slvt_share.txt || status=1; \
+	exit $$status
+
+# Layout picture for the README: cells by unit, macros outlined, no wiring
+layout-picture: $(HANDOFF_DIR)/units.tsv
+	$(KLAYOUT) -zz -r scripts/unit_picture.py -rd def_file=$(FINAL_DIR)/tsu.def -rd units=$< \
+	  -rd lefs="$(PLATFORM_LEFS)" -rd png=$(abspath $(HANDOFF_DIR))/tsu_units.png
+
+# Timing models against flat timing of the routed layout, a flat and a model
+# session at each corner
+view-check: views
+	@mkdir -p $(HANDOFF_DIR)/view_check
+	status=0; \
+	for corner in ss ff; do \
+	  SIDE=flat CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DEF=$(FINAL_DIR)/tsu.def \
+	    SPEF=$(VIEWS_DIR)/tsu_$$corner.spef SDC=$(VIEWS_DIR)/tsu_views.sdc \
+	    FLAT_TABLE=$(HANDOFF_DIR)/view_check/flat_$$corner.tsv FLAT_SDC=$(HANDOFF_DIR)/view_check/flat_$$corner.sdc \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/view_check.tcl > $(HANDOFF_DIR)/view_check/flat_$$corner.log 2>&1 \
+	    || { tail -n 5 $(HANDOFF_DIR)/view_check/flat_$$corner.log; status=1; continue; }; \
+	  SIDE=model CORNER=$$corner MODEL=$(VIEWS_DIR)/tsu_$$corner.lib NETLIST=$(VIEWS_DIR)/tsu.v \
+	    WRAPPER=$(HANDOFF_DIR)/view_check/tsu_model.v TOLERANCE_PS=$(VIEW_TOLERANCE_PS) \
+	    FLAT_TABLE=$(HANDOFF_DIR)/view_check/flat_$$corner.tsv FLAT_SDC=$(HANDOFF_DIR)/view_check/flat_$$corner.sdc \
+	    LAYOUT="layout $(LAYOUT_NAME); model $(VIEWS_DIR)/tsu_$$corner.lib; parasitics $(VIEWS_DIR)/tsu_$$corner.spef" \
+	    OUT=$(HANDOFF_DIR)/view_check/view_check_$$corner.rst \
+	    $(STA) -no_init -no_splash -exit scripts/view_check.tcl || status=1; \
+	done; \
+	cat $(HANDOFF_DIR)/view_check/view_check_ss.rst $(HANDOFF_DIR)/view_check/view_check_ff.rst \
+	  > $(HANDOFF_DIR)/view_check.rst || status=1; \
+	cat $(HANDOFF_DIR)/view_check.rst; exit $$status
 
 own-checks: final
 	status=0; \

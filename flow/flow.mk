@@ -83,7 +83,8 @@ $(FLOORPLAN_DIR)/tsu.odb: $(FLOORPLAN_DIR)/inputs.sha256
 	  $(PNR_RUN) $(FLOW_DIR)/tsu/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
 	  || { tail -n 30 $(@D)/floorplan.log; exit 1; }
 
-# Placement: global placement, scan stitch, detailed placement
+# Placement: global placement, repair, detailed placement; the chains are
+# stitched after the clock tree
 PLACE_DIR = $(FLOW_BUILD)/place
 STAMP_INPUTS_$(PLACE_DIR) = $(FLOORPLAN_DIR)/tsu.odb $(COMMON_SCRIPTS) $(FLOW_DIR)/tsu/place.tcl \
   $(FLOW_DIR)/tsu/scan.tcl
@@ -95,7 +96,7 @@ $(PLACE_DIR)/tsu.odb: $(PLACE_DIR)/inputs.sha256
 	$(STAGE_ENV) LOAD_DB=$(FLOORPLAN_DIR)/tsu.odb STAGE_DIR=$(@D) \
 	  $(PNR_RUN) $(FLOW_DIR)/tsu/place.tcl > $(@D)/place.log 2>&1 \
 	  || { tail -n 30 $(@D)/place.log; exit 1; }
-	$(STAGE_ENV) TSU_UTILIZATION=$(TSU_UTILIZATION) DEF=$(@D)/tsu.def \
+	$(STAGE_ENV) TSU_UTILIZATION=$(TSU_UTILIZATION) DEF=$(@D)/tsu.def SCAN_STITCHED=0 \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(@D)/check_floorplan.log 2>&1 \
 	  || { grep -E "MISS|check_floorplan" $(@D)/check_floorplan.log; exit 1; }
 
@@ -130,10 +131,11 @@ LATE_ENV = $(STAGE_ENV) TSU_CLOCK_INSERTION=$(TSU_CLOCK_INSERTION) TSU_HOLD_MARG
 LATE_SETTINGS = $(STAGE_SETTINGS) $(TSU_CLOCK_INSERTION) $(TSU_HOLD_MARGIN)
 LATE_SCRIPTS = $(COMMON_SCRIPTS) $(FLOW_DIR)/lib/clocks.tcl $(FLOW_DIR)/lib/report.tcl
 
-# Clock tree, repair after it, legalization
+# Clock tree, scan chains, repair after the tree, legalization
 CTS_DIR = $(FLOW_BUILD)/cts
-STAMP_INPUTS_$(CTS_DIR) = $(PLACE_DIR)/tsu.odb $(LATE_SCRIPTS) $(FLOW_DIR)/tsu/clock.tcl
+STAMP_INPUTS_$(CTS_DIR) = $(PLACE_DIR)/tsu.odb $(LATE_SCRIPTS) $(FLOW_DIR)/tsu/clock.tcl $(FLOW_DIR)/tsu/scan.tcl
 STAMP_SETTINGS_$(CTS_DIR) = $(LATE_SETTINGS)
+SCAN_CHAINS ?= $(CTS_DIR)/scan_chains.txt
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/tsu.odb
 
@@ -141,6 +143,9 @@ $(CTS_DIR)/tsu.odb: $(CTS_DIR)/inputs.sha256
 	$(LATE_ENV) LOAD_DB=$(PLACE_DIR)/tsu.odb STAGE_DIR=$(@D) \
 	  $(PNR_RUN) $(FLOW_DIR)/tsu/clock.tcl > $(@D)/cts.log 2>&1 \
 	  || { tail -n 30 $(@D)/cts.log; exit 1; }
+	$(STAGE_ENV) TSU_UTILIZATION=$(TSU_UTILIZATION) DEF=$(@D)/tsu.def \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(@D)/check_floorplan.log 2>&1 \
+	  || { grep -E "MISS|check_floorplan" $(@D)/check_floorplan.log; exit 1; }
 
 # Global route, repair on it, detailed route, fill
 ROUTE_DIR = $(FLOW_BUILD)/route
@@ -166,8 +171,32 @@ $(ECO_DIR)/tsu.odb: $(ECO_DIR)/inputs.sha256
 	  $(PNR_RUN) $(FLOW_DIR)/tsu/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -n 30 $(@D)/eco.log; exit 1; }
 
-# Final layout: DEF, netlist, merged GDS and its picture. It takes the routed
-# database, or the ECO's with FINAL_FROM=eco.
+# Hold buffers by the path they were inserted on, in the layout after a stage
+# (cts, global for the global routes, route or eco), against the count that the
+# logs of the stages up to it give: make hold-report HOLD_STAGE=cts
+HOLD_STAGE ?= eco
+HOLD_DEF_cts = $(CTS_DIR)/tsu.def
+HOLD_DEF_global = $(ROUTE_DIR)/tsu_global.def
+HOLD_DEF_route = $(ROUTE_DIR)/tsu.def
+HOLD_DEF_eco = $(ECO_DIR)/tsu.def
+HOLD_LOGS_cts = $(CTS_DIR)/cts.log
+HOLD_LOGS_global = $(HOLD_LOGS_cts) $(ROUTE_DIR)/route.log
+HOLD_LOGS_route = $(HOLD_LOGS_global)
+HOLD_LOGS_eco = $(HOLD_LOGS_route) $(ECO_DIR)/eco.log
+HOLD_REPORT_DIR ?= $(FLOW_BUILD)/hold_report/$(HOLD_STAGE)
+
+.PHONY: hold-report
+hold-report:
+	$(if $(HOLD_DEF_$(HOLD_STAGE)),,$(error HOLD_STAGE is one of cts, global, route, eco))
+	@mkdir -p $(HOLD_REPORT_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(SDC_FUNC) DEF=$(HOLD_DEF_$(HOLD_STAGE)) \
+	  HOLD_LOGS="$(HOLD_LOGS_$(HOLD_STAGE))" OUT=$(HOLD_REPORT_DIR) \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/hold_buffer_report.tcl \
+	  > $(HOLD_REPORT_DIR)/hold_report.log 2>&1 || { tail -n 15 $(HOLD_REPORT_DIR)/hold_report.log; exit 1; }
+	@cat $(HOLD_REPORT_DIR)/hold_report.txt
+
+# Final layout: DEF, netlist and merged GDS. It takes the routed database, or
+# the ECO's with FINAL_FROM=eco.
 FINAL_DIR = $(FLOW_BUILD)/final
 FINAL_SOURCE = $(FLOW_BUILD)/$(FINAL_FROM)/tsu.odb
 KLAYOUT ?= klayout
@@ -176,7 +205,7 @@ PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 PLATFORM_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 STAMP_INPUTS_$(FINAL_DIR) = $(FINAL_SOURCE) $(LATE_SCRIPTS) $(FLOW_DIR)/tsu/final.tcl \
-  $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_GDS) scripts/layout_picture.tcl
+  $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_GDS)
 STAMP_SETTINGS_$(FINAL_DIR) = $(LATE_SETTINGS) $(FINAL_FROM)
 
 $(FINAL_DIR)/inputs.sha256: $(FINAL_SOURCE)
@@ -197,25 +226,41 @@ $(FINAL_DIR)/tsu.gds: $(FINAL_DIR)/inputs.sha256
 	  || { tail -n 30 $(@D)/gds_merge.log; exit 1; }
 	if grep -q -i "warning.*via\|error" $(@D)/gds_merge.log; then grep -i "warning.*via\|error" $(@D)/gds_merge.log | head; exit 1; fi
 	mv $(@D)/tsu_merge.gds $@
-	QT_QPA_PLATFORM=offscreen DEF=$(@D)/tsu.def PLATFORM_DIR=$(PLATFORM_DIR) PNG=$(@D)/tsu.png \
-	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 \
-	  || { tail -n 10 $(@D)/picture.log; exit 1; }
 
-# Hand-off views: abstract, netlist and constraints, and a Liberty view for
-# each corner, each written in a session with that corner alone.
+# Hand-off views of the final layout: abstract, netlist, the constraints of
+# each mode, and the Liberty view and SPEF of each corner. Each corner and
+# each mode has a session of its own, and views.sha256 lists the set with
+# the GDS.
 VIEWS_DIR = $(FLOW_BUILD)/views
-STAMP_INPUTS_$(VIEWS_DIR) = $(FINAL_SOURCE) $(LATE_SCRIPTS) $(FLOW_DIR)/tsu/views.tcl
+SDC_SHIFT ?= constraints/tsu_shift.sdc
+STAMP_INPUTS_$(VIEWS_DIR) = $(FINAL_DIR)/tsu.odb $(FINAL_DIR)/tsu.gds $(LATE_SCRIPTS) $(FLOW_DIR)/tsu/views.tcl \
+  $(SDC_SHIFT) scripts/check_abstract.py
 STAMP_SETTINGS_$(VIEWS_DIR) = $(LATE_SETTINGS) $(FINAL_FROM)
+VIEW_FILES = tsu.lef tsu.v tsu_ss.lib tsu_ff.lib tsu_ss.spef tsu_ff.spef tsu_func.sdc tsu_shift.sdc
 
-$(VIEWS_DIR)/inputs.sha256: $(FINAL_SOURCE)
+$(VIEWS_DIR)/inputs.sha256: $(FINAL_DIR)/tsu.gds
 
-$(VIEWS_DIR)/tsu_ff.lib: $(VIEWS_DIR)/inputs.sha256
+$(VIEWS_DIR)/views.sha256: $(VIEWS_DIR)/inputs.sha256
+	rm -f $(addprefix $(@D)/,$(VIEW_FILES))
 	grep -v "set_driving_cell" $(SDC_FUNC) > $(@D)/tsu_views.sdc
 	for corner in ss ff; do \
-	  $(LATE_ENV) LOAD_DB=$(FINAL_SOURCE) STAGE_DIR=$(@D) VIEW_CORNER=$$corner VIEW_SDC=$(@D)/tsu_views.sdc \
+	  $(LATE_ENV) LOAD_DB=$(FINAL_DIR)/tsu.odb STAGE_DIR=$(@D) VIEW_CORNER=$$corner VIEW_SDC=$(@D)/tsu_views.sdc \
 	    $(PNR_RUN) $(FLOW_DIR)/tsu/views.tcl > $(@D)/views_$$corner.log 2>&1 \
 	    || { tail -n 30 $(@D)/views_$$corner.log; exit 1; }; \
 	done
+	for mode in func shift; do \
+	  sdc=$(SDC_FUNC); [ $$mode = shift ] && sdc=$(SDC_SHIFT); \
+	  $(LATE_ENV) LOAD_DB=$(FINAL_DIR)/tsu.odb STAGE_DIR=$(@D) VIEW_CORNER=ss VIEW_MODE=$$mode VIEW_SDC=$$sdc \
+	    $(PNR_RUN) $(FLOW_DIR)/tsu/views.tcl > $(@D)/views_$$mode.log 2>&1 \
+	    || { tail -n 30 $(@D)/views_$$mode.log; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/check_abstract.py --lef $(@D)/tsu.lef --def $(FINAL_DIR)/tsu.def --layer M9
+	@for corner in ss ff; do \
+	  awk -v corner=$$corner '/^\*D_NET/ { total += $$3; nets++ } \
+	    END { printf "views: %s SPEF, %d nets, %.3f pF in all\n", corner, nets, total }' $(@D)/tsu_$$corner.spef; \
+	done; echo "views: ASAP7 has one set of RC rules, so both extractions give the same values"
+	sha256sum $(addprefix $(@D)/,$(VIEW_FILES)) $(FINAL_DIR)/tsu.gds > $@.part
+	mv $@.part $@
 
 .PHONY: outline floorplan place ci-place cts route eco final views picture congestion-picture
 outline: $(TSU_OUTLINE_DERIVED)
@@ -227,7 +272,7 @@ cts: $(CTS_DIR)/tsu.odb
 route: $(ROUTE_DIR)/tsu.odb
 eco: $(ECO_DIR)/tsu.odb
 final: $(FINAL_DIR)/tsu.gds
-views: $(VIEWS_DIR)/tsu_ff.lib
+views: $(VIEWS_DIR)/views.sha256
 
 # Congestion of the global routes that the router starts from, in OpenROAD
 congestion-picture: $(CTS_DIR)/tsu.odb
@@ -240,3 +285,32 @@ PICTURE_DEF ?= $(PLACE_DIR)/tsu.def
 picture:
 	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PNG=$(PICTURE_DEF:.def=.png) $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl
+
+# Broadcast fanout: each signal's clones merged into one register on the placed
+# database (before cloning), then every clone on the final layout (after).
+# A trial can point FANOUT_PLACE_DB and FANOUT_DEF at copies of a layout.
+FANOUT_DIR ?= $(FLOW_BUILD)/fanout
+FANOUT_PLACE_DB ?= $(PLACE_DIR)/tsu.odb
+FANOUT_DEF ?= $(FINAL_DIR)/tsu.def
+FANOUT_LIMIT ?= 24
+FANOUT_MERGED = $(FANOUT_DIR)/merged.txt
+STAMP_INPUTS_$(FANOUT_DIR) = $(FANOUT_PLACE_DB) $(COMMON_SCRIPTS) scripts/fanout_merge.tcl scripts/fanout_report.tcl
+STAMP_SETTINGS_$(FANOUT_DIR) = $(STAGE_SETTINGS)
+
+$(FANOUT_DIR)/inputs.sha256: $(FANOUT_PLACE_DB)
+
+$(FANOUT_MERGED): $(FANOUT_DIR)/inputs.sha256
+	$(STAGE_ENV) LOAD_DB=$(FANOUT_PLACE_DB) STAGE_DIR=$(@D) \
+	  $(PNR_RUN) scripts/fanout_merge.tcl > $(@D)/merge.log 2>&1 \
+	  || { tail -n 30 $(@D)/merge.log; exit 1; }
+
+# The final DEF is written with the GDS, which is the final stage's target.
+.PHONY: fanout-report
+fanout-report: $(FANOUT_MERGED) $(if $(filter $(FINAL_DIR)/tsu.def,$(FANOUT_DEF)),$(FINAL_DIR)/tsu.gds,$(FANOUT_DEF))
+	rm -f $(FANOUT_DIR)/fanout_report.txt
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FANOUT_DEF) OUT=$(FANOUT_DIR) SDC_FUNC=$(SDC_FUNC) ROUTED=1 REPORTS=fanout \
+	  FANOUT_BEFORE=$(FANOUT_MERGED) FANOUT_LIMIT=$(FANOUT_LIMIT) \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/layout_reports.tcl \
+	  > $(FANOUT_DIR)/fanout_report.log 2>&1; \
+	  status=$$?; cat $(FANOUT_DIR)/fanout_report.txt || { tail -n 20 $(FANOUT_DIR)/fanout_report.log; status=1; }; \
+	  exit $$status

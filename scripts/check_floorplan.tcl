@@ -5,6 +5,7 @@ set west_end $::env(TSU_WEST_END)
 set halo $::env(TSU_MACRO_HALO)
 set target $::env(TSU_UTILIZATION)
 set sync_pattern $::env(SYNC_FIRST_STAGE)
+set stitched [expr {[info exists ::env(SCAN_STITCHED)] ? $::env(SCAN_STITCHED) : 1}]
 set top_layer M7
 source [file dirname [info script]]/../flow/lib/macros.tcl
 
@@ -246,7 +247,7 @@ proc next_scan_inputs {net} {
       }
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found $inst
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend nets [$out getNet]
@@ -268,7 +269,7 @@ proc reaches_port {net port} {
     }
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend nets [$out getNet]
@@ -280,8 +281,57 @@ proc reaches_port {net port} {
   return 0
 }
 
+# Before the chains are stitched, each scan flop's SI is tied to its own QN,
+# where repair may have put buffers between them.
+proc si_source {flop} {
+  set net [[$flop findITerm SI] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      return $driver
+    }
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
+if {!$stitched} {
+  set loose 0
+  dict for {name chain} $flops {
+    set flop [$block findInst $name]
+    if {[si_source $flop] ne [$flop findITerm QN]} {
+      if {[incr loose] <= 5} {
+        miss "$name has its SI off its own QN before stitching"
+      }
+    }
+  }
+  if {$loose > 5} {
+    miss "[expr {$loose - 5}] more flops with SI off their own QN"
+  }
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port ne "NULL" && [$port getNet] ne "NULL" && [llength [[$port getNet] getITerms]]} {
+      miss "scan_in\[$chain\] drives cells before stitching"
+    }
+  }
+  puts "scan flops [dict size $flops], not yet stitched"
+}
+
 set chained 0
-for {set chain 0} {$chain < 8} {incr chain} {
+for {set chain 0} {$stitched && $chain < 8} {incr chain} {
   set want [expr {$chain < 7 ? "clk" : "pclk"}]
   set port [$block findBTerm "scan_in\[$chain\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -327,17 +377,28 @@ for {set chain 0} {$chain < 8} {incr chain} {
     miss "chain $chain ends on the synchronizer stage [$last getName]"
   }
   puts "chain $chain on $want: $length flops, last [$last getName]"
-}
-set loose 0
-dict for {name chain} $flops {
-  if {$chain eq "" && [incr loose] <= 5} {
-    miss "$name is on no chain"
+  if {$want eq "clk"} {
+    lappend clk_lengths $length
   }
 }
-if {$loose > 5} {
-  miss "[expr {$loose - 5}] more flops on no chain"
+if {$stitched && [info exists clk_lengths]} {
+  set sorted [lsort -integer $clk_lengths]
+  if {[lindex $sorted end] - [lindex $sorted 0] > 1} {
+    miss "the clk chains differ in length: [join $clk_lengths {, }] flops"
+  }
 }
-puts "scan flops [dict size $flops], chained $chained"
+if {$stitched} {
+  set loose 0
+  dict for {name chain} $flops {
+    if {$chain eq "" && [incr loose] <= 5} {
+      miss "$name is on no chain"
+    }
+  }
+  if {$loose > 5} {
+    miss "[expr {$loose - 5}] more flops on no chain"
+  }
+  puts "scan flops [dict size $flops], chained $chained"
+}
 
 if {[llength $misses]} {
   puts "check_floorplan: [llength $misses] misses"

@@ -29,7 +29,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after the clock tree, in the order of its leaves"
 
 # Ports that the specification's limits leave out: scan in functional mode,
 # every port in shift mode, and the drivers and loads of clocks, resets and

@@ -1,8 +1,9 @@
-# Clock trees of tsu, bank clock pins, repair after the tree, legalization
+# Clock trees of tsu, bank clock pins, scan chains, repair after the tree, legalization
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib/macros.tcl
 source $flow_dir/lib/clocks.tcl
 source $flow_dir/lib/report.tcl
+source $flow_dir/tsu/scan.tcl
 set out $::env(STAGE_DIR)
 set start [clock seconds]
 
@@ -56,14 +57,21 @@ if {$insertion > 1.1 * $insertion_target} {
 
 # Banks on the register tree
 # Each bank pin gets a BUFx12f of its own, since its 25 fF would slow a leaf
-# net and the registers on it. The buffer's input goes on the tree net near
-# the bank whose arrival at SS brings the pin closest to 30 ps ahead of the
-# mean, so that the bank's address and data registers gain that much hold.
-# A net is tried, the pin timed, and the next guess corrected by the miss;
-# the first guess takes 30 ps for the buffer. Only nets of the free clk tree
-# qualify, since a net behind a clock gate would gate the bank too.
+# net and the registers on it. The buffer's input goes on a tree net that
+# passes near the bank and brings the pin 30 ps ahead of the bank's own
+# address and data registers at FF, where hold into the bank is shortest. A
+# net is tried, the pin timed, and the next guess corrected by the miss; the
+# first guess takes 25 ps for the buffer and its wire. Only nets of the free
+# clk tree qualify, since a net behind a clock gate would gate the bank too.
+# The buffer stands at the tapped net's pin nearest the bank, so that the
+# tree net gains a pin and no wire: a branch of up to 150 um on an upper tree
+# net slowed the registers below it and added functional hold buffers. The
+# nearest tree pins lie 65 to 95 um from the bank pins, and that wire after
+# the buffer is as slow at SS as at FF, so the lead at SS comes out three to
+# four times the lead at FF. Setup into the banks can spare it.
 set bank_early 30.0
-set bank_buffer_delay 30.0
+set bank_buffer_delay 25.0
+set bank_reach 100.0
 set tree_nets {}
 foreach pair [clock_tree_nets] {
   lassign $pair net driver
@@ -72,56 +80,120 @@ foreach pair [clock_tree_nets] {
       || [llength [clock_gates_above [[$driver getInst] getName]]]} {
     continue
   }
-  lassign [iterm_center $driver] x y
-  lappend tree_nets [list $net $x $y [clock_arrival_mid $driver_pin ss]]
+  set points {}
+  foreach iterm [$net getITerms] {
+    lappend points [iterm_center $iterm]
+  }
+  lappend tree_nets [list $net $points [clock_arrival_mid $driver_pin ff]]
 }
-set bank_target [expr {$insertion - $bank_early}]
 set block [ord::get_db_block]
 
-proc bank_offset {name} {
-  estimate_parasitics -placement
-  expr {[clock_arrival_mid [get_pins $name/clk] ss] - $::insertion}
+# Tree nets within reach of a point: net, nearest pin, distance, arrival at FF
+proc bank_candidates {pin_x pin_y} {
+  set candidates {}
+  foreach entry $::tree_nets {
+    lassign $entry net points arrival
+    set best ""
+    foreach point $points {
+      lassign $point x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < [lindex $best 2]} {
+        set best [list $x $y $distance]
+      }
+    }
+    if {[lindex $best 2] <= $::bank_reach} {
+      lappend candidates [concat [list $net] $best [list $arrival]]
+    }
+  }
+  return $candidates
+}
+
+# Clock pins of the registers that drive a bank's inputs
+proc bank_registers {name} {
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set pins {}
+  foreach start [get_fanin -to $inputs -startpoints_only] {
+    if {[get_property $start is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $start]
+    if {[regexp {^S?DF} [get_property $cell ref_name]]} {
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin is_register_clock]} {
+          dict set pins [get_full_name $cell] $pin
+        }
+      }
+    }
+  }
+  dict values $pins
+}
+
+# Arrival of a bank's clock pin less the mean of its registers' arrivals
+proc bank_offset {name scene} {
+  set sum 0.0
+  foreach pin [dict get $::bank_register_pins $name] {
+    set sum [expr {$sum + [clock_arrival_mid $pin $scene]}]
+  }
+  expr {[clock_arrival_mid [get_pins $name/clk] $scene] - $sum / [llength [dict get $::bank_register_pins $name]]}
+}
+
+# Distance in um from a location in database units to a point in um
+proc distance_to {location point} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign $location x y
+  lassign $point px py
+  expr {abs($x / double($dbu) - $px) + abs($y / double($dbu) - $py)}
+}
+
+proc bank_buffer_at {buffer_inst x y} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  $buffer_inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer_inst setPlacementStatus PLACED
 }
 
 # Each bank first gets its buffer on the nearest net.
 set bank_buffers {}
+set bank_register_pins {}
+set bank_nets {}
 dict for {name root_net} $bank_clock_net {
+  set registers [bank_registers $name]
+  if {[llength $registers] == 0} {
+    error "clock: no register drives $name"
+  }
+  dict set bank_register_pins $name $registers
   set macro [$block findInst $name]
   set pin [$macro findITerm clk]
   lassign [iterm_center $pin] pin_x pin_y
-  set nearest ""
-  foreach candidate $tree_nets {
-    lassign $candidate net x y arrival
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $net
-      set nearest_distance $distance
-    }
+  set candidates [bank_candidates $pin_x $pin_y]
+  if {[llength $candidates] == 0} {
+    error "clock: no free clk tree net within $bank_reach um of $name"
   }
-  $pin connect $nearest
-  set side [expr {[$macro getOrient] eq "R0" ? -3.0 : 3.0}]
+  dict set bank_nets $name $candidates
+  lassign [lindex [lsort -real -index 3 $candidates] 0] net x y
+  $pin connect $net
   set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $name/clk] \
-    -location [list [expr {$pin_x + $side}] $pin_y] -buffer_name bank_clkbuf -net_name bank_clk]
+    -location [list $x $y] -buffer_name bank_clkbuf -net_name bank_clk]
   [$pin getNet] setSigType CLOCK
   dict set bank_buffers $name [$block findInst [get_full_name $buffer]]
 }
 
-# Then each moves to better nets within 150 um, twice over, so that the
-# second round sees the loads of all seven.
+# Then each moves to better nets, twice over, so that the second round sees
+# the loads of all seven.
 foreach round {1 2} {
   dict for {name buffer_inst} $bank_buffers {
     set buffer_input [$buffer_inst findITerm A]
-    lassign [iterm_center [[$block findInst $name] findITerm clk]] pin_x pin_y
+    estimate_parasitics -placement
     set kept [$buffer_input getNet]
-    set kept_offset [bank_offset $name]
-    set aim [expr {$bank_target - $bank_buffer_delay}]
+    set kept_location [$buffer_inst getLocation]
+    set kept_offset [bank_offset $name ff]
+    set registers_arrival [expr {[clock_arrival_mid [get_pins $name/clk] ff] - $kept_offset}]
+    set aim [expr {$registers_arrival - $bank_early - $bank_buffer_delay}]
     set tried [list [$kept getName]]
-    for {set attempt 0} {$attempt < 8 && abs($kept_offset + $bank_early) > 5.0} {incr attempt} {
+    for {set attempt 0} {$attempt < 12 && abs($kept_offset + $bank_early) > 3.0} {incr attempt} {
       set best ""
-      foreach candidate $tree_nets {
-        lassign $candidate net x y arrival
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance > 150 || [$net getName] in $tried} {
+      foreach candidate [dict get $bank_nets $name] {
+        lassign $candidate net x y distance arrival
+        if {[$net getName] in $tried} {
           continue
         }
         set cost [expr {abs($arrival - $aim) + 0.05 * $distance}]
@@ -133,35 +205,41 @@ foreach round {1 2} {
       if {$best eq ""} {
         break
       }
-      set net [lindex $best 0]
+      lassign $best net x y distance arrival
       lappend tried [$net getName]
       $buffer_input disconnect
       $buffer_input connect $net
-      set offset [bank_offset $name]
+      bank_buffer_at $buffer_inst $x $y
+      estimate_parasitics -placement
+      set offset [bank_offset $name ff]
       if {abs($offset + $bank_early) < abs($kept_offset + $bank_early)} {
         set kept $net
+        set kept_location [$buffer_inst getLocation]
         set kept_offset $offset
       }
-      set aim [expr {[lindex $best 3] - ($offset + $bank_early)}]
+      set aim [expr {$arrival - ($offset + $bank_early)}]
     }
     if {[$buffer_input getNet] ne $kept} {
       $buffer_input disconnect
       $buffer_input connect $kept
+      $buffer_inst setLocation {*}$kept_location
     }
 
     # The buffer's size trims what the choice of net leaves.
     set kept_master [$buffer_inst getMaster]
     foreach size {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
       $buffer_inst swapMaster [[ord::get_db] findMaster $size]
-      set offset [bank_offset $name]
+      estimate_parasitics -placement
+      set offset [bank_offset $name ff]
       if {abs($offset + $bank_early) < abs($kept_offset + $bank_early)} {
         set kept_master [$buffer_inst getMaster]
         set kept_offset $offset
       }
     }
     $buffer_inst swapMaster $kept_master
-    puts [format "clock: round %d, %s on %s with %s, %.1f ps from the mean at SS" $round $name \
-      [$kept getName] [$kept_master getName] $kept_offset]
+    puts [format "clock: round %d, %s on %s with %s, %.1f ps from its registers at FF, %.0f um away" \
+      $round $name [$kept getName] [$kept_master getName] $kept_offset \
+      [expr {([distance_to [$buffer_inst getLocation] [iterm_center [[$block findInst $name] findITerm clk]]])}]]
   }
 }
 estimate_parasitics -placement
@@ -171,17 +249,78 @@ foreach name [dict keys $bank_clock_net] {
     error "clock: $name hangs behind the clock gate [lindex $gates 0]"
   }
 }
+
+# Lead of each bank over its registers, and over the mean of clk
 set bank_report [open $out/bank_clocks.rpt w]
-puts $bank_report [format "%-26s %-40s %8s %8s" bank net "ss ps" "ff ps"]
+puts $bank_report [format "%-26s %-36s %9s %9s %8s %8s %10s" bank net "registers" "ss ps" "ff ps" \
+  "ss mean" "ff mean"]
+set mean_ff [mean_clock_arrival clk ff]
 foreach name [dict keys $bank_clock_net] {
   set pin [get_pins $name/clk]
-  set ss_offset [expr {[clock_arrival_mid $pin ss] - $insertion}]
-  set ff_offset [expr {[clock_arrival_mid $pin ff] - [mean_clock_arrival clk ff]}]
-  puts $bank_report [format "%-26s %-40s %8.1f %8.1f" $name [get_full_name [get_nets -of_objects $pin]] \
-    $ss_offset $ff_offset]
+  puts $bank_report [format "%-26s %-36s %9d %8.1f %8.1f %8.1f %10.1f" $name \
+    [get_full_name [get_nets -of_objects $pin]] [llength [dict get $bank_register_pins $name]] \
+    [bank_offset $name ss] [bank_offset $name ff] \
+    [expr {[clock_arrival_mid $pin ss] - $insertion}] [expr {[clock_arrival_mid $pin ff] - $mean_ff}]]
 }
 close $bank_report
 puts [exec cat $out/bank_clocks.rpt]
+
+# Scan chains
+# They are stitched on the tree, in the order of its leaves, so that the
+# shift paths need few hold buffers.
+scan_stitch_chains $out/scan_chains.txt
+estimate_parasitics -placement
+set hop_report [open $out/scan_hops.rpt w]
+puts $hop_report [format "%-6s %-5s %6s %10s %8s %8s %12s %12s" chain clock flops "same leaf" sibling farther \
+  "later >5 ps" "latest ps"]
+set leaf_arrival {}
+set chain_flops {}
+set channel [open $out/scan_chains.txt]
+while {[gets $channel line] >= 0} {
+  if {[string match #* $line]} {
+    continue
+  }
+  lassign $line chain clock position name
+  dict lappend chain_flops "$chain $clock" [$block findInst $name]
+}
+close $channel
+dict for {key flops} $chain_flops {
+  lassign $key chain clock
+  set same 0
+  set sibling 0
+  set farther 0
+  set later 0
+  set latest 0.0
+  set previous ""
+  foreach flop $flops {
+    set leaf [[$flop findITerm CLK] getNet]
+    if {![dict exists $leaf_arrival [$leaf getName]]} {
+      dict set leaf_arrival [$leaf getName] [clock_arrival_mid [get_pins "[$flop getName]/CLK"] ff]
+    }
+    if {$previous ne ""} {
+      set previous_leaf [[$previous findITerm CLK] getNet]
+      if {$previous_leaf eq $leaf} {
+        incr same
+      } else {
+        if {[scan_clock_parent $previous_leaf] eq [scan_clock_parent $leaf]} {
+          incr sibling
+        } else {
+          incr farther
+        }
+        set step [expr {[dict get $leaf_arrival [$leaf getName]] - [dict get $leaf_arrival [$previous_leaf getName]]}]
+        if {$step > 5.0} {
+          incr later
+        }
+        set latest [expr {max($latest, $step)}]
+      }
+    }
+    set previous $flop
+  }
+  puts $hop_report [format "%-6s %-5s %6d %10d %8d %8d %12d %12.1f" $chain $clock [llength $flops] $same $sibling \
+    $farther $later $latest]
+}
+close $hop_report
+puts [exec cat $out/scan_hops.rpt]
 
 # Constraints with the tree
 read_sdc_strict $::env(SDC_FUNC)

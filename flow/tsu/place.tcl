@@ -1,4 +1,4 @@
-# Placement of tsu: timing-driven global placement, scan stitching, legalization
+# Placement of tsu: timing-driven global placement, repair, legalization
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/lib/macros.tcl
 source $flow_dir/tsu/scan.tcl
@@ -25,12 +25,12 @@ set start [clock seconds]
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
 
-# Scan chains
-scan_stitch_chains $out/scan_chains.txt
-
 # CI stops here, legalized and with the chains stitched, so that its
-# equivalence proof and floorplan check see the netlist the flow goes on with.
+# equivalence proof and floorplan check see a stitched netlist. Without a
+# clock tree the chains follow the clock gates and placement; the flow itself
+# stitches them after the tree.
 if {$ci} {
+  scan_stitch_chains $out/scan_chains.txt
   detailed_placement
   write_def $out/tsu.def
   write_verilog $out/tsu.v

@@ -34,6 +34,7 @@ estimate_parasitics -global_routing
 stage_figures $out global_route
 puts "route: global route after repair, overflow on $overflow gcell edges, [expr {[clock seconds] - $start}] s"
 write_db $out/tsu_global.odb
+write_def $out/tsu_global.def
 
 # Gate to detailed routing
 # Routing goes on only without overflow and with setup within 5% of the
