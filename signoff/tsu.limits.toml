@@ -86,3 +86,8 @@ max = 46
 [[goal]]
 figure = "bench_read_latency"
 max = 5
+
+# Outline frozen with the RTL: 487.728 x 96.660 um, 5:1, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 47144
