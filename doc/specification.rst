@@ -612,7 +612,7 @@ cells they feed.
      - 9,902
      - 1,692
      - Two FMAs with one-hot operand muxes, as planned. Three lanes would
-       add about 4,000 cells to the design (82,259 in all).
+       add about 4,000 cells to the design.
    * - reciprocal
      - 7,814
      - 947
