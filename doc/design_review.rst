@@ -197,25 +197,41 @@ choose R90, which the process forbids.
      - Three select copies, one per 12-bit slice.
      - broadcast fanout report
    * - P7
-     - The context, select and descriptor registers of the plane path are
-       200 to 270 ps faster than the slowest stage.
+     - The plane path's stages were uneven on the routed layout of run 02:
+       the reciprocal's rounding stage, the triangle context, the broadcast,
+       select and descriptor registers lay 311 to 483 ps below the slowest
+       stage (769 ps), against 189 ps.
      - moderate, open
-     - None yet: merging them would add latency or move logic across the
-       acceptance cycle.
-     - stage report (listed in signoff/pending)
+     - Logic moved between ranks, none added. The reciprocal's quotient
+       steps are spread evenly over its twelve stages. The subtractors'
+       rounding loads the delta registers straight (one rank of 256 flops
+       fewer), and the edge unit's FP32 conversions lie in the context's
+       load path (384 flops fewer). The one-hot selects only steer the
+       datapath and are left out of the check, with the reason in the
+       specification (Stage balance). The broadcast and descriptor
+       registers still carry values without arithmetic of their own and
+       stay below the limit.
+     - stage report on the routed layout (runs 02 and 05), listed in
+       signoff/pending while open
    * - P8
-     - 843 of 1,156 port registers are behind clock gates, against the
+     - 843 of 1,156 port registers were behind clock gates, against the
        plan's ungated port registers.
-     - moderate, open
-     - Port skew passes sign-off; ungating them is left for the next RTL
-       change.
-     - sign-off clocks check
+     - moderate
+     - Every port register of the ``clk`` interfaces runs on the ungated
+       clock, loading every cycle or holding by a mux. The APB shadow
+       registers keep their gates, with the reason in the specification
+       (Units).
+     - clock stage's gated port register list (run 05); sign-off clocks
+       check
    * - P9
-     - The design has 83,800 cells against about 52,000 planned.
-     - moderate, open
-     - The schedule exists for three lanes only; two lanes would save about
-       9,000 cells and leave the design far above the plan.
-     - run 01
+     - The design had 83,800 cells against about 52,000 planned.
+     - moderate
+     - Two lanes, the accepted value nearest the plan, are the default
+       with a schedule of their own (job interval 9, plane latency 40).
+       The specification's planned size is now the synthesized 78,305
+       cells, with a table by unit.
+     - bench runs ``workload`` and ``regions`` (FIGURE lanes 2), the three
+       lanes' bench (make test-bench-lanes3), run 05
    * - P10
      - Gate-level runs from a random start judged read responses that the
        read pipeline drains from its power-up state during the first reset.
@@ -229,3 +245,36 @@ choose R90, which the process forbids.
      - minor
      - The interface states the one-cycle wait for the copy.
      - test ``tokens``
+   * - P12
+     - About 10,200 hold buffers in run 04's layout, 7,693 of them on scan
+       paths: the chains were stitched after global placement, before the
+       tree, so neighbours in a chain hung on leaves of different delay.
+     - moderate
+     - The chains are stitched after the clock tree in the order of its
+       leaves, and the bank clock pins tap the tree near their banks.
+     - hold buffer report by path class (run 05)
+   * - P13
+     - The fanout report gave one line per group, without the clones or
+       their slack before cloning.
+     - minor
+     - Every broadcast register is listed with its clones, loads and slack,
+       before cloning from a placed trial with the clones merged and after
+       on the routed layout.
+     - fanout report (run 05)
+   * - P14
+     - The resets had not been tried at exactly their minimum lengths, nor
+       in each cycle of the commit and status transfers.
+     - moderate
+     - Test only: power-up at exactly 26 cycles from a random start, then
+       195 resets of exactly 4 cycles of their own clock, swept over both
+       transfers, each followed by an access in its first cycle.
+     - test ``reset_min``
+   * - P15
+     - A macro enabled in an idle cycle went unnoticed (mutant of
+       ``access[3]`` survived), and the input stage's count mutant
+       ``pin_count == 5`` survived.
+     - minor
+     - The interface states when each macro is enabled, and the bench
+       checks every macro's pins each cycle. The count mutant is proved
+       equivalent.
+     - tests ``apb`` and ``reads`` (macro trace), make test-formal
