@@ -2,12 +2,12 @@
 //
 // The product is formed as radix-4 Booth rows in a carry-save tree while c is
 // aligned against it in a 75-bit window, c sitting two bits above the product
-// when the shift is zero. The tree and the aligned addend meet in two adders
-// that give the difference both ways, their upper halves picked by a carry
-// select after the stage 2 registers. A leading-zero count then normalizes the
-// magnitude in steps of sixteen bits, and the last stage finishes the shift,
-// rounds, flushes tiny results to a signed zero and packs. Subnormal inputs
-// count as zeros.
+// when the shift is zero. The tree and the aligned addend meet in three 25-bit
+// segment adders that give each segment both ways, and a carry select after
+// the stage 2 registers joins them. Stage 3 counts the leading zeros and
+// shifts by 64 when the count reaches it, and the last stage finishes the
+// shift, rounds, flushes tiny results to a signed zero and packs. Subnormal
+// inputs count as zeros.
 module tsu_fma (
   input  logic        clk,
   input  logic [31:0] a,
@@ -223,22 +223,29 @@ module tsu_fma (
     tree_carry = csa_carry(level5[0], level5[1], level5[2]);
   end
 
-  // Carry-propagate adds with and without the carry-in, split at bit 38. The low
-  // halves finish here, and stage 3 picks each upper half by its low carry out.
-  logic [38:0] total_low;
-  logic [38:0] total_less_one_low;
-  logic [36:0] high_sum;
-  logic [36:0] high_sum_plus_one;
+  // Carry-propagate adds in three 25-bit segments. The low segment is added with
+  // and without the carry-in, the upper two with and without a carry into them,
+  // and stage 3 picks each upper segment by the carry out of the one below.
+  logic [25:0] low_sum;
+  logic [25:0] low_sum_less_one;
+  logic [25:0] middle_sum;
+  logic [25:0] middle_sum_plus_one;
+  logic [24:0] high_sum;
+  logic [24:0] high_sum_plus_one;
 
-  assign total_low = {1'b0, tree_sum[37:0]} + {1'b0, tree_carry[37:0]} + {38'd0, st1_carry_in};
-  assign total_less_one_low = {1'b0, tree_sum[37:0]} + {1'b0, tree_carry[37:0]};
-  assign high_sum = tree_sum[74:38] + tree_carry[74:38];
-  assign high_sum_plus_one = tree_sum[74:38] + tree_carry[74:38] + 37'd1;
+  assign low_sum = {1'b0, tree_sum[24:0]} + {1'b0, tree_carry[24:0]} + {25'd0, st1_carry_in};
+  assign low_sum_less_one = {1'b0, tree_sum[24:0]} + {1'b0, tree_carry[24:0]};
+  assign middle_sum = {1'b0, tree_sum[49:25]} + {1'b0, tree_carry[49:25]};
+  assign middle_sum_plus_one = {1'b0, tree_sum[49:25]} + {1'b0, tree_carry[49:25]} + 26'd1;
+  assign high_sum = tree_sum[74:50] + tree_carry[74:50];
+  assign high_sum_plus_one = tree_sum[74:50] + tree_carry[74:50] + 25'd1;
 
-  logic [38:0]       st2_total_low;
-  logic [38:0]       st2_total_less_one_low;
-  logic [36:0]       st2_high_sum;
-  logic [36:0]       st2_high_sum_plus_one;
+  logic [25:0]       st2_low_sum;
+  logic [25:0]       st2_low_sum_less_one;
+  logic [25:0]       st2_middle_sum;
+  logic [25:0]       st2_middle_sum_plus_one;
+  logic [24:0]       st2_high_sum;
+  logic [24:0]       st2_high_sum_plus_one;
   logic              st2_sign_product;
   logic              st2_sticky;
   logic signed [9:0] st2_base_exponent;
@@ -248,8 +255,10 @@ module tsu_fma (
   logic              st2_negative_zero;
 
   always_ff @(posedge clk) begin
-    st2_total_low <= total_low;
-    st2_total_less_one_low <= total_less_one_low;
+    st2_low_sum <= low_sum;
+    st2_low_sum_less_one <= low_sum_less_one;
+    st2_middle_sum <= middle_sum;
+    st2_middle_sum_plus_one <= middle_sum_plus_one;
     st2_high_sum <= high_sum;
     st2_high_sum_plus_one <= high_sum_plus_one;
     st2_sign_product <= st1_sign_product;
@@ -263,17 +272,25 @@ module tsu_fma (
 
   // ---------------------------------------------------------------- stage 3
 
+  // carry select of the upper segments
+  logic [25:0] total_middle;
+  logic [25:0] total_less_one_middle;
+  logic [24:0] total_high;
+  logic [24:0] total_less_one_high;
+
+  assign total_middle = st2_low_sum[25] ? st2_middle_sum_plus_one : st2_middle_sum;
+  assign total_less_one_middle = st2_low_sum_less_one[25] ? st2_middle_sum_plus_one : st2_middle_sum;
+  assign total_high = total_middle[25] ? st2_high_sum_plus_one : st2_high_sum;
+  assign total_less_one_high = total_less_one_middle[25] ? st2_high_sum_plus_one : st2_high_sum;
+
   // When the sum is negative there is no sticky and the carry-in was set, so the
   // magnitude is the complement of the sum without the carry-in.
-  logic [36:0] total_high;
-  logic [36:0] total_less_one_high;
   logic        negative;
   logic [73:0] magnitude;
 
-  assign total_high = st2_total_low[38] ? st2_high_sum_plus_one : st2_high_sum;
-  assign total_less_one_high = st2_total_less_one_low[38] ? st2_high_sum_plus_one : st2_high_sum;
-  assign negative = total_high[36];
-  assign magnitude = negative ? ~{total_less_one_high[35:0], st2_total_less_one_low[37:0]} : {total_high[35:0], st2_total_low[37:0]};
+  assign negative = total_high[24];
+  assign magnitude = negative ? ~{total_less_one_high[23:0], total_less_one_middle[24:0], st2_low_sum_less_one[24:0]}
+                              : {total_high[23:0], total_middle[24:0], st2_low_sum[24:0]};
 
   // leading-zero count as a tree of halves
   logic [127:0] lz_input;
@@ -303,23 +320,13 @@ module tsu_fma (
 
   assign leading_zeros = lz_count[7][0];
 
-  // coarse normalization in steps of sixteen, bits far below the round bit become sticky
+  // Coarse normalization by 64. A count of 64 or more leaves at most ten
+  // significant bits, so the shift drops nothing and no sticky is formed here.
   logic [73:0] coarse;
-  logic        coarse_sticky;
 
-  assign coarse = magnitude << {leading_zeros[6:4], 4'b0000};
+  assign coarse = leading_zeros[6] ? {magnitude[9:0], 64'd0} : magnitude;
 
-  // The sticky bits are the low end of the magnitude itself, so their OR runs beside the shift.
-  always_comb begin
-    case (leading_zeros[6:4])
-      3'd0: coarse_sticky = |magnitude[33:0];
-      3'd1: coarse_sticky = |magnitude[17:0];
-      3'd2: coarse_sticky = |magnitude[1:0];
-      default: coarse_sticky = 1'b0;
-    endcase
-  end
-
-  logic [39:0]       st3_top;
+  logic [73:0]       st3_top;
   logic              st3_sticky;
   logic [6:0]        st3_leading_zeros;
   logic signed [9:0] st3_base_exponent;
@@ -331,8 +338,8 @@ module tsu_fma (
   logic              st3_negative_zero;
 
   always_ff @(posedge clk) begin
-    st3_top <= coarse[73:34];
-    st3_sticky <= coarse_sticky | st2_sticky;
+    st3_top <= coarse;
+    st3_sticky <= st2_sticky;
     st3_leading_zeros <= leading_zeros;
     st3_base_exponent <= st2_base_exponent;
     st3_sign <= st2_sign_product ^ negative;
@@ -346,15 +353,15 @@ module tsu_fma (
   // ---------------------------------------------------------------- stage 4
 
   // fine normalization
-  logic [39:0] normalized;
+  logic [73:0] normalized;
   logic [23:0] significand;
   logic        round_bit;
   logic        sticky;
 
-  assign normalized = st3_top << st3_leading_zeros[3:0];
-  assign significand = normalized[39:16];
-  assign round_bit = normalized[15];
-  assign sticky = (|normalized[14:0]) | st3_sticky;
+  assign normalized = st3_top << st3_leading_zeros[5:0];
+  assign significand = normalized[73:50];
+  assign round_bit = normalized[49];
+  assign sticky = (|normalized[48:0]) | st3_sticky;
 
   // round to nearest even
   logic        round_up;

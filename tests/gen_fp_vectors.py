@@ -38,11 +38,30 @@ def sub_pairs(rng, count):
     return pairs
 
 
+def cancellation_cases(rng):
+    # c = -RN(a*b), so that only the product's rounding error is left, down
+    # to the product's last bit: the deepest normalising shifts of the FMA
+    triples = []
+    for small in (1, 2, 3, 5, 0x11, 0x101, 0x1001, 0x10001):
+        for other in (1, 3, 0x7FFFFF, 0x400001):
+            for exponent in (127, 100, 150):
+                a = (exponent << 23) | small
+                b = (127 << 23) | other
+                c = fp32.fma(a, b, 0) ^ 0x80000000
+                triples.append((a, b, c))
+                triples.append((a ^ 0x80000000, b, c ^ 0x80000000))
+    for _ in range(200):
+        a = fp32._random_operand(rng)
+        b = fp32._random_operand(rng)
+        triples.append((a, b, fp32.fma(a, b, 0) ^ 0x80000000))
+    return triples
+
+
 def main():
     rng = random.Random(7)
     OUTPUT.mkdir(parents=True, exist_ok=True)
 
-    triples = fp32.directed_cases() + fp32.random_cases(rng, 5000)
+    triples = fp32.directed_cases() + cancellation_cases(rng) + fp32.random_cases(rng, 5000)
     with open(OUTPUT / "fma.hex", "w") as out:
         out.write(HEADER)
         out.write("// a b c result, one 128-bit word a line\n")
