@@ -562,35 +562,35 @@ north and south. Its area comes from the first synthesis with every flop
 counted as its scan flop (SDFHx1), plus the seven macros, at 53%
 utilization:
 
-.. list-table:: Outline (synthesis of the frozen RTL, commit 0e767af)
+.. list-table:: Outline (synthesis of the frozen RTL, commit 7cbc913)
    :header-rows: 1
 
    * - item
      - value
    * - standard cells
-     - 78,305
+     - 78,220
    * - standard cells, flops as SDFHx1
-     - 13,354 um2
+     - 13,398 um2
    * - seven fakeram7_64x256
      - 10,622 um2
    * - die at 53%
-     - 478.710 x 94.500 um (45,238 um2)
+     - 479.628 x 94.500 um (45,325 um2)
 
 The width is rounded so that the macro row sits flush with the north edge
-on the M4 pin grid, which leaves the aspect at 5.07. The outline was derived
-once with 'make outline' at the RTL freeze of commit 0e767af and is written
+on the M4 pin grid, which leaves the aspect at 5.08. The outline was derived
+once with 'make outline' at the RTL freeze of commit 7cbc913 and is written
 into the flow as fixed numbers, so no later synthesis moves it.
 
 Size
 ~~~~
 
 The plan estimated about 52,000 cells, 15,000 of them flops. Synthesis of
-the frozen RTL (two lanes) gives 78,305 cells and 19,326 flops, and this
+the frozen RTL (two lanes) gives 78,220 cells and 19,398 flops, and this
 count is the planned size from now on. The table splits it by unit. Cells
 whose names carry no unit (most gates) are counted with the unit of the
 cells they feed.
 
-.. list-table:: Cells by unit (synthesis of commit 0e767af)
+.. list-table:: Cells by unit (synthesis of commit 7cbc913)
    :header-rows: 1
 
    * - unit
@@ -598,52 +598,52 @@ cells they feed.
      - flops
      - why it is larger or smaller than the plan's share
    * - edge unit
-     - 21,527
+     - 21,546
      - 3,595
      - The plan counted the edges and determinants. Exact coverage adds 18
        products and 27 corner sums per eye, with carry-save multipliers and
        their pipeline registers, which makes this the largest unit.
    * - attribute unit
-     - 10,607
+     - 10,615
      - 2,472
      - Eight FP32 subtractors, the held beats 0 and 1 and the 768-bit shared
        write registers. The plan counted the subtractors only.
    * - FMA lanes
-     - 9,902
-     - 1,692
+     - 9,572
+     - 1,764
      - Two FMAs with one-hot operand muxes, as planned. Three lanes would
        add about 4,000 cells to the design.
    * - reciprocal
-     - 7,814
+     - 7,609
      - 947
      - A 34-bit restoring recurrence over twelve stages carries its
        remainder and divisor in every stage.
    * - triangle context
-     - 6,416
+     - 6,289
      - 2,166
      - Two copies by triangle of both eyes' constants and edges, because a
        triangle's last R job reads them after the next one is accepted.
    * - banks and read ports
-     - 5,766
+     - 5,780
      - 1,163
      - Two ports with a skid register, 256-bit crossbar and output
        registers each, and the address registers beside the macros.
    * - allocator
-     - 4,214
+     - 4,262
      - 779
      - Allocated bits and lowest-free search for 64 tags and 2 x 64 entries,
        and a count per tag.
    * - APB registers and region sets
-     - 7,165
+     - 7,156
      - 4,208
      - The shadow, held and two active copies of 1,024 bits of region
        registers. The plan gave them no share of their own.
    * - write and descriptor stage
-     - 3,333
+     - 3,823
      - 1,177
      - Two eyes' gather registers and the descriptor port register.
    * - input stage, eye context, sequencer, resets
-     - 1,561
+     - 1,568
      - 1,127
      - Close to the plan.
 
