@@ -62,3 +62,12 @@ clock tree use ideal clocks and estimated wires.
      - 0
      - 0 router markers; DRC and LVS pass
      - 16,156
+   * - run05, first layout of the two-lane freeze
+     - 0e767af (RTL), c8d64f3 (outline), 10a56b1 (flow)
+     - routed, whole sign-off, own checks
+     - +8.2
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 14,614
