@@ -480,7 +480,7 @@ and one per edge and row, 18 products per eye, which the unit forms over a
 few cycles with a small set of 17 x 17-bit multipliers, then 27 sums per eye
 and their signs. It finishes 11 cycles after beat 4 reaches the port
 register, so the input takes a triangle at most every 18 cycles, inside the
-24 of the throughput target.
+36 cycles of a two-lane triangle (24 with three lanes).
 
 Banks and read pipeline
 -----------------------
