@@ -99,9 +99,11 @@ test-bench:
 test-bench-lanes3:
 	LANES=3 WORK_DIR=build/tb_lanes3 sh tests/run_bench.sh
 
-# Proof that the input stage's count mutant changes no output
+# Proofs that two surviving mutants (the input stage's count, the read
+# port's head load) change no output
 test-formal:
 	sh tests/formal/run_pin_count.sh
+	sh tests/formal/run_head_load.sh
 
 # Layout stages
 -include flow/flow.mk

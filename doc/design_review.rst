@@ -278,3 +278,16 @@ choose R90, which the process forbids.
        checks every macro's pins each cycle. The count mutant is proved
        equivalent.
      - tests ``apb`` and ``reads`` (macro trace), make test-formal
+   * - P16
+     - Run 06's mutant draw left two survivors: the read port's head
+       register loading whenever the head is free (``accept`` stuck at 1
+       in ``head_load``), and the broadcast registers' clock gate enable
+       inverted.
+     - minor, one open
+     - The head-load mutant is proved equivalent: every reader of the head
+       registers is masked while the head is empty. The gate mutant is
+       reasoned equivalent with two lanes (every select input of the
+       broadcast registers is stable in the cycle before the load), not
+       proved, and stays a survivor; with three lanes it would change the
+       lanes' operands and no run of the three-lane build catches it.
+     - make test-formal (head load); sign-off mutants (run 07)
