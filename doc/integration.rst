@@ -1,0 +1,252 @@
+Fibrolite-TSU integration notes
+===============================
+
+Fibrolite-TSU is delivered as one routed ASAP7 macro, ``tsu``, that fills the
+channel between the shader cluster to its north and the raster block to its
+south. These notes give what the top needs to place, power, clock, reset,
+constrain and test it. The port functions are in the interface document and
+the design in the specification.
+
+Outline and pins
+----------------
+
+The outline is 479.628 x 94.500 um (45,325 um2), fixed at the RTL freeze of
+commit 7cbc913. The long edges
+face north and south. Seven fakeram7_64x256 macros stand in one row along the
+north edge, from the west: shared banks 0 to 2, then the two banks of eye 0
+and the two of eye 1. The west end holds the input stage, the edge unit, the
+reciprocal and the APB registers.
+
+.. list-table:: Signal pins (final layout of run 06, scripts/pin_summary.py)
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - layer
+     - pins
+     - span along the edge (um)
+     - least pitch (um)
+   * - stream (``in_*``)
+     - west
+     - M4
+     - 260
+     - 5.4 to 86.8
+     - 0.192
+   * - descriptors (``desc_*``)
+     - south
+     - M5
+     - 257
+     - 85.1 to 411.3
+     - 0.192
+   * - read port 0 (``rd0_*``)
+     - south
+     - M5
+     - 269
+     - 294.6 to 410.0
+     - 0.192
+   * - read port 1 (``rd1_*``)
+     - south
+     - M5
+     - 269
+     - 268.5 to 408.6
+     - 0.192
+   * - ``clk``, ``rst_n``
+     - south
+     - M5
+     - 2
+     - 235.8 to 236.0
+     - 0.192
+   * - APB (``apb_*``)
+     - north
+     - M5
+     - 81
+     - 66.9 to 82.8
+     - 0.192
+   * - ``pclk``, ``presetn``
+     - north
+     - M5
+     - 2
+     - 66.5 to 66.7
+     - 0.192
+   * - scan (``scan_*``)
+     - north
+     - M5
+     - 18
+     - 1.0 to 66.3
+     - 0.192
+
+Positions run from the south-west corner, along x on the north and south
+edges and along y on the west edge. The descriptor and read port pins
+interleave under the banks.
+
+Pins stand at least four routing tracks apart (0.192 um). Their order along
+each edge was chosen by the pin placer from the block's own connectivity, so
+the top takes it from the abstract LEF rather than assuming bit order. The
+stream pins sit on M4 on the west edge. Every other signal pin is on M5.
+
+Supply
+------
+
+VDD and VSS come in on the M9 straps, which are the block's supply pins (1.6
+um wide, 21.6 um apart for each net). The top connects its M9 or a higher
+mesh to them. Below M9 the block has its own grid: M1 and M2 rails, M5 and M6
+straps, M7 and M8. The block's own static drop was 16.7 mV on the worst rail in run 06 (2.38%
+of the sign-off command's 0.70 V, 2.65% of the SS corner's 0.63 V), with the sign-off command's sources on the
+block's M9 pin shapes and 5 mW added for each SRAM accessed every cycle (an
+estimate). The requirements' 3% is shared between the levels,
+so the top's own drop to the M9 pins must stay within the rest.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - pin
+     - mean arrival at the registers, SS / FF (run 06)
+   * - ``clk``
+     - 0.943 ns
+     - south edge, centre
+     - 288 / 167 ps
+   * - ``pclk``
+     - 5 ns
+     - north edge, west end
+     - 266 / 156 ps
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from the pin. The Liberty views already contain the insertion delay in
+their arcs. Clock uncertainty in the constraints is 28 ps for setup and 8 ps
+for hold on ``clk``, 150 ps and 8 ps on ``pclk``. The two clocks are
+asynchronous. Every crossing between them is a synchronized handshake inside
+the block, so the top needs no exception between them.
+
+Resets
+------
+
+``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous at the
+pins. Each enters through a two-flop reset synchronizer. ``rst_n`` must be
+held for 26 ``clk`` cycles at power-up and 4 cycles at any later reset.
+``presetn`` must be held as the interface document's Resets section gives.
+Either reset may be asserted alone. While a domain is in reset, none of its
+ports accepts a transfer. The rasterizer and the interpolators must be reset
+with the core, because a core reset voids every descriptor sent before it.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - budget outside the block, func mode
+   * - stream (``in_*``)
+     - west
+     - 380 ps input delay, 380 ps output delay on ``in_ready``
+   * - descriptors (``desc_*``)
+     - south
+     - 330 ps output delay
+   * - read ports (``rd0_*``, ``rd1_*``)
+     - south
+     - 470 ps input and output delay
+   * - APB (``apb_*``)
+     - north
+     - 2.5 ns input and output delay on ``pclk``
+
+Budgets count from the mean clock arrival at the port registers, with
+minimum delays of zero. The constraints drive every input with a
+BUFx4_ASAP7_75t_R and load every output with 5 fF. In shift mode every port is
+budgeted 4 ns of the 10 ns tester clocks.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - length
+   * - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
+     - ``clk``
+     - 2,470 or 2,471 flops each
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 2,107 flops
+
+The flops are SDFH, whose only output is QN, so every flop inverts the chain.
+``scan_en`` high selects the scan inputs, and ``scan_mode`` high holds the
+internal resets inactive, so that capture follows the chains and the reset
+pins reach only their synchronizers. In functional use both must be tied low.
+In shift mode both are high, and ``clk`` and ``pclk`` run at 10 ns from the
+tester. Every macro's chip enable is held off while ``scan_en`` is high.
+
+Layers
+------
+
+Signals use M2 to M7, and M1 only inside the cells. M8 and M9 carry the
+power grid. The abstract blocks every layer over the block, M8 and M9
+included, so the top routes around the block and reaches it only at its
+pins. The supply pins also have short shapes on M1, M2, M6 and M8 at the die
+edge, where the grid's rails and straps end. The top connects to the M9
+straps alone.
+
+Views
+-----
+
+``make views`` writes, one corner per session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``tsu.gds``
+   * - abstract
+     - ``tsu.lef``
+   * - timing models, SS and FF
+     - ``tsu_ss.lib``, ``tsu_ff.lib``
+   * - netlist
+     - ``tsu.v``
+   * - parasitics, SS and FF
+     - ``tsu_ss.spef``, ``tsu_ff.spef``
+   * - constraints, func and shift
+     - ``tsu_func.sdc``, ``tsu_shift.sdc``
+
+The Liberty models time every port from the clock pin with the block's own
+tree inside the arcs, so the top must use propagated clocks. Their setup and
+hold checks include the 5% on-chip variation of the block, but their
+clock-to-output arcs do not, so the top must apply its own derate to the
+block's arcs (about 28 ps on a 570 ps output at SS). Timing exceptions inside
+the block that use -through or -to do not appear in the models. Against flat
+timing of the routed block at the same corner, the models agreed within 0.5
+ps on 66 of the 68 figures that were compared, and by 6.5 and 8.6 ps on two
+SS figures, both with the model asking more than the layout needs (run 07,
+make view-check, excerpt in runs/).
+
+Estimates
+---------
+
+The fakeram7_64x256 macro has a typical Liberty view only. Its arcs carry a
+10% derate at every corner. Every figure that rests on it is an estimate:
+the paths into and out of the banks, the read latency's timing, the power and
+the static drop.
+
+Open items
+----------
+
+The block is not signed off. The sign-off command's checks pass, but the
+project's stage-balance target is missed: the broadcast registers (region
+offset and scale) and the descriptor port registers lie 232 and 394 ps below
+the slowest stage (758 ps) on the routed layout of run 06, against 189 ps.
+Neither has arithmetic of its own to take over, and three attempts closed
+every other stage. The miss stands in signoff/pending and changes nothing at
+the block's pins.
+
+The timing models, the drop and the power rest on the SRAM's typical-only
+view and are estimates. The bank clock pins arrive 25 to 31 ps ahead of
+their registers at FF on five banks, but only 8.5 and 15.2 ps on banks 5 and
+6 (55 to 105 ps at SS), and hold buffers cover the rest.
