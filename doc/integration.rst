@@ -222,10 +222,12 @@ hold checks include the 5% on-chip variation of the block, but their
 clock-to-output arcs do not, so the top must apply its own derate to the
 block's arcs (about 28 ps on a 570 ps output at SS). Timing exceptions inside
 the block that use -through or -to do not appear in the models. Against flat
-timing of the routed block at the same corner, the models agreed within 0.5
-ps on 66 of the 68 figures that were compared, and by 6.5 and 8.6 ps on two
-SS figures, both with the model asking more than the layout needs (run 07,
-make view-check, excerpt in runs/).
+timing of the routed block at the same corner, the models agreed within 0.6
+ps on 64 of the 68 figures that were compared. Two ports differ more, in
+each case with the model asking more than the layout needs: the setup of
+``rd1_req_valid`` by 6.5 ps at SS and 3.7 ps at FF, and the hold of
+``apb_paddr[0]`` by 8.6 ps at SS and 1.3 ps at FF (run 07, make view-check,
+excerpt in runs/).
 
 Estimates
 ---------
