@@ -130,6 +130,52 @@ own to take over: the broadcast registers take a region's offset and scale
 through a select, and the descriptor register takes fields held since
 acceptance.
 
+Hold repair at its cause
+------------------------
+
+Before this run, the flow's scan stitching moved from global placement to
+after the clock tree, in the order of the tree's leaves, and the bank clock
+buffers moved to the tree net nearest each bank. Both flows were run on the
+netlist of run 04 (commit 5eaab27) in trial folders, and the hold buffers of
+each layout after its ECO were classed by scripts/hold_buffer_report.tcl:
+
+.. list-table:: Hold buffers on run 04's netlist, before and after
+   :header-rows: 1
+
+   * - figure
+     - stitched after placement
+     - stitched after the tree
+   * - scan shift hold buffers
+     - 7,693 (605.3 um2)
+     - 73 (5.5 um2)
+   * - functional
+     - 800 (59.6 um2)
+     - 2,261 (174.8 um2)
+   * - SRAM inputs
+     - 1,269 (99.2 um2)
+     - 93 (7.0 um2)
+   * - other (ports, scan_en, resets)
+     - 428 (36.1 um2)
+     - 632 (53.5 um2)
+   * - all hold buffers
+     - 10,190 (800.2 um2)
+     - 3,059 (240.8 um2)
+   * - total cell area after the ECO
+     - 16,155.6 um2
+     - 15,633.7 um2
+   * - setup, hold SS, hold FF after the ECO
+     - +9.4, +26.1, +11.9 ps
+     - +13.2, +31.6, +12.5 ps
+   * - workload power (sign-off power check)
+     - 80.63 mW (run 03)
+     - 80.65 mW
+
+The functional share rose. Most of it is padding to the 10 ps hold margin at
+global route on registers of the triangle context, the banks and the write
+stage, which the old scan buffers on shared QN nets had covered as a side
+effect; the cause was not examined further. The before power is run 03's
+figure on the same layout, not a new run.
+
 Ten worst setup paths at SS
 ---------------------------
 
