@@ -11,11 +11,12 @@ Outline and pins
 ----------------
 
 The outline is 479.628 x 94.500 um (45,325 um2), fixed at the RTL freeze of
-commit 7cbc913. The long edges
-face north and south. Seven fakeram7_64x256 macros stand in one row along the
+commit 7cbc913. The long edges face north and south. Seven fakeram7_64x256 macros stand in one row along the
 north edge, from the west: shared banks 0 to 2, then the two banks of eye 0
-and the two of eye 1. The west end holds the input stage, the edge unit, the
-reciprocal and the APB registers.
+and the two of eye 1. In the final layout the input stage with the edge and
+attribute units fills the west end, the APB registers and region sets lie in
+the band under the shared banks, and the plane path and the read ports take
+the band under the eye banks (runs/handoff.rst has the picture).
 
 .. list-table:: Signal pins (final layout of run 06, scripts/pin_summary.py)
    :header-rows: 1
@@ -93,7 +94,7 @@ mesh to them. Below M9 the block has its own grid: M1 and M2 rails, M5 and M6
 straps, M7 and M8. The block's own static drop was 16.7 mV on the worst rail in run 06 (2.38%
 of the sign-off command's 0.70 V, 2.65% of the SS corner's 0.63 V), with the sign-off command's sources on the
 block's M9 pin shapes and 5 mW added for each SRAM accessed every cycle (an
-estimate). The requirements' 3% is shared between the levels,
+estimate). The 3% limit of the specification is shared between the levels,
 so the top's own drop to the M9 pins must stay within the rest.
 
 Clocks
@@ -126,12 +127,29 @@ Resets
 ------
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous at the
-pins. Each enters through a two-flop reset synchronizer. ``rst_n`` must be
-held for 26 ``clk`` cycles at power-up and 4 cycles at any later reset.
-``presetn`` must be held as the interface document's Resets section gives.
-Either reset may be asserted alone. While a domain is in reset, none of its
-ports accepts a transfer. The rasterizer and the interpolators must be reset
-with the core, because a core reset voids every descriptor sent before it.
+pins. Each enters through a two-flop reset synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - ready again
+   * - ``rst_n``
+     - 26 ``clk`` cycles at power-up, 4 later
+     - at most 28 cycles after the pin fell or 4 after it rose, whichever is
+       later
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - at most 4 ``pclk`` cycles after the pin rises
+
+At power-up ``clk`` must run while ``rst_n`` is held, and every output of the
+block is undefined until the readies rise. Later either reset may be asserted
+alone, in any order, and the other domain keeps running. While a domain is
+in reset, none of its ports accepts a transfer. The rasterizer and the
+interpolators must be reset together with the core (they share ``rst_n``),
+because a core reset voids every descriptor sent before it and entries are
+handed out again from the lowest number.
 
 Port budgets
 ------------

@@ -71,3 +71,30 @@ clock tree use ideal clocks and estimated wires.
      - 0
      - 0 router markers; DRC and LVS pass
      - 14,614
+   * - run06, make signoff from a clean checkout of the freeze at 7cbc913
+     - 10cd476
+     - routed, whole sign-off, own checks (record missing)
+     - +17.5
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 14,659
+   * - run06b, the record (SIGNOFF PASS, 28 checks)
+     - 9e4e1a8 (run 06's layout)
+     - whole sign-off with --record
+     - +17.5
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 14,659
+   * - run07, make signoff from a clean checkout (SIGNOFF PASS, 29 checks) and the release run
+     - 24b5718 (layout built at 9e4e1a8)
+     - routed, whole sign-off, own checks, release
+     - +17.5
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 14,659
