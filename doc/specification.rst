@@ -728,8 +728,16 @@ Clock tree
 
 The tree is built to a 300 ps insertion-delay target at SS, with clock wires
 on M5. The macros' clock pins are taken off the tree builder and hung on the
-register tree afterwards, about 30 ps early, because the macro needs about
-55 ps of hold and its address and data registers sit beside it.
+register tree afterwards, about 30 ps early at FF, because the macro needs
+about 55 ps of hold and its address and data registers sit beside it. Each
+bank's buffer taps the tree net nearest the bank whose arrival comes closest
+to that lead over the bank's own registers.
+
+Scan chains are stitched after the tree, not after placement. The flops of
+each clock are walked depth first through the tree, so neighbours in a chain
+hang on the same leaf and no hold buffer is needed between them, and the walk
+is cut into chains of equal length (seven on ``clk``, one on ``pclk``) whose
+ends lie near the scan pins and never on a synchronizer's first stage.
 
 Internal interfaces
 -------------------
