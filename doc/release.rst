@@ -41,7 +41,9 @@ Figures
 -------
 
 From run 07, ``make signoff`` from a clean checkout, and its release run on
-the same layout (runs/run07_release.rst):
+the same layout (runs/run07_release.rst). Both gave SIGNOFF PASS with 29
+checks, the lock and the record compared, and the project's own checks
+passed except the two below.
 
 .. list-table::
    :header-rows: 1
