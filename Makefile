@@ -230,7 +230,7 @@ view-check: views
 
 own-checks: final
 	status=0; \
-	for check in scan-shift reset-xcheck layout-reports slvt-final check-floorplan-final; do \
+	for check in scan-shift reset-xcheck layout-reports slvt-final check-floorplan-final view-check; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; exit $$status
 

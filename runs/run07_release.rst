@@ -67,5 +67,6 @@ Hand-off
 --------
 
 The views, the model check and the hand-off reports of this layout are in
-runs/handoff.rst. The model check found two SS figures outside its 5 ps, so
+runs/handoff.rst. The model check ran on its own, before ``make signoff``;
+it has since joined the own checks that ``make signoff`` runs. The model check found two SS figures outside its 5 ps, so
 it stands in signoff/pending with the stage balance.
