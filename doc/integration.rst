@@ -194,7 +194,10 @@ Scan
      - ``pclk``
      - 2,107 flops
 
-The flops are SDFH, whose only output is QN, so every flop inverts the chain.
+The flops are SDFH, whose only output is QN, so each flop inverts its data.
+Counted with the inverters that repair placed in the chains, chains 0 to 5
+pass data through unchanged and chains 6 and 7 invert it (run 07's scan
+shift simulation, which shifts every chain).
 ``scan_en`` high selects the scan inputs, and ``scan_mode`` high holds the
 internal resets inactive, so that capture follows the chains and the reset
 pins reach only their synchronizers. In functional use both must be tied low.
