@@ -87,7 +87,7 @@ max = 46
 figure = "bench_read_latency"
 max = 5
 
-# Outline frozen with the RTL: 487.728 x 96.660 um, 5:1, 53% starting utilization
+# Outline frozen with the RTL at commit 7cbc913: 479.628 x 94.500 um, 5:1, 53% starting utilization
 [[goal]]
 figure = "die_area_um2"
-max = 47144
+max = 45325
