@@ -20,7 +20,7 @@ package tsu_pkg;
   localparam int SUB_LATENCY = 2;
   // A LANES value without a schedule gets zeros here and stops elaboration in tsu_sequencer.
   localparam int JOB_INTERVAL = LANES == 2 ? 9 : LANES == 3 ? 6 : 0;
-  localparam int PLANE_LATENCY = LANES == 2 ? 40 : LANES == 3 ? 37 : 0;
+  localparam int PLANE_LATENCY = LANES == 2 ? 39 : LANES == 3 ? 36 : 0;
   localparam int READ_LATENCY = 5;
 
   // FP32 constants

@@ -524,11 +524,12 @@ module tsu_sequencer
     assign gather_parity = seq_job_parity[2];
     assign gather_region = seq_job_region[2];
 
-    // eye_write is registered from offset 21, the descriptor loads at offset 23
+    // eye_write is registered from offset 21, the descriptor loads at offset 22
+    // with the last results
     assign write_strobe_next[0] = seq_phase[3] & r_job3 & ~seq_job_eye[3];
     assign write_strobe_next[1] = seq_phase[3] & r_job3 & seq_job_eye[3];
     assign write_entry = seq_job_entry[3];
-    assign desc_load = seq_phase[5] & r_job3;
+    assign desc_load = seq_phase[4] & r_job3;
     assign desc_eye = seq_job_eye[3];
     assign desc_region = seq_job_region[3];
     assign desc_parity = seq_job_parity[3];
@@ -755,11 +756,12 @@ module tsu_sequencer
     assign gather_parity = seq_job_parity[1];
     assign gather_region = seq_job_region[1];
 
-    // eye_write is registered from offset 18, the descriptor loads at offset 20
+    // eye_write is registered from offset 18, the descriptor loads at offset 19
+    // with the last results
     assign write_strobe_next[0] = seq_phase[0] & r_job2 & ~seq_job_eye[2];
     assign write_strobe_next[1] = seq_phase[0] & r_job2 & seq_job_eye[2];
     assign write_entry = seq_job_entry[2];
-    assign desc_load = seq_phase[2] & r_job2;
+    assign desc_load = seq_phase[1] & r_job2;
     assign desc_eye = seq_job_eye[2];
     assign desc_region = seq_job_region[2];
     assign desc_parity = seq_job_parity[2];

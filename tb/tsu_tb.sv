@@ -6,11 +6,13 @@ module tsu_tb;
 
   // schedule figures of the specification for two and three lanes
   localparam bit SPEC_LANES_KNOWN = LANES == 2 || LANES == 3;
-  localparam int SPEC_PLANE_LATENCY = LANES == 2 ? 40 : 37;
+  localparam int SPEC_PLANE_LATENCY = LANES == 2 ? 39 : 36;
   localparam int SPEC_JOB_INTERVAL = LANES == 2 ? 9 : 6;
   localparam real SPEC_TRI_CYCLES = LANES == 2 ? 36.0 : 24.0;
   localparam real SPEC_REGION_CYCLES = LANES == 2 ? 9.0 : 6.0;
   localparam int SPEC_READ_LATENCY = 5;
+  // eye-bank write of a descriptor valid in cycle d: arbitrated in d-1, macros enabled in d
+  localparam int SPEC_WRITE_ARBITRATION = 1;
   localparam int POWER_UP_RESET_CYCLES = 26;
   localparam int CORE_RESET_CYCLES = 4;
   localparam int APB_RESET_CYCLES = 4;
@@ -670,9 +672,9 @@ module tsu_tb;
       end
     entry_live[eye][entry] = 1'b1;
     entry_free_from[eye][entry] = -1;
-    eye_write_arbitration[eye].push_back(cycle - 2);
-    expect_macro(3 + 2 * eye, cycle - 1, MACRO_WRITE, entry);
-    expect_macro(4 + 2 * eye, cycle - 1, MACRO_WRITE, entry);
+    eye_write_arbitration[eye].push_back(cycle - SPEC_WRITE_ARBITRATION);
+    expect_macro(3 + 2 * eye, cycle - SPEC_WRITE_ARBITRATION + 1, MACRO_WRITE, entry);
+    expect_macro(4 + 2 * eye, cycle - SPEC_WRITE_ARBITRATION + 1, MACRO_WRITE, entry);
 
     job = new();
     job.eye = eye;
@@ -1731,15 +1733,16 @@ module tsu_tb;
     if (a[1]) begin
       for (int p = 0; p < 2; p++) begin
         requests[p] = make_request(job, 0, 1'b0, p);
-        requests[p].not_before = due - 3;
+        requests[p].not_before = due - SPEC_WRITE_ARBITRATION - 1;
         requests[p].sync_id = 1;
         port_queue[p].push_back(requests[p]);
       end
       while (port_queue[0].size() + port_queue[1].size() + outstanding[0].size() + outstanding[1].size() > 0)
         @(negedge clk);
-      if (requests[0].accept_cycle != due - 3 || requests[1].accept_cycle != due - 3)
+      if (requests[0].accept_cycle != due - SPEC_WRITE_ARBITRATION - 1
+          || requests[1].accept_cycle != due - SPEC_WRITE_ARBITRATION - 1)
         fail($sformatf("reads against the write accepted in cycles %0d and %0d, planned %0d",
-                       requests[0].accept_cycle, requests[1].accept_cycle, due - 3));
+                       requests[0].accept_cycle, requests[1].accept_cycle, due - SPEC_WRITE_ARBITRATION - 1));
       else if (requests[0].latency + requests[1].latency != 2 * SPEC_READ_LATENCY + 3
                || requests[0].latency < SPEC_READ_LATENCY + 1 || requests[1].latency < SPEC_READ_LATENCY + 1)
         fail($sformatf("reads against the write: latencies %0d and %0d", requests[0].latency,
@@ -1747,8 +1750,9 @@ module tsu_tb;
       return;
     end
 
-    // the first descriptor's write is arbitrated two cycles before it, with the middle read
-    offsets = '{4, 3, 2};
+    // the first descriptor's write is arbitrated with the middle read
+    for (int i = 0; i < 3; i++)
+      offsets[i] = SPEC_WRITE_ARBITRATION + 2 - i;
     kinds = '{0, 0, 1};
     ports = '{0, 1, 0};
     latencies = '{SPEC_READ_LATENCY, SPEC_READ_LATENCY + 1, SPEC_READ_LATENCY};

@@ -198,7 +198,6 @@ module unit_plane_tb;
   bit           take_eye [int];
   bit           write_eye [int];
   logic [5:0]   write_entry [int];
-  logic [511:0] write_data [int];
   int           takes = 0;
   int           writes = 0;
 
@@ -217,9 +216,6 @@ module unit_plane_tb;
         write_entry[cycle] = eye_write[1] ? eye_write_entry1 : eye_write_entry0;
         writes++;
       end
-      if (write_eye.exists(cycle - 1)) begin
-        write_data[cycle] = write_eye[cycle - 1] ? eye_write_data1 : eye_write_data0;
-      end
     end
   end
 
@@ -237,6 +233,7 @@ module unit_plane_tb;
       if (desc_valid) begin
         logic [255:0] want;
         logic [511:0] entry_want;
+        logic [511:0] entry_data;
         bit           eye;
         int           start;
 
@@ -260,20 +257,24 @@ module unit_plane_tb;
           eye = want[201];
           start = cycle - DESC_OFFSET;
 
-          // entry taken at the R job start, written two cycles before the
-          // descriptor, data one cycle before
+          // entry taken at the R job start, write strobe one cycle before the
+          // descriptor, data in the descriptor's cycle
           check(take_eye.exists(start) && take_eye[start] == eye,
                 $sformatf("descriptor %0d: no entry_take of eye %0d at job start", seen, eye));
           if (take_entry.exists(start)) begin
             want[211:206] = take_entry[start];
           end
           check(desc_data == want, $sformatf("descriptor %0d: data %h, expected %h", seen, desc_data, want));
-          check(write_eye.exists(cycle - 2) && write_eye[cycle - 2] == eye,
-                $sformatf("descriptor %0d: eye_write not at offset %0d", seen, DESC_OFFSET - 2));
-          check(write_entry.exists(cycle - 2) && write_entry[cycle - 2] == want[211:206],
+          check(write_eye.exists(cycle - 1) && write_eye[cycle - 1] == eye,
+                $sformatf("descriptor %0d: eye_write not at offset %0d", seen, DESC_OFFSET - 1));
+          check(write_entry.exists(cycle - 1) && write_entry[cycle - 1] == want[211:206],
                 $sformatf("descriptor %0d: eye_write entry", seen));
-          check(write_data.exists(cycle - 1) && write_data[cycle - 1] == entry_want,
-                $sformatf("descriptor %0d: entry data %h, expected %h", seen, write_data[cycle - 1], entry_want));
+          if (write_eye.exists(cycle - 1)) begin
+            entry_data = write_eye[cycle - 1] ? eye_write_data1 : eye_write_data0;
+          end else begin
+            entry_data = '0;
+          end
+          check(entry_data == entry_want, $sformatf("descriptor %0d: entry data %h, expected %h", seen, entry_data, entry_want));
 
           owner_left--;
           check(plane_close == (owner_left == 0), $sformatf("descriptor %0d: plane_close %0d", seen, plane_close));
