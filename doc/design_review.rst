@@ -227,7 +227,8 @@ choose R90, which the process forbids.
      - The design had 83,800 cells against about 52,000 planned.
      - moderate
      - Two lanes, the accepted value nearest the plan, are the default
-       with a schedule of their own (job interval 9, plane latency 40).
+       with a schedule of their own (job interval 9, plane latency 40, then
+       39 once the descriptor loads with the last results).
        The specification's planned size is now the synthesized 78,305
        cells, with a table by unit.
      - bench runs ``workload`` and ``regions`` (FIGURE lanes 2), the three

@@ -313,10 +313,11 @@ regions leave first, in ascending region number, then the other eye's.
 
 **Plane latency.** The first descriptor of a triangle is valid a fixed number
 of cycles after the cycle in which its last beat was accepted, the same for
-every triangle. Its eye-bank entry and the triangle's shared entry have been
-written by then: an entry is written at the clock edge that starts its
-descriptor's cycle, and the shared entry earlier. The latency and the spacing
-of descriptors follow the lane count (``LANES``, 2 by default):
+every triangle. Its eye-bank entry is written at the clock edge that ends the
+descriptor's cycle, and the triangle's shared entry earlier, so a read
+accepted in the descriptor's cycle or later returns the new entry. The latency
+and the spacing of descriptors follow the lane count (``LANES``, 2 by
+default):
 
 .. list-table::
    :header-rows: 1
@@ -327,12 +328,12 @@ of descriptors follow the lane count (``LANES``, 2 by default):
      - stereo triangle, one region per eye
      - each further eye-region
    * - 2
-     - 40 cycles
+     - 39 cycles
      - one every 9 cycles
      - 36 cycles
      - 9 cycles
    * - 3
-     - 37 cycles
+     - 36 cycles
      - one every 6 cycles
      - 24 cycles
      - 6 cycles
@@ -387,7 +388,7 @@ stalled. ``rdK_req_ready`` is a registered output.
 A bank conflict is another access to the same macro in the cycle in which the
 request is arbitrated (cycle t+1): a bank write, which always wins, or the
 other port's request. Bank writes are arbitrated two cycles before the write
-shows: the eye-bank write of a descriptor valid in cycle d in cycle d-2, and
+shows: the eye-bank write of a descriptor valid in cycle d in cycle d-1, and
 the shared write of a triangle whose last beat was accepted in cycle c0 in
 cycle c0+5. Between the two ports one turn bit decides every read-read
 conflict in a cycle: port 0 wins while it is low, which it is after reset,
@@ -426,7 +427,7 @@ enable is held off (see Test mode).
      - address
    * - eye-bank write of a descriptor valid in cycle d
      - 3 and 4 (eye 0), 5 and 6 (eye 1)
-     - d-1
+     - d
      - high
      - eye-bank entry
    * - shared write of a triangle whose last beat was accepted in cycle c0

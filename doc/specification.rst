@@ -308,15 +308,13 @@ Latency
    * - first R job starts
      - c0+19
      - c0+13
-   * - last result of the first R job
+   * - last result of the first R job in its lane result and gather
+       registers; descriptor valid; entry written to the macros at the edge
+       that ends this cycle
      - c0+39 (offset 16 + 4)
      - c0+36 (offset 19 + 4)
-   * - entry written to the macro at the edge that ends the cycle above;
-       descriptor valid
-     - c0+40
-     - c0+37
 
-The plane latency is therefore 40 cycles with two lanes and 37 with three,
+The plane latency is therefore 39 cycles with two lanes and 36 with three,
 against the specification's limit of 46. It is the schedule's own length,
 with no delay stage. With two lanes the E job sets it. The reciprocal of the
 first eye is first read at offset 11, so t1 and t2 issue at 11 at the
@@ -336,10 +334,19 @@ offsets 18 to 23 with three. Each lands in a gather register of its eye's
 entry, placed beside that eye's macros and loaded from the last FMA stage of
 its lane, so the write takes no stage of its own. The scissor, shared tag and
 region fields are loaded from the triangle context with the first results.
-The eye's two macros write the 512-bit entry at the edge that ends the last
-result cycle (offset 20 or 23), and the descriptor register at the south edge
-loads at that same edge. The next R job of the same eye fills its gather
-registers one job interval later (from offset 23 or 24 on), after the write.
+The descriptor register at the south edge loads at the same edge as the last
+results, so the descriptor is valid in the last result cycle (offset 20 or
+23), and the eye's two macros write the 512-bit entry at the edge that ends
+that cycle. A read of the entry accepted in the descriptor's cycle is
+arbitrated a cycle later and reaches the macro after the write. The next R
+job of the same eye fills its gather registers one job interval later (from
+offset 23 or 24 on), after the write.
+
+Until run 07 the descriptor register loaded one edge later, together with
+the macro write. That step held nothing but the descriptor's select of fields
+kept since acceptance (364 ps on run 07's layout), so it cost a cycle of
+latency for no logic. Loading the descriptor with the last results removed
+the step and one cycle of plane latency.
 
 The descriptor port registers run on the ungated clock. ``desc_valid`` is
 reset and loads every cycle. ``desc_data`` loads every cycle with no mux,
