@@ -436,43 +436,75 @@ for a zero test behind it. The divisor is carried into stage 12 for this.
 Stage balance
 -------------
 
-The plane path's stages are the register ranks that plane data passes through
-from the port register of a triangle's last beat to the bank writes and the
-descriptor register. No stage's worst path may lie more than 20% of the period
-(189 ps) below the slowest stage's. The stage report groups the ranks by the
-stage names that their registers carry:
+The plane path's stages are the logic between its register ranks, from the
+port register of a triangle's last beat to the bank writes and the
+descriptor port. No stage's worst path may lie more than 20% of the period
+(189 ps) below the slowest stage's.
 
-.. list-table::
+A rank is every register that one stage of logic reads. A register that
+several stages read joins their ranks into one, and a register that holds a
+field for many cycles belongs to the rank in which it is read, which is the
+rank of the step at which it loads. The stage in front of a rank is all the
+logic that loads the rank's registers, so its worst path is the worst path
+into any of them. We group by the reader because that is where a pipeline
+boundary lies. The broadcast registers and the triangle context sit at the
+same boundary in front of the FMA's first stage, although the context was
+loaded many cycles earlier, and the descriptor register sits beside the
+gather registers at the end of the path, loaded at the same edge.
+
+The rule covers every register of the plane path and of the attribute unit.
+The controller's own state (the sequencer's job records and phase, and the
+attribute unit's result strobes) holds no plane data and steers no datapath
+select, so it belongs to no rank. The stage report fails when any other
+register of these units is in no rank or in two.
+
+.. list-table:: Ranks of the stage report
    :header-rows: 1
 
-   * - group
+   * - rank
      - registers
-   * - ``recip_01`` to ``recip_12``
-     - the reciprocal's twelve ranks, the last one its rounded result
+     - read by
+   * - ``acceptance``
+     - eye deltas (``d1z_d1q``, ``d2z_d2q``), held beats (``vertex0``,
+       ``attributes0``, ``q1``, ``q2``), the subtractors' operand select
+       (``position_pick``) and the reciprocal's input select
+       (``sel_recip_first``)
+     - the subtractors' first stage, the context's load logic and the
+       reciprocal's first stage
+   * - ``recip_01`` to ``recip_11``
+     - the reciprocal's ranks ``st01`` to ``st11``
+     - the next reciprocal step
    * - ``sub_1``, ``sub_2``
-     - the attribute unit's subtractors
-   * - ``attribute_out``
-     - the eye deltas and the shared write registers, loaded from the
-       subtractors' rounding logic
-   * - ``context``
-     - the triangle context, loaded at acceptance through the edge unit's
-       FP32 conversions, and the reciprocal's copies per eye
-   * - ``broadcast``
-     - the region offset, scale and vertex position of an R job
-   * - ``fma_1`` to ``fma_4``
-     - the FMA ranks of every lane, the fourth with the lane result, the eye
-       context, the slot registers and the gather registers that load from
-       the last FMA stage
-   * - ``descriptor``
-     - the descriptor port registers
+     - the subtractors' two ranks
+     - the subtractors' second stage and rounding logic
+   * - ``fma_1`` to ``fma_3``
+     - the FMA's first three ranks in every lane
+     - the next FMA stage
+   * - ``operands``
+     - lane result registers, slot registers, eye context, the
+       reciprocal's output register and its copies per eye, the triangle
+       context (``ctx_*``), the broadcast registers (``bc_*``) and the
+       operand selects (``sel_*``)
+     - the FMA's operand selects, and the broadcast, gather-field and
+       descriptor selects that read the context
+   * - ``outputs``
+     - gather registers and write strobe, descriptor registers, shared
+       write registers
+     - the banks and the descriptor port
 
-Two kinds of path are outside the check. The port register's own input path
+The edge unit's result registers and the stream port register belong to the
+acceptance rank too. The edge unit's own logic and the stream load them while
+the beats arrive, up to the acceptance of the last beat, so the report leaves
+those two units out. Two more kinds of path are outside the check. The port register's own input path
 is the stream's 380 ps input budget, and the path from a write register into
-a macro is the macro's setup. The one-hot operand and reciprocal selects
-(``sel_*``) are left out too, because they only steer the operand muxes and
-carry no plane data. They are decoded from a few bits of the job history, so
-their paths stay short without any effect on the ranks around them, and the
-sign-off timing check covers them like every other path.
+a macro is the macro's setup. The report prints each rank's figure and, for
+the ranks with several groups, each group's own worst path for information.
+
+Up to run 07 the report grouped registers by stage name. It listed the
+broadcast registers, the triangle context and the reciprocal's output
+register as separate groups, although one FMA stage reads them all, and it
+left the operand selects out. The broadcast group then missed by 231.7 ps and
+the descriptor group, a step of its own at the time, by 393.9 ps.
 
 Edge unit
 ---------
