@@ -1,7 +1,14 @@
 # Fibrolite-TSU build: synthesis, counts and equivalence here, layout from flow/flow.mk
 TOP := tsu
-THREADS ?= 4
 PYTHON ?= python3
+
+include settings.mk
+ifneq ($(origin BUILD_THREADS),file)
+$(error BUILD_THREADS is recorded in the stamps and is set in settings.mk only)
+endif
+ifeq ($(MAKELEVEL)$(origin THREADS),0command line)
+$(info THREADS=$(THREADS) sets reports and simulations, the stamped stages run with BUILD_THREADS=$(BUILD_THREADS))
+endif
 
 # RTL sources, from design.json once it exists
 ifneq ($(wildcard design.json),)

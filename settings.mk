@@ -1,0 +1,10 @@
+# Thread counts of the build
+
+# Stamped stages: synthesis, equivalence, every layout stage, the views and
+# the fanout merge. Synthesis and the router repeat a result exactly only at
+# the same thread count, so the count is recorded in each stage's stamp and
+# is set here alone. Run 07's netlist and layout were built with 8.
+BUILD_THREADS := 8
+
+# Reports, simulations and checks, which no stamp records
+THREADS ?= 4
