@@ -4,7 +4,6 @@ SYNTH_TOOL ?= gatesyn
 PNR_TOOL ?= laypnr
 SIM_TOOL ?= poppy
 EQUIV_TOOL ?= eqcheck
-THREADS ?= 4
 
 # The router takes OpenROAD's Tcl and command line
 OPENROAD_EXE ?= $(shell command -v $(PNR_TOOL))
@@ -15,13 +14,13 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC := constraints/tsu_func.sdc
 STAMP_INPUTS_$(SYNTH_DIR) = $(RTL_FILES) $(RTL_LIST) $(SYNTH_SDC) $(CELL_LIBS) $(MACRO_LIBS) \
   tools/synth.tcl tools/tools.mk /opt/signoff/sdc.tcl
-STAMP_SETTINGS_$(SYNTH_DIR) = $(shell $(SYNTH_TOOL) --version) threads $(THREADS) includes $(RTL_INCLUDES)
+STAMP_SETTINGS_$(SYNTH_DIR) = $(shell $(SYNTH_TOOL) --version) threads $(BUILD_THREADS) includes $(RTL_INCLUDES)
 
 $(SYNTH_DIR)/inputs.sha256: $(CELL_LIBS)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
-	SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_SDC=$(SYNTH_SDC) THREADS=$(THREADS) \
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_SDC=$(SYNTH_SDC) THREADS=$(BUILD_THREADS) \
 	  SYNTH_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	  RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
 	  $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -39,7 +38,7 @@ EQUIV_PASS := $(EQUIV_DIR)/pass.txt
 EQUIV_REMOVE := $(if $(filter 1,$(EQUIV_SCAN)),--remove-port scan_out)
 STAMP_INPUTS_$(EQUIV_DIR) = $(EQUIV_NETLIST) $(RTL_FILES) $(CELL_LIBS) $(MACRO_LIBS) \
   tools/eqcheck_job.py tools/tools.mk
-STAMP_SETTINGS_$(EQUIV_DIR) = $(shell $(EQUIV_TOOL) --version) scan $(EQUIV_SCAN) threads $(THREADS) wall $(EQUIV_WALL)
+STAMP_SETTINGS_$(EQUIV_DIR) = $(shell $(EQUIV_TOOL) --version) scan $(EQUIV_SCAN) threads $(BUILD_THREADS) wall $(EQUIV_WALL)
 
 $(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST)
 
@@ -49,12 +48,12 @@ $(EQUIV_PASS): $(EQUIV_DIR)/inputs.sha256
 	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/job.yaml $@
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) $(EQUIV_REMOVE) \
-	  $(addprefix -I ,$(RTL_INCLUDES)) --threads $(THREADS) \
+	  $(addprefix -I ,$(RTL_INCLUDES)) --threads $(BUILD_THREADS) \
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { cat $(EQUIV_DIR)/ref.log; exit 1; }
 	$(PYTHON) tools/eqcheck_job.py --run $(EQUIV_DIR) --top $(TOP) --netlist $(EQUIV_NETLIST) \
 	  --liberty $(CELL_LIBS) $(MACRO_LIBS) --stages $(SYNTH_DIR)/stages --clocks clk pclk \
-	  --threads $(THREADS) --wall $(EQUIV_WALL) $(if $(filter 1,$(EQUIV_SCAN)),--scan)
+	  --threads $(BUILD_THREADS) --wall $(EQUIV_WALL) $(if $(filter 1,$(EQUIV_SCAN)),--scan)
 	cd $(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -n 20 equiv.log; echo "exit $$status"; \
 	  if [ $$status -ne 0 ]; then exit 1; fi
