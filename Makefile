@@ -42,17 +42,49 @@ $(LIB_BUILD)/%.lib: $(LIBERTY_DIR)/%.lib.gz
 # Content stamps: FOLDER/inputs.sha256 is rewritten only when the hashes of its inputs
 # (STAMP_INPUTS_FOLDER) or its settings (STAMP_SETTINGS_FOLDER) change, so a stage is redone
 # on new content and not on new dates.
+stamp_text = sha256sum $(sort $(STAMP_INPUTS_$1)) && echo '$(STAMP_SETTINGS_$1)'
+
+# The stamp lines run under make -n as well, because only a stamp that is really
+# compared lets a dry run list exactly the stages that a build would redo. A dry
+# run therefore rewrites the stamps whose inputs changed.
 build/%/inputs.sha256: FORCE
-	$(if $(STAMP_INPUTS_$(@D)),,$(error no inputs are listed for $(@D)))
-	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(STAMP_INPUTS_$(@D))) && echo '$(STAMP_SETTINGS_$(@D))'; } > $@.part
-	@if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; echo "$(@D): inputs changed"; fi
+	+$(if $(STAMP_INPUTS_$(@D)),,$(error no inputs are listed for $(@D)))
+	+@mkdir -p $(@D)
+	+@{ $(call stamp_text,$(@D)); } 2>/dev/null | cmp -s - $@ \
+	  || { { $(call stamp_text,$(@D)); } > $@.part && mv $@.part $@ && echo "$(@D): inputs changed"; }
+
+# Built stages
+# Each stage in STAGES has its result (STAGE_RESULT_name, beside its stamp) and
+# the stage that it is built from (STAGE_FROM_name). Reports, views and pictures
+# read built stages through stamps-NAME, which checks the stage and every stage
+# below it and stops, naming the first stale one, instead of rebuilding.
+stage_chain = $(foreach from,$(STAGE_FROM_$1),$(call stage_chain,$(from))) $1
+stage_folder = $(patsubst %/,%,$(dir $(STAGE_RESULT_$1)))
+stage_of = $(firstword $(foreach stage,$(STAGES),$(if $(filter $(dir $(STAGE_RESULT_$(stage))),$(dir $1)),$(stage))))
+
+# Checks of the stages that hold the given files; a file outside them must only exist
+stamps_for = $(foreach file,$1,$(or $(addprefix stamps-,$(call stage_of,$(file))),$(file)))
+
+# Goals that rebuild stage $1 for a reader of stage $2. The views and the fanout
+# merge (DERIVED_STAGES) are written from a built stage and never rebuild it.
+rebuild_goal = $(if $(and $(filter $2,$(DERIVED_STAGES)),$(filter-out $1,$2)),$(STAGE_FROM_$2) $2,$2)
+
+check_stage = \
+  if [ ! -f $(call stage_folder,$1)/inputs.sha256 ] || [ ! -f $(STAGE_RESULT_$1) ]; then \
+    echo "$1: $(call stage_folder,$1) holds no built $1; run make $(call rebuild_goal,$1,$2) first"; exit 1; fi; \
+  { $(call stamp_text,$(call stage_folder,$1)); } 2>/dev/null | cmp -s - $(call stage_folder,$1)/inputs.sha256 \
+    || { echo "$1: $(call stage_folder,$1) is stale against its inputs (stamp differs); run make $(call rebuild_goal,$1,$2) first"; exit 1; }; \
+  if [ $(call stage_folder,$1)/inputs.sha256 -nt $(STAGE_RESULT_$1) ]; then \
+    echo "$1: $(STAGE_RESULT_$1) is older than its stamp; run make $(call rebuild_goal,$1,$2) first"; exit 1; fi;
 
 .PHONY: FORCE
 FORCE:
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+
+STAGES += synth
+STAGE_RESULT_synth = $(SYNTH_NETLIST)
 
 # Cells, flops, area and outline
 COUNT_DIR ?= build/count
@@ -115,6 +147,16 @@ test-formal:
 # Layout stages
 -include flow/flow.mk
 
+# Stamp checks of the built stages
+# A stage that a goal of the same run builds is checked after it is built.
+STAMP_CHECKS = $(addprefix stamps-,$(STAGES))
+.PHONY: $(STAMP_CHECKS)
+$(STAMP_CHECKS): stamps-%:
+	+@$(foreach stage,$(call stage_chain,$*),$(call check_stage,$(stage),$*)) \
+	  echo "$*: stamps match ($(strip $(call stage_chain,$*)))"
+
+$(foreach stage,$(filter $(STAGES),$(MAKECMDGOALS)),$(eval stamps-$(stage): $(stage)))
+
 clean:
 	rm -rf build/synth build/count build/equiv
 
@@ -127,7 +169,7 @@ SCAN_CHAINS ?= $(CTS_DIR)/scan_chains.txt
 XCHECK_DIR ?= build/xcheck
 
 .PHONY: scan-shift reset-xcheck
-scan-shift:
+scan-shift: $(call stamps_for,$(SCAN_NETLIST) $(SCAN_CHAINS))
 	THREADS=$(THREADS) scripts/run_scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 reset-xcheck:
@@ -138,13 +180,13 @@ reset-xcheck:
 # CI after the flow through global placement: equivalence of its netlist with
 # scan held off, the early sign-off checks and the floorplan check
 .PHONY: equiv-place early check-floorplan
-equiv-place: ci-place
+equiv-place: stamps-ci-place
 	$(MAKE) equiv EQUIV_NAME=place EQUIV_NETLIST=$(CI_DIR)/tsu.v EQUIV_SCAN=1
 
-early: ci-place
+early: stamps-ci-place
 	signoff run signoff/tsu.toml --early $(CI_DIR)/tsu.def
 
-check-floorplan: ci-place
+check-floorplan: stamps-ci-place
 	$(STAGE_ENV) TSU_UTILIZATION=$(TSU_UTILIZATION) DEF=$(CI_DIR)/tsu.def \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
@@ -153,17 +195,21 @@ check-floorplan: ci-place
 .PHONY: signoff own-checks layout-reports slvt-final check-floorplan-final
 REPORTS_DIR ?= build/reports
 
-layout-reports: final $(FANOUT_MERGED)
+# A sub-make on a line that also runs a tool is called through NESTED_MAKE.
+# Make -n runs every line that names MAKE itself, so it would run the tool.
+NESTED_MAKE = $(MAKE) --no-print-directory
+
+layout-reports: stamps-final stamps-fanout-merge
 	@mkdir -p $(REPORTS_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DIR)/tsu.def OUT=$(REPORTS_DIR) SDC_FUNC=$(SDC_FUNC) ROUTED=1 \
 	  FANOUT_BEFORE=$(FANOUT_MERGED) FANOUT_LIMIT=$(FANOUT_LIMIT) \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_reports.tcl > $(REPORTS_DIR)/layout_reports.log 2>&1; \
 	  status=$$?; cat $(REPORTS_DIR)/stage_report.txt $(REPORTS_DIR)/fanout_report.txt; exit $$status
 
-slvt-final: final
+slvt-final: stamps-final
 	$(PYTHON) scripts/slvt_share.py $(FINAL_DIR)/tsu.v
 
-check-floorplan-final: final
+check-floorplan-final: stamps-final
 	$(STAGE_ENV) TSU_UTILIZATION=$(TSU_UTILIZATION) DEF=$(FINAL_DIR)/tsu.def \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
@@ -171,8 +217,7 @@ check-floorplan-final: final
 # power by unit, the static drop map, the clock tree at SS and FF, the SLVT
 # share, and the stage and fanout reports. Power and drop are read from the
 # sign-off run in SIGNOFF_RUN, which must have been made on this layout. The
-# fanout report needs the placed database, and without it layout-reports would
-# rebuild the whole flow from synthesis, so a trial folder without one skips
+# fanout report needs the placed database, so a trial folder without one skips
 # both reports and fails.
 HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
 SIGNOFF_RUN ?= build/signoff/tsu
@@ -181,13 +226,13 @@ STA ?= sta
 LAYOUT_NAME = $(FINAL_DIR)/tsu.def, sha256 $$(sha256sum $(FINAL_DIR)/tsu.def | cut -c1-12)
 .PHONY: handoff-reports layout-picture view-check
 
-$(HANDOFF_DIR)/units.tsv: $(FINAL_DIR)/tsu.gds $(CELL_LIBS) scripts/unit_map.py
+$(HANDOFF_DIR)/units.tsv: $(wildcard $(FINAL_DIR)/tsu.v $(CELL_LIBS)) scripts/unit_map.py | stamps-final
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/unit_map.py --netlist $(FINAL_DIR)/tsu.v --liberty $(CELL_LIBS) $(MACRO_LIBS) \
 	  --lef $(PLATFORM_LEFS) --map $@.part --cells $(@D)/cells_by_unit.txt
 	mv $@.part $@
 
-handoff-reports: $(HANDOFF_DIR)/units.tsv views
+handoff-reports: stamps-views $(HANDOFF_DIR)/units.tsv
 	status=0; \
 	$(PYTHON) scripts/unit_map.py --netlist $(FINAL_DIR)/tsu.v --liberty $(CELL_LIBS) $(MACRO_LIBS) \
 	  --lef $(PLATFORM_LEFS) --map $(HANDOFF_DIR)/units.tsv --cells $(HANDOFF_DIR)/cells_by_unit.txt \
@@ -202,7 +247,7 @@ handoff-reports: $(HANDOFF_DIR)/units.tsv views
 	done; \
 	$(PYTHON) scripts/slvt_share.py $(FINAL_DIR)/tsu.v > $(HANDOFF_DIR)/slvt_share.txt || status=1; \
 	if [ -f $(PLACE_DIR)/tsu.odb ]; then \
-	  $(MAKE) --no-print-directory layout-reports REPORTS_DIR=$(HANDOFF_DIR) || status=1; \
+	  $(NESTED_MAKE) layout-reports REPORTS_DIR=$(HANDOFF_DIR) || status=1; \
 	else echo "handoff-reports: no stage or fanout report, $(PLACE_DIR)/tsu.odb is missing"; status=1; fi; \
 	cat $(HANDOFF_DIR)/cells_by_unit.txt $(HANDOFF_DIR)/power_by_unit.txt $(HANDOFF_DIR)/clock_tree_ss.txt \
 	  $(HANDOFF_DIR)/clock_tree_ff.txt $(HANDOFF_DIR)/slvt_share.txt || status=1; \
@@ -215,7 +260,7 @@ layout-picture: $(HANDOFF_DIR)/units.tsv
 
 # Timing models against flat timing of the routed layout, a flat and a model
 # session at each corner
-view-check: views
+view-check: stamps-views
 	@mkdir -p $(HANDOFF_DIR)/view_check
 	status=0; \
 	for corner in ss ff; do \
@@ -235,14 +280,15 @@ view-check: views
 	  > $(HANDOFF_DIR)/view_check.rst || status=1; \
 	cat $(HANDOFF_DIR)/view_check.rst; exit $$status
 
-own-checks: final
+own-checks:
 	status=0; \
 	for check in scan-shift reset-xcheck layout-reports slvt-final check-floorplan-final view-check; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; exit $$status
 
-signoff: final views
+signoff: final
+	$(MAKE) --no-print-directory views fanout-merge
 	status=0; \
 	signoff run signoff/tsu.toml || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(NESTED_MAKE) own-checks || status=1; \
 	exit $$status

@@ -78,6 +78,10 @@ STAMP_SETTINGS_$(FLOORPLAN_DIR) = $(STAGE_SETTINGS)
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(PLACE_NETLIST)
 
+STAGES += floorplan
+STAGE_RESULT_floorplan = $(FLOORPLAN_DIR)/tsu.odb
+STAGE_FROM_floorplan = $(call stage_of,$(PLACE_NETLIST))
+
 $(FLOORPLAN_DIR)/tsu.odb: $(FLOORPLAN_DIR)/inputs.sha256
 	$(STAGE_ENV) NETLIST=$(PLACE_NETLIST) STAGE_DIR=$(@D) \
 	  $(PNR_RUN) $(FLOW_DIR)/tsu/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
@@ -91,6 +95,10 @@ STAMP_INPUTS_$(PLACE_DIR) = $(FLOORPLAN_DIR)/tsu.odb $(COMMON_SCRIPTS) $(FLOW_DI
 STAMP_SETTINGS_$(PLACE_DIR) = $(STAGE_SETTINGS)
 
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DIR)/tsu.odb
+
+STAGES += place
+STAGE_RESULT_place = $(PLACE_DIR)/tsu.odb
+STAGE_FROM_place = floorplan
 
 $(PLACE_DIR)/tsu.odb: $(PLACE_DIR)/inputs.sha256
 	$(STAGE_ENV) LOAD_DB=$(FLOORPLAN_DIR)/tsu.odb STAGE_DIR=$(@D) \
@@ -106,6 +114,10 @@ STAMP_INPUTS_$(CI_DIR) = $(STAMP_INPUTS_$(FLOORPLAN_DIR)) $(FLOW_DIR)/tsu/place.
 STAMP_SETTINGS_$(CI_DIR) = $(STAGE_SETTINGS)
 
 $(CI_DIR)/inputs.sha256: $(PLACE_NETLIST)
+
+STAGES += ci-place
+STAGE_RESULT_ci-place = $(CI_DIR)/passed
+STAGE_FROM_ci-place = $(call stage_of,$(PLACE_NETLIST))
 
 $(CI_DIR)/passed: $(CI_DIR)/inputs.sha256
 	rm -f $@
@@ -139,6 +151,10 @@ SCAN_CHAINS ?= $(CTS_DIR)/scan_chains.txt
 
 $(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/tsu.odb
 
+STAGES += cts
+STAGE_RESULT_cts = $(CTS_DIR)/tsu.odb
+STAGE_FROM_cts = place
+
 $(CTS_DIR)/tsu.odb: $(CTS_DIR)/inputs.sha256
 	$(LATE_ENV) LOAD_DB=$(PLACE_DIR)/tsu.odb STAGE_DIR=$(@D) \
 	  $(PNR_RUN) $(FLOW_DIR)/tsu/clock.tcl > $(@D)/cts.log 2>&1 \
@@ -154,6 +170,10 @@ STAMP_SETTINGS_$(ROUTE_DIR) = $(LATE_SETTINGS) $(TSU_ROUTE_GATE) $(ROUTE_THREADS
 
 $(ROUTE_DIR)/inputs.sha256: $(CTS_DIR)/tsu.odb
 
+STAGES += route
+STAGE_RESULT_route = $(ROUTE_DIR)/tsu.odb
+STAGE_FROM_route = cts
+
 $(ROUTE_DIR)/tsu.odb: $(ROUTE_DIR)/inputs.sha256
 	$(LATE_ENV) LOAD_DB=$(CTS_DIR)/tsu.odb STAGE_DIR=$(@D) \
 	  $(PNR_RUN) $(FLOW_DIR)/tsu/route.tcl > $(@D)/route.log 2>&1 \
@@ -165,6 +185,10 @@ STAMP_INPUTS_$(ECO_DIR) = $(ROUTE_DIR)/tsu.odb $(LATE_SCRIPTS) $(FLOW_DIR)/tsu/e
 STAMP_SETTINGS_$(ECO_DIR) = $(LATE_SETTINGS) $(ROUTE_THREADS)
 
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/tsu.odb
+
+STAGES += eco
+STAGE_RESULT_eco = $(ECO_DIR)/tsu.odb
+STAGE_FROM_eco = route
 
 $(ECO_DIR)/tsu.odb: $(ECO_DIR)/inputs.sha256
 	$(LATE_ENV) LOAD_DB=$(ROUTE_DIR)/tsu.odb STAGE_DIR=$(@D) \
@@ -186,7 +210,7 @@ HOLD_LOGS_eco = $(HOLD_LOGS_route) $(ECO_DIR)/eco.log
 HOLD_REPORT_DIR ?= $(FLOW_BUILD)/hold_report/$(HOLD_STAGE)
 
 .PHONY: hold-report
-hold-report:
+hold-report: $(call stamps_for,$(HOLD_DEF_$(HOLD_STAGE)))
 	$(if $(HOLD_DEF_$(HOLD_STAGE)),,$(error HOLD_STAGE is one of cts, global, route, eco))
 	@mkdir -p $(HOLD_REPORT_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(SDC_FUNC) DEF=$(HOLD_DEF_$(HOLD_STAGE)) \
@@ -210,6 +234,10 @@ STAMP_SETTINGS_$(FINAL_DIR) = $(LATE_SETTINGS) $(FINAL_FROM)
 
 $(FINAL_DIR)/inputs.sha256: $(FINAL_SOURCE)
 
+STAGES += final
+STAGE_RESULT_final = $(FINAL_DIR)/tsu.gds
+STAGE_FROM_final = $(call stage_of,$(FINAL_SOURCE))
+
 # The technology file's LEF paths count from the DEF's folder, so it is made
 # for build/final; the fakeram has no layout and stays a black box.
 $(FINAL_DIR)/tsu.gds: $(FINAL_DIR)/inputs.sha256
@@ -230,7 +258,8 @@ $(FINAL_DIR)/tsu.gds: $(FINAL_DIR)/inputs.sha256
 # Hand-off views of the final layout: abstract, netlist, the constraints of
 # each mode, and the Liberty view and SPEF of each corner. Each corner and
 # each mode has a session of its own, and views.sha256 lists the set with
-# the GDS.
+# the GDS. The views are written from the built final layout, which is
+# checked and never rebuilt here.
 VIEWS_DIR = $(FLOW_BUILD)/views
 SDC_SHIFT ?= constraints/tsu_shift.sdc
 STAMP_INPUTS_$(VIEWS_DIR) = $(FINAL_DIR)/tsu.odb $(FINAL_DIR)/tsu.gds $(LATE_SCRIPTS) $(FLOW_DIR)/tsu/views.tcl \
@@ -238,7 +267,12 @@ STAMP_INPUTS_$(VIEWS_DIR) = $(FINAL_DIR)/tsu.odb $(FINAL_DIR)/tsu.gds $(LATE_SCR
 STAMP_SETTINGS_$(VIEWS_DIR) = $(LATE_SETTINGS) $(FINAL_FROM)
 VIEW_FILES = tsu.lef tsu.v tsu_ss.lib tsu_ff.lib tsu_ss.spef tsu_ff.spef tsu_func.sdc tsu_shift.sdc
 
-$(VIEWS_DIR)/inputs.sha256: $(FINAL_DIR)/tsu.gds
+$(VIEWS_DIR)/inputs.sha256: stamps-final
+
+STAGES += views
+DERIVED_STAGES += views
+STAGE_RESULT_views = $(VIEWS_DIR)/views.sha256
+STAGE_FROM_views = final
 
 $(VIEWS_DIR)/views.sha256: $(VIEWS_DIR)/inputs.sha256
 	rm -f $(addprefix $(@D)/,$(VIEW_FILES))
@@ -262,7 +296,7 @@ $(VIEWS_DIR)/views.sha256: $(VIEWS_DIR)/inputs.sha256
 	sha256sum $(addprefix $(@D)/,$(VIEW_FILES)) $(FINAL_DIR)/tsu.gds > $@.part
 	mv $@.part $@
 
-.PHONY: outline floorplan place ci-place cts route eco final views picture congestion-picture
+.PHONY: outline floorplan place ci-place cts route eco final views fanout-merge picture congestion-picture
 outline: $(TSU_OUTLINE_DERIVED)
 	@cat $<
 floorplan: $(FLOORPLAN_DIR)/tsu.odb
@@ -275,20 +309,22 @@ final: $(FINAL_DIR)/tsu.gds
 views: $(VIEWS_DIR)/views.sha256
 
 # Congestion of the global routes that the router starts from, in OpenROAD
-congestion-picture: $(CTS_DIR)/tsu.odb
+congestion-picture: stamps-cts
 	QT_QPA_PLATFORM=offscreen DEF=$(CTS_DIR)/tsu.def PLATFORM_DIR=$(PLATFORM_DIR) PNG=$(ROUTE_DIR)/congestion.png \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(FLOW_DIR)/tsu/congestion_picture.tcl \
 	  > $(ROUTE_DIR)/congestion_picture.log 2>&1 || { tail -n 10 $(ROUTE_DIR)/congestion_picture.log; exit 1; }
 
 # Picture of a stage: make picture PICTURE_DEF=build/place/tsu.def
 PICTURE_DEF ?= $(PLACE_DIR)/tsu.def
-picture:
+picture: $(call stamps_for,$(PICTURE_DEF))
 	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PNG=$(PICTURE_DEF:.def=.png) $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl
 
 # Broadcast fanout: each signal's clones merged into one register on the placed
 # database (before cloning), then every clone on the final layout (after).
-# A trial can point FANOUT_PLACE_DB and FANOUT_DEF at copies of a layout.
+# make fanout-merge writes the merge from the built placed layout, which is
+# checked and never rebuilt here. A trial can point FANOUT_PLACE_DB and
+# FANOUT_DEF at copies of a layout.
 FANOUT_DIR ?= $(FLOW_BUILD)/fanout
 FANOUT_PLACE_DB ?= $(PLACE_DIR)/tsu.odb
 FANOUT_DEF ?= $(FINAL_DIR)/tsu.def
@@ -297,16 +333,22 @@ FANOUT_MERGED = $(FANOUT_DIR)/merged.txt
 STAMP_INPUTS_$(FANOUT_DIR) = $(FANOUT_PLACE_DB) $(COMMON_SCRIPTS) scripts/fanout_merge.tcl scripts/fanout_report.tcl
 STAMP_SETTINGS_$(FANOUT_DIR) = $(STAGE_SETTINGS)
 
-$(FANOUT_DIR)/inputs.sha256: $(FANOUT_PLACE_DB)
+$(FANOUT_DIR)/inputs.sha256: $(call stamps_for,$(FANOUT_PLACE_DB))
+
+STAGES += fanout-merge
+DERIVED_STAGES += fanout-merge
+STAGE_RESULT_fanout-merge = $(FANOUT_MERGED)
+STAGE_FROM_fanout-merge = $(call stage_of,$(FANOUT_PLACE_DB))
 
 $(FANOUT_MERGED): $(FANOUT_DIR)/inputs.sha256
 	$(STAGE_ENV) LOAD_DB=$(FANOUT_PLACE_DB) STAGE_DIR=$(@D) \
 	  $(PNR_RUN) scripts/fanout_merge.tcl > $(@D)/merge.log 2>&1 \
 	  || { tail -n 30 $(@D)/merge.log; exit 1; }
 
-# The final DEF is written with the GDS, which is the final stage's target.
+fanout-merge: $(FANOUT_MERGED)
+
 .PHONY: fanout-report
-fanout-report: $(FANOUT_MERGED) $(if $(filter $(FINAL_DIR)/tsu.def,$(FANOUT_DEF)),$(FINAL_DIR)/tsu.gds,$(FANOUT_DEF))
+fanout-report: $(call stamps_for,$(FANOUT_MERGED) $(FANOUT_DEF))
 	rm -f $(FANOUT_DIR)/fanout_report.txt
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FANOUT_DEF) OUT=$(FANOUT_DIR) SDC_FUNC=$(SDC_FUNC) ROUTED=1 REPORTS=fanout \
 	  FANOUT_BEFORE=$(FANOUT_MERGED) FANOUT_LIMIT=$(FANOUT_LIMIT) \
