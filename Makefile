@@ -7,7 +7,7 @@ ifneq ($(origin BUILD_THREADS),file)
 $(error BUILD_THREADS is recorded in the stamps and is set in settings.mk only)
 endif
 ifeq ($(MAKELEVEL)$(origin THREADS),0command line)
-$(info THREADS=$(THREADS) sets reports and simulations, the stamped stages run with BUILD_THREADS=$(BUILD_THREADS))
+$(info THREADS=$(THREADS) applies to reports and simulations only, and the stamped stages keep BUILD_THREADS=$(BUILD_THREADS))
 endif
 
 # RTL sources, from design.json once it exists
@@ -69,6 +69,7 @@ stamps_for = $(foreach file,$1,$(or $(addprefix stamps-,$(call stage_of,$(file))
 # merge (DERIVED_STAGES) are written from a built stage and never rebuild it.
 rebuild_goal = $(if $(and $(filter $2,$(DERIVED_STAGES)),$(filter-out $1,$2)),$(STAGE_FROM_$2) $2,$2)
 
+# Check of stage $1 for a reader of stage $2
 check_stage = \
   if [ ! -f $(call stage_folder,$1)/inputs.sha256 ] || [ ! -f $(STAGE_RESULT_$1) ]; then \
     echo "$1: $(call stage_folder,$1) holds no built $1; run make $(call rebuild_goal,$1,$2) first"; exit 1; fi; \
