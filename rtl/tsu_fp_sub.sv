@@ -2,9 +2,10 @@
 //
 // The larger operand by magnitude stays in place and the smaller one is shifted
 // right with guard, round and a jammed sticky bit. The second stage adds or
-// subtracts and counts leading zeros, and the last stage normalizes, rounds and
-// flushes without a register of its own: the user's register takes the result
-// two edges after the operands. Subnormal inputs count as zeros.
+// subtracts and counts leading zeros, and the last stage forms the exponent,
+// normalizes, rounds and flushes without a register of its own: the user's
+// register takes the result two edges after the operands. Subnormal inputs
+// count as zeros.
 module tsu_fp_sub (
   input  logic        clk,
   input  logic [31:0] a,
@@ -126,7 +127,7 @@ module tsu_fp_sub (
 
   logic [27:0]       st2_sum;
   logic [4:0]        st2_leading_zeros;
-  logic signed [9:0] st2_exponent;
+  logic [7:0]        st2_exponent;
   logic              st2_sign;
   logic              st2_zero;
   logic              st2_special_nan;
@@ -137,7 +138,7 @@ module tsu_fp_sub (
   always_ff @(posedge clk) begin
     st2_sum <= sum;
     st2_leading_zeros <= lz_count[5][0];
-    st2_exponent <= $signed({2'b00, st1_exponent}) + 10'sd1 - $signed({5'd0, lz_count[5][0]});
+    st2_exponent <= st1_exponent;
     st2_sign <= st1_sign;
     st2_zero <= ~lz_found[5][0];
     st2_special_nan <= st1_special_nan;
@@ -152,12 +153,20 @@ module tsu_fp_sub (
   logic [27:0]       normalized;
   logic              round_up;
   logic [24:0]       rounded;
-  logic signed [9:0] final_exponent;
 
   assign normalized = st2_sum << st2_leading_zeros;
   assign round_up = normalized[3] & ((|normalized[2:0]) | normalized[4]);
   assign rounded = {1'b0, normalized[27:4]} + {24'd0, round_up};
-  assign final_exponent = st2_exponent + $signed({9'd0, rounded[24]});
+
+  // Both exponents are formed beside the shift and the rounding, and the
+  // rounding carry only selects one, so the exponent adds no delay here.
+  logic signed [9:0] exponent_normal;
+  logic signed [9:0] exponent_carry;
+  logic signed [9:0] final_exponent;
+
+  assign exponent_normal = $signed({2'b00, st2_exponent}) + 10'sd1 - $signed({5'd0, st2_leading_zeros});
+  assign exponent_carry = $signed({2'b00, st2_exponent}) + 10'sd2 - $signed({5'd0, st2_leading_zeros});
+  assign final_exponent = rounded[24] ? exponent_carry : exponent_normal;
 
   // flush, overflow and specials
   always_comb begin
