@@ -2,8 +2,9 @@
 //
 // The larger operand by magnitude stays in place and the smaller one is shifted
 // right with guard, round and a jammed sticky bit. The second stage adds or
-// subtracts and counts leading zeros, and the last stage forms the exponent,
-// normalizes, rounds and flushes without a register of its own: the user's
+// subtracts and counts leading zeros within each byte, and the last stage
+// finishes the count, forms the exponent, normalizes, rounds and flushes
+// without a register of its own: the user's
 // register takes the result two edges after the operands. Subnormal inputs
 // count as zeros.
 module tsu_fp_sub (
@@ -100,10 +101,11 @@ module tsu_fp_sub (
 
   assign sum = st1_subtract ? ({1'b0, st1_larger, 3'd0} - {1'b0, st1_smaller}) : ({1'b0, st1_larger, 3'd0} + {1'b0, st1_smaller});
 
-  // leading zeros of the 28-bit sum as a tree of halves
+  // leading zeros of the 28-bit sum as a tree of halves, up to bytes here; the
+  // last two levels run in the rounding stage to even out the two stages
   logic [31:0] lz_input;
-  logic        lz_found [6][32];
-  logic [4:0]  lz_count [6][32];
+  logic        lz_found [4][32];
+  logic [4:0]  lz_count [4][32];
 
   assign lz_input = {sum, 4'd0};
 
@@ -112,7 +114,7 @@ module tsu_fp_sub (
       lz_found[0][i] = lz_input[i];
       lz_count[0][i] = 5'd0;
     end
-    for (int level = 1; level < 6; level++) begin
+    for (int level = 1; level < 4; level++) begin
       for (int i = 0; i < 32; i++) begin
         if (i < (32 >> level)) begin
           lz_found[level][i] = lz_found[level - 1][2 * i + 1] | lz_found[level - 1][2 * i];
@@ -126,10 +128,10 @@ module tsu_fp_sub (
   end
 
   logic [27:0]       st2_sum;
-  logic [4:0]        st2_leading_zeros;
+  logic [3:0]        st2_byte_found;
+  logic [2:0]        st2_byte_zeros [4];
   logic [7:0]        st2_exponent;
   logic              st2_sign;
-  logic              st2_zero;
   logic              st2_special_nan;
   logic              st2_special_inf;
   logic              st2_special_sign;
@@ -137,10 +139,12 @@ module tsu_fp_sub (
 
   always_ff @(posedge clk) begin
     st2_sum <= sum;
-    st2_leading_zeros <= lz_count[5][0];
+    for (int i = 0; i < 4; i++) begin
+      st2_byte_found[i] <= lz_found[3][i];
+      st2_byte_zeros[i] <= lz_count[3][i][2:0];
+    end
     st2_exponent <= st1_exponent;
     st2_sign <= st1_sign;
-    st2_zero <= ~lz_found[5][0];
     st2_special_nan <= st1_special_nan;
     st2_special_inf <= st1_special_inf;
     st2_special_sign <= st1_special_sign;
@@ -149,12 +153,25 @@ module tsu_fp_sub (
 
   // ---------------------------------------------------------------- stage 3
 
+  // leading zeros from the four bytes
+  logic [1:0] half_found;
+  logic [3:0] half_zeros [2];
+  logic       zero;
+  logic [4:0] leading_zeros;
+
+  assign half_found[0] = st2_byte_found[1] | st2_byte_found[0];
+  assign half_found[1] = st2_byte_found[3] | st2_byte_found[2];
+  assign half_zeros[0] = st2_byte_found[1] ? {1'b0, st2_byte_zeros[1]} : {1'b1, st2_byte_zeros[0]};
+  assign half_zeros[1] = st2_byte_found[3] ? {1'b0, st2_byte_zeros[3]} : {1'b1, st2_byte_zeros[2]};
+  assign zero = ~(half_found[1] | half_found[0]);
+  assign leading_zeros = half_found[1] ? {1'b0, half_zeros[1]} : {1'b1, half_zeros[0]};
+
   // normalize and round to nearest even
   logic [27:0]       normalized;
   logic              round_up;
   logic [24:0]       rounded;
 
-  assign normalized = st2_sum << st2_leading_zeros;
+  assign normalized = st2_sum << leading_zeros;
   assign round_up = normalized[3] & ((|normalized[2:0]) | normalized[4]);
   assign rounded = {1'b0, normalized[27:4]} + {24'd0, round_up};
 
@@ -164,8 +181,8 @@ module tsu_fp_sub (
   logic signed [9:0] exponent_carry;
   logic signed [9:0] final_exponent;
 
-  assign exponent_normal = $signed({2'b00, st2_exponent}) + 10'sd1 - $signed({5'd0, st2_leading_zeros});
-  assign exponent_carry = $signed({2'b00, st2_exponent}) + 10'sd2 - $signed({5'd0, st2_leading_zeros});
+  assign exponent_normal = $signed({2'b00, st2_exponent}) + 10'sd1 - $signed({5'd0, leading_zeros});
+  assign exponent_carry = $signed({2'b00, st2_exponent}) + 10'sd2 - $signed({5'd0, leading_zeros});
   assign final_exponent = rounded[24] ? exponent_carry : exponent_normal;
 
   // flush, overflow and specials
@@ -174,7 +191,7 @@ module tsu_fp_sub (
       result = 32'h7FC0_0000;
     end else if (st2_special_inf) begin
       result = {st2_special_sign, 8'hFF, 23'd0};
-    end else if (st2_zero) begin
+    end else if (zero) begin
       result = {st2_negative_zero, 31'd0};
     end else if (final_exponent <= 10'sd0) begin
       result = {st2_sign, 31'd0};
