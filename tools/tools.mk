@@ -76,3 +76,6 @@ bench:
 
 # Four-state reset check of the RTL
 RESET_XCHECK ?= tools/run_reset_xcheck.sh
+
+# Router settings for the hand-off views, sourced by flow/tsu/views.tcl
+VIEW_TIMING_HOOK ?= tools/views_timing.tcl
