@@ -234,7 +234,7 @@ $(FINAL_DIR)/tsu.gds: $(FINAL_DIR)/inputs.sha256
 VIEWS_DIR = $(FLOW_BUILD)/views
 SDC_SHIFT ?= constraints/tsu_shift.sdc
 STAMP_INPUTS_$(VIEWS_DIR) = $(FINAL_DIR)/tsu.odb $(FINAL_DIR)/tsu.gds $(LATE_SCRIPTS) $(FLOW_DIR)/tsu/views.tcl \
-  $(SDC_SHIFT) scripts/check_abstract.py
+  $(SDC_SHIFT) scripts/check_abstract.py $(VIEW_TIMING_HOOK)
 STAMP_SETTINGS_$(VIEWS_DIR) = $(LATE_SETTINGS) $(FINAL_FROM)
 VIEW_FILES = tsu.lef tsu.v tsu_ss.lib tsu_ff.lib tsu_ss.spef tsu_ff.spef tsu_func.sdc tsu_shift.sdc
 
@@ -245,12 +245,14 @@ $(VIEWS_DIR)/views.sha256: $(VIEWS_DIR)/inputs.sha256
 	grep -v "set_driving_cell" $(SDC_FUNC) > $(@D)/tsu_views.sdc
 	for corner in ss ff; do \
 	  $(LATE_ENV) LOAD_DB=$(FINAL_DIR)/tsu.odb STAGE_DIR=$(@D) VIEW_CORNER=$$corner VIEW_SDC=$(@D)/tsu_views.sdc \
+	    VIEW_TIMING_HOOK=$(VIEW_TIMING_HOOK) \
 	    $(PNR_RUN) $(FLOW_DIR)/tsu/views.tcl > $(@D)/views_$$corner.log 2>&1 \
 	    || { tail -n 30 $(@D)/views_$$corner.log; exit 1; }; \
 	done
 	for mode in func shift; do \
 	  sdc=$(SDC_FUNC); [ $$mode = shift ] && sdc=$(SDC_SHIFT); \
 	  $(LATE_ENV) LOAD_DB=$(FINAL_DIR)/tsu.odb STAGE_DIR=$(@D) VIEW_CORNER=ss VIEW_MODE=$$mode VIEW_SDC=$$sdc \
+	    VIEW_TIMING_HOOK=$(VIEW_TIMING_HOOK) \
 	    $(PNR_RUN) $(FLOW_DIR)/tsu/views.tcl > $(@D)/views_$$mode.log 2>&1 \
 	    || { tail -n 30 $(@D)/views_$$mode.log; exit 1; }; \
 	done

@@ -25,6 +25,9 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $lib_dir/fakeram7_64x256.lib
 read_db $::env(LOAD_DB)
 
+# Router settings of these sessions
+source $::env(VIEW_TIMING_HOOK)
+
 # Parasitics
 # A corner session extracts and writes its SPEF, and a mode session reads the
 # slow one back. ASAP7 has one set of RC rules, so the SS and FF files hold
