@@ -169,7 +169,7 @@ check-floorplan-final: final
 # both reports and fails.
 HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
 SIGNOFF_RUN ?= build/signoff/tsu
-VIEW_TOLERANCE_PS ?= 5
+VIEW_TOLERANCE_PS ?= 2
 STA ?= sta
 LAYOUT_NAME = $(FINAL_DIR)/tsu.def, sha256 $$(sha256sum $(FINAL_DIR)/tsu.def | cut -c1-12)
 .PHONY: handoff-reports layout-picture view-check
@@ -206,8 +206,9 @@ layout-picture: $(HANDOFF_DIR)/units.tsv
 	$(KLAYOUT) -zz -r scripts/unit_picture.py -rd def_file=$(FINAL_DIR)/tsu.def -rd units=$< \
 	  -rd lefs="$(PLATFORM_LEFS)" -rd png=$(abspath $(HANDOFF_DIR))/tsu_units.png
 
-# Timing models against flat timing of the routed layout, a flat and a model
-# session at each corner
+# Timing models against flat timing of the routed layout, every port bit of
+# every interface, a flat and a model session at each corner. The summaries go
+# into view_check.rst, every figure into view_check/view_check_CORNER_ports.rst.
 view-check: views
 	@mkdir -p $(HANDOFF_DIR)/view_check
 	status=0; \
@@ -216,12 +217,13 @@ view-check: views
 	    SPEF=$(VIEWS_DIR)/tsu_$$corner.spef SDC=$(VIEWS_DIR)/tsu_views.sdc \
 	    FLAT_TABLE=$(HANDOFF_DIR)/view_check/flat_$$corner.tsv FLAT_SDC=$(HANDOFF_DIR)/view_check/flat_$$corner.sdc \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/view_check.tcl > $(HANDOFF_DIR)/view_check/flat_$$corner.log 2>&1 \
-	    || { tail -n 5 $(HANDOFF_DIR)/view_check/flat_$$corner.log; status=1; continue; }; \
+	    || { tail -n 5 $(HANDOFF_DIR)/view_check/flat_$$corner.log; status=1; }; \
 	  SIDE=model CORNER=$$corner MODEL=$(VIEWS_DIR)/tsu_$$corner.lib NETLIST=$(VIEWS_DIR)/tsu.v \
 	    WRAPPER=$(HANDOFF_DIR)/view_check/tsu_model.v TOLERANCE_PS=$(VIEW_TOLERANCE_PS) \
 	    FLAT_TABLE=$(HANDOFF_DIR)/view_check/flat_$$corner.tsv FLAT_SDC=$(HANDOFF_DIR)/view_check/flat_$$corner.sdc \
 	    LAYOUT="layout $(LAYOUT_NAME); model $(VIEWS_DIR)/tsu_$$corner.lib; parasitics $(VIEWS_DIR)/tsu_$$corner.spef" \
 	    OUT=$(HANDOFF_DIR)/view_check/view_check_$$corner.rst \
+	    PORTS_OUT=$(HANDOFF_DIR)/view_check/view_check_$${corner}_ports.rst \
 	    $(STA) -no_init -no_splash -exit scripts/view_check.tcl || status=1; \
 	done; \
 	cat $(HANDOFF_DIR)/view_check/view_check_ss.rst $(HANDOFF_DIR)/view_check/view_check_ff.rst \
