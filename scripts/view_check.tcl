@@ -335,12 +335,12 @@ foreach row $rows {
   }
   foreach figure $figures flat [list $first $second] model $times {
     if {$model eq ""} {
-      set line [list $interface $name $figure none [format %.1f $flat] "" MISS]
+      set line [list $interface $name $figure none [format %.2f $flat] "" MISS]
       lappend misses $line
     } else {
       set difference [expr {$model - $flat}]
       set verdict [expr {abs($difference) <= $tolerance ? "ok" : "MISS"}]
-      set line [list $interface $name $figure [format %.1f $model] [format %.1f $flat] [format %+.1f $difference] $verdict]
+      set line [list $interface $name $figure [format %.2f $model] [format %.2f $flat] [format %+.2f $difference] $verdict]
       if {$verdict eq "MISS"} {
         lappend misses $line
       }
