@@ -242,13 +242,61 @@ tree inside the arcs, so the top must use propagated clocks. Their setup and
 hold checks include the 5% on-chip variation of the block, but their
 clock-to-output arcs do not, so the top must apply its own derate to the
 block's arcs (about 28 ps on a 570 ps output at SS). Timing exceptions inside
-the block that use -through or -to do not appear in the models. Against flat
-timing of the routed block at the same corner, the models agreed within 0.6
-ps on 64 of the 68 figures that were compared. Two ports differ more, in
-each case with the model asking more than the layout needs: the setup of
-``rd1_req_valid`` by 6.5 ps at SS and 3.7 ps at FF, and the hold of
-``apb_paddr[0]`` by 8.6 ps at SS and 1.3 ps at FF (run 07, make view-check,
-excerpt in runs/).
+the block that use -through or -to do not appear in the models.
+
+The models are written with the same timing as sign-off. The router's own
+timer treats two inputs of one gate that carry the same signal as switching
+together, which makes late paths slower and early ones faster, and the
+sign-off timer does not. The view sessions turn that off. Written with the
+router's default, the models of run 07 asked 2.03 to 8.65 ps more than flat
+timing on seven figures at SS and five at FF (the setup of
+``rd1_req_valid`` and ``apb_paddr[8]`` to ``apb_paddr[11]``, the hold of
+``apb_paddr[0]`` and ``apb_paddr[1]``).
+
+``make view-check`` compares both models with flat timing of the routed
+block, for every bit of every interface: setup and hold of each input,
+late and early clock-to-output of each output, 2,304 figures at each
+corner. On the layout of run 07 every figure agrees within the
+specification's 2 ps (Fibrolite-TSU specification, Timing models):
+
+.. list-table:: Largest difference, model minus flat, in ps (run 07 layout, views rewritten)
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - SS
+     - FF
+   * - stream (``in_*``)
+     - 260
+     - +0.60
+     - +0.48
+   * - descriptors (``desc_*``)
+     - 257
+     - +1.01
+     - +0.54
+   * - read port 0 (``rd0_*``)
+     - 269
+     - +0.40
+     - -0.21
+   * - read port 1 (``rd1_*``)
+     - 269
+     - +0.39
+     - -0.22
+   * - APB (``apb_*``)
+     - 81
+     - +1.37
+     - +0.60
+   * - scan (``scan_in``, ``scan_out``)
+     - 16
+     - +0.68
+     - +0.60
+
+The larger differences are on the safe side, where the model asks more
+setup or hold, or gives a later late or an earlier early clock-to-output.
+Where a model errs the other way, it does so by at most 0.4 ps at SS and
+0.2 ps at FF. The scan ports are compared as the
+functional mode times them. The models do not cover the shift mode, and the
+clocks, the resets, ``scan_en`` and ``scan_mode`` are not compared.
 
 Estimates
 ---------

@@ -688,6 +688,33 @@ register, so every stream, descriptor and read port has its own register
 at its pin with at most a buffer in between. The APB budgets of 2.5 ns
 against 5 ns leave 2.35 ns and bind nothing.
 
+Timing models
+~~~~~~~~~~~~~
+
+The top times the block through its Liberty models, one for SS and one for
+FF, written from the routed layout (Fibrolite-TSU integration notes,
+Views). Each model gives the setup and hold of every input and the late and
+early clock-to-output of every output, counted from the clock pin with the
+block's own tree inside the arcs. The top closes each port path against
+these arcs alone, so a model must give what flat timing of the routed block
+gives, and its error must be small against the margins kept at the ports.
+
+The smallest of those margins is the 8 ps of hold uncertainty on ``clk``
+and ``pclk``, because every minimum port delay is zero. Setup keeps 28 ps on
+``clk`` and 150 ps on ``pclk``, and budgets of hundreds of picoseconds
+besides. We allow a model a quarter of the hold uncertainty, 2 ps, for every
+figure of every port bit at both corners. A model that asks 2 ps too little
+hold still leaves 6 of the 8 ps for what the timing does not model. An error
+on the safe side costs the top the same share of its margin, so the bound
+holds in both directions.
+
+The model check compares every port bit of the stream, descriptor, read and
+APB interfaces and the scan ports, as the functional mode times them, at SS
+and FF. It fails on a figure outside that bound, on a port that it cannot
+time and on a line that it cannot read. The clocks, the resets, ``scan_en``
+and ``scan_mode`` are not compared, and the models do not cover the shift
+mode.
+
 Power grid
 ~~~~~~~~~~
 
