@@ -213,6 +213,7 @@ view-check: views
 	@mkdir -p $(HANDOFF_DIR)/view_check
 	status=0; \
 	for corner in ss ff; do \
+	  rm -f $(HANDOFF_DIR)/view_check/flat_$$corner.tsv $(HANDOFF_DIR)/view_check/view_check_$$corner*.rst; \
 	  SIDE=flat CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DEF=$(FINAL_DIR)/tsu.def \
 	    SPEF=$(VIEWS_DIR)/tsu_$$corner.spef SDC=$(VIEWS_DIR)/tsu_views.sdc \
 	    FLAT_TABLE=$(HANDOFF_DIR)/view_check/flat_$$corner.tsv FLAT_SDC=$(HANDOFF_DIR)/view_check/flat_$$corner.sdc \
