@@ -11,11 +11,14 @@ corner, and two of them missed at SS by more than its 5 ps:
 
 We worked on copies of the run-07 layout (final DEF sha256 902a9bcefb8f,
 its database, netlist and views) in a build folder of our own, so that no
-stage was redone. The views were written again by the steps of the views
-recipe, run by hand at 3 threads, and the check ran as ``make -o
-build/views/views.sha256 view-check THREADS=3``. After the check was made
-to print two decimals, its model side ran again by hand on the same flat
-tables, and the figures below are from that run.
+stage was redone. The views were written again at 3 threads, first by the
+steps of the views recipe run by hand and then by the recipe itself, with
+``make -o build/final/tsu.gds -o build/views/inputs.sha256 -W
+build/views/inputs.sha256 build/views/views.sha256 THREADS=3``. Both gave
+the same files. The check ran as ``make -o build/views/views.sha256
+view-check THREADS=3``, and the figures below are from its last run, at
+commit 667b844. The figures of the run-07 models come from the model side
+of the check, run by hand on the same flat tables.
 
 Cause
 -----
@@ -156,12 +159,14 @@ Not run
 
 The sign-off command was not run. Its help pages were read, and
 ``signoff validate`` was run once on the pending list, which it does not
-read as a configuration, so it ran no check. ``make views`` was not run through make,
-because in this build folder its stamps would have rebuilt the layout from
-synthesis; its steps ran by hand at 3 threads instead of the Makefile's 4.
-No layout was built. The layout flow itself still times joint inputs as the
-router's default does, and how much that changes repair inside the block was
-not looked at. The models cover the functional mode only, so the scan ports
-in shift mode are not compared, nor are the clocks, the resets, ``scan_en``
+read as a configuration, so it ran no check. ``make views`` ran only with
+its stamps held by ``-o``, because in this build folder they would have
+rebuilt the layout from synthesis, and at 3 threads instead of the
+Makefile's 4. No layout was built. The layout flow itself still times joint
+inputs as the router's default does, and how much that changes repair
+inside the block was not looked at. The flat side of the check reads the
+SPEF that the views sessions extract, not the sign-off command's own
+extraction. The models cover the functional mode only, so the scan ports in
+shift mode are not compared, nor are the clocks, the resets, ``scan_en``
 and ``scan_mode``. Why the remaining SS differences reach 1.0 ps on some
 clock-to-output figures and 1.4 ps on one setup was not traced.
