@@ -77,8 +77,8 @@ timing: $(TIMING_DIR)/paths.txt
 equiv: $(EQUIV_PASS)
 
 # Tests: models against exact arithmetic, unit benches, the top-level bench
-.PHONY: test test-models test-units test-bench test-bench-lanes3 test-formal
-test: test-models test-units test-bench test-bench-lanes3 test-formal
+.PHONY: test test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-formal
+test: test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-formal
 
 test-models:
 	$(PYTHON) model/fp32.py
@@ -98,6 +98,11 @@ test-bench:
 # The three-lane plane path is a build option and keeps its own schedule
 test-bench-lanes3:
 	LANES=3 WORK_DIR=build/tb_lanes3 sh tests/run_bench.sh
+
+# The early gate mutant is equivalent with two lanes only, so the three-lane
+# bench must fail on it
+test-mutant-lanes3:
+	sh tests/run_mutant_lanes3.sh
 
 # Proofs that two surviving mutants (the input stage's count, the read
 # port's head load) change no output
