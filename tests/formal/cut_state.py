@@ -12,9 +12,12 @@ source, top, pattern, keep, target = sys.argv[1:6]
 design = json.load(open(source))
 module = design["modules"][top]
 names = {}
+aliases = {}
 for netname, net in sorted(module["netnames"].items(), key=lambda item: item[1].get("hide_name", 0)):
     for index, bit in enumerate(net["bits"]):
         names.setdefault(bit, (netname, index, net.get("hide_name", 0)))
+        if not net.get("hide_name", 0):
+            aliases.setdefault(bit, []).append(netname)
 # fresh bits above every bit in use, including those that only cells name
 used = [bits for net in module["netnames"].values() for bits in [net["bits"]]]
 used += [bits for cell in module["cells"].values() for bits in cell["connections"].values()]
@@ -30,7 +33,10 @@ for name, cell in module["cells"].items():
         if any(label and not label[2] and re.match(pattern, label[0]) for label in labels):
             sys.exit(f"register {name} has output bits without a name")
         continue
-    if not all(re.match(pattern, label[0]) and not re.match(keep, label[0]) for label in labels):
+    if not all(re.match(pattern, label[0]) for label in labels):
+        continue
+    # kept under any of its names, because the first one can be a port of another unit
+    if any(re.match(keep, alias) for bit in bits for alias in aliases.get(bit, [])):
         continue
     fresh = list(range(next_bit, next_bit + len(bits)))
     next_bit += len(bits)

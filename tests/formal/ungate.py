@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Rewrites a flattened Yosys JSON module for a single-clock proof: every flop behind a clock gate
 moves to the gate's clock with the gate's enable, and every RAM macro is cut out, its read data
-becoming module inputs and its other pins module outputs."""
+becoming module inputs and its other pins module outputs. An optional fourth argument names
+further boxed modules, comma separated, that are cut out in the same way."""
 
 import json
 import re
@@ -11,6 +12,7 @@ GATE = "ICGx1_ASAP7_75t_R"
 MACRO = "fakeram7_64x256"
 
 source, top, target = sys.argv[1:4]
+boxes = {MACRO} | set(filter(None, sys.argv[4].split(","))) if len(sys.argv) > 4 else {MACRO}
 design = json.load(open(source))
 module = design["modules"][top]
 cells = module["cells"]
@@ -84,10 +86,10 @@ for port, net in module["ports"].items():
     if gates.keys() & set(net["bits"]):
         sys.exit(f"gated clock leaves on port {port}")
 
-# RAM macros
+# RAM macros and other boxes
 macros = 0
 for name, cell in list(cells.items()):
-    if cell["type"] == MACRO:
+    if cell["type"] in boxes:
         label = re.sub(r"\W+", "_", name).strip("_")
         for port, bits in cell["connections"].items():
             if port == "clk":
