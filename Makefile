@@ -104,11 +104,12 @@ test-bench-lanes3:
 test-mutant-lanes3:
 	sh tests/run_mutant_lanes3.sh
 
-# Proofs that two surviving mutants (the input stage's count, the read
-# port's head load) change no output
+# Proofs that three surviving mutants (the input stage's count, the read
+# port's head load, the early gate with two lanes) change no output
 test-formal:
 	sh tests/formal/run_pin_count.sh
 	sh tests/formal/run_head_load.sh
+	sh tests/formal/run_early_gate.sh
 
 # Layout stages
 -include flow/flow.mk

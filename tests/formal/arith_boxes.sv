@@ -1,0 +1,18 @@
+// Port-only boxes of the FMA and the reciprocal, which the early gate proof cuts out
+(* blackbox *)
+module tsu_fma (
+  input  logic        clk,
+  input  logic [31:0] a,
+  input  logic [31:0] b,
+  input  logic [31:0] c,
+  output logic [31:0] result_next
+);
+endmodule
+
+(* blackbox *)
+module tsu_recip (
+  input  logic        clk,
+  input  logic [34:0] det,
+  output logic [31:0] rdet
+);
+endmodule
