@@ -283,11 +283,15 @@ choose R90, which the process forbids.
        register loading whenever the head is free (``accept`` stuck at 1
        in ``head_load``), and the broadcast registers' clock gate enable
        inverted.
-     - minor, one open
+     - minor
      - The head-load mutant is proved equivalent: every reader of the head
        registers is masked while the head is empty. The gate mutant is
-       reasoned equivalent with two lanes (every select input of the
-       broadcast registers is stable in the cycle before the load), not
-       proved, and stays a survivor; with three lanes it would change the
-       lanes' operands and no run of the three-lane build catches it.
-     - make test-formal (head load); sign-off mutants (run 07)
+       proved equivalent with two lanes: every lane operand of the plane
+       path is equal, with the FMAs and the reciprocal cut at their pins,
+       the acceptance modelled, the committed region sets modelled by a
+       rule read from their RTL (not proved), and each data word one bit
+       repeated, because the broadcast path moves bits only in place.
+       With three lanes the mutant changes the lanes' operands, and every
+       run of the three-lane bench fails on it.
+     - make test-formal (head load, early gate); make test-mutant-lanes3;
+       sign-off mutants (run 07)
