@@ -117,8 +117,8 @@ timing: $(TIMING_DIR)/paths.txt
 equiv: $(EQUIV_PASS)
 
 # Tests: models against exact arithmetic, unit benches, the top-level bench
-.PHONY: test test-models test-units test-bench test-bench-lanes3 test-formal
-test: test-models test-units test-bench test-bench-lanes3 test-formal
+.PHONY: test test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-formal
+test: test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-formal
 
 test-models:
 	$(PYTHON) model/fp32.py
@@ -139,11 +139,17 @@ test-bench:
 test-bench-lanes3:
 	LANES=3 WORK_DIR=build/tb_lanes3 sh tests/run_bench.sh
 
-# Proofs that two surviving mutants (the input stage's count, the read
-# port's head load) change no output
+# The early gate mutant is equivalent with two lanes only, so the three-lane
+# bench must fail on it
+test-mutant-lanes3:
+	sh tests/run_mutant_lanes3.sh
+
+# Proofs that three surviving mutants (the input stage's count, the read
+# port's head load, the early gate with two lanes) change no output
 test-formal:
 	sh tests/formal/run_pin_count.sh
 	sh tests/formal/run_head_load.sh
+	sh tests/formal/run_early_gate.sh
 
 # Layout stages
 -include flow/flow.mk
