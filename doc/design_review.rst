@@ -296,3 +296,40 @@ choose R90, which the process forbids.
        run of the three-lane bench fails on it.
      - make test-formal (head load, early gate); make test-mutant-lanes3;
        sign-off mutants (run 07)
+   * - P17
+     - The stage report of run 07 judged the broadcast registers and the
+       descriptor register as groups of their own (231.7 and 393.9 ps
+       below the slowest stage), split the FMA's operand rank by register
+       name and left the operand selects out. The descriptor register
+       loaded in a step that held nothing but its select.
+     - moderate
+     - A rank is every register that one stage of logic reads, with a
+       table of every rank in the specification, and the report fails on a
+       register in no rank. The descriptor loads with the last results
+       (plane latency 39). The subtractor forms its exponent and finishes
+       its leading-zero count in the rounding stage. The reciprocal's
+       trials (parallel steps, a synthesis margin) did not lower the top
+       of the window and were not kept.
+     - stage report by rank (run 08, final run); runs ``workload`` and
+       ``reads`` (latency and the read against the write); record of the
+       reciprocal trials
+   * - P18
+     - The SS model asked 6.5 ps more setup on ``rd1_req_valid`` and
+       8.6 ps more hold on ``apb_paddr[0]`` than flat timing, and the check
+       compared one bit of each bus.
+     - minor
+     - The router times gate inputs that carry one signal as switching
+       together, and the model writer kept its figures. The views are
+       written with that off, so they follow the sign-off timing. The check
+       covers every port bit of every interface at SS and FF against 2 ps,
+       derived in the specification (Timing models).
+     - make view-check (record of the rewritten models, final run)
+   * - P19
+     - A report target started with another thread count re-synthesized
+       and redid the layout, because the thread count is part of the
+       synthesis stamp.
+     - minor
+     - The thread count of every stamped stage is set in one place. Report,
+       view and picture targets check the stamps of the stages they read
+       and stop with the stage's name when one is stale.
+     - make slvt-final and view-check on a stale stage (README, building)

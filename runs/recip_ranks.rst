@@ -51,7 +51,8 @@ still meets the clock by its own estimate. A margin of 250 ps took the ranks
 to 521 to 618 ps but made synthesis miss the clock by 60 ps, which slowed
 ``sub_1`` and ``sub_2`` with it, so we kept 110 ps.
 
-Layout keeps little of it. In the layout of 2209fff, placement swapped about
+Layout keeps little of it. In the layout of the margin with the subtractor
+trial, placement swapped about
 3,200 of the 10,711 SLVT cells of synthesis for slower ones, and the repair
 after the clock tree resized 65,415 instances, 50,989 of them by threshold
 voltage. Every path is sized again to the layout's own clock target, and a
@@ -66,8 +67,7 @@ Subtractor stage 2
 ------------------
 
 ``sub_2`` ended at ``st2_exponent``, which waited for the 28-bit sum, the
-leading-zero count and a 10-bit subtraction in series. In this trial
-(2209fff) the subtraction of the count moved into the rounding stage, beside
+leading-zero count and a 10-bit subtraction in series. In this trial the subtraction of the count moved into the rounding stage, beside
 the normalizing shift, and ``st2_exponent`` held the larger exponent plus
 one. After the clock tree ``sub_2`` went from 804.2 to 772.6 ps and
 ``attribute_out`` from 710.5 to 720.4 ps. The FP tests (8,278 FMA and 4,000
@@ -90,16 +90,16 @@ Figures
 -------
 
 The columns are the start of this work (93ef8f1), the parallel trials on
-93ef8f1, the 110 ps margin (bdd0e06), a 250 ps margin, the margin with the
-subtractor change (2209fff) and the 830 ps limit described below, which
+93ef8f1, the 110 ps margin, a 250 ps margin, the margin with the
+subtractor trial and the 830 ps limit described below, which
 replaced the margin in that trial. After the clock tree the parallel trials
-ran on top of 2209fff, and they were not taken through the clock tree on
+ran on top of the margin with the subtractor trial, and they were not taken through the clock tree on
 93ef8f1.
 
 At synthesis:
 
 =================  ==========  ==========  ==========  ==========  ==========  ==========
-rank                  93ef8f1    parallel     bdd0e06  margin 250     2209fff   limit 830
+rank                  93ef8f1    parallel   margin 110  margin 250  +subtract.   limit 830
 =================  ==========  ==========  ==========  ==========  ==========  ==========
 ``recip_01``            703.2       686.1       657.7       532.6       602.7       671.5
 ``recip_02``            722.2       749.2       626.5       556.6       638.4       637.7
@@ -126,7 +126,7 @@ cells                  78,227      79,730      78,660      78,697      79,053   
 After placement:
 
 =================  ==========  ==========  ==========  ==========  ==========  ==========
-rank                  93ef8f1    parallel     bdd0e06  margin 250     2209fff   limit 830
+rank                  93ef8f1    parallel   margin 110  margin 250  +subtract.   limit 830
 =================  ==========  ==========  ==========  ==========  ==========  ==========
 ``recip_01``            790.6       758.2       763.5       808.5       733.7       794.3
 ``recip_02``            869.2       824.4       872.9       875.9       854.3       766.4
@@ -153,7 +153,7 @@ setup WNS               -69.6      -183.9      -126.4       -82.6       -61.7   
 After the clock tree and its repair:
 
 =================  ==========  ==========  ==========  ==========  ==========  ==========
-rank                  93ef8f1     bdd0e06  margin 250     2209fff    parallel   limit 830
+rank                  93ef8f1   margin 110  margin 250  +subtract.    parallel   limit 830
 =================  ==========  ==========  ==========  ==========  ==========  ==========
 ``recip_01``            754.9       761.0       722.2       720.9       735.2       754.5
 ``recip_02``            826.6       784.3       749.2       785.5       806.0       693.1
@@ -194,18 +194,21 @@ a sign-off requirement on the reciprocal's registers, and the sign-off command
 was not run on such a layout. If the limit is taken up, the synthesis margin
 becomes redundant, and rank 1 needs its own start points in the limit.
 
-What is still open
-------------------
+What came of it
+---------------
 
-The reciprocal's ranks stay at 719 to 810 ps after the clock tree with the
-changes that were kept, so they do not come down to 560 to 680 ps without the
-limit above. The window is still topped by the reciprocal and ``sub_2``. The
-``descriptor`` stage was thin after the clock tree in every run (533 to
-632 ps), and ``broadcast``, thin in run 07, lay inside the window there.
+None of these trials landed. The reciprocal keeps its serial form and the
+synthesis script keeps no margin, because a routed layout with the 110 ps
+margin had the same slowest rank as one without it, at 2% more cell area
+(run 08). The reciprocal's ranks lay at 719 to 810 ps after the clock tree
+with the margin, so they do not come down to 560 to 680 ps without a limit
+that sign-off would also have to meet. The subtractor change that landed is
+the one of run 08, and the stage report by rank of that run replaces the
+groups (``attribute_out``, ``descriptor``, ``broadcast``) named above.
 
-No layout was routed and sign-off was not run. The synthesized netlist of
-2209fff was proved equal to the RTL (``make equiv``), and the two- and
-three-lane benches pass. The formal proofs and the four-state reset check
-were not run. The synthesis of 2209fff has 393 more cells (34 um2) than that
-of bdd0e06, more than the eight moved subtractions explain, and we did not
-trace them.
+No layout of these trials was routed and sign-off was not run on them. The
+synthesized netlist of the margin with the subtractor trial was proved equal
+to the RTL (``make equiv``), and the two- and three-lane benches passed. The
+formal proofs and the four-state reset check were not run. That synthesis
+has 393 more cells (34 um2) than the margin alone, more than the eight moved
+subtractions explain, and we did not trace them.
