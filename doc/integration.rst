@@ -10,8 +10,9 @@ the design in the specification.
 Outline and pins
 ----------------
 
-The outline is 479.628 x 94.500 um (45,325 um2), fixed at the RTL freeze of
-commit 7cbc913. The long edges face north and south. Seven fakeram7_64x256 macros stand in one row along the
+The outline is 479.628 x 94.500 um (45,325 um2), fixed at the first RTL
+freeze (commit 7cbc913) and kept at the second, for release 1.1. The long
+edges face north and south. Seven fakeram7_64x256 macros stand in one row along the
 north edge, from the west: shared banks 0 to 2, then the two banks of eye 0
 and the two of eye 1. In the final layout the input stage with the edge and
 attribute units fills the west end, the APB registers and region sets lie in
@@ -150,6 +151,18 @@ in reset, none of its ports accepts a transfer. The rasterizer and the
 interpolators must be reset together with the core (they share ``rst_n``),
 because a core reset voids every descriptor sent before it and entries are
 handed out again from the lowest number.
+
+Descriptor timing
+-----------------
+
+From release 1.1 the descriptor register loads with the last results, so a
+descriptor is valid one cycle earlier than in release 1.0. The plane latency
+is 39 cycles (two lanes), and the eye-bank entry is written at the edge that
+ends the descriptor's cycle. A read of that entry accepted in the
+descriptor's cycle or later returns the new data, as before, and the bank
+write is arbitrated in the cycle before the descriptor (the interface
+document, Plane latency and Read ports). The descriptor ports keep their
+330 ps output budget.
 
 Port budgets
 ------------

@@ -624,12 +624,15 @@ Size
 ~~~~
 
 The plan estimated about 52,000 cells, 15,000 of them flops. Synthesis of
-the frozen RTL (two lanes) gives 78,220 cells and 19,398 flops, and this
-count is the planned size from now on. The table splits it by unit. Cells
-whose names carry no unit (most gates) are counted with the unit of the
-cells they feed.
+the RTL of the first freeze (two lanes, commit 7cbc913) gave 78,220 cells
+and 19,398 flops, and that count became the planned size. The second freeze,
+for release 1.1, gives 79,132 cells (the seven macros included) and 19,462
+flops, because the subtractors' rounding stage now finishes the leading-zero
+count and forms two exponents. The table splits the second count by unit.
+Cells whose names carry no unit (most gates) are counted with the unit of
+the cells they feed.
 
-.. list-table:: Cells by unit (synthesis of commit 7cbc913)
+.. list-table:: Cells by unit (synthesis of the second freeze, scripts/unit_table.py)
    :header-rows: 1
 
    * - unit
@@ -637,52 +640,53 @@ cells they feed.
      - flops
      - why it is larger or smaller than the plan's share
    * - edge unit
-     - 21,546
+     - 21,513
      - 3,595
      - The plan counted the edges and determinants. Exact coverage adds 18
        products and 27 corner sums per eye, with carry-save multipliers and
        their pipeline registers, which makes this the largest unit.
    * - attribute unit
-     - 10,615
-     - 2,472
+     - 11,451
+     - 2,536
      - Eight FP32 subtractors, the held beats 0 and 1 and the 768-bit shared
-       write registers. The plan counted the subtractors only.
+       write registers. The plan counted the subtractors only. Finishing the
+       leading-zero count in the rounding stage added 836 cells.
    * - FMA lanes
-     - 9,572
+     - 9,560
      - 1,764
      - Two FMAs with one-hot operand muxes, as planned. Three lanes would
        add about 4,000 cells to the design.
    * - reciprocal
-     - 7,609
+     - 7,611
      - 947
      - A 34-bit restoring recurrence over twelve stages carries its
        remainder and divisor in every stage.
    * - triangle context
-     - 6,289
+     - 6,333
      - 2,166
      - Two copies by triangle of both eyes' constants and edges, because a
        triangle's last R job reads them after the next one is accepted.
    * - banks and read ports
-     - 5,780
+     - 5,771
      - 1,163
      - Two ports with a skid register, 256-bit crossbar and output
        registers each, and the address registers beside the macros.
    * - allocator
-     - 4,262
+     - 4,257
      - 779
      - Allocated bits and lowest-free search for 64 tags and 2 x 64 entries,
        and a count per tag.
    * - APB registers and region sets
-     - 7,156
+     - 7,155
      - 4,208
      - The shadow, held and two active copies of 1,024 bits of region
        registers. The plan gave them no share of their own.
    * - write and descriptor stage
-     - 3,823
+     - 3,913
      - 1,177
      - Two eyes' gather registers and the descriptor port register.
    * - input stage, eye context, sequencer, resets
-     - 1,568
+     - 1,561
      - 1,127
      - Close to the plan.
 
