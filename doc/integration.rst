@@ -202,15 +202,17 @@ Scan
      - length
    * - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
      - ``clk``
-     - 2,470 or 2,471 flops each
+     - 2,479 or 2,480 flops each
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``pclk``
      - 2,107 flops
 
 The flops are SDFH, whose only output is QN, so each flop inverts its data.
-Counted with the inverters that repair placed in the chains, chains 0 to 5
-pass data through unchanged and chains 6 and 7 invert it (run 07's scan
-shift simulation, which shifts every chain).
+Counted with the inverters that repair placed in the chains, chains 3 and 6
+pass data through unchanged and the other six invert it (run 09's scan shift
+simulation, which shifts every chain). The order and the polarities follow
+each layout, so the tester takes them from the chain file that the clock
+tree stage writes (build/cts/scan_chains.txt).
 ``scan_en`` high selects the scan inputs, and ``scan_mode`` high holds the
 internal resets inactive, so that capture follows the chains and the reset
 pins reach only their synchronizers. In functional use both must be tied low.

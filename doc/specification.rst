@@ -626,7 +626,7 @@ Size
 The plan estimated about 52,000 cells, 15,000 of them flops. Synthesis of
 the RTL of the first freeze (two lanes, commit 7cbc913) gave 78,220 cells
 and 19,398 flops, and that count became the planned size. The second freeze,
-for release 1.1, gives 79,132 cells (the seven macros included) and 19,462
+for release 1.1, gives 79,125 cells besides the seven macros and 19,462
 flops, because the subtractors' rounding stage now finishes the leading-zero
 count and forms two exponents. The table splits the second count by unit.
 Cells whose names carry no unit (most gates) are counted with the unit of

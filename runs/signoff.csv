@@ -1,21 +1,21 @@
 name,figure,value
 tsu,bench_lanes,2
-tsu,bench_plane_latency,40
+tsu,bench_plane_latency,39
 tsu,bench_read_latency,5
 tsu,bench_region_cycles,9
 tsu,bench_tri_cycles,36
-tsu,cell_area_um2,14658.9
+tsu,cell_area_um2,14702.1
 tsu,core_area_um2,45324.8
 tsu,die_area_um2,45324.8
 tsu,excepted_endpoints,8280
 tsu,exceptions,15
-tsu,hold_slack_ns,0.011917
+tsu,hold_slack_ns,0.012
 tsu,max_delays_ns,15.943
 tsu,period_ns,0.943
-tsu,power_mw,76.8913
+tsu,power_mw,77.1109
 tsu,region_lane_cycles,18
-tsu,setup_slack_ns,0.017466
-tsu,synth_cells,78220
-tsu,timed_endpoints,81579
+tsu,setup_slack_ns,0.007994
+tsu,synth_cells,79125
+tsu,timed_endpoints,81835
 tsu,tri_lane_cycles,72
-tsu,wire_length_um,1.03474e+06
+tsu,wire_length_um,1.0391e+06
