@@ -1,5 +1,100 @@
-Fibrolite-TSU release 1.0
-=========================
+Fibrolite-TSU releases
+======================
+
+Release 1.1
+-----------
+
+Release 1.1 is the routed ASAP7 macro that commit 923523c builds, the second
+RTL freeze, with the outline of release 1.0 (479.628 x 94.500 um). It passes
+the sign-off command and every one of the project's own checks, and
+signoff/pending is empty. Later commits change only documents and run
+records, so they build the same layout. The contents are those of release
+1.0 below.
+
+Changes
+~~~~~~~
+
+* The descriptor register loads with the last results of its R job, so a
+  descriptor is valid one cycle earlier and the plane latency is 39 cycles
+  (36 with three lanes). Its own step held nothing but a select. The
+  eye-bank entry is now written at the edge that ends the descriptor's
+  cycle, and the interface and the integration notes give the new timing.
+* The stage report judges ranks, each rank being every register that one
+  stage of logic reads, as the specification's stage balance section now
+  defines them. The broadcast registers and the descriptor register, which
+  release 1.0 judged as groups of their own and which missed, are judged
+  inside their ranks, and no register of the plane path is left out.
+* The subtractors form their exponent and finish their leading-zero count
+  in the rounding stage, which brought their second stage from 753.3 to
+  718.9 ps on the routed layout and kept the eye deltas inside the window.
+* The timing models are written with the sign-off timing's treatment of
+  inputs that switch together, which was the cause of the two arcs that
+  missed in release 1.0. The model check covers every port bit at SS and FF
+  against 2 ps, derived in the specification.
+* The broadcast gate mutant that survived release 1.0 is proved equivalent
+  in the two-lane build, and the three-lane bench catches it.
+* The thread count of a build is set in one place, and report, view and
+  picture targets stop on a stale stage instead of rebuilding it.
+
+Figures
+~~~~~~~
+
+From run 09, ``make signoff`` from a clean checkout of 923523c, with its
+record and release runs on the same layout (runs/run09_release.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells after synthesis, flops
+     - 79,125, 19,462
+   * - die, cell area, utilization
+     - 45,325 um2, 14,702 um2, 56.7%
+   * - setup slack at SS, func and shift
+     - +8.0 ps, +4.97 ns
+   * - hold slack at SS and FF
+     - +30.2 ps, +12.0 ps
+   * - clock latency, skew, port skew
+     - 301, 34.9, 15.9 ps
+   * - workload power (an estimate, with 5 mW for each SRAM)
+     - 77.1 mW
+   * - static drop, worst rail (an estimate)
+     - 16.7 mV, 2.38% of 0.70 V
+   * - plane latency, read latency
+     - 39 cycles, 5 cycles
+   * - triangle and further eye-region cycles x lanes
+     - 72, 18
+   * - stage report, slowest rank and its window
+     - 744.1 ps, every rank within 162.0 ps (limit 188.6 ps)
+   * - model check
+     - 0 of 2,304 figures outside 2 ps at SS and at FF
+   * - SLVT share
+     - 10.2%
+   * - coverage, lines and branches
+     - 99.8%, 99.7%
+   * - mutants caught, all and control
+     - 29 of 30, 20 of 20
+
+Open
+~~~~
+
+* Setup slack at SS is +8.0 ps, against +17.5 ps in release 1.0. The worst
+  path is the read port 1 input ``rd1_req_valid``, whose data path carries
+  four hold buffers from the FF hold repair.
+* One branch of the subtractor (the flush of a result below the smallest
+  normal) is not reached by the top-level bench any more; its unit vectors
+  cover it.
+* The mutant draw's one survivor is the broadcast gate mutant, proved
+  equivalent with two lanes under two rules that were read from the RTL and
+  not proved (Mutant proofs, Early gate).
+* The reciprocal's rounding rank sets the sticky bit whenever the guard bit
+  is set, so no test can see that part of its logic.
+* Bank timing, power and drop rest on the SRAM's typical-only model and are
+  estimates.
+
+Release 1.0
+-----------
 
 Release 1.0 of Fibrolite-TSU is the routed ASAP7 macro that commit 24b5718
 builds, with the RTL frozen at commit 7cbc913 and the outline 479.628 x
@@ -9,7 +104,7 @@ and the model check), and both stand in signoff/pending. Later commits change
 only documents and run records, so they build the same layout.
 
 Contents
---------
+~~~~~~~~
 
 Nothing built is committed. ``make signoff`` rebuilds the layout from a clean
 checkout and signs it off, and ``make views`` writes the hand-off views.
@@ -38,7 +133,7 @@ checkout and signs it off, and ``make views`` writes the hand-off views.
      - doc/
 
 Figures
--------
+~~~~~~~
 
 From run 07, ``make signoff`` from a clean checkout, and its release run on
 the same layout (runs/run07_release.rst). Both gave SIGNOFF PASS with 29
@@ -76,7 +171,7 @@ passed except the two below.
      - 28 of 30, 20 of 20
 
 Open
-----
+~~~~
 
 * Stage balance: the broadcast registers and the descriptor port registers
   lie 231.7 and 393.9 ps below the slowest stage of the plane path (758.2 ps),

@@ -3,7 +3,9 @@ Runs
 
 One row per run that decided something. WNS and TNS are setup at SS with
 5% OCV (10% on the SRAMs), hold the worst of SS and FF. Figures before the
-clock tree use ideal clocks and estimated wires.
+clock tree use ideal clocks and estimated wires. A figure marked (flow) is
+the layout flow's own timing of the final database, not the sign-off
+command's.
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +100,39 @@ clock tree use ideal clocks and estimated wires.
      - 0
      - 0 router markers; DRC and LVS pass
      - 14,659
+   * - run08, descriptor with the last results (stage report by rank FAIL, acceptance)
+     - 37071fe
+     - routed (flow only)
+     - +0.5 (flow)
+     - 0
+     - +12.6 (flow, FF)
+     - 0 (the route stage stops otherwise)
+     - 0 router markers
+     - 14,598
+   * - run08, subtractor exponent and count in the rounding stage (stage report PASS)
+     - 73bc91f
+     - routed, sign-off slack only
+     - +8.0
+     - 0
+     - +12.0 (FF)
+     - 0 (the route stage stops otherwise)
+     - 0 router markers
+     - 14,702
+   * - run08, the same with a 110 ps synthesis margin on the reciprocal (not kept)
+     - 73bc91f and the margin
+     - routed (flow only)
+     - +11.7 (flow)
+     - 0
+     - +12.5 (flow, FF)
+     - 0 (the route stage stops otherwise)
+     - 0 router markers
+     - 15,014
+   * - run09, make signoff from a clean checkout of the second freeze, the record run (SIGNOFF PASS, 28 checks) and the release run
+     - 923523c (record 7248779)
+     - routed, whole sign-off, own checks, record, release
+     - +8.0
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 14,702
