@@ -1008,6 +1008,13 @@ def gen_degenerate():
             run.triangle(outside(), outside())
         else:
             run.one_region_triangle()
+
+    # differences of two normals below the smallest normal, which flush to a zero of their sign
+    near = [(0x00C00000, 0x00800000), (0x00800001, 0x00800000), (0x80800000, 0x80FFFFFF), (0x00FFFFFF, 0x01000000)]
+    for minuend, subtrahend in near:
+        attributes = [[subtrahend] * 8, [minuend] * 8, [subtrahend ^ 0x80000000] * 8]
+        cx, cy = run.inside_region(run.sets[0], rng.randrange(9))
+        run.triangle(run.small(cx, cy), run.small(cx, cy), attributes=attributes)
     run.op(OP_WAIT_IDLE)
     run.check_errors()
     run.write()
