@@ -19,7 +19,7 @@ attribute units fills the west end, the APB registers and region sets lie in
 the band under the shared banks, and the plane path and the read ports take
 the band under the eye banks (runs/handoff.rst has the picture).
 
-.. list-table:: Signal pins (final layout of run 06, scripts/pin_summary.py)
+.. list-table:: Signal pins (final layout of run 09, scripts/pin_summary.py)
    :header-rows: 1
 
    * - interface
@@ -32,25 +32,25 @@ the band under the eye banks (runs/handoff.rst has the picture).
      - west
      - M4
      - 260
-     - 5.4 to 86.8
+     - 6.2 to 85.1
      - 0.192
    * - descriptors (``desc_*``)
      - south
      - M5
      - 257
-     - 85.1 to 411.3
+     - 85.1 to 412.3
      - 0.192
    * - read port 0 (``rd0_*``)
      - south
      - M5
      - 269
-     - 294.6 to 410.0
+     - 295.4 to 410.6
      - 0.192
    * - read port 1 (``rd1_*``)
      - south
      - M5
      - 269
-     - 268.5 to 408.6
+     - 268.3 to 407.1
      - 0.192
    * - ``clk``, ``rst_n``
      - south
@@ -68,13 +68,13 @@ the band under the eye banks (runs/handoff.rst has the picture).
      - north
      - M5
      - 2
-     - 66.5 to 66.7
+     - 66.3 to 66.5
      - 0.192
    * - scan (``scan_*``)
      - north
      - M5
      - 18
-     - 1.0 to 66.3
+     - 1.0 to 66.7
      - 0.192
 
 Positions run from the south-west corner, along x on the north and south
@@ -92,7 +92,7 @@ Supply
 VDD and VSS come in on the M9 straps, which are the block's supply pins (1.6
 um wide, 21.6 um apart for each net). The top connects its M9 or a higher
 mesh to them. Below M9 the block has its own grid: M1 and M2 rails, M5 and M6
-straps, M7 and M8. The block's own static drop was 16.7 mV on the worst rail in run 06 (2.38%
+straps, M7 and M8. The block's own static drop was 16.7 mV on the worst rail in run 09 (2.38%
 of the sign-off command's 0.70 V, 2.65% of the SS corner's 0.63 V), with the sign-off command's sources on the
 block's M9 pin shapes and 5 mW added for each SRAM accessed every cycle (an
 estimate). The 3% limit of the specification is shared between the levels,
@@ -107,15 +107,15 @@ Clocks
    * - clock
      - period
      - pin
-     - mean arrival at the registers, SS / FF (run 06)
+     - mean arrival at the registers, SS / FF (run 09)
    * - ``clk``
      - 0.943 ns
      - south edge, centre
-     - 288 / 167 ps
+     - 301 / 176 ps
    * - ``pclk``
      - 5 ns
      - north edge, west end
-     - 266 / 156 ps
+     - 258 / 151 ps
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the pin. The Liberty views already contain the insertion delay in
@@ -271,10 +271,10 @@ timing on seven figures at SS and five at FF (the setup of
 ``make view-check`` compares both models with flat timing of the routed
 block, for every bit of every interface: setup and hold of each input,
 late and early clock-to-output of each output, 2,304 figures at each
-corner. On the layout of run 07 every figure agrees within the
+corner. On the layout of run 09 every figure agrees within the
 specification's 2 ps (Fibrolite-TSU specification, Timing models):
 
-.. list-table:: Largest difference, model minus flat, in ps (run 07 layout, views rewritten)
+.. list-table:: Largest difference, model minus flat, in ps (run 09)
    :header-rows: 1
 
    * - interface
@@ -283,35 +283,35 @@ specification's 2 ps (Fibrolite-TSU specification, Timing models):
      - FF
    * - stream (``in_*``)
      - 260
-     - +0.60
-     - +0.48
+     - +0.49
+     - +0.34
    * - descriptors (``desc_*``)
      - 257
-     - +1.01
-     - +0.54
+     - +0.90
+     - +0.55
    * - read port 0 (``rd0_*``)
      - 269
-     - +0.40
+     - +0.48
      - -0.21
    * - read port 1 (``rd1_*``)
      - 269
-     - +0.39
-     - -0.22
+     - +0.48
+     - -0.21
    * - APB (``apb_*``)
      - 81
-     - +1.37
-     - +0.60
+     - +0.96
+     - +0.51
    * - scan (``scan_in``, ``scan_out``)
      - 16
-     - +0.68
-     - +0.60
+     - +0.81
+     - +0.50
 
 The larger differences are on the safe side, where the model asks more
 setup or hold, or gives a later late or an earlier early clock-to-output.
-Where a model errs the other way, it does so by at most 0.4 ps at SS and
-0.2 ps at FF. The scan ports are compared as the
-functional mode times them. The models do not cover the shift mode, and the
-clocks, the resets, ``scan_en`` and ``scan_mode`` are not compared.
+Where a model errs the other way, it does so by at most 0.34 ps at SS and
+0.21 ps at FF. The scan ports are compared as the functional mode times
+them. The models do not cover the shift mode, and the clocks, the resets,
+``scan_en`` and ``scan_mode`` are not compared.
 
 Estimates
 ---------
@@ -324,15 +324,13 @@ the static drop.
 Open items
 ----------
 
-The block is not signed off. The sign-off command's checks pass, but the
-project's stage-balance target is missed: the broadcast registers (region
-offset and scale) and the descriptor port registers lie 232 and 394 ps below
-the slowest stage (758 ps) on the routed layout of run 06, against 189 ps.
-Neither has arithmetic of its own to take over, and three attempts closed
-every other stage. The miss stands in signoff/pending and changes nothing at
-the block's pins.
+Release 1.1 passes the sign-off command and every one of the project's own
+checks (run 09). Setup at SS keeps only +8.0 ps, on the read port 1 input
+``rd1_req_valid``, whose path inside the block carries hold buffers; the
+top should not tighten that port's 470 ps input budget.
 
 The timing models, the drop and the power rest on the SRAM's typical-only
-view and are estimates. The bank clock pins arrive 25 to 31 ps ahead of
-their registers at FF on five banks, but only 8.5 and 15.2 ps on banks 5 and
-6 (55 to 105 ps at SS), and hold buffers cover the rest.
+view and are estimates. At the clock tree stage of run 09 the bank clock
+pins arrive 23 to 31 ps ahead of their registers at FF on five banks, but
+5.6 ps ahead on bank 4 and 0.5 ps behind on bank 6 (51 to 93 ps ahead at
+SS), and hold buffers cover the rest.
