@@ -22,7 +22,12 @@ Every other check passed, and so did every own check. The record run
 (``signoff run signoff/tsu.toml --record``, in the same checkout and on the
 same layout) gave ``SIGNOFF PASS tsu: 28 passed`` and wrote runs/signoff.csv,
 which was committed as 7248779. The release run (``--release``) on the same
-layout, from a checkout of 7248779, gave the verdict in the last section.
+layout, from a checkout of 7248779, passed with the record compared:
+
+::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS tsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Figures
 -------
@@ -135,12 +140,13 @@ reaches 521.3 ps and the descriptor group 336.9 ps.
 What was not met or not run
 ---------------------------
 
-The coverage check passed, but one branch of the subtractor is no longer
-reached by the top-level bench: the flush of a result below the smallest
-normal (``final_exponent <= 0`` in the rounding stage). The unit vectors of
-the subtractor cover it. Release 1.0's bench reached it; the descriptor's
-earlier timing changes the bench's random stream, and no run was added for
-it before the freeze.
+The coverage check passed, but one branch of the subtractor was not reached
+by the top-level bench: the flush of a result below the smallest normal
+(``final_exponent <= 0`` in the rounding stage). The unit vectors of the
+subtractor cover it. Release 1.0's bench had reached it only through data on
+idle beats, which the descriptor's earlier timing moved. After this run the
+degenerate run of the bench gained four triangles whose shared deltas flush
+to zero (run 10 measures the coverage again).
 
 The mutant draw's one survivor is the early broadcast gate's enable
 inverted, which the early gate proof shows equivalent in the two-lane build
