@@ -153,6 +153,25 @@ inverted, which the early gate proof shows equivalent in the two-lane build
 and the three-lane bench catches (make test-formal, make
 test-mutant-lanes3).
 
+New checks seen to fail
+-----------------------
+
+Each check added for this release was run once on a bad input:
+
+* The stage report by rank, with the broadcast group taken out of a copy of
+  the script: ``FAIL 192 plane-path registers in no rank`` (run 08).
+* The model check, with one arc of a model edited (``in_data[17]``): a MISS
+  at +4.91 ps, and with a row of the flat table dropped or unreadable: an
+  error each (record of the rewritten models).
+* The stamp check of the report targets, with a comment added to
+  flow/tsu/route.tcl: ``route: build/route is stale against its inputs
+  (stamp differs); run make final first``, with no stage folder touched.
+* The early gate proof, with the gate's enable replaced by a
+  non-equivalent one: a counterexample at step 55 and ``early_gate proof:
+  FAIL``.
+* The three-lane mutant test, with an equivalent edit in place of the
+  mutant: ``FAIL, no run of the bench failed on the mutant``.
+
 What we would try next
 ----------------------
 
