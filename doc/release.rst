@@ -72,9 +72,14 @@ record and release runs on the same layout (runs/run09_release.rst).
    * - SLVT share
      - 10.2%
    * - coverage, lines and branches
-     - 99.8%, 99.7%
+     - 99.8%, 99.7% (run 09); 100%, 100% (run 10)
    * - mutants caught, all and control
      - 29 of 30, 20 of 20
+
+Run 10 repeated ``make signoff`` from a clean checkout of be9cf28, which adds
+the record of run 09 and the bench's flush cases: SIGNOFF PASS with 29
+checks and every own check passing, on the same layout
+(runs/run10_make_signoff.rst).
 
 Open
 ~~~~
@@ -82,9 +87,6 @@ Open
 * Setup slack at SS is +8.0 ps, against +17.5 ps in release 1.0. The worst
   path is the read port 1 input ``rd1_req_valid``, whose data path carries
   four hold buffers from the FF hold repair.
-* One branch of the subtractor (the flush of a result below the smallest
-  normal) is not reached by the top-level bench any more; its unit vectors
-  cover it.
 * The mutant draw's one survivor is the broadcast gate mutant, proved
   equivalent with two lanes under two rules that were read from the RTL and
   not proved (Mutant proofs, Early gate).

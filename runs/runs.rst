@@ -136,3 +136,12 @@ command's.
      - 0
      - 0 router markers; DRC and LVS pass
      - 14,702
+   * - run10, make signoff from a clean checkout of release 1.1 (SIGNOFF PASS, 29 checks, own checks pass)
+     - be9cf28
+     - routed, whole sign-off, own checks
+     - +8.0
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 14,702
