@@ -310,7 +310,7 @@ choose R90, which the process forbids.
        its leading-zero count in the rounding stage. The reciprocal's
        trials (parallel steps, a synthesis margin) did not lower the top
        of the window and were not kept.
-     - stage report by rank (run 08, final run); runs ``workload`` and
+     - stage report by rank (runs 08, 09 and 10); runs ``workload`` and
        ``reads`` (latency and the read against the write); record of the
        reciprocal trials
    * - P18
@@ -323,7 +323,7 @@ choose R90, which the process forbids.
        written with that off, so they follow the sign-off timing. The check
        covers every port bit of every interface at SS and FF against 2 ps,
        derived in the specification (Timing models).
-     - make view-check (record of the rewritten models, final run)
+     - make view-check (record of the rewritten models, runs 09 and 10)
    * - P19
      - A report target started with another thread count re-synthesized
        and redid the layout, because the thread count is part of the
