@@ -99,7 +99,7 @@ ran on top of the margin with the subtractor trial, and they were not taken thro
 At synthesis:
 
 =================  ==========  ==========  ==========  ==========  ==========  ==========
-rank                  93ef8f1    parallel   margin 110  margin 250  +subtract.   limit 830
+rank                  93ef8f1    parallel  margin 110  margin 250  +subtract.   limit 830
 =================  ==========  ==========  ==========  ==========  ==========  ==========
 ``recip_01``            703.2       686.1       657.7       532.6       602.7       671.5
 ``recip_02``            722.2       749.2       626.5       556.6       638.4       637.7
@@ -126,7 +126,7 @@ cells                  78,227      79,730      78,660      78,697      79,053   
 After placement:
 
 =================  ==========  ==========  ==========  ==========  ==========  ==========
-rank                  93ef8f1    parallel   margin 110  margin 250  +subtract.   limit 830
+rank                  93ef8f1    parallel  margin 110  margin 250  +subtract.   limit 830
 =================  ==========  ==========  ==========  ==========  ==========  ==========
 ``recip_01``            790.6       758.2       763.5       808.5       733.7       794.3
 ``recip_02``            869.2       824.4       872.9       875.9       854.3       766.4
@@ -153,7 +153,7 @@ setup WNS               -69.6      -183.9      -126.4       -82.6       -61.7   
 After the clock tree and its repair:
 
 =================  ==========  ==========  ==========  ==========  ==========  ==========
-rank                  93ef8f1   margin 110  margin 250  +subtract.    parallel   limit 830
+rank                  93ef8f1  margin 110  margin 250  +subtract.    parallel   limit 830
 =================  ==========  ==========  ==========  ==========  ==========  ==========
 ``recip_01``            754.9       761.0       722.2       720.9       735.2       754.5
 ``recip_02``            826.6       784.3       749.2       785.5       806.0       693.1
