@@ -23,5 +23,6 @@ shift 8 of 8 chains, the four-state reset check 16 of 16, the stage report
 registers in 388 signals), the SLVT share (10.2%), the floorplan check and
 the model check at SS and FF (0 of 2,304 figures outside 2 ps at each).
 
-CI (.ci/run from a fresh clone of be9cf28 with an empty HOME) passed 6 of 6
-steps in 20 minutes.
+CI (.ci/run from a fresh clone with an empty HOME) passed 6 of 6 steps on
+be9cf28 in 20 minutes and again on a964cc7, the last commit before a fix of
+one table in a run record, in 17 minutes.
