@@ -797,11 +797,17 @@ Clock tree
 ~~~~~~~~~~
 
 The tree is built to a 300 ps insertion-delay target at SS, with clock wires
-on M5. The macros' clock pins are taken off the tree builder and hung on the
-register tree afterwards, about 30 ps early at FF, because the macro needs
-about 55 ps of hold and its address and data registers sit beside it. Each
-bank's buffer taps the tree net nearest the bank whose arrival comes closest
-to that lead over the bank's own registers.
+on M5. Each macro's clock pin is driven by a clock gate of its own
+(``u_bankN.u_clock_gate``), enabled by the bank's registered chip enable, so
+the macro sees only the edge that ends an enabled cycle. In scan shift the
+gate's test enable runs the clock while the chip enable is held off. The
+gates' clock inputs are taken off the tree builder and hung on the register
+tree afterwards, so that the macro pin arrives about 30 ps early at FF,
+because the macro needs about 55 ps of hold and its address and data
+registers sit beside it. Each gate is an ICGx8DC set beside the macro's pin,
+since the pin's 25 fF gave an ICGx1 200 ps of delay at SS. Each gate's
+buffer taps the tree net near the bank whose arrival comes closest to that
+lead over the bank's own registers.
 
 Scan chains are stitched after the tree, not after placement. The flops of
 each clock are walked depth first through the tree, so neighbours in a chain

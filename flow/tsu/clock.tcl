@@ -24,15 +24,49 @@ foreach name $port_regs {
 close $gated_report
 puts "clock: [llength $port_regs] port registers, $gated of them gated (gated_port_registers.rpt)"
 
-# Bank clock pins
-# The tree builder would give the seven banks a tree of their own, clocked
-# apart from the registers beside them, so they are taken off and hung on the
-# register tree afterwards.
+# Bank clock gates
+# Each bank's clock pin hangs on a clock gate of its own, enabled by the bank's
+# chip enable. The tree builder would give the seven gates a tree of their
+# own, clocked apart from the registers beside the banks, so the gates' clock
+# inputs are taken off and hung on the register tree afterwards.
+set block [ord::get_db_block]
 set bank_clock_net {}
+set bank_gates {}
 foreach macro [macros_by_name fakeram7_64x256] {
-  set pin [$macro findITerm clk]
+  set driver ""
+  foreach iterm [[[$macro findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+    error "clock: the clock pin of [$macro getName] is not driven by a clock gate"
+  }
+  set pin [$driver findITerm CLK]
   dict set bank_clock_net [$macro getName] [[$pin getNet] getName]
+  dict set bank_gates [$macro getName] $driver
   $pin disconnect
+}
+
+# The gate drives the macro's 25 fF pin, which gave an ICGx1 200 ps of delay
+# and 460 ps of slew at SS from where placement had left it, 30 to 50 um
+# away. It is swapped for the strongest gate and set beside the pin, outside
+# the halo, where it drives the pin in 40 ps at SS with a 35 ps slew. The
+# legalization after hold repair settles it on a row.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+dict for {name gate} $bank_gates {
+  $gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+  set macro [$block findInst $name]
+  lassign [iterm_center [$macro findITerm clk]] pin_x pin_y
+  set box [$macro getBBox]
+  set width [expr {[[$gate getMaster] getWidth] / double($dbu)}]
+  if {abs($pin_x * $dbu - [$box xMin]) < abs($pin_x * $dbu - [$box xMax])} {
+    set x [expr {[$box xMin] / double($dbu) - $::env(TSU_MACRO_HALO) - $width - 0.2}]
+  } else {
+    set x [expr {[$box xMax] / double($dbu) + $::env(TSU_MACRO_HALO) + 0.2}]
+  }
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round(($pin_y - 0.5) * $dbu)}]
+  $gate setPlacementStatus PLACED
 }
 
 # Trees
@@ -56,13 +90,14 @@ if {$insertion > 1.1 * $insertion_target} {
 }
 
 # Banks on the register tree
-# Each bank pin gets a BUFx12f of its own, since its 25 fF would slow a leaf
-# net and the registers on it. The buffer's input goes on a tree net that
-# passes near the bank and brings the pin 30 ps ahead of the bank's own
-# address and data registers at FF, where hold into the bank is shortest. A
-# net is tried, the pin timed, and the next guess corrected by the miss; the
-# first guess takes 25 ps for the buffer and its wire. Only nets of the free
-# clk tree qualify, since a net behind a clock gate would gate the bank too.
+# Each bank's clock gate gets a buffer of its own on its clock input, since
+# the wire to the gate would slow a leaf net and the registers on it. The
+# buffer's input goes on a tree net that passes near the bank and brings the
+# macro's clock pin 30 ps ahead of the bank's own address and data registers
+# at FF, where hold into the bank is shortest. A net is tried, the pin timed,
+# and the next guess corrected by the miss; the first guess takes 25 ps for
+# the buffer and its wire and 20 ps for the gate. Only nets of the free clk
+# tree qualify, since a net behind another clock gate would gate the bank too.
 # The buffer stands at the tapped net's pin nearest the bank, so that the
 # tree net gains a pin and no wire: a branch of up to 150 um on an upper tree
 # net slowed the registers below it and added functional hold buffers. The
@@ -70,7 +105,7 @@ if {$insertion > 1.1 * $insertion_target} {
 # the buffer is as slow at SS as at FF, so the lead at SS comes out three to
 # four times the lead at FF. Setup into the banks can spare it.
 set bank_early 30.0
-set bank_buffer_delay 25.0
+set bank_buffer_delay 45.0
 set bank_reach 100.0
 set tree_nets {}
 foreach pair [clock_tree_nets] {
@@ -86,7 +121,6 @@ foreach pair [clock_tree_nets] {
   }
   lappend tree_nets [list $net $points [clock_arrival_mid $driver_pin ff]]
 }
-set block [ord::get_db_block]
 
 # Tree nets within reach of a point: net, nearest pin, distance, arrival at FF
 proc bank_candidates {pin_x pin_y} {
@@ -161,19 +195,20 @@ dict for {name root_net} $bank_clock_net {
     error "clock: no register drives $name"
   }
   dict set bank_register_pins $name $registers
-  set macro [$block findInst $name]
-  set pin [$macro findITerm clk]
+  set gate [dict get $bank_gates $name]
+  set pin [$gate findITerm CLK]
   lassign [iterm_center $pin] pin_x pin_y
   set candidates [bank_candidates $pin_x $pin_y]
   if {[llength $candidates] == 0} {
-    error "clock: no free clk tree net within $bank_reach um of $name"
+    error "clock: no free clk tree net within $bank_reach um of [$gate getName]"
   }
   dict set bank_nets $name $candidates
   lassign [lindex [lsort -real -index 3 $candidates] 0] net x y
   $pin connect $net
-  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [$gate getName]/CLK] \
     -location [list $x $y] -buffer_name bank_clkbuf -net_name bank_clk]
   [$pin getNet] setSigType CLOCK
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
   dict set bank_buffers $name [$block findInst [get_full_name $buffer]]
 }
 
@@ -239,14 +274,14 @@ foreach round {1 2} {
     $buffer_inst swapMaster $kept_master
     puts [format "clock: round %d, %s on %s with %s, %.1f ps from its registers at FF, %.0f um away" \
       $round $name [$kept getName] [$kept_master getName] $kept_offset \
-      [expr {([distance_to [$buffer_inst getLocation] [iterm_center [[$block findInst $name] findITerm clk]]])}]]
+      [expr {([distance_to [$buffer_inst getLocation] [iterm_center [[dict get $bank_gates $name] findITerm CLK]]])}]]
   }
 }
 estimate_parasitics -placement
 foreach name [dict keys $bank_clock_net] {
   set gates [clock_gates_above $name]
-  if {[llength $gates]} {
-    error "clock: $name hangs behind the clock gate [lindex $gates 0]"
+  if {$gates ne [list [[dict get $bank_gates $name] getName]]} {
+    error "clock: $name hangs behind the clock gates $gates instead of its own alone"
   }
 }
 

@@ -61,6 +61,10 @@ for name, cell in list(cells.items()):
     pins = cell["connections"]
     for port, bits in pins.items():
         if port != "CLK" and gates.keys() & set(bits):
+            # a macro's own clock gate passes the edges of its enabled cycles, and the macro is cut
+            # out below, with its enables among the compared outputs
+            if kind in boxes and port == "clk":
+                continue
             sys.exit(f"gated clock read by {name}.{port}")
     if "CLK" not in pins or pins["CLK"][0] not in gates:
         continue
