@@ -44,14 +44,22 @@ $(LIB_BUILD)/%.lib: $(LIBERTY_DIR)/%.lib.gz
 # on new content and not on new dates.
 stamp_text = sha256sum $(sort $(STAMP_INPUTS_$1)) && echo '$(STAMP_SETTINGS_$1)'
 
-# The stamp lines run under make -n as well, because only a stamp that is really
-# compared lets a dry run list exactly the stages that a build would redo. A dry
-# run therefore rewrites the stamps whose inputs changed.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+# Under make -n the stamps are compared and never written, so that a dry run
+# leaves build/ as it is and still names the stages whose inputs changed. The
+# rule's last line is then only printed, so make takes every stamp as remade,
+# and a dry run lists every stage below the goal, more than a build would redo.
 build/%/inputs.sha256: FORCE
 	+$(if $(STAMP_INPUTS_$(@D)),,$(error no inputs are listed for $(@D)))
-	+@mkdir -p $(@D)
-	+@{ $(call stamp_text,$(@D)); } 2>/dev/null | cmp -s - $@ \
+ifeq ($(DRY_RUN),)
+	@mkdir -p $(@D)
+	@{ $(call stamp_text,$(@D)); } 2>/dev/null | cmp -s - $@ \
 	  || { { $(call stamp_text,$(@D)); } > $@.part && mv $@.part $@ && echo "$(@D): inputs changed"; }
+else
+	+@{ $(call stamp_text,$(@D)); } 2>/dev/null | cmp -s - $@ || echo "$(@D): inputs changed"
+	@: $@ is rewritten by a build when its inputs changed
+endif
 
 # Built stages
 # Each stage in STAGES has its result (STAGE_RESULT_name, beside its stamp) and

@@ -252,6 +252,9 @@ Views
    * - constraints, func and shift
      - ``tsu_func.sdc``, ``tsu_shift.sdc``
 
+The GDS is written with zero dates in its library and cell records, so two
+merges of the same DEF give the same file.
+
 The Liberty models time every port from the clock pin with the block's own
 tree inside the arcs, so the top must use propagated clocks. Their setup and
 hold checks include the 5% on-chip variation of the block, but their

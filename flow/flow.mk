@@ -229,7 +229,7 @@ PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 PLATFORM_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 STAMP_INPUTS_$(FINAL_DIR) = $(FINAL_SOURCE) $(LATE_SCRIPTS) $(FLOW_DIR)/tsu/final.tcl \
-  $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_GDS)
+  scripts/gds_merge.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_GDS)
 STAMP_SETTINGS_$(FINAL_DIR) = $(LATE_SETTINGS) $(FINAL_FROM)
 
 $(FINAL_DIR)/inputs.sha256: $(FINAL_SOURCE)
@@ -247,10 +247,9 @@ $(FINAL_DIR)/tsu.gds: $(FINAL_DIR)/inputs.sha256
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(@D)/klayout.lyt --lef-files $(PLATFORM_LEFS) --reference-dir $(@D) > $(@D)/klayout_tech.log 2>&1 \
 	  || { cat $(@D)/klayout_tech.log; exit 1; }
-	GDS_ALLOW_EMPTY='fakeram7_64x256' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(@D)/tsu.def \
-	  -rd in_files="$(PLATFORM_GDS)" -rd seal_file="" -rd out_file=$(@D)/tsu_merge.gds \
-	  -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds_merge.log 2>&1 \
+	$(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$(@D)/tsu.def -rd in_files="$(PLATFORM_GDS)" \
+	  -rd allow_empty='fakeram7_64x256' -rd out_file=$(@D)/tsu_merge.gds -rd tech_file=$(@D)/klayout.lyt \
+	  -r scripts/gds_merge.py > $(@D)/gds_merge.log 2>&1 \
 	  || { tail -n 30 $(@D)/gds_merge.log; exit 1; }
 	if grep -q -i "warning.*via\|error" $(@D)/gds_merge.log; then grep -i "warning.*via\|error" $(@D)/gds_merge.log | head; exit 1; fi
 	mv $(@D)/tsu_merge.gds $@
