@@ -237,6 +237,10 @@ check-floorplan-final: stamps-final
 HANDOFF_DIR ?= $(FLOW_BUILD)/handoff
 SIGNOFF_RUN ?= build/signoff/tsu
 VIEW_TOLERANCE_PS ?= 2
+# The limits' SRAM access estimate for each macro, and the budget by cause that
+# the power is compared with (release 1.1, run 10)
+MACRO_ACCESS_MW ?= 5.0
+POWER_BEFORE ?= runs/power_budget_11.tsv
 STA ?= sta
 LAYOUT_NAME = $(FINAL_DIR)/tsu.def, sha256 $$(sha256sum $(FINAL_DIR)/tsu.def | cut -c1-12)
 .PHONY: handoff-reports layout-picture view-check
@@ -252,6 +256,10 @@ handoff-reports: stamps-views $(HANDOFF_DIR)/units.tsv
 	$(PYTHON) scripts/unit_map.py --netlist $(FINAL_DIR)/tsu.v --liberty $(CELL_LIBS) $(MACRO_LIBS) \
 	  --lef $(PLATFORM_LEFS) --map $(HANDOFF_DIR)/units.tsv --cells $(HANDOFF_DIR)/cells_by_unit.txt \
 	  --signoff $(SIGNOFF_RUN) --def $(FINAL_DIR)/tsu.def --power $(HANDOFF_DIR)/power_by_unit.txt || status=1; \
+	$(PYTHON) scripts/power_budget.py $(SIGNOFF_RUN) --def $(FINAL_DIR)/tsu.def --macro-mw $(MACRO_ACCESS_MW) \
+	  --tsv $(HANDOFF_DIR)/power_by_cause.tsv > $(HANDOFF_DIR)/power_by_cause.txt || status=1; \
+	$(PYTHON) scripts/power_budget.py --compare $(POWER_BEFORE) $(HANDOFF_DIR)/power_by_cause.tsv \
+	  > $(HANDOFF_DIR)/power_by_cause_compare.txt || status=1; \
 	$(KLAYOUT) -zz -r scripts/ir_picture.py -rd ir_dir=$(SIGNOFF_RUN)/ir -rd def_file=$(FINAL_DIR)/tsu.def \
 	  -rd lefs="$(PLATFORM_LEFS)" -rd png=$(abspath $(HANDOFF_DIR))/ir_drop.png || status=1; \
 	for corner in ss ff; do \
@@ -264,7 +272,8 @@ handoff-reports: stamps-views $(HANDOFF_DIR)/units.tsv
 	if [ -f $(PLACE_DIR)/tsu.odb ]; then \
 	  $(NESTED_MAKE) layout-reports REPORTS_DIR=$(HANDOFF_DIR) || status=1; \
 	else echo "handoff-reports: no stage or fanout report, $(PLACE_DIR)/tsu.odb is missing"; status=1; fi; \
-	cat $(HANDOFF_DIR)/cells_by_unit.txt $(HANDOFF_DIR)/power_by_unit.txt $(HANDOFF_DIR)/clock_tree_ss.txt \
+	cat $(HANDOFF_DIR)/cells_by_unit.txt $(HANDOFF_DIR)/power_by_unit.txt $(HANDOFF_DIR)/power_by_cause_compare.txt \
+	  $(HANDOFF_DIR)/clock_tree_ss.txt \
 	  $(HANDOFF_DIR)/clock_tree_ff.txt $(HANDOFF_DIR)/slvt_share.txt || status=1; \
 	exit $$status
 

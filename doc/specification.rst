@@ -815,6 +815,253 @@ hang on the same leaf and no hold buffer is needed between them, and the walk
 is cut into chains of equal length (seven on ``clk``, one on ``pclk``) whose
 ends lie near the scan pins and never on a synchronizer's first stage.
 
+Power
+-----
+
+Most of the block's power at the workload goes into clocks that run in every
+cycle. The seven macros see every edge of ``clk`` and the fakeram7_64x256
+Liberty charges 1.345 pJ for each edge whether the macro is enabled or not,
+so each macro's clock pin draws 2.85 mW at 1.06 GHz while the macro is
+accessed in only 5 to 8% of cycles. The registers without an enable run on
+the ungated clock (see Units) and make up the next largest share, together
+with the tree buffers that feed them. The datapath logic and the clock gates
+with their registers draw little by comparison.
+
+The figures below come from the release 1.1 layout, run 10 sign-off power
+check (corner TT, the bench workload of 10,906 ns, final netlist with
+extracted parasitics). They were split by cause with
+``scripts/power_budget.py``, which reads the check's instance powers and
+pin activity and the final netlist. Glitches are not counted, because the
+activity comes from a run without cell delays, so the logic figures are
+lower bounds.
+
+Budget by cause
+~~~~~~~~~~~~~~~
+
+The computed power is the Liberty power of every instance at the workload's
+activity. The sign-off figure adds a fixed 5 mW for each macro as its
+estimate of the SRAM accesses (see Power grid). That estimate does not follow
+the workload and no measure below changes it. Leakage is included in each
+cause.
+
+.. list-table:: Power by cause (release 1.1 layout, run 10 sign-off power check)
+   :header-rows: 1
+
+   * - cause
+     - cells
+     - power (mW)
+     - share
+   * - macros, clock pins
+     - 7
+     - 19.97
+     - 47.4%
+   * - macros, other pins and leakage
+     - 7
+     - 1.02
+     - 2.4%
+   * - clock tree, ungated
+     - 408
+     - 4.30
+     - 10.2%
+   * - clock gates and the tree below them
+     - 867
+     - 0.27
+     - 0.6%
+   * - registers, free-running
+     - 6,427
+     - 9.16
+     - 21.7%
+   * - registers behind a clock gate
+     - 13,035
+     - 1.11
+     - 2.6%
+   * - logic
+     - 59,544
+     - 4.50
+     - 10.7%
+   * - repair buffers
+     - 7,588
+     - 1.57
+     - 3.7%
+   * - port buffers
+     - 1,121
+     - 0.14
+     - 0.3%
+   * - hold buffers
+     - 2,952
+     - 0.07
+     - 0.2%
+   * - tie cells, scan-in buffers, fill, tap and decap
+     - 165,622
+     - 0.00
+     - 0.0%
+   * - computed power
+     - 257,571
+     - 42.11
+     - 100%
+   * - SRAM access estimate
+     - 7
+     - 35.00
+     -
+   * - sign-off power
+     -
+     - 77.11
+     -
+
+The clock tree and gates (4.57 mW), the registers (10.27 mW), the logic with
+its buffers and tie cells (6.28 mW) and the macros with the access estimate
+(55.99 mW) equal the sign-off command's own clock, sequential, combinational
+and macro figures.
+
+Workload
+~~~~~~~~
+
+The bench workload keeps the plane path busy, so few of its cycles are idle.
+The source offers a beat in 93.5% of cycles and waits on ``in_ready`` in most
+of them, because a triangle with one region per eye takes 36 cycles.
+
+.. list-table:: Workload (release 1.1 layout, run 10 sign-off power check)
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - cycles of ``clk``
+     - 11,566
+     - bench log
+   * - triangles
+     - 301
+     - derived, beat 0 strobe
+   * - descriptors (eye-regions)
+     - 602
+     - bench log
+   * - macro reads, writes
+     - 3,010, 2,107
+     - bench log
+   * - accesses per macro and cycle
+     - 0.063
+     - bench log
+   * - read responses per cycle, port 0 and 1
+     - 0.129, 0.131
+     - derived, ``rdK_rsp_valid``
+   * - accepted beats per cycle
+     - 0.156
+     - derived, beat strobes
+   * - cycles with a job in the sequencer
+     - 93.7%
+     - derived, ``seq_job_valid``
+   * - cycles without a job
+     - 6.3%
+     - derived, ``seq_job_valid``
+
+The activity gives each pin's toggle density and duty, not the cycles in which
+two signals are high together. We therefore count accepted beats from the
+input stage's six beat strobes, each a register that is high for exactly one
+cycle per accepted beat, and triangles from the beat 0 strobe. From the pins
+alone, ``in_valid`` (93.5%) and ``in_ready`` (21.7%) only bound the accepted
+beats to between 15.2% and 21.7% of cycles. In the same way the read requests
+accepted on each port are bounded to between 12.4% and 13.1% of cycles
+(port 0) by ``rd0_req_valid`` and ``rd0_req_ready``. The responses, a
+one-cycle strobe each, add up to the 3,010 macro reads of the bench log.
+
+Savings
+~~~~~~~
+
+.. list-table:: Savings that each cause could give (release 1.1 layout, run 10 sign-off power check)
+   :header-rows: 1
+
+   * - measure
+     - saving at most (mW)
+     - basis
+   * - gate each macro's clock by its access
+     - 18.71
+     - clock-pin power times the cycles without ``ce_in``
+   * - gate free-running registers whose outputs change in under 10% of
+       cycles
+     - 5.96
+     - 4,853 registers, internal power times the cycles without a change
+   * - the ungated tree below those registers
+     - 2.98
+     - 3.94 mW of the tree feeds free-running registers, split by clock pins
+   * - hold buffers
+     - 0.07
+     - all 2,952 removed
+   * - SLVT cells swapped to LVT
+     - 0.10
+     - all SLVT leakage
+
+**Macros.** A macro's chip enable is high in 7.8% of cycles on the shared
+banks (0 to 2) and in 5.2% on the eye banks (3 to 6). Every access is known a
+cycle before the macro samples it (see Banks and read pipeline), so a clock
+gate in front of each macro's clock pin, enabled by the next cycle's
+``ce_in``, would save up to the clock-pin power of the other cycles. This is
+18.71 of the 19.97 mW. The gate's delay would have to be taken into the
+macro's early tap (see Clock tree). Note that this saving rests on the
+fakeram7_64x256 Liberty alone. A real SRAM's power on a clock edge without an
+access is not known here, and where it is small the saving is small too.
+
+**Free-running registers.** The 6,427 registers on the ungated clock draw
+9.16 mW, most of it clock-pin power. A free-running SDFHx1 whose output
+never changes draws 1.28 uW. Of these registers, 4,853 change in under 10% of
+cycles. The largest groups are listed below. Gating such a group by a stage
+valid bit would save up to its internal power in the cycles without a change.
+The bound is loose, because the enable is high in every cycle that loads,
+which is at least every cycle that changes, and the gate draws power of its
+own. Four of the groups are port registers, which stay on the ungated clock
+by the rule in Units, so 1.23 mW of the bound needs that rule relaxed.
+
+.. list-table:: Largest free-running groups that change in under 10% of cycles (release 1.1 layout, run 10 sign-off power check)
+   :header-rows: 1
+
+   * - group
+     - registers
+     - internal (mW)
+     - outputs change
+   * - ``u_input_stage.u_edge`` multipliers, sum and carry
+     - 772
+     - 1.03
+     - 3 to 6%
+   * - ``u_input_stage.u_attribute`` subtractors, stages 1 and 2
+     - 888
+     - 1.14
+     - 1.5 to 8%
+   * - ``u_input_stage.u_edge`` multiplier and multiplicand operands
+     - 328
+     - 0.43
+     - 4 to 6%
+   * - ``u_banks.u_port0`` and ``u_port1`` ``rsp_data`` (port)
+     - 512
+     - 0.65
+     - 6%
+   * - ``u_input_stage.port_data`` (port)
+     - 256
+     - 0.34
+     - 8%
+   * - ``u_plane_path.u_write_stage.desc_data`` (port)
+     - 256
+     - 0.31
+     - 2%
+   * - ``u_input_stage.u_allocator.release_select``
+     - 128
+     - 0.16
+     - 0.2%
+
+**Clock tree.** The tree and gates draw 4.57 mW, of which 3.08 mW is the
+switching of the clock nets. The 125 clock gates and the 742 buffers below
+them draw only 0.27 mW for 13,035 registers. The ungated part draws 4.30 mW,
+and 3.94 mW of it is spent on the free-running registers when each buffer's
+power is split by the clock pins below it. Gating the registers above would
+move the leaves that feed them below their gates, which is where the 2.98 mW
+of the table comes from.
+
+**Logic, buffers and leakage.** The FMA lanes (2.29 mW), the edge unit
+(0.76 mW) and the attribute unit (0.57 mW) draw most of the logic power.
+Timing repair adds 1.57 mW of buffers, mostly the switching of the nets that
+they drive. The 2,952 hold buffers draw 0.07 mW and are not worth removing for
+power. Leakage is 1.03 mW at the typical corner, and 0.90 mW of it is the
+macros' Liberty leakage. The 9,455 SLVT cells leak 0.10 mW, so a swap to LVT
+could save at most that.
+
 Internal interfaces
 -------------------
 
