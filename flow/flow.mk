@@ -131,16 +131,22 @@ $(CI_DIR)/passed: $(CI_DIR)/inputs.sha256
 
 # Settings after placement
 # The hold margin (ps) covers the 4 to 6 ps that hold loses in flat timing at
-# the top and what routing takes after the repair on global routes.
+# the top and what routing takes after the repair on global routes. Hold
+# repair keeps 40 ps of setup slack at each pin it pads. Without that it put
+# its buffers at the D pins of the read ports' port and skid registers, where
+# the request's valid steers the mux, and release 1.1's worst setup path
+# (rd1_req_valid, +8.0 ps) carried four of them; with it the buffers go on the
+# data inputs' own branches, and no path within 60 ps of failing carries one.
 TSU_CLOCK_INSERTION ?= 300
 TSU_HOLD_MARGIN ?= 10
+TSU_HOLD_SETUP_MARGIN ?= 40
 TSU_ROUTE_GATE ?= 1
 # The router's result depends on its thread count, so it takes the build's.
 ROUTE_THREADS := $(BUILD_THREADS)
 FINAL_FROM ?= eco
 LATE_ENV = $(STAGE_ENV) TSU_CLOCK_INSERTION=$(TSU_CLOCK_INSERTION) TSU_HOLD_MARGIN=$(TSU_HOLD_MARGIN) \
-  TSU_ROUTE_GATE=$(TSU_ROUTE_GATE) ROUTE_THREADS=$(ROUTE_THREADS)
-LATE_SETTINGS = $(STAGE_SETTINGS) $(TSU_CLOCK_INSERTION) $(TSU_HOLD_MARGIN)
+  TSU_HOLD_SETUP_MARGIN=$(TSU_HOLD_SETUP_MARGIN) TSU_ROUTE_GATE=$(TSU_ROUTE_GATE) ROUTE_THREADS=$(ROUTE_THREADS)
+LATE_SETTINGS = $(STAGE_SETTINGS) $(TSU_CLOCK_INSERTION) $(TSU_HOLD_MARGIN) $(TSU_HOLD_SETUP_MARGIN)
 LATE_SCRIPTS = $(COMMON_SCRIPTS) $(FLOW_DIR)/lib/clocks.tcl $(FLOW_DIR)/lib/report.tcl
 
 # Clock tree, scan chains, repair after the tree, legalization

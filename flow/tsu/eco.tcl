@@ -38,7 +38,7 @@ set ::scan_en_free 1
 unset_case_analysis [get_ports scan_en]
 read_sdc_strict $::env(SDC_FUNC)
 repair_design
-repair_timing -hold -hold_margin $::env(TSU_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(TSU_HOLD_MARGIN) -setup_margin $::env(TSU_HOLD_SETUP_MARGIN) -verbose
 set ::scan_en_free 0
 set_case_analysis 0 [get_ports scan_en]
 
