@@ -153,11 +153,15 @@ test-mutant-lanes3:
 	sh tests/run_mutant_lanes3.sh
 
 # Proofs that three surviving mutants (the input stage's count, the read
-# port's head load, the early gate with two lanes) change no output
+# port's head load, the early gate with two lanes) change no output, and that
+# the rank gates of the reciprocal and of the input stage change nothing that
+# a reader takes
 test-formal:
 	sh tests/formal/run_pin_count.sh
 	sh tests/formal/run_head_load.sh
 	sh tests/formal/run_early_gate.sh
+	sh tests/formal/run_rank_gates_plane.sh
+	sh tests/formal/run_rank_gates_input.sh
 
 # Layout stages
 -include flow/flow.mk

@@ -433,6 +433,44 @@ equals the divisor. That equality is formed beside the trial's subtraction
 and gives the sticky bit, so the rounding waits for one subtraction and not
 for a zero test behind it. The divisor is carried into stage 12 for this.
 
+Each stage has a clock gate, so the reciprocal's ranks load only for a
+determinant that the plane path will read. A valid bit per stage
+(``valid_stage``) runs beside the data and opens the gate of the next
+stage, so every gate's enable comes straight from a register and nothing is
+added to the division's paths. The sequencer drives the two inputs below.
+Stage 1 cannot wait for ``accept``, which arrives from the stream pins late
+in c0, so it loads in every offered acceptance slot instead. The valid bit
+itself is exact, and a determinant that stage 1 loads without it goes no
+further.
+
+.. list-table:: Reciprocal loads
+   :header-rows: 1
+
+   * - signal
+     - cycle
+     - set when
+   * - ``det_load`` (``seq_recip_load``)
+     - c0
+     - the sequencer offered the acceptance slot (``accept_slot_next`` in
+       the cycle before)
+   * - ``det_load``
+     - c0+1
+     - the accepted triangle keeps a second eye
+   * - ``det_valid``
+     - c0
+     - ``accept``
+   * - ``det_valid`` (``seq_recip_second``)
+     - c0+1
+     - the accepted triangle keeps a second eye
+
+Between valid determinants the ranks and ``rdet`` hold their last values.
+The plane path takes ``rdet`` only in the cycle that ``result_valid`` marks
+(c0+12 for the first kept eye and c0+13 for the second), in the two
+captures ``rdet_first`` and ``rdet_second`` and in the lanes' b operand at
+offset 11 of the first E job. Both rules are assertions in the RTL, and the
+rank gate proof (Mutant proofs, Reciprocal rank gates) proves them for the
+two-lane plane path together with the equality of every valid result.
+
 Stage balance
 -------------
 
@@ -453,8 +491,9 @@ loaded many cycles earlier, and the descriptor register sits beside the
 gather registers at the end of the path, loaded at the same edge.
 
 The rule covers every register of the plane path and of the attribute unit.
-The controller's own state (the sequencer's job records and phase, and the
-attribute unit's result strobes) holds no plane data and steers no datapath
+The controller's own state (the sequencer's job records and phase, the
+reciprocal's stage valid bits and the attribute unit's result strobes) holds
+no plane data and steers no datapath
 select, so it belongs to no rank. The stage report fails when any other
 register of these units is in no rank or in two.
 
@@ -520,6 +559,18 @@ few cycles with a small set of 17 x 17-bit multipliers, then 27 sums per eye
 and their signs. It finishes 11 cycles after beat 4 reaches the port
 register, so the input takes a triangle at most every 18 cycles, inside the
 36 cycles of a two-lane triangle (24 with three lanes).
+
+The multipliers' operand registers load only in the cycles whose products a
+later register reads (beats 2 and 4 and coverage stages 4 to 6), through the
+gate enabled by ``operand_load``, and their carry-save registers load a cycle
+later through ``product_load``. The coverage group select (``group_pick``)
+loads with ``stage[3]`` or while a group is still picked, which keeps it equal
+to the free-running register in every cycle. The attribute unit's eight
+subtractors gate their two ranks in the same way, with the beat and result
+strobes that already time their readers: stage 1 with the beats (and
+``reserve``) whose deltas are kept, stage 2 one cycle later. Held data is
+never read. The rank gate proof of the input stage (Mutant proofs, Rank gates
+of the input stage) shows that every output of the input stage is unchanged.
 
 Banks and read pipeline
 -----------------------
@@ -1095,9 +1146,10 @@ unless the table says otherwise.
      - operands in cycle t, ``result_next`` (the fourth stage's logic) in
        t+3, the lane's result register in t+4
    * - ``tsu_recip``
-     - ``det[34:0]``, ``rdet[31:0]``
+     - ``det[34:0]``, ``det_load``, ``det_valid``, ``rdet[31:0]``,
+       ``result_valid``
      - one determinant a cycle, result in its output register 12 cycles
-       later
+       later and marked by ``result_valid``
    * - ``tsu_fp_sub``
      - ``a``, ``b``, ``result``
      - operands from registers in cycle t, registered result in t+3

@@ -86,15 +86,6 @@ module tsu_attribute_unit (
     end
   end
 
-  for (genvar k = 0; k < 8; k++) begin : g_subtractor
-    tsu_fp_sub u_subtractor (
-      .clk(clk),
-      .a(port_data[32 * k +: 32]),
-      .b(subtrahend[k]),
-      .result(difference[k])
-    );
-  end
-
   // result strobes, two cycles after the beat
   logic [1:0] beat2_delay;
   logic [1:0] beat3_delay;
@@ -113,6 +104,31 @@ module tsu_attribute_unit (
       beat4_delay <= {beat4_delay[0], beat[4]};
       reserve_delay <= {reserve_delay[2:0], reserve};
     end
+  end
+
+  // Subtractor stages load only for results that a delta register takes. The
+  // z and 1/w words (1, 2, 4, 5) are taken after beats 2 to 4 and at
+  // acceptance, the other words after beat 3 and at acceptance only.
+  localparam logic [7:0] POSITION_WORDS = 8'b0011_0110;
+
+  logic [1:0] load_operands;
+  logic [1:0] load_sum;
+
+  assign load_operands[0] = beat[3] | reserve;
+  assign load_operands[1] = beat[2] | beat[3] | beat[4] | reserve;
+  assign load_sum[0] = beat3_delay[0] | reserve_delay[0];
+  assign load_sum[1] = beat2_delay[0] | beat3_delay[0] | beat4_delay[0] | reserve_delay[0];
+
+  for (genvar k = 0; k < 8; k++) begin : g_subtractor
+    tsu_fp_sub u_subtractor (
+      .clk(clk),
+      .scan_en(scan_en),
+      .load_operands(load_operands[POSITION_WORDS[k]]),
+      .load_sum(load_sum[POSITION_WORDS[k]]),
+      .a(port_data[32 * k +: 32]),
+      .b(subtrahend[k]),
+      .result(difference[k])
+    );
   end
 
   // eye deltas

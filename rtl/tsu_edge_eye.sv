@@ -170,11 +170,26 @@ module tsu_edge_eye (
   logic [3:0] coefficient_pick;
   logic [2:0] group_pick [6];
   logic [2:0] corner_high [6];
+  logic       operand_load;
+  logic       product_load;
+  logic       clk_group_pick;
 
+  // Operands load for beats 2 and 4 and in stages 4 to 6, and the products a
+  // cycle later, which covers every cycle in which c2, c0, c1 or a corner
+  // group takes a product. A beat 0 can only end these runs early.
   always_ff @(posedge clk) begin
     multiplicand_pick <= {beat4_next, beat4_next, beat2_next | beat4_next, beat4_next, beat2_next};
     multiplier_pick <= {beat4_next, beat4_next, beat4_next, beat2_next, beat2_next | beat4_next};
     coefficient_pick <= {~beat4_next, ~beat4_next, ~(beat2_next | beat4_next), ~(beat2_next | beat4_next)};
+    operand_load <= beat2_next | beat4_next | stage[3] | stage[4] | stage[5];
+    product_load <= operand_load;
+  end
+
+  // The group picks load from stage 3 until they are zero again, so they
+  // always equal stage[5:3] of the cycle before, as with a free clock.
+  tsu_clock_gate u_gate_group_pick (.clk(clk), .enable(stage[3] | (|group_pick[0])), .scan_en(scan_en), .gated_clk(clk_group_pick));
+
+  always_ff @(posedge clk_group_pick) begin
     for (int i = 0; i < 6; i++) begin
       group_pick[i] <= stage[5:3];
     end
@@ -222,8 +237,11 @@ module tsu_edge_eye (
 
   logic signed [16:0] multiplicand [6];
   logic signed [15:0] multiplier [6];
+  logic               clk_operands;
 
-  always_ff @(posedge clk) begin
+  tsu_clock_gate u_gate_operands (.clk(clk), .enable(operand_load), .scan_en(scan_en), .gated_clk(clk_operands));
+
+  always_ff @(posedge clk_operands) begin
     for (int i = 0; i < 4; i++) begin
       multiplicand[i] <= multiplicand_next[i];
     end
@@ -242,6 +260,8 @@ module tsu_edge_eye (
   for (genvar i = 0; i < 6; i++) begin : g_multiplier
     tsu_edge_multiplier u_multiplier (
       .clk(clk),
+      .scan_en(scan_en),
+      .enable(product_load),
       .multiplicand(multiplicand[i]),
       .multiplier(multiplier[i]),
       .sum(product_sum[i]),

@@ -5,8 +5,11 @@
 // extension, so the pair adds up to the product plus 0xAAAA0000 (2^17 * 0x5555)
 // and never overflows its 33 bits. The user folds the pair into its own
 // multi-operand sum in the next cycle, where the biases of a difference cancel.
+// The pair loads only when enable is high, in the cycle before the user sums it.
 module tsu_edge_multiplier (
   input  logic               clk,
+  input  logic               scan_en,
+  input  logic               enable,
   input  logic signed [16:0] multiplicand,
   input  logic signed [15:0] multiplier,
   output logic [32:0]        sum,
@@ -60,7 +63,11 @@ module tsu_edge_multiplier (
     {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
   end
 
-  always_ff @(posedge clk) begin
+  logic clk_product;
+
+  tsu_clock_gate u_gate_product (.clk(clk), .enable(enable), .scan_en(scan_en), .gated_clk(clk_product));
+
+  always_ff @(posedge clk_product) begin
     sum <= level4[0];
     carry <= level4[1][32:1];
   end

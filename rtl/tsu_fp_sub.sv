@@ -6,9 +6,13 @@
 // finishes the count, forms the exponent, normalizes, rounds and flushes
 // without a register of its own: the user's
 // register takes the result two edges after the operands. Subnormal inputs
-// count as zeros.
+// count as zeros. Stage 1 loads in cycles with load_operands high and stage 2
+// in cycles with load_sum high, which the user raises a cycle later.
 module tsu_fp_sub (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic        load_operands,
+  input  logic        load_sum,
   input  logic [31:0] a,
   input  logic [31:0] b,
   output logic [31:0] result
@@ -81,8 +85,11 @@ module tsu_fp_sub (
   logic        st1_special_inf;
   logic        st1_special_sign;
   logic        st1_negative_zero;
+  logic        clk_stage1;
 
-  always_ff @(posedge clk) begin
+  tsu_clock_gate u_gate_stage1 (.clk(clk), .enable(load_operands), .scan_en(scan_en), .gated_clk(clk_stage1));
+
+  always_ff @(posedge clk_stage1) begin
     st1_larger <= significand_larger;
     st1_smaller <= aligned;
     st1_exponent <= larger[30:23];
@@ -136,8 +143,11 @@ module tsu_fp_sub (
   logic              st2_special_inf;
   logic              st2_special_sign;
   logic              st2_negative_zero;
+  logic              clk_stage2;
 
-  always_ff @(posedge clk) begin
+  tsu_clock_gate u_gate_stage2 (.clk(clk), .enable(load_sum), .scan_en(scan_en), .gated_clk(clk_stage2));
+
+  always_ff @(posedge clk_stage2) begin
     st2_sum <= sum;
     for (int i = 0; i < 4; i++) begin
       st2_byte_found[i] <= lz_found[3][i];

@@ -84,6 +84,8 @@ module tsu_plane_path
   logic [LANE2_C_INPUTS-1:0] lane2_c_select_next;
   logic [2:0]                recip_select_first;
   logic [34:0]               recip_det;
+  logic                      recip_load;
+  logic                      recip_valid;
   logic                      rdet_first_load;
   logic                      rdet_second_load;
   logic [SLOTS-1:0]          slot_load;
@@ -153,6 +155,8 @@ module tsu_plane_path
     .lane2_b_select_next(lane2_b_select_next),
     .lane2_c_select_next(lane2_c_select_next),
     .recip_select_first(recip_select_first),
+    .recip_load(recip_load),
+    .recip_valid(recip_valid),
     .rdet_first_load(rdet_first_load),
     .rdet_second_load(rdet_second_load),
     .slot_load(slot_load),
@@ -276,6 +280,7 @@ module tsu_plane_path
 
   // reciprocal: the first eye's determinant in c0, the second's in c0+1
   logic [31:0] recip_rdet;
+  logic        recip_rdet_valid;
 
   // determinant select, one select copy per slice
   assign recip_det[11:0] = recip_select_first[0] ? det_first[11:0] : det_second[11:0];
@@ -284,8 +289,13 @@ module tsu_plane_path
 
   tsu_recip u_recip (
     .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .det_load(recip_load),
+    .det_valid(recip_valid),
     .det(recip_det),
-    .rdet(recip_rdet)
+    .rdet(recip_rdet),
+    .result_valid(recip_rdet_valid)
   );
 
   // lanes and their results
@@ -479,6 +489,29 @@ module tsu_plane_path
       .result_next(lane2_result_next),
       .result(lane2_result)
     );
+  end
+
+  // The reciprocal's stages hold between valid determinants, so its output is
+  // stale in every cycle but the one that its valid bit marks. Each taker of
+  // recip_rdet is checked against that bit: the two captures in their own
+  // cycle, and the lanes' b operand (input 4) one cycle after the select.
+  localparam int RECIP_B_INPUT = 4;
+
+  logic check_recip_lane_read;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_recip_lane_read <= 1'b0;
+    end else begin
+      check_recip_lane_read <= lane0_b_select_next[RECIP_B_INPUT] | (TWO_LANES && lane1_b_select_next[RECIP_B_INPUT]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(rdet_first_load || rdet_second_load || check_recip_lane_read) || recip_rdet_valid)
+        else $error("reciprocal output taken in a cycle without a valid result");
+    end
   end
 
   // write and descriptor stage

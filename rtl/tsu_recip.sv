@@ -4,11 +4,18 @@
 // leading one to the top, so the divisor m lies in [1, 2) with nothing lost.
 // Stages 2 to 12 run a restoring division of 1 by m, two or three quotient bits
 // a stage. Stage 12 takes the last fraction bit and the guard bit, and rounds
-// once with the sticky bit taken from the last remainder.
+// once with the sticky bit taken from the last remainder. Each stage loads only
+// when the stage before holds a determinant that the plane path will take: a
+// valid bit runs beside the data and opens the clock gate of the next stage.
 module tsu_recip (
   input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        det_load,
+  input  logic        det_valid,
   input  logic [34:0] det,
-  output logic [31:0] rdet
+  output logic [31:0] rdet,
+  output logic        result_valid
 );
 
   localparam int DET_BITS = 35;
@@ -57,6 +64,42 @@ module tsu_recip (
     return {2'd0, remainder[MANTISSA_BITS-3:0], 2'b00};
   endfunction
 
+  // Stage clocks. Stage 1 loads on det_load, which comes from a register and
+  // covers every det_valid, and each later stage on the valid bit of the stage
+  // before, so no enable passes through logic on the way to its gate.
+  logic [STAGES:1] valid_stage;
+  logic [STAGES:1] stage_load;
+  logic [STAGES:1] stage_clk;
+
+  assign stage_load = {valid_stage[STAGES-1:1], det_load};
+
+  for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage_gate
+    tsu_clock_gate u_gate (
+      .clk(clk),
+      .enable(stage_load[stage]),
+      .scan_en(scan_en),
+      .gated_clk(stage_clk[stage])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_stage <= '0;
+    end else begin
+      valid_stage <= {valid_stage[STAGES-1:1], det_valid};
+    end
+  end
+
+  assign result_valid = valid_stage[STAGES];
+
+  // a valid determinant that stage 1 does not load would be lost
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!det_valid || det_load)
+        else $error("reciprocal input valid without its stage 1 load");
+    end
+  end
+
   // stage 1: magnitude and normalisation
   logic [DET_BITS-1:0] magnitude;
   logic [5:0] lead_zeros;
@@ -80,7 +123,7 @@ module tsu_recip (
   logic [5:0] st01_shift;
   logic [FRACTION_BITS-1:0] st01_fraction;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     st01_sign <= det[DET_BITS-1];
     st01_zero <= det == '0;
     st01_shift <= lead_zeros;
@@ -105,7 +148,7 @@ module tsu_recip (
   word_t st02_remainder;
   logic [1:0] st02_quotient;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     st02_sign <= st01_sign;
     st02_zero <= st01_zero;
     st02_shift <= st01_shift;
@@ -132,7 +175,7 @@ module tsu_recip (
   word_t st03_remainder;
   logic [3:0] st03_quotient;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     st03_sign <= st02_sign;
     st03_zero <= st02_zero;
     st03_shift <= st02_shift;
@@ -159,7 +202,7 @@ module tsu_recip (
   word_t st04_remainder;
   logic [6:0] st04_quotient;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     st04_sign <= st03_sign;
     st04_zero <= st03_zero;
     st04_shift <= st03_shift;
@@ -186,7 +229,7 @@ module tsu_recip (
   word_t st05_remainder;
   logic [8:0] st05_quotient;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     st05_sign <= st04_sign;
     st05_zero <= st04_zero;
     st05_shift <= st04_shift;
@@ -213,7 +256,7 @@ module tsu_recip (
   word_t st06_remainder;
   logic [10:0] st06_quotient;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[6]) begin
     st06_sign <= st05_sign;
     st06_zero <= st05_zero;
     st06_shift <= st05_shift;
@@ -240,7 +283,7 @@ module tsu_recip (
   word_t st07_remainder;
   logic [12:0] st07_quotient;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[7]) begin
     st07_sign <= st06_sign;
     st07_zero <= st06_zero;
     st07_shift <= st06_shift;
@@ -267,7 +310,7 @@ module tsu_recip (
   word_t st08_remainder;
   logic [15:0] st08_quotient;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[8]) begin
     st08_sign <= st07_sign;
     st08_zero <= st07_zero;
     st08_shift <= st07_shift;
@@ -294,7 +337,7 @@ module tsu_recip (
   word_t st09_remainder;
   logic [17:0] st09_quotient;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[9]) begin
     st09_sign <= st08_sign;
     st09_zero <= st08_zero;
     st09_shift <= st08_shift;
@@ -321,7 +364,7 @@ module tsu_recip (
   word_t st10_remainder;
   logic [19:0] st10_quotient;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[10]) begin
     st10_sign <= st09_sign;
     st10_zero <= st09_zero;
     st10_shift <= st09_shift;
@@ -348,7 +391,7 @@ module tsu_recip (
   word_t st11_remainder;
   logic [21:0] st11_quotient;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[11]) begin
     st11_sign <= st10_sign;
     st11_zero <= st10_zero;
     st11_exponent <= EXPONENT_BASE + 8'(st10_shift);
@@ -382,7 +425,7 @@ module tsu_recip (
   // a carry out of the fraction moves into the exponent field
   assign packed_magnitude = {st11_exponent, st11_quotient, step12[MANTISSA_BITS]} + 31'(round_up);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[12]) begin
     if (st11_zero) begin
       rdet <= POS_INF;
     end else begin

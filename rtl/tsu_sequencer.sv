@@ -51,6 +51,8 @@ module tsu_sequencer
 
   // reciprocal input select, captures and slot registers
   output logic [2:0]                recip_select_first,
+  output logic                      recip_load,
+  output logic                      recip_valid,
   output logic                      rdet_first_load,
   output logic                      rdet_second_load,
   output logic [SLOTS-1:0]          slot_load,
@@ -304,6 +306,30 @@ module tsu_sequencer
   end
 
   assign recip_select_first = sel_recip_first;
+
+  // Reciprocal stage 1 loads in every offered acceptance slot (c0) and in the
+  // cycle after an acceptance that keeps a second eye (c0+1). The input stage
+  // arms accept only one cycle after accept_slot_next, so the load covers every
+  // accept while it still comes straight from a register, as the stage 1 clock
+  // gate needs. The valid bit marks exactly the determinants of kept eyes.
+  logic seq_recip_load;
+  logic seq_recip_second;
+  logic second_kept_at_accept;
+
+  assign second_kept_at_accept = accept & tri_kept[~tri_first_eye];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seq_recip_load <= 1'b0;
+      seq_recip_second <= 1'b0;
+    end else begin
+      seq_recip_load <= seq_accept_slot | second_kept_at_accept;
+      seq_recip_second <= second_kept_at_accept;
+    end
+  end
+
+  assign recip_load = seq_recip_load;
+  assign recip_valid = accept | seq_recip_second;
 
   // slot tables
   if (LANES == 3) begin : g_three

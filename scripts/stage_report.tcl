@@ -57,6 +57,7 @@ set plane_ranks {
 set plane_scope {u_plane_path.* u_input_stage.u_attribute.*}
 set controller {
     u_plane_path.u_sequencer.seq_*
+    u_plane_path.u_recip.valid_stage*
     u_input_stage.u_attribute.beat*_delay*
     u_input_stage.u_attribute.reserve_delay*
 }

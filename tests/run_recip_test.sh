@@ -5,8 +5,8 @@ cd "$(dirname "$0")/.."
 
 build=${WORK_DIR:-build/recip_test}
 mkdir -p "$build"
-verilator --binary --timing -Wno-fatal -Mdir "$build" --top-module recip_tb -o recip_tb \
-  rtl/tsu_pkg.sv rtl/tsu_recip.sv tests/recip_tb.sv > "$build/verilate.log" 2>&1 \
+verilator --binary --timing --assert -Wno-fatal -Mdir "$build" --top-module recip_tb -o recip_tb \
+  rtl/tsu_pkg.sv tb/models/icg_cell.sv rtl/tsu_clock_gate.sv rtl/tsu_recip.sv tests/recip_tb.sv > "$build/verilate.log" 2>&1 \
   || { cat "$build/verilate.log"; exit 1; }
 "$build/recip_tb" +verilator+quiet > "$build/run.log" 2>&1 || status=$?
 cat "$build/run.log"

@@ -12,7 +12,12 @@ endmodule
 (* blackbox *)
 module tsu_recip (
   input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        det_load,
+  input  logic        det_valid,
   input  logic [34:0] det,
-  output logic [31:0] rdet
+  output logic [31:0] rdet,
+  output logic        result_valid
 );
 endmodule
