@@ -564,13 +564,17 @@ The multipliers' operand registers load only in the cycles whose products a
 later register reads (beats 2 and 4 and coverage stages 4 to 6), through the
 gate enabled by ``operand_load``, and their carry-save registers load a cycle
 later through ``product_load``. The coverage group select (``group_pick``)
-loads with ``stage[3]`` or while a group is still picked, which keeps it equal
-to the free-running register in every cycle. The attribute unit's eight
+loads in reset, with ``stage[3]`` or while a group is still picked, which
+keeps it equal to the free-running register in every cycle after reset. Its
+six copies power up independently and only copy 0 holds the gate open, so
+without the reset term a copy could keep its power-up value into the first
+triangle. The attribute unit's eight
 subtractors gate their two ranks in the same way, with the beat and result
 strobes that already time their readers: stage 1 with the beats (and
 ``reserve``) whose deltas are kept, stage 2 one cycle later. Held data is
 never read. The rank gate proof of the input stage (Mutant proofs, Rank gates
-of the input stage) shows that every output of the input stage is unchanged.
+of the input stage) shows that every output of the input stage is unchanged
+after reset, from any power-up state.
 
 Banks and read pipeline
 -----------------------
@@ -1112,6 +1116,66 @@ they drive. The 2,952 hold buffers draw 0.07 mW and are not worth removing for
 power. Leakage is 1.03 mW at the typical corner, and 0.90 mW of it is the
 macros' Liberty leakage. The 9,455 SLVT cells leak 0.10 mW, so a swap to LVT
 could save at most that.
+
+Measures in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 gates each macro's clock by its chip enable (see Clock tree),
+gates the reciprocal's ranks, the edge multipliers' operand and carry-save
+ranks and the subtractors' ranks (see Reciprocal unit and Edge unit), and
+keeps hold buffers off setup-critical pins. The table gives each cause of
+more than 0.5 mW with its figure after these measures, on the layout of
+run 11's last trial, which run 12 rebuilt and signed off.
+
+.. list-table:: Causes after the measures (run 11, last trial layout)
+   :header-rows: 1
+
+   * - cause
+     - release 1.1 (mW)
+     - release 1.2 (mW)
+     - measure, or why it stays
+   * - macros, clock pins
+     - 19.97
+     - 1.26
+     - gated by the chip enable. The rest is the edges of enabled cycles.
+   * - macros, other pins and leakage
+     - 1.02
+     - 1.02
+     - 0.90 mW is the macro's own Liberty leakage, which the block cannot
+       change.
+   * - clock tree, ungated
+     - 4.30
+     - 3.18
+     - fell with the registers that moved behind gates. Most of the rest
+       (2.65 mW) feeds the 3,385 free-running registers below.
+   * - registers, free-running
+     - 9.16
+     - 5.12
+     - The FMA ranks (about 2.3 mW with their operand selects) stay free
+       because a gated version's proof did not close. The port registers
+       (``rsp_data`` 0.66, ``port_data`` 0.37, ``desc_data`` 0.32 mW) stay
+       on the ungated clock by the port register rule (see Units), so that
+       no gate adds latency between the tree and the pins.
+   * - registers, gated
+     - 1.11
+     - 1.65
+     - the registers that moved behind gates, now clocked only when they
+       load
+   * - logic
+     - 4.50
+     - 4.15
+     - switches with the data. Holding the FMA lanes' operands between
+       jobs would cut more and was not tried.
+   * - hold, repair and port buffers
+     - 1.78
+     - 1.77
+     - sized by timing repair. A power recovery step of the router
+       changed no cell (run 11).
+   * - SRAM access estimate
+     - 35.00
+     - 35.00
+     - fixed by the specification's 5 mW for each macro, whatever the
+       workload
 
 Internal interfaces
 -------------------

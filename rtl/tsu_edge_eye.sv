@@ -9,6 +9,7 @@
 // of a region are signed in one stage.
 module tsu_edge_eye (
   input  logic               clk,
+  input  logic               rst,
   input  logic               scan_en,
 
   // beats, the decoded next beat and the coverage schedule
@@ -186,8 +187,11 @@ module tsu_edge_eye (
   end
 
   // The group picks load from stage 3 until they are zero again, so they
-  // always equal stage[5:3] of the cycle before, as with a free clock.
-  tsu_clock_gate u_gate_group_pick (.clk(clk), .enable(stage[3] | (|group_pick[0])), .scan_en(scan_en), .gated_clk(clk_group_pick));
+  // always equal stage[5:3] of the cycle before, as with a free clock. The
+  // gate also opens in reset to clear every copy. Only copy 0 keeps it open,
+  // so a power-up with copy 0 at zero would otherwise carry the other copies'
+  // random values into the operands of the first triangle.
+  tsu_clock_gate u_gate_group_pick (.clk(clk), .enable(rst | stage[3] | (|group_pick[0])), .scan_en(scan_en), .gated_clk(clk_group_pick));
 
   always_ff @(posedge clk_group_pick) begin
     for (int i = 0; i < 6; i++) begin

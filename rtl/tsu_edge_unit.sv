@@ -73,6 +73,7 @@ module tsu_edge_unit (
   for (genvar e = 0; e < 2; e++) begin : g_eye
     tsu_edge_eye u_eye (
       .clk(clk),
+      .rst(rst),
       .scan_en(scan_en),
       .beat0(beat0),
       .beat2(beat2),

@@ -1,6 +1,8 @@
-# Miter of the input stage before and after the rank gates, one unit cut out, both from a
-# start of zeros
+# Miter of the input stage before and after the rank gates, one unit cut out, both from the
+# same free start with reset first
 
+read_verilog -sv start_window.sv
+proc start_window
 read_json gold_state.json
 rename tsu_input_stage gold
 read_json gate_state.json
@@ -18,7 +20,7 @@ select -assert-count 1 gold/o:tri_edges0
 select -assert-min 1 gold/o:u_*_beat*
 
 # inputs shared, every output compared in every cycle
-zinit -all gold gate
+zinit -all gold gate start_window
 miter -equiv -flatten -make_assert gold gate miter
 hierarchy -top miter
 select -assert-count 1 miter/t:$assert

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Proof (abc scorr and pdr, witnesses by z3) that the clock gates of the input stage's
-# multiplier, operand and subtractor ranks change no output of the input stage.
+# multiplier, operand and subtractor ranks change no output of the input stage after reset,
+# from any power-up state.
 # Prints PASS only when the prover finishes with a pass on both parts.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -55,6 +56,10 @@ fi
 edge_cut='^(u_(allocator|edge)\.|tri_(edges|det_negative|mask|kept)|det_second|count[01]$)'
 edge_keep='^(beat|port_data)$|^u_edge\.(stage|edge2_delay|g_eye\[[01]\]\.u_eye\.(stage|operand_load|product_load|multiplicand_pick|multiplier_pick|coefficient_pick|group_pick|multiplicand|multiplier|g_multiplier))'
 
+# Both sides power up alike from any state, then rst is held for RESET_CYCLES cycles, and the
+# outputs are compared from the first cycle after it. The core reset holds rst for far longer.
+reset_cycles=${RESET_CYCLES:-2}
+
 # PARTS runs one part alone, for example to see a substitution fail.
 parts=${PARTS:-edge attribute}
 status=0
@@ -72,7 +77,10 @@ for part in $parts; do
   fi
   mkdir -p "$work/$part"
   cd "$work/$part"
-  cp "$root/tests/formal/rank_gates_input.ys" .
+  cp "$root/tests/formal/rank_gates_input.ys" "$root/tests/formal/start_window.sv" .
+  sed -i "s/RESET_CYCLES = 2\b/RESET_CYCLES = $reset_cycles/" start_window.sv
+  grep -q "RESET_CYCLES = $reset_cycles\b" start_window.sv \
+    || { echo "rank_gates_input proof: FAIL, RESET_CYCLES was not set"; exit 1; }
   if [ $part = edge ]; then
     sed -i 's|^# inputs shared, every output compared in every cycle$|select -assert-count 1 gold/o:products_read\
 delete -port gold/o:next_* gate/o:next_*\
@@ -103,8 +111,12 @@ delete -port gold/o:next_* gate/o:next_*\
     python3 "$root/tests/formal/ungate.py" "$copy.json" tsu_input_stage "${copy}_cut.json" $box \
       || { result="the $copy side was not cut"; break; }
     python3 "$root/tests/formal/cut_state.py" "${copy}_cut.json" tsu_input_stage "$cut" "$keep" \
-      "${copy}_state.json" || { result="the state of the $copy side was not cut"; break; }
+      "${copy}_cut_state.json" || { result="the state of the $copy side was not cut"; break; }
   done
+  if [ -z "$result" ]; then
+    python3 "$root/tests/formal/free_start.py" tsu_input_stage gold:gold_cut_state.json:gold_state.json \
+      gate:gate_cut_state.json:gate_state.json || result="the sides were not given a free start"
+  fi
   if [ -z "$result" ] && ! yosys -q -l miter.log -s rank_gates_input.ys > /dev/null 2>&1; then
     tail -20 miter.log
     result="the miter was not built"
