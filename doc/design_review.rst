@@ -333,3 +333,46 @@ choose R90, which the process forbids.
        view and picture targets check the stamps of the stages they read
        and stop with the stage's name when one is stale.
      - make slvt-final and view-check on a stale stage (README, building)
+   * - P20
+     - The workload power of release 1.1 was 77.1 mW, of which 20.0 mW
+       was the seven macros' clock pins. The macro's Liberty charges
+       1.345 pJ on every clock edge, enabled or not, while each macro is
+       accessed in 5 to 8% of cycles.
+     - moderate
+     - Each macro's clock runs through a clock gate of its own, enabled by
+       the bank's registered chip enable, with the test enable in scan
+       shift. The gate is an ICGx8DC beside the macro pin, and the clock
+       stage hangs it on the register tree so that the macro pin keeps its
+       lead over the bank's registers. The saving rests on the macro's
+       Liberty alone.
+     - sign-off power, clocks and slack (runs 11 and 12); bench macro
+       trace; four-state reset check; power budget by cause
+   * - P21
+     - In release 1.1, 6,427 registers ran on the free clock (9.2 mW),
+       among them the reciprocal's eleven ranks, the edge multipliers and
+       the subtractors, whose data changes in 0.3 to 8% of cycles.
+     - moderate
+     - The reciprocal's ranks load behind a gate each, opened by a valid
+       bit that runs with the determinant. The multipliers' operand and
+       carry-save ranks and the subtractors' two ranks load only for data
+       that a register reads. The FMA's ranks and the port registers are
+       left on the free clock (specification, Power).
+     - make test-formal (rank gates of the reciprocal and of the input
+       stage); sign-off power (runs 11 and 12)
+   * - P22
+     - Release 1.1's worst setup path (``rd1_req_valid`` into the read
+       port's skid register, +8.0 ps) carried four hold buffers, placed at
+       the register's D pin for the request data's short path.
+     - minor
+     - Hold repair keeps 40 ps of setup slack at each pin that it pads, so
+       the buffers go on the data inputs' own branches.
+     - run 11 (paths within 60 ps of failing with a hold buffer: 10, then
+       none); sign-off slack (run 12)
+   * - P23
+     - Two GDS merges of one DEF differed, and ``make -n`` rewrote the
+       stamps of stages whose inputs had changed.
+     - minor
+     - The merge writes zero dates into the library and cell records, so
+       one DEF gives one GDS. Under ``make -n`` the stamps are compared and
+       never written.
+     - two merges of run 10's DEF (one sha256); tests/check_dry_run.sh
