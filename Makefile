@@ -125,8 +125,8 @@ timing: $(TIMING_DIR)/paths.txt
 equiv: $(EQUIV_PASS)
 
 # Tests: models against exact arithmetic, unit benches, the top-level bench
-.PHONY: test test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-formal
-test: test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-formal
+.PHONY: test test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-mutant-recip-valid test-formal
+test: test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-mutant-recip-valid test-formal
 
 test-models:
 	$(PYTHON) model/fp32.py
@@ -151,6 +151,11 @@ test-bench-lanes3:
 # bench must fail on it
 test-mutant-lanes3:
 	sh tests/run_mutant_lanes3.sh
+
+# The reciprocal's valid bits set in reset change no port, so the unit bench
+# must catch that mutant
+test-mutant-recip-valid:
+	sh tests/run_mutant_recip_valid.sh
 
 # Proofs that three surviving mutants (the input stage's count, the read
 # port's head load, the early gate with two lanes) change no output, and that

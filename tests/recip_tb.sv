@@ -55,6 +55,7 @@ module recip_tb;
     failed = 0;
     repeat (2) @(negedge clk);
     rst = 1'b0;
+    quiet_after_reset();
     run(0);
     run(1);
 
@@ -64,6 +65,24 @@ module recip_tb;
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
+
+  // Without a valid determinant no result may come out, whatever stage 1
+  // loads, from the first cycle after reset on.
+  task automatic quiet_after_reset();
+    for (int cycle = 0; cycle < LATENCY + 4; cycle++) begin
+      det_load = 1'($urandom);
+      det_valid = 1'b0;
+      det = 35'($urandom) ^ (35'($urandom) << 32);
+      @(negedge clk);
+      if (result_valid === 1'b0) begin
+        passed++;
+      end else begin
+        failed++;
+        $display("cycle %0d after reset: result_valid %b without a valid determinant", cycle, result_valid);
+      end
+    end
+    det_load = 1'b0;
+  endtask
 
   // Drive on the falling edge and follow each det through a queue of LATENCY
   // entries. With gaps, a cycle without a vector drives a random det, with the
