@@ -11,7 +11,7 @@ Outline and pins
 ----------------
 
 The outline is 479.628 x 94.500 um (45,325 um2), fixed at the first RTL
-freeze (commit 7cbc913) and kept at the second, for release 1.1. The long
+freeze (commit 7cbc913) and kept for releases 1.1 and 1.2. The long
 edges face north and south. Seven fakeram7_64x256 macros stand in one row along the
 north edge, from the west: shared banks 0 to 2, then the two banks of eye 0
 and the two of eye 1. In the final layout the input stage with the edge and
@@ -19,7 +19,7 @@ attribute units fills the west end, the APB registers and region sets lie in
 the band under the shared banks, and the plane path and the read ports take
 the band under the eye banks (runs/handoff.rst has the picture).
 
-.. list-table:: Signal pins (final layout of run 09, scripts/pin_summary.py)
+.. list-table:: Signal pins (final layout of run 12, scripts/pin_summary.py)
    :header-rows: 1
 
    * - interface
@@ -32,32 +32,32 @@ the band under the eye banks (runs/handoff.rst has the picture).
      - west
      - M4
      - 260
-     - 6.2 to 85.1
+     - 5.8 to 85.7
      - 0.192
    * - descriptors (``desc_*``)
      - south
      - M5
      - 257
-     - 85.1 to 412.3
+     - 85.1 to 415.5
      - 0.192
    * - read port 0 (``rd0_*``)
      - south
      - M5
      - 269
-     - 295.4 to 410.6
+     - 295.7 to 411.9
      - 0.192
    * - read port 1 (``rd1_*``)
      - south
      - M5
      - 269
-     - 268.3 to 407.1
+     - 271.5 to 410.2
      - 0.192
    * - ``clk``, ``rst_n``
      - south
      - M5
      - 2
-     - 235.8 to 236.0
-     - 0.192
+     - 240.6 to 243.7
+     - 3.072
    * - APB (``apb_*``)
      - north
      - M5
@@ -68,13 +68,13 @@ the band under the eye banks (runs/handoff.rst has the picture).
      - north
      - M5
      - 2
-     - 66.3 to 66.5
+     - 66.5 to 66.7
      - 0.192
    * - scan (``scan_*``)
      - north
      - M5
      - 18
-     - 1.0 to 66.7
+     - 1.0 to 66.3
      - 0.192
 
 Positions run from the south-west corner, along x on the north and south
@@ -84,6 +84,8 @@ interleave under the banks.
 Pins stand at least four routing tracks apart (0.192 um). Their order along
 each edge was chosen by the pin placer from the block's own connectivity, so
 the top takes it from the abstract LEF rather than assuming bit order. The
+edges and layers are those of release 1.1, but most pins moved along their
+edge in release 1.2 (1,039 of 1,158), because the netlist changed. The
 stream pins sit on M4 on the west edge. Every other signal pin is on M5.
 
 Supply
@@ -92,8 +94,8 @@ Supply
 VDD and VSS come in on the M9 straps, which are the block's supply pins (1.6
 um wide, 21.6 um apart for each net). The top connects its M9 or a higher
 mesh to them. Below M9 the block has its own grid: M1 and M2 rails, M5 and M6
-straps, M7 and M8. The block's own static drop was 16.7 mV on the worst rail in run 09 (2.38%
-of the sign-off command's 0.70 V, 2.65% of the SS corner's 0.63 V), with the sign-off command's sources on the
+straps, M7 and M8. The block's own static drop was 11.1 mV on the worst rail in run 12 (1.58%
+of the sign-off command's 0.70 V, 1.75% of the SS corner's 0.63 V), with the sign-off command's sources on the
 block's M9 pin shapes and 5 mW added for each SRAM accessed every cycle (an
 estimate). The 3% limit of the specification is shared between the levels,
 so the top's own drop to the M9 pins must stay within the rest.
@@ -107,15 +109,15 @@ Clocks
    * - clock
      - period
      - pin
-     - mean arrival at the registers, SS / FF (run 09)
+     - mean arrival at the registers, SS / FF (run 12)
    * - ``clk``
      - 0.943 ns
      - south edge, centre
-     - 301 / 176 ps
+     - 343 / 194 ps
    * - ``pclk``
      - 5 ns
      - north edge, west end
-     - 258 / 151 ps
+     - 360 / 212 ps
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the pin. The Liberty views already contain the insertion delay in
@@ -123,6 +125,25 @@ their arcs. Clock uncertainty in the constraints is 28 ps for setup and 8 ps
 for hold on ``clk``, 150 ps and 8 ps on ``pclk``. The two clocks are
 asynchronous. Every crossing between them is a synchronized handshake inside
 the block, so the top needs no exception between them.
+
+Each SRAM's clock pin is driven by a clock gate inside the block, enabled
+by that bank's chip enable, so the macro sees an edge only in the cycles in
+which it is accessed. The gates hang on the register tree so that the macro
+pins arrive ahead of their own address and data registers (on average 69 ps
+at SS and 35 ps at FF ahead of the mean register arrival in run 12). Both
+lie inside the block and change nothing at its pins.
+
+Power
+-----
+
+The sign-off power check gives 53.7 mW on the bench workload at 1.06 GHz
+and the TT corner (run 12), of which 35.0 mW is the specification's fixed
+estimate of 5 mW for each SRAM and 18.7 mW is computed from Liberty power
+(plane path 8.0, banks 3.7 with 0.9 of SRAM leakage, input stage 3.2, clock
+tree 3.7 mW). Release 1.1 drew 77.1 mW. The macros' own share rests on the
+fakeram7_64x256 Liberty, whose clock pin charges 1.345 pJ on every edge; a
+real SRAM's power on an edge without an access is not known here, so the
+top should budget the SRAMs from their own data.
 
 Resets
 ------
@@ -327,13 +348,11 @@ the static drop.
 Open items
 ----------
 
-Release 1.1 passes the sign-off command and every one of the project's own
-checks (run 09). Setup at SS keeps only +8.0 ps, on the read port 1 input
-``rd1_req_valid``, whose path inside the block carries hold buffers; the
-top should not tighten that port's 470 ps input budget.
+Release 1.2 passes the sign-off command and every one of the project's own
+checks (run 12). Setup at SS keeps +24.5 ps, inside the reciprocal's first
+division step, and hold at FF +11.0 ps. Hold repair pads no pin below
+40 ps of setup slack, so the read port inputs keep about 41 ps (the layout
+flow's timer) where release 1.1 kept +8.0 ps.
 
 The timing models, the drop and the power rest on the SRAM's typical-only
-view and are estimates. At the clock tree stage of run 09 the bank clock
-pins arrive 23 to 31 ps ahead of their registers at FF on five banks, but
-5.6 ps ahead on bank 4 and 0.5 ps behind on bank 6 (51 to 93 ps ahead at
-SS), and hold buffers cover the rest.
+view and are estimates.

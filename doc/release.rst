@@ -1,6 +1,116 @@
 Fibrolite-TSU releases
 ======================
 
+Release 1.2
+-----------
+
+Release 1.2 is the routed ASAP7 macro that commit 006c5ee builds, with the
+outline of releases 1.0 and 1.1 (479.628 x 94.500 um) and the same
+function, bench and targets. It is the block's first power recovery: the
+sign-off power check on the bench workload falls from 77.1 to 53.7 mW
+(35.0 mW of it the fixed SRAM access estimate). It passes the sign-off
+command and every one of the project's own checks, and signoff/pending is
+empty. Later commits change only documents and run records.
+
+Changes
+~~~~~~~
+
+* A power budget by cause (the specification's Power section,
+  ``scripts/power_budget.py``) split release 1.1's computed 42.1 mW before
+  any change. The seven macros' clock pins drew 20.0 mW, because the macro's
+  Liberty charges every clock edge, and 6,427 free-running registers drew
+  9.2 mW.
+* Each macro's clock runs through a clock gate enabled by the bank's
+  registered chip enable, with the test enable in scan shift. The gate
+  (ICGx8DC) stands beside the macro pin, and the macro pin keeps its lead of
+  about 30 ps over the bank's registers at FF. The macro clock pins draw
+  1.3 mW. This saving rests on the macro's Liberty alone.
+* The reciprocal's twelve ranks, the edge multipliers' operand and
+  carry-save ranks and the subtractors' two ranks load only for data that a
+  register reads, each with a proof from any power-up state. The edge eye's
+  group select now also loads in reset, after a gate-level run from a random
+  start found a copy that kept its power-up value (run 11).
+* Hold repair keeps 40 ps of setup slack at each pin that it pads. Release
+  1.1's worst path (``rd1_req_valid``, +8.0 ps) now keeps about 41 ps on the
+  layout flow's timer, and setup at SS rose to +24.5 ps.
+* The GDS carries zero dates, so one DEF always gives the same file, and
+  ``make -n`` writes nothing in build/.
+* The bench (tb/ and tests/cases/bench/) is unchanged and held to the
+  specification's copy.
+
+Figures
+~~~~~~~
+
+From run 12, ``make signoff`` from a clean checkout of 006c5ee, with its
+record and release runs on the same layout (runs/run12_release.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.1
+   * - workload power (an estimate, with 5 mW for each SRAM)
+     - 53.7 mW
+     - 77.1 mW
+   * - cells after synthesis, flops
+     - 79,760, 19,479
+     - 79,125, 19,462
+   * - die, cell area, utilization
+     - 45,325 um2, 14,822 um2, 57.0%
+     - 45,325 um2, 14,702 um2, 56.7%
+   * - setup slack at SS, func and shift
+     - +24.5 ps, +4.77 ns
+     - +8.0 ps, +4.97 ns
+   * - hold slack at SS and FF
+     - +28.5 ps, +11.0 ps
+     - +30.2 ps, +12.0 ps
+   * - clock latency, skew, port skew
+     - 342, 46.4, 18.7 ps
+     - 301, 34.9, 15.9 ps
+   * - static drop, worst rail (an estimate)
+     - 11.1 mV, 1.58% of 0.70 V
+     - 16.7 mV, 2.38%
+   * - stage report, slowest rank and the widest gap below it
+     - 744.1 ps, 172.6 ps (limit 188.6 ps)
+     - 744.1 ps, 162.0 ps
+   * - fanout report
+     - 19 loads at most, slack +120.2 ps at least
+     - 17 loads at most
+   * - model check
+     - 0 of 2,304 outside 2 ps at SS and FF
+     - 0 of 2,304 outside 2 ps at SS and FF
+   * - SLVT share
+     - 8.8%
+     - 10.2%
+   * - coverage, lines and branches
+     - 99.8%, 99.7%
+     - 100%, 100% (run 10)
+   * - mutants caught, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+
+Plane and read latency (39 and 5 cycles) and the triangle and eye-region
+cycles (72 and 18 with two lanes) are unchanged.
+
+Open
+~~~~
+
+* The FMA ranks (about 2.3 mW with their operand selects) and the port
+  registers (1.35 mW) still run on the free clock. A gated FMA passed its
+  unit benches but its proof did not close, and the port registers stay on
+  the ungated clock by the port register rule.
+* The sign-off mutant draw's survivor is the reciprocal's valid bits set in
+  reset, which changes no port. The reciprocal bench catches it
+  (make test-mutant-recip-valid).
+* The reciprocal's zero-divisor branch of its rounding stage is no longer
+  reached by the bench, because a zero determinant never enters the gated
+  ranks; the reciprocal bench covers it.
+* Hold at FF keeps +11.0 ps (release 1.1: +12.0 ps), and the clock
+  insertion rose to 342 ps with the deeper gated subtrees.
+* Bank timing, power and drop rest on the SRAM's typical-only model and are
+  estimates. A real SRAM's power on an edge without an access is not known.
+
 Release 1.1
 -----------
 

@@ -683,7 +683,10 @@ the RTL of the first freeze (two lanes, commit 7cbc913) gave 78,220 cells
 and 19,398 flops, and that count became the planned size. The second freeze,
 for release 1.1, gives 79,125 cells besides the seven macros and 19,462
 flops, because the subtractors' rounding stage now finishes the leading-zero
-count and forms two exponents. The table splits the second count by unit.
+count and forms two exponents. Release 1.2 (commit 006c5ee) gives 79,760
+cells and 19,479 flops: the rank gates add 51 clock gates, the reciprocal's
+eleven valid bits and six registers that time the loads. The table splits the second
+count by unit.
 Cells whose names carry no unit (most gates) are counted with the unit of
 the cells they feed.
 
@@ -1124,10 +1127,10 @@ Release 1.2 gates each macro's clock by its chip enable (see Clock tree),
 gates the reciprocal's ranks, the edge multipliers' operand and carry-save
 ranks and the subtractors' ranks (see Reciprocal unit and Edge unit), and
 keeps hold buffers off setup-critical pins. The table gives each cause of
-more than 0.5 mW with its figure after these measures, on the layout of
-run 11's last trial, which run 12 rebuilt and signed off.
+more than 0.5 mW with its figure after these measures, on the release 1.2
+layout of run 12.
 
-.. list-table:: Causes after the measures (run 11, last trial layout)
+.. list-table:: Causes after the measures (run 12, release 1.2 layout)
    :header-rows: 1
 
    * - cause
@@ -1145,12 +1148,17 @@ run 11's last trial, which run 12 rebuilt and signed off.
        change.
    * - clock tree, ungated
      - 4.30
-     - 3.18
+     - 3.30
      - fell with the registers that moved behind gates. Most of the rest
-       (2.65 mW) feeds the 3,385 free-running registers below.
+       feeds the 3,385 free-running registers below.
+   * - clock gates and the tree below them
+     - 0.27
+     - 0.52
+     - grew with the 51 new gates and the trees below them, which switch
+       only in enabled cycles
    * - registers, free-running
      - 9.16
-     - 5.12
+     - 5.11
      - The FMA ranks (about 2.3 mW with their operand selects) stay free
        because a gated version's proof did not close. The port registers
        (``rsp_data`` 0.66, ``port_data`` 0.37, ``desc_data`` 0.32 mW) stay
@@ -1158,17 +1166,17 @@ run 11's last trial, which run 12 rebuilt and signed off.
        no gate adds latency between the tree and the pins.
    * - registers, gated
      - 1.11
-     - 1.65
+     - 1.66
      - the registers that moved behind gates, now clocked only when they
        load
    * - logic
      - 4.50
-     - 4.15
+     - 4.21
      - switches with the data. Holding the FMA lanes' operands between
        jobs would cut more and was not tried.
    * - hold, repair and port buffers
      - 1.78
-     - 1.77
+     - 1.64
      - sized by timing repair. A power recovery step of the router
        changed no cell (run 11).
    * - SRAM access estimate

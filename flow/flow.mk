@@ -136,7 +136,7 @@ $(CI_DIR)/passed: $(CI_DIR)/inputs.sha256
 # its buffers at the D pins of the read ports' port and skid registers, where
 # the request's valid steers the mux, and release 1.1's worst setup path
 # (rd1_req_valid, +8.0 ps) carried four of them; with it the buffers go on the
-# data inputs' own branches, and no path within 60 ps of failing carries one.
+# data inputs' own branches, and a padded pin keeps at least 40 ps of setup.
 TSU_CLOCK_INSERTION ?= 300
 TSU_HOLD_MARGIN ?= 10
 TSU_HOLD_SETUP_MARGIN ?= 40

@@ -145,3 +145,21 @@ command's.
      - 0
      - 0 router markers; DRC and LVS pass
      - 14,702
+   * - run11, power recovery trials: macro clock gates, hold repair with a setup margin, rank gates (power 77.1 -> 53.7 mW)
+     - fbcad13 to 9e9cd8b
+     - routed, sign-off checks named in the record; one whole run
+     - +13.9 to +26.6
+     - 0
+     - +10.5 to +12.2 (FF)
+     - 0
+     - 0 router markers
+     - 14,672 to 14,822
+   * - run12, release 1.2: record run, make signoff from a clean checkout, release run
+     - 006c5ee
+     - routed, whole sign-off, own checks
+     - +24.5
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 14,822
