@@ -51,6 +51,21 @@ awk -v known="$out/liberty_cells.txt" '
     macro = ""
   }' "$platform"/lef/asap7sc7p5t_28_{R,L,SL}_1x_*.lef >> "$out/cells.v"
 
+# Clock gates of other sizes and flavours
+# Their statetables are those of ICGx1_ASAP7_75t_R, whose behavioural model is in
+# tb/models, so each becomes a wrapper of it (the flow swaps the banks' gates to ICGx8DC).
+grep '^ICG' "$out/liberty_cells.txt" | sort -u | grep -v '^ICGx1_ASAP7_75t_R$' | while read -r cell; do
+  printf 'module %s (output GCLK, input CLK, input ENA, input SE);
+' "$cell"
+  printf '  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .CLK(CLK), .ENA(ENA), .SE(SE));
+endmodule
+'
+done >> "$out/cells.v"
+if ! grep -q '^module ICGx8DC_ASAP7_75t_L ' "$out/cells.v"; then
+  echo "scan_models: no model for ICGx8DC_ASAP7_75t_L" >&2
+  exit 1
+fi
+
 models=$(grep -c '^module ' "$out/cells.v")
 skipped=$(grep -c 'Ignoring cell' "$out/cells.log" || true)
 echo "scan_models: $models cell models in $out/cells.v, $skipped cells without a function left out"
