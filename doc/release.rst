@@ -4,7 +4,7 @@ Fibrolite-TSU releases
 Release 1.2
 -----------
 
-Release 1.2 is the routed ASAP7 macro that commit 006c5ee builds, with the
+Release 1.2 is the routed ASAP7 macro that commit 59674da builds, with the
 outline of releases 1.0 and 1.1 (479.628 x 94.500 um) and the same
 function, bench and targets. It is the block's first power recovery: the
 sign-off power check on the bench workload falls from 77.1 to 53.7 mW
@@ -41,7 +41,7 @@ Changes
 Figures
 ~~~~~~~
 
-From run 12, ``make signoff`` from a clean checkout of 006c5ee, with its
+From run 12, ``make signoff`` from a clean checkout of 59674da, with its
 record and release runs on the same layout (runs/run12_release.rst).
 
 .. list-table::

@@ -683,7 +683,7 @@ the RTL of the first freeze (two lanes, commit 7cbc913) gave 78,220 cells
 and 19,398 flops, and that count became the planned size. The second freeze,
 for release 1.1, gives 79,125 cells besides the seven macros and 19,462
 flops, because the subtractors' rounding stage now finishes the leading-zero
-count and forms two exponents. Release 1.2 (commit 006c5ee) gives 79,760
+count and forms two exponents. Release 1.2 (commit 59674da) gives 79,760
 cells and 19,479 flops: the rank gates add 51 clock gates, the reciprocal's
 eleven valid bits and six registers that time the loads. The table splits the second
 count by unit.

@@ -155,7 +155,7 @@ command's.
      - 0 router markers
      - 14,672 to 14,822
    * - run12, release 1.2: record run, make signoff from a clean checkout, release run
-     - 006c5ee
+     - 59674da
      - routed, whole sign-off, own checks
      - +24.5
      - 0
