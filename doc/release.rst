@@ -41,8 +41,9 @@ Changes
 Figures
 ~~~~~~~
 
-From run 12, ``make signoff`` from a clean checkout of 59674da, with its
-record and release runs on the same layout (runs/run12_release.rst).
+From run 12, ``make signoff`` from a clean checkout of 59674da (SIGNOFF
+PASS with 29 checks, every own check passing), with its record and release
+runs on the same layout (runs/run12_release.rst). CI passed on 59674da.
 
 .. list-table::
    :header-rows: 1
