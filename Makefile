@@ -316,9 +316,37 @@ view-check: stamps-views
 	  > $(HANDOFF_DIR)/view_check.rst || status=1; \
 	cat $(HANDOFF_DIR)/view_check.rst; exit $$status
 
+# Spare cells of the final layout against the plan, and the report seen to
+# fail on a layout with a spare removed and on one with a spare flop's clock
+# behind a clock gate
+TSU_SPARE_REACH ?= 30
+SPARE_DEF ?= $(FINAL_DIR)/tsu.def
+SPARE_REPORT ?= $(FLOW_BUILD)/spares/spare_report.txt
+SPARE_USED_ALLOWED ?= 0
+SPARE_REPORT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TSU_SPARE_PITCH=$(TSU_SPARE_PITCH) TSU_MACRO_HALO=$(TSU_MACRO_HALO) \
+  TSU_SPARE_REACH=$(TSU_SPARE_REACH) SCAN_CHAINS=$(SCAN_CHAINS)
+.PHONY: spare-report spare-report-bad
+spare-report: $(call stamps_for,$(SPARE_DEF) $(SCAN_CHAINS))
+	$(SPARE_REPORT_ENV) DEF=$(SPARE_DEF) OUT=$(SPARE_REPORT) USED_ALLOWED=$(SPARE_USED_ALLOWED) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/spare_report.tcl > $(SPARE_REPORT:.txt=.log) 2>&1; \
+	  status=$$?; cat $(SPARE_REPORT) || status=1; exit $$status
+
+spare-report-bad: stamps-final
+	@mkdir -p $(FLOW_BUILD)/spares/bad
+	status=0; \
+	for fault in removed:spare_c05_nand2_0 gated:spare_c10_flop_0; do \
+	  def=$(FLOW_BUILD)/spares/bad/$${fault%%:*}.def; \
+	  $(PYTHON) tests/spare_report_bad.py $(FINAL_DIR)/tsu.def $$def --fault $${fault%%:*} --spare $${fault#*:} || status=1; \
+	  if $(SPARE_REPORT_ENV) DEF=$$def OUT=$${def%.def}.txt \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/spare_report.tcl > $${def%.def}.log 2>&1; then \
+	    echo "spare report passed a layout with a $${fault%%:*} spare"; status=1; \
+	  else grep MISS $${def%.def}.txt | head -n 3; fi; \
+	done; exit $$status
+
 own-checks:
 	status=0; \
-	for check in scan-shift reset-xcheck layout-reports slvt-final check-floorplan-final view-check; do \
+	for check in scan-shift reset-xcheck layout-reports slvt-final check-floorplan-final view-check \
+	  spare-report spare-report-bad; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; exit $$status
 

@@ -108,6 +108,26 @@ $(PLACE_DIR)/tsu.odb: $(PLACE_DIR)/inputs.sha256
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(@D)/check_floorplan.log 2>&1 \
 	  || { grep -E "MISS|check_floorplan" $(@D)/check_floorplan.log; exit 1; }
 
+# Spare cells: clusters on a grid over the standard-cell area, after the
+# design is placed and legalized, so that the tree, the chains, every repair,
+# routing and fill keep them
+TSU_SPARE_PITCH ?= 24
+SPARES_DIR = $(FLOW_BUILD)/spares
+STAMP_INPUTS_$(SPARES_DIR) = $(PLACE_DIR)/tsu.odb $(COMMON_SCRIPTS) $(FLOW_DIR)/tsu/spares.tcl \
+  $(FLOW_DIR)/tsu/spare_plan.tcl
+STAMP_SETTINGS_$(SPARES_DIR) = $(STAGE_SETTINGS) $(TSU_SPARE_PITCH)
+
+$(SPARES_DIR)/inputs.sha256: $(PLACE_DIR)/tsu.odb
+
+STAGES += spares
+STAGE_RESULT_spares = $(SPARES_DIR)/tsu.odb
+STAGE_FROM_spares = place
+
+$(SPARES_DIR)/tsu.odb: $(SPARES_DIR)/inputs.sha256
+	$(STAGE_ENV) TSU_SPARE_PITCH=$(TSU_SPARE_PITCH) LOAD_DB=$(PLACE_DIR)/tsu.odb STAGE_DIR=$(@D) \
+	  $(PNR_RUN) $(FLOW_DIR)/tsu/spares.tcl > $(@D)/spares.log 2>&1 \
+	  || { tail -n 30 $(@D)/spares.log; exit 1; }
+
 # CI: floorplan and global placement with the checks that stop a landing
 CI_DIR = $(FLOW_BUILD)/ci_place
 STAMP_INPUTS_$(CI_DIR) = $(STAMP_INPUTS_$(FLOORPLAN_DIR)) $(FLOW_DIR)/tsu/place.tcl
@@ -151,18 +171,18 @@ LATE_SCRIPTS = $(COMMON_SCRIPTS) $(FLOW_DIR)/lib/clocks.tcl $(FLOW_DIR)/lib/repo
 
 # Clock tree, scan chains, repair after the tree, legalization
 CTS_DIR = $(FLOW_BUILD)/cts
-STAMP_INPUTS_$(CTS_DIR) = $(PLACE_DIR)/tsu.odb $(LATE_SCRIPTS) $(FLOW_DIR)/tsu/clock.tcl $(FLOW_DIR)/tsu/scan.tcl
+STAMP_INPUTS_$(CTS_DIR) = $(SPARES_DIR)/tsu.odb $(LATE_SCRIPTS) $(FLOW_DIR)/tsu/clock.tcl $(FLOW_DIR)/tsu/scan.tcl
 STAMP_SETTINGS_$(CTS_DIR) = $(LATE_SETTINGS)
 SCAN_CHAINS ?= $(CTS_DIR)/scan_chains.txt
 
-$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/tsu.odb
+$(CTS_DIR)/inputs.sha256: $(SPARES_DIR)/tsu.odb
 
 STAGES += cts
 STAGE_RESULT_cts = $(CTS_DIR)/tsu.odb
-STAGE_FROM_cts = place
+STAGE_FROM_cts = spares
 
 $(CTS_DIR)/tsu.odb: $(CTS_DIR)/inputs.sha256
-	$(LATE_ENV) LOAD_DB=$(PLACE_DIR)/tsu.odb STAGE_DIR=$(@D) \
+	$(LATE_ENV) LOAD_DB=$(SPARES_DIR)/tsu.odb STAGE_DIR=$(@D) \
 	  $(PNR_RUN) $(FLOW_DIR)/tsu/clock.tcl > $(@D)/cts.log 2>&1 \
 	  || { tail -n 30 $(@D)/cts.log; exit 1; }
 	$(STAGE_ENV) TSU_UTILIZATION=$(TSU_UTILIZATION) DEF=$(@D)/tsu.def \
@@ -303,11 +323,12 @@ $(VIEWS_DIR)/views.sha256: $(VIEWS_DIR)/inputs.sha256
 	sha256sum $(addprefix $(@D)/,$(VIEW_FILES)) $(FINAL_DIR)/tsu.gds > $@.part
 	mv $@.part $@
 
-.PHONY: outline floorplan place ci-place cts route eco final views fanout-merge picture congestion-picture
+.PHONY: outline floorplan place spares ci-place cts route eco final views fanout-merge picture congestion-picture
 outline: $(TSU_OUTLINE_DERIVED)
 	@cat $<
 floorplan: $(FLOORPLAN_DIR)/tsu.odb
 place: $(PLACE_DIR)/tsu.odb
+spares: $(SPARES_DIR)/tsu.odb
 ci-place: $(CI_DIR)/passed
 cts: $(CTS_DIR)/tsu.odb
 route: $(ROUTE_DIR)/tsu.odb

@@ -16,6 +16,7 @@ DECLARATIONS = {"input", "output", "inout", "wire", "assign", "reg", "supply0", 
 CLOCK_TREE = "clock tree"
 PHYSICAL = "fill, tap and decap"
 UNASSIGNED = "unassigned"
+SPARES = "spare cells"
 
 
 def read_liberty(paths):
@@ -99,7 +100,9 @@ def assign_units(instances, library, depth):
         if not pins:
             units[name] = PHYSICAL
             continue
-        if "." in name:
+        if name.startswith("spare_c"):
+            units[name] = SPARES
+        elif "." in name:
             units[name] = ".".join(name.split(".")[:depth])
         info = library[cell]
         for pin, nets in pins.items():
@@ -129,7 +132,7 @@ def assign_units(instances, library, depth):
                 waiting.append(next_net)
 
     # A cell takes the unit of the nearest cells that it feeds, by majority
-    frontier = [name for name, unit in units.items() if unit not in (PHYSICAL, CLOCK_TREE)]
+    frontier = [name for name, unit in units.items() if unit not in (PHYSICAL, CLOCK_TREE, SPARES)]
     while frontier:
         votes = collections.defaultdict(collections.Counter)
         for name in frontier:
@@ -158,7 +161,7 @@ def assign_units(instances, library, depth):
                     continue
                 for net in nets:
                     driver = drivers.get(net)
-                    if driver in units and units[driver] not in (PHYSICAL, CLOCK_TREE):
+                    if driver in units and units[driver] not in (PHYSICAL, CLOCK_TREE, SPARES):
                         counter[units[driver]] += 1
             if counter:
                 units[name] = majority(counter)
@@ -189,8 +192,8 @@ def sha256(path):
 
 
 def order(totals):
-    """Units by size, then the clock tree, unassigned cells and physical cells."""
-    tail = [CLOCK_TREE, UNASSIGNED, PHYSICAL]
+    """Units by size, then the clock tree, spares, unassigned cells and physical cells."""
+    tail = [CLOCK_TREE, SPARES, UNASSIGNED, PHYSICAL]
     units = sorted((unit for unit in totals if unit not in tail), key=lambda unit: -totals[unit])
     return units + [unit for unit in tail if unit in totals]
 
