@@ -10,6 +10,7 @@ from layout_shapes import read_def, read_lef  # noqa: E402
 
 PALETTE = ["#d62728", "#1f77b4", "#2ca02c", "#ff7f0e", "#9467bd", "#17becf", "#e377c2", "#8c564b", "#bcbd22"]
 CLOCK_TREE = "clock tree"
+SPARES = "spare cells"
 LEFT_OUT = {"fill, tap and decap"}
 
 
@@ -44,14 +45,33 @@ for name, master, corners, block in placed:
 if not macros:
     fail(f"no macro in {def_file}")
 
-# Units by cell count, with a colour each; the clock tree is grey
-order = sorted((unit for unit in boxes if unit != CLOCK_TREE), key=lambda unit: -len(boxes[unit]))
+# Spare clusters framed, spares taken by an ECO (used, a list of names) ringed
+used_names = set(globals().get("used", "").split())
+clusters = {}
+used_boxes = []
+for name, master, corners, block in placed:
+    if unit_of.get(name) == SPARES:
+        box = pya.DBox(*corners)
+        cluster = name.split("_")[1]
+        clusters[cluster] = clusters.get(cluster, pya.DBox()) + box
+        if name in used_names:
+            used_boxes.append(box.enlarged(1.5, 1.5))
+missing = used_names - {name for name, _, _, _ in placed}
+if missing:
+    fail(f"used spares not in {def_file}: {' '.join(sorted(missing))}")
+
+# Units by cell count, with a colour each; the clock tree is grey and the spares black
+order = sorted((unit for unit in boxes if unit not in (CLOCK_TREE, SPARES)), key=lambda unit: -len(boxes[unit]))
 if len(order) > len(PALETTE):
     fail(f"{len(order)} units, but only {len(PALETTE)} colours")
 colours = dict(zip(order, PALETTE))
 if CLOCK_TREE in boxes:
     order.append(CLOCK_TREE)
     colours[CLOCK_TREE] = "#808080"
+if SPARES in boxes:
+    order.append(SPARES)
+    colours[SPARES] = "#000000"
+    boxes[SPARES] += [box.enlarged(1.0, 1.0) for box in clusters.values()]
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -89,10 +109,20 @@ for number, unit in enumerate(order, start=1):
     top.shapes(index).insert(pya.DBox(x, y - 1.5, x + 4.0, y + 1.5))
     text_index, text_node = add_layer(100 + number, None, "#000000", 1)
     nodes.append(text_node)
-    label = pya.DText(f"{unit} ({len(boxes[unit]):,} cells)", pya.DTrans(x + 6.0, y))
+    count = len(boxes[unit]) - (len(clusters) if unit == SPARES else 0)
+    text = f"{unit} ({count:,} cells in {len(clusters)} clusters)" if unit == SPARES else f"{unit} ({count:,} cells)"
+    label = pya.DText(text, pya.DTrans(x + 6.0, y))
     label.valign = pya.DText.VAlignCenter
     top.shapes(text_index).insert(label)
 legend_y = die[1] - 5.0 - 6.0 * ((len(order) - 1) // columns)
+
+# Used spares
+if used_boxes:
+    used_index, used_node = add_layer(150, None, "#ff00ff", 1)
+    used_node.width = 3
+    nodes.append(used_node)
+    for box in used_boxes:
+        top.shapes(used_index).insert(box)
 
 # Die and macros as outlines
 outline_index, outline_node = add_layer(200, None, "#000000", 1)
