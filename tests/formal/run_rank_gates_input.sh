@@ -11,13 +11,19 @@ rm -rf "$work"
 mkdir -p "$work/gold" "$work/gate"
 work=$(cd "$work" && pwd)
 
-# The reference is the RTL before the gates, read from git, and BASE names another commit.
-base=${BASE:-abd8897c5de48d844281c4bdb68b98438d0a20ad}
+# The reference is the RTL before the gates, as make_reference.sh wrote it into
+# tests/formal/reference. REFERENCE_DIR names another such folder.
+if [ -n "${BASE:-}" ]; then
+  echo "rank_gates_input proof: FAIL, BASE (a commit) is gone: write a folder with" \
+    "tests/formal/make_reference.sh COMMIT DIR and give it as REFERENCE_DIR"
+  exit 1
+fi
+reference_dir=${REFERENCE_DIR:-$root/tests/formal/reference}
 names="tsu_pkg tsu_clock_gate tsu_fp_sub tsu_edge_multiplier tsu_edge_to_float tsu_edge_eye tsu_edge_unit
   tsu_attribute_unit tsu_allocator tsu_input_stage"
 for name in $names; do
-  git -C "$root" show "$base:rtl/$name.sv" > "$work/gold/$name.sv" 2> /dev/null \
-    || { echo "rank_gates_input proof: FAIL, $name.sv not found at $base"; exit 1; }
+  cp "$reference_dir/$name.sv" "$work/gold/" 2> /dev/null \
+    || { echo "rank_gates_input proof: FAIL, $name.sv not found in $reference_dir"; exit 1; }
   cp "$rtl_dir/$name.sv" "$work/gate/" || { echo "rank_gates_input proof: FAIL, $name.sv missing"; exit 1; }
 done
 cp "$root/tests/formal/boxes.sv" "$work/"

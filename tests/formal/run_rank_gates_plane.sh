@@ -9,12 +9,17 @@ work=${WORK_DIR:-$root/build/formal/rank_gates_plane}
 rm -rf "$work"
 mkdir -p "$work/src"
 
-# The reference is the last ungated reciprocal, renamed so that both can be read together.
-reference=${REFERENCE:-abd8897c5de48d844281c4bdb68b98438d0a20ad}
-git -C "$root" show "$reference:rtl/tsu_recip.sv" 2>/dev/null \
-  | sed 's/^module tsu_recip (/module tsu_recip_reference (/' > "$work/src/tsu_recip_reference.sv"
-if ! grep -q '^module tsu_recip_reference (' "$work/src/tsu_recip_reference.sv"; then
-  echo "rank_gates_plane proof: FAIL, no reference reciprocal at $reference"
+# The reference is the last ungated reciprocal, renamed so that both can be read together, as
+# make_reference.sh wrote it into tests/formal/reference. REFERENCE_DIR names another such folder.
+if [ -n "${REFERENCE:-}" ]; then
+  echo "rank_gates_plane proof: FAIL, REFERENCE (a commit) is gone: write a folder with" \
+    "tests/formal/make_reference.sh COMMIT DIR and give it as REFERENCE_DIR"
+  exit 1
+fi
+reference_dir=${REFERENCE_DIR:-$root/tests/formal/reference}
+cp "$reference_dir/tsu_recip_reference.sv" "$work/src/" 2> /dev/null
+if ! grep -q '^module tsu_recip_reference (' "$work/src/tsu_recip_reference.sv" 2> /dev/null; then
+  echo "rank_gates_plane proof: FAIL, no reference reciprocal in $reference_dir"
   exit 1
 fi
 
