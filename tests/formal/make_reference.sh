@@ -6,7 +6,7 @@
 #
 #   make_reference.sh [COMMIT [DIR]]          write the files of COMMIT into DIR
 #   make_reference.sh --check [COMMIT [DIR]]  compare DIR with what would be written
-#   make_reference.sh --has-commit [COMMIT]   only see whether the history has COMMIT
+#   make_reference.sh --has-commit [COMMIT]   exit 0 if the history has COMMIT, else 1
 #
 # The proofs read the committed files and need no history, but this script does. It exits 0 when
 # the files are written or equal, 1 when --check finds a difference, and 2, with a FAIL line, when
@@ -25,9 +25,13 @@ dir=${2:-$root/tests/formal/reference}
 # inside another checkout.
 GIT_CEILING_DIRECTORIES=$(dirname "$root")
 export GIT_CEILING_DIRECTORIES
+missing="commit $commit is not in the history of $root (no .git, or a shallow clone)"
 if ! command -v git > /dev/null || ! git -C "$root" cat-file -e "$commit^{commit}" 2> /dev/null; then
-  echo "make_reference: FAIL, commit $commit is not in the history of $root" \
-    "(no .git, or a shallow clone), so the reference files cannot be read from it"
+  if [ $mode = has-commit ]; then
+    echo "make_reference: $missing"
+    exit 1
+  fi
+  echo "make_reference: FAIL, $missing, so the reference files cannot be read from it"
   exit 2
 fi
 [ $mode = has-commit ] && exit 0
