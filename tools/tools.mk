@@ -28,17 +28,19 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@grep -h "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
 
 # Equivalence of a netlist with the RTL. For a layout netlist with stitched chains give
-# EQUIV_SCAN=1: scan_en is held low and scan_out comes off both sides.
+# EQUIV_SCAN=1: scan_en is held low and scan_out comes off both sides. A check that runs
+# beside other work can take fewer threads with EQUIV_THREADS, and its stamp records them.
 EQUIV_NAME ?= synth
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_SCAN ?= 0
 EQUIV_WALL ?= 7200
 EQUIV_DIR ?= build/equiv/$(EQUIV_NAME)
+EQUIV_THREADS ?= $(BUILD_THREADS)
 EQUIV_PASS := $(EQUIV_DIR)/pass.txt
 EQUIV_REMOVE := $(if $(filter 1,$(EQUIV_SCAN)),--remove-port scan_out)
 STAMP_INPUTS_$(EQUIV_DIR) = $(EQUIV_NETLIST) $(RTL_FILES) $(CELL_LIBS) $(MACRO_LIBS) \
   tools/eqcheck_job.py tools/tools.mk
-STAMP_SETTINGS_$(EQUIV_DIR) = $(shell $(EQUIV_TOOL) --version) scan $(EQUIV_SCAN) threads $(BUILD_THREADS) wall $(EQUIV_WALL)
+STAMP_SETTINGS_$(EQUIV_DIR) = $(shell $(EQUIV_TOOL) --version) scan $(EQUIV_SCAN) threads $(EQUIV_THREADS) wall $(EQUIV_WALL)
 
 $(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST)
 
@@ -48,12 +50,12 @@ $(EQUIV_PASS): $(EQUIV_DIR)/inputs.sha256
 	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/job.yaml $@
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) $(EQUIV_REMOVE) \
-	  $(addprefix -I ,$(RTL_INCLUDES)) --threads $(BUILD_THREADS) \
+	  $(addprefix -I ,$(RTL_INCLUDES)) --threads $(EQUIV_THREADS) \
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { cat $(EQUIV_DIR)/ref.log; exit 1; }
 	$(PYTHON) tools/eqcheck_job.py --run $(EQUIV_DIR) --top $(TOP) --netlist $(EQUIV_NETLIST) \
 	  --liberty $(CELL_LIBS) $(MACRO_LIBS) --stages $(SYNTH_DIR)/stages --clocks clk pclk \
-	  --threads $(BUILD_THREADS) --wall $(EQUIV_WALL) $(if $(filter 1,$(EQUIV_SCAN)),--scan)
+	  --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) $(if $(filter 1,$(EQUIV_SCAN)),--scan)
 	cd $(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -n 20 equiv.log; echo "exit $$status"; \
 	  if [ $$status -ne 0 ]; then exit 1; fi
