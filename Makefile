@@ -171,6 +171,9 @@ test-formal:
 # Layout stages
 -include flow/flow.mk
 
+# Release 1.3.1 changes on the frozen design, built from a patched copy
+include eco/eco.mk
+
 # Stamp checks of the built stages
 # A stage that a goal of the same run builds is checked after it is built.
 STAMP_CHECKS = $(addprefix stamps-,$(STAGES))
