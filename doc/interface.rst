@@ -305,11 +305,25 @@ Every covered eye-region of a kept eye sends one descriptor:
      - shared tag
    * - 218
      - 1 when det is negative
-   * - 255:219
+   * - 219
+     - LAST, 1 on the triangle's last descriptor (from release 1.3.1)
+   * - 220
+     - FIRST, 1 on the triangle's first descriptor (from release 1.3.1)
+   * - 255:221
      - zero
 
 Descriptors leave in triangle order. Within a triangle the first kept eye's
 regions leave first, in ascending region number, then the other eye's.
+
+**Flags.** From release 1.3.1 the rasterizer can find triangle boundaries in
+the descriptor stream itself. LAST is set on the last descriptor of a triangle
+and FIRST on its first, so a triangle with one descriptor has both. For
+example, a stereo triangle that covers regions 4 and 5 in eye 0 and region 4
+in eye 1 sends three descriptors, flagged FIRST, neither and LAST. A triangle
+with no kept eye sends nothing and leaves the flags of its neighbours alone.
+After a core reset the next descriptor has FIRST, even when the reset cut a
+triangle short after its first descriptor. The flags are defined only with
+``desc_valid``. Release 1.3 and earlier keep bits 220:219 at zero.
 
 **Plane latency.** The first descriptor of a triangle is valid a fixed number
 of cycles after the cycle in which its last beat was accepted, the same for
