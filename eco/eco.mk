@@ -39,7 +39,8 @@ ECO_MAKE := $(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_LIST=$(E
 
 # The equivalence check keeps to THREADS, as the simulations do. Only synthesis takes
 # BUILD_THREADS, because its netlist repeats exactly only at that count.
-.PHONY: eco-src eco-check-cases eco-synth eco-count eco-equiv eco-test eco-model eco-bench eco-test-unpatched eco-clean
+.PHONY: eco-src eco-check-cases eco-synth eco-count eco-equiv eco-reset-xcheck eco-clean
+.PHONY: eco-test eco-model eco-bench eco-bench-lanes3 eco-test-unpatched
 eco-src: $(ECO_SRC)/design.json
 
 eco-synth: $(ECO_SRC)/design.json
@@ -52,12 +53,15 @@ eco-equiv: eco-synth
 	+$(ECO_MAKE) equiv EQUIV_NAME=eco_flags EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_NETLIST=$(ECO_NETLIST) \
 	  EQUIV_THREADS=$(THREADS)
 
+eco-reset-xcheck: $(ECO_SRC)/design.json
+	+$(ECO_MAKE) reset-xcheck XCHECK_DIR=$(ECO_DIR)/xcheck
+
 eco-check-cases: $(ECO_SRC)/design.json
 	$(PYTHON) scripts/check_case_flags.py tests/cases/bench $(ECO_CASES)
 
 # Tests of the copy: its cases, its model, its bench on its RTL (every run, then the flags
-# run from random starts), and the flags run on the frozen RTL
-eco-test: eco-check-cases eco-model eco-bench eco-test-unpatched
+# run from random starts, then every run with three lanes), and the flags run on the frozen RTL
+eco-test: eco-check-cases eco-model eco-bench eco-bench-lanes3 eco-test-unpatched
 
 eco-model: $(ECO_SRC)/design.json
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) $(ECO_SRC)/model/tsu_model.py --self-test
@@ -78,6 +82,9 @@ eco-bench: $(ECO_SRC)/design.json
 	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then status=1; fi; \
 	done; \
 	exit $$status
+
+eco-bench-lanes3: $(ECO_SRC)/design.json
+	LANES=3 WORK_DIR=$(abspath $(ECO_DIR)/tb_lanes3) sh $(ECO_SRC)/tests/run_bench.sh
 
 # The flags run must fail on the frozen RTL, and on a flag, or it tests nothing that the patch changes.
 ECO_UNPATCHED_DIR := $(ECO_DIR)/tb_unpatched
