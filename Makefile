@@ -126,9 +126,8 @@ equiv: $(EQUIV_PASS)
 
 # Tests: models against exact arithmetic, unit benches, the top-level bench
 .PHONY: test test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-mutant-recip-valid test-formal
-.PHONY: test-reference test-reference-if-history
-test: test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-mutant-recip-valid \
-  test-reference-if-history test-formal
+.PHONY: test-reference
+test: test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-mutant-recip-valid test-formal
 
 test-models:
 	$(PYTHON) model/fp32.py
@@ -172,18 +171,10 @@ test-formal:
 
 # The rank gate proofs read committed copies of the RTL before the gates, and
 # this check compares them with the commit they come from. It needs that
-# commit in the history and fails without it. make test runs it where the
-# history has the commit and says that it does not run where not (an archive,
-# a shallow clone), since the proofs themselves need no history.
+# commit in the history and fails without it, so it stays out of make test,
+# which an archive of a release must pass, and CI runs it on its own.
 test-reference:
 	sh tests/formal/make_reference.sh --check
-
-test-reference-if-history:
-	@if missing=$$(sh tests/formal/make_reference.sh --has-commit); then \
-	  sh tests/formal/make_reference.sh --check; \
-	else \
-	  echo "test-reference: NOT RUN by make test, $${missing#make_reference: }; make test-reference needs it"; \
-	fi
 
 # Layout stages
 -include flow/flow.mk

@@ -1,22 +1,11 @@
 #!/bin/sh
-# Writes the reference RTL of the two rank gate proofs into tests/formal/reference with git show:
-# the RTL of commit abd8897, the last one before the rank gates, with the reciprocal's module
-# renamed tsu_recip_reference so that the plane proof can read it next to the gated one. Each
-# file's first line says that it is generated, by this script, from which commit.
-#
-#   make_reference.sh [COMMIT [DIR]]          write the files of COMMIT into DIR
-#   make_reference.sh --check [COMMIT [DIR]]  compare DIR with what would be written
-#   make_reference.sh --has-commit [COMMIT]   exit 0 if the history has COMMIT, else 1
-#
-# The proofs read the committed files and need no history, but this script does. It exits 0 when
-# the files are written or equal, 1 when --check finds a difference, and 2, with a FAIL line, when
-# it cannot read the commit (no git, a tree without .git such as an archive, or a shallow clone).
+# Reference RTL of the rank gate proofs from commit abd8897, the last one before the gates
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd -P)
 mode=write
 case ${1:-} in
-  --check | --has-commit) mode=${1#--}; shift ;;
-  -*) echo "make_reference: FAIL, usage: make_reference.sh [--check | --has-commit] [COMMIT [DIR]]"; exit 2 ;;
+  --check) mode=check; shift ;;
+  -*) echo "make_reference: FAIL, usage: make_reference.sh [--check] [COMMIT [DIR]]"; exit 2 ;;
 esac
 commit=${1:-abd8897c5de48d844281c4bdb68b98438d0a20ad}
 dir=${2:-$root/tests/formal/reference}
@@ -27,14 +16,9 @@ GIT_CEILING_DIRECTORIES=$(dirname "$root")
 export GIT_CEILING_DIRECTORIES
 missing="commit $commit is not in the history of $root (no .git, or a shallow clone)"
 if ! command -v git > /dev/null || ! git -C "$root" cat-file -e "$commit^{commit}" 2> /dev/null; then
-  if [ $mode = has-commit ]; then
-    echo "make_reference: $missing"
-    exit 1
-  fi
   echo "make_reference: FAIL, $missing, so the reference files cannot be read from it"
   exit 2
 fi
-[ $mode = has-commit ] && exit 0
 
 # The input stage proof reads these as they are, the plane proof the renamed reciprocal.
 names="tsu_pkg tsu_clock_gate tsu_fp_sub tsu_edge_multiplier tsu_edge_to_float tsu_edge_eye tsu_edge_unit
