@@ -1185,6 +1185,138 @@ layout of run 12.
      - fixed by the specification's 5 mW for each macro, whatever the
        workload
 
+Spare cells
+-----------
+
+From release 1.3 the base layers carry spare cells, so that a later
+functional change can be made in the metal and via layers alone, as an ECO
+on the released database (see Metal-only changes). The spares are placed by
+a stage of their own after placement and legalization, and every later
+stage keeps them. They are not part of the planned size.
+
+Each cluster holds the cells that a small change needs, all in the regular
+VT flavour. The types follow the cells that the synthesized netlist uses most
+for each function (``INVx1`` and ``INVx2``, ``BUFx2`` and ``BUFx4``,
+``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``XNOR2x1`` and ``x2``,
+``SDFHx1``). We take the stronger inverter and buffer, because an ECO net can
+run a long way across the strip. Two of each of the common gates and two
+flops let a cluster hold a change like the descriptor flags of release 1.3.1
+(two inverters, a NOR2, an AOI21, a NAND2 and one flop) with spares to spare.
+
+.. list-table:: Contents of a cluster
+   :header-rows: 1
+
+   * - type
+     - cell
+     - in a cluster
+     - in all 52
+   * - inverter
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+     - 104
+   * - buffer
+     - ``BUFx4_ASAP7_75t_R``
+     - 2
+     - 104
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 104
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 104
+   * - AOI21
+     - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - 52
+   * - OAI21
+     - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - 52
+   * - XNOR2
+     - ``XNOR2x1_ASAP7_75t_R``
+     - 1
+     - 52
+   * - tie low
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 52
+   * - tie high
+     - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - 52
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - 104
+   * - total
+     -
+     - 15
+     - 780
+
+The 780 cells are 1.0% of the 79,760 synthesized cells. Cells are named
+``spare_cNN_TYPE_K`` (``spare_c07_nand2_1``), and the ties
+``spare_cNN_tielo`` and ``spare_cNN_tiehi``.
+
+Grid and reach
+~~~~~~~~~~~~~~
+
+Clusters stand on a grid whose columns are 24 um apart (``TSU_SPARE_PITCH``),
+the first 12 um from the west edge. The 45.5 um band below the macros has
+two rows, at a quarter and three quarters of its height (11.4 and 34.1 um).
+The band beside the macros has one row at 74.9 um, 60% of the way up,
+because the upper row below already reaches its lower edge. A grid point
+that falls on a macro or its halo moves to the nearer side of the macro pair
+when that is within half a pitch, and is dropped otherwise. That leaves 40
+clusters below the macros and 12 beside them, four in the west end and two
+in each of the four pin channels.
+
+A point in the lower band lies at most 12 um across and 11.4 um up or down
+from a grid point, 16.5 um in all. Beside the macros a point lies at most
+12 um across and 19.6 um up (from 74.9 to the 94.5 um edge), 23.0 um in all.
+The cells of a cluster spread about 3.5 um on either side of its point, so
+every point of the standard-cell area, the west and south port bands and the
+APB corner included, should lie within about 27 um of a cluster that holds
+every type. The spare report measures it on the final layout (see Own
+checks).
+
+Ties, flops and what the flow leaves alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every gate input and both flops' D pins of a cluster hang on its tie-low
+cell's net (``spare_cNN_zero``), and the gate outputs are left open. The
+tie-high cell's net (``spare_cNN_one``) has no load until a change needs a
+constant one. A spare gate therefore draws only leakage.
+
+The flops are ``SDFHx1`` scan flops without reset, so logic that takes one
+must clear it through its D input. Before the clock tree is built their
+clock pins go on the clock port's own net, so that the tree builder hangs
+them on the ungated tree like any free-running register. Clusters whose
+24 um square holds mostly ``pclk`` registers get ``pclk`` flops, which puts
+three clusters (c06, c08 and c35) beside the APB registers and the shadow
+sets. The others get ``clk`` flops, 98 in all against 6 on ``pclk``. Scan
+enable comes from the nearest flop's branch of the ``scan_en`` tree, and
+the chains take the spare flops with the others of their clock in tree
+order, so that a flop taken later already has its clock and its place in a
+chain.
+
+The spare stage fixes every spare in place, so that no later legalization
+moves one, and marks the gates, the ties and the two tie nets of each
+cluster so that repair, resizing and hold repair leave them alone. The
+flops stay free, because the tree builder stops on a register that it may
+not touch, and because hold repair must be able to pad a spare flop's SI pin
+like that of any other flop in a chain. Fill is placed around all of them.
+
+Cost
+~~~~
+
+The spares take 98.6 um2 of cells, 0.7% of the 14,927 um2 of cell area of
+the release 1.3 layout (run 13), and add 104 sinks to the clock trees, against 19,479 flops of the
+synthesized design (0.5%). In the workload the spare cells draw 0.13 mW, almost
+all of it in the flops' clock pins, and the block draws 53.85 mW against
+53.7 mW in release 1.2 (run 12).
+
 Internal interfaces
 -------------------
 
