@@ -170,6 +170,7 @@ test-formal:
 
 # Layout stages
 -include flow/flow.mk
+-include flow/eco_flags.mk
 
 # Stamp checks of the built stages
 # A stage that a goal of the same run builds is checked after it is built.
