@@ -6,9 +6,10 @@ from def_nets import sections, split_statement, statements
 
 
 def outside(lines, bounds):
+    """Lines outside the net sections; the section headers go too, since they hold the net counts."""
     kept = lines[:]
     for first, last in sorted(bounds.values(), reverse=True):
-        del kept[first:last]
+        del kept[first - 1:last]
     return kept
 
 
