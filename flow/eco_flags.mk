@@ -82,6 +82,12 @@ $(ECO_FINAL_DIR)/tsu.gds: $(ECO_FINAL_DIR)/inputs.sha256
 	@echo "eco-flags: $$(cat $(@D)/eco_net_count.txt) nets rerouted, the ECO's own"
 	mv $(@D)/tsu_merge.gds $@
 
-.PHONY: eco-flags-layout eco-flags
+.PHONY: eco-flags-layout eco-flags eco-flags-faults
 eco-flags-layout: $(ECO_LAYOUT_DIR)/tsu.def
 eco-flags: $(ECO_FINAL_DIR)/tsu.gds
+
+# The stage's own checks on bad inputs made from the built ECO: each must fail
+eco-flags-faults: stamps-eco-flags
+	$(ECO_ENV) PNR_RUN="$(PNR_RUN)" PYTHON_EXE=$(PYTHON_EXE) ECO_FINAL_DIR=$(ECO_FINAL_DIR) \
+	  ECO_BASE_GDS=$(ECO_BASE_GDS) ECO_LAYERS_ALLOWED="$(ECO_LAYERS_ALLOWED)" WORK_DIR=$(ECO_FLAGS_DIR)/faults \
+	  sh tests/run_eco_flags_faults.sh
