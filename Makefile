@@ -178,6 +178,7 @@ test-reference:
 
 # Layout stages
 -include flow/flow.mk
+-include flow/eco_flags.mk
 
 # Release 1.3.1 changes on the frozen design, built from a patched copy
 include eco/eco.mk
