@@ -199,8 +199,13 @@ clean:
 print-%:
 	@echo $($*)
 
+# Own checks of a layout: the base's final layout unless CHECK_DIR and
+# CHECK_VIEWS_DIR name another (an ECO's)
+CHECK_DIR ?= $(FINAL_DIR)
+CHECK_VIEWS_DIR ?= $(VIEWS_DIR)
+
 # Scan shift of the latest layout netlist, and the four-state reset check of the RTL
-SCAN_NETLIST ?= $(FINAL_DIR)/$(TOP).v
+SCAN_NETLIST ?= $(CHECK_DIR)/$(TOP).v
 SCAN_CHAINS ?= $(CTS_DIR)/scan_chains.txt
 XCHECK_DIR ?= build/xcheck
 
@@ -228,25 +233,25 @@ check-floorplan: stamps-ci-place
 
 # Sign-off: the whole layout from a clean checkout, the sign-off command, and
 # the project's own checks of what the command does not measure
-.PHONY: signoff own-checks layout-reports slvt-final check-floorplan-final
+.PHONY: signoff own-checks eco-own-checks layout-reports slvt-final check-floorplan-final
 REPORTS_DIR ?= build/reports
 
 # A sub-make on a line that also runs a tool is called through NESTED_MAKE.
 # Make -n runs every line that names MAKE itself, so it would run the tool.
 NESTED_MAKE = $(MAKE) --no-print-directory
 
-layout-reports: stamps-final stamps-fanout-merge
+layout-reports: $(call stamps_for,$(CHECK_DIR)/tsu.gds) stamps-fanout-merge
 	@mkdir -p $(REPORTS_DIR)
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DIR)/tsu.def OUT=$(REPORTS_DIR) SDC_FUNC=$(SDC_FUNC) ROUTED=1 \
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CHECK_DIR)/tsu.def OUT=$(REPORTS_DIR) SDC_FUNC=$(SDC_FUNC) ROUTED=1 \
 	  FANOUT_BEFORE=$(FANOUT_MERGED) FANOUT_LIMIT=$(FANOUT_LIMIT) \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_reports.tcl > $(REPORTS_DIR)/layout_reports.log 2>&1; \
 	  status=$$?; cat $(REPORTS_DIR)/stage_report.txt $(REPORTS_DIR)/fanout_report.txt; exit $$status
 
-slvt-final: stamps-final
-	$(PYTHON) scripts/slvt_share.py $(FINAL_DIR)/tsu.v
+slvt-final: $(call stamps_for,$(CHECK_DIR)/tsu.gds)
+	$(PYTHON) scripts/slvt_share.py $(CHECK_DIR)/tsu.v
 
-check-floorplan-final: stamps-final
-	$(STAGE_ENV) TSU_UTILIZATION=$(TSU_UTILIZATION) DEF=$(FINAL_DIR)/tsu.def \
+check-floorplan-final: $(call stamps_for,$(CHECK_DIR)/tsu.gds)
+	$(STAGE_ENV) TSU_UTILIZATION=$(TSU_UTILIZATION) DEF=$(CHECK_DIR)/tsu.def \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Hand-off reports of the final layout in HANDOFF_DIR: cells, area and workload
@@ -263,33 +268,33 @@ VIEW_TOLERANCE_PS ?= 2
 MACRO_ACCESS_MW ?= 5.0
 POWER_BEFORE ?= runs/power_budget_11.tsv
 STA ?= sta
-LAYOUT_NAME = $(FINAL_DIR)/tsu.def, sha256 $$(sha256sum $(FINAL_DIR)/tsu.def | cut -c1-12)
+LAYOUT_NAME = $(CHECK_DIR)/tsu.def, sha256 $$(sha256sum $(CHECK_DIR)/tsu.def | cut -c1-12)
 .PHONY: handoff-reports layout-picture view-check
 
-$(HANDOFF_DIR)/units.tsv: $(wildcard $(FINAL_DIR)/tsu.v $(CELL_LIBS)) scripts/unit_map.py | stamps-final
+$(HANDOFF_DIR)/units.tsv: $(wildcard $(CHECK_DIR)/tsu.v $(CELL_LIBS)) scripts/unit_map.py | $(call stamps_for,$(CHECK_DIR)/tsu.gds)
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/unit_map.py --netlist $(FINAL_DIR)/tsu.v --liberty $(CELL_LIBS) $(MACRO_LIBS) \
+	$(PYTHON) scripts/unit_map.py --netlist $(CHECK_DIR)/tsu.v --liberty $(CELL_LIBS) $(MACRO_LIBS) \
 	  --lef $(PLATFORM_LEFS) --map $@.part --cells $(@D)/cells_by_unit.txt
 	mv $@.part $@
 
-handoff-reports: stamps-views $(HANDOFF_DIR)/units.tsv
+handoff-reports: $(call stamps_for,$(CHECK_VIEWS_DIR)/views.sha256) $(HANDOFF_DIR)/units.tsv
 	status=0; \
-	$(PYTHON) scripts/unit_map.py --netlist $(FINAL_DIR)/tsu.v --liberty $(CELL_LIBS) $(MACRO_LIBS) \
+	$(PYTHON) scripts/unit_map.py --netlist $(CHECK_DIR)/tsu.v --liberty $(CELL_LIBS) $(MACRO_LIBS) \
 	  --lef $(PLATFORM_LEFS) --map $(HANDOFF_DIR)/units.tsv --cells $(HANDOFF_DIR)/cells_by_unit.txt \
-	  --signoff $(SIGNOFF_RUN) --def $(FINAL_DIR)/tsu.def --power $(HANDOFF_DIR)/power_by_unit.txt || status=1; \
-	$(PYTHON) scripts/power_budget.py $(SIGNOFF_RUN) --def $(FINAL_DIR)/tsu.def --macro-mw $(MACRO_ACCESS_MW) \
+	  --signoff $(SIGNOFF_RUN) --def $(CHECK_DIR)/tsu.def --power $(HANDOFF_DIR)/power_by_unit.txt || status=1; \
+	$(PYTHON) scripts/power_budget.py $(SIGNOFF_RUN) --def $(CHECK_DIR)/tsu.def --macro-mw $(MACRO_ACCESS_MW) \
 	  --tsv $(HANDOFF_DIR)/power_by_cause.tsv > $(HANDOFF_DIR)/power_by_cause.txt || status=1; \
 	$(PYTHON) scripts/power_budget.py --compare $(POWER_BEFORE) $(HANDOFF_DIR)/power_by_cause.tsv \
 	  > $(HANDOFF_DIR)/power_by_cause_compare.txt || status=1; \
-	$(KLAYOUT) -zz -r scripts/ir_picture.py -rd ir_dir=$(SIGNOFF_RUN)/ir -rd def_file=$(FINAL_DIR)/tsu.def \
+	$(KLAYOUT) -zz -r scripts/ir_picture.py -rd ir_dir=$(SIGNOFF_RUN)/ir -rd def_file=$(CHECK_DIR)/tsu.def \
 	  -rd lefs="$(PLATFORM_LEFS)" -rd png=$(abspath $(HANDOFF_DIR))/ir_drop.png || status=1; \
 	for corner in ss ff; do \
-	  CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DEF=$(FINAL_DIR)/tsu.def \
-	    SPEF=$(VIEWS_DIR)/tsu_$$corner.spef SDC=$(SDC_FUNC) OUT=$(HANDOFF_DIR)/clock_tree_$$corner.txt \
+	  CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DEF=$(CHECK_DIR)/tsu.def \
+	    SPEF=$(CHECK_VIEWS_DIR)/tsu_$$corner.spef SDC=$(SDC_FUNC) OUT=$(HANDOFF_DIR)/clock_tree_$$corner.txt \
 	    LAYOUT="$(LAYOUT_NAME)" $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree_report.tcl \
 	    > $(HANDOFF_DIR)/clock_tree_$$corner.log 2>&1 || { tail -n 5 $(HANDOFF_DIR)/clock_tree_$$corner.log; status=1; }; \
 	done; \
-	$(PYTHON) scripts/slvt_share.py $(FINAL_DIR)/tsu.v > $(HANDOFF_DIR)/slvt_share.txt || status=1; \
+	$(PYTHON) scripts/slvt_share.py $(CHECK_DIR)/tsu.v > $(HANDOFF_DIR)/slvt_share.txt || status=1; \
 	if [ -f $(PLACE_DIR)/tsu.odb ]; then \
 	  $(NESTED_MAKE) layout-reports REPORTS_DIR=$(HANDOFF_DIR) || status=1; \
 	else echo "handoff-reports: no stage or fanout report, $(PLACE_DIR)/tsu.odb is missing"; status=1; fi; \
@@ -299,27 +304,29 @@ handoff-reports: stamps-views $(HANDOFF_DIR)/units.tsv
 	exit $$status
 
 # Layout picture for the README: cells by unit, macros outlined, no wiring
+# (spare cells black, those in USED_SPARES ringed)
+USED_SPARES ?=
 layout-picture: $(HANDOFF_DIR)/units.tsv
-	$(KLAYOUT) -zz -r scripts/unit_picture.py -rd def_file=$(FINAL_DIR)/tsu.def -rd units=$< \
-	  -rd lefs="$(PLATFORM_LEFS)" -rd png=$(abspath $(HANDOFF_DIR))/tsu_units.png
+	$(KLAYOUT) -zz -r scripts/unit_picture.py -rd def_file=$(CHECK_DIR)/tsu.def -rd units=$< \
+	  -rd lefs="$(PLATFORM_LEFS)" -rd used="$(USED_SPARES)" -rd png=$(abspath $(HANDOFF_DIR))/tsu_units.png
 
 # Timing models against flat timing of the routed layout, every port bit of
 # every interface, a flat and a model session at each corner. The summaries go
 # into view_check.rst, every figure into view_check/view_check_CORNER_ports.rst.
-view-check: stamps-views
+view-check: $(call stamps_for,$(CHECK_VIEWS_DIR)/views.sha256)
 	@mkdir -p $(HANDOFF_DIR)/view_check
 	status=0; \
 	for corner in ss ff; do \
 	  rm -f $(HANDOFF_DIR)/view_check/flat_$$corner.tsv $(HANDOFF_DIR)/view_check/view_check_$$corner*.rst; \
-	  SIDE=flat CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DEF=$(FINAL_DIR)/tsu.def \
-	    SPEF=$(VIEWS_DIR)/tsu_$$corner.spef SDC=$(VIEWS_DIR)/tsu_views.sdc \
+	  SIDE=flat CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DEF=$(CHECK_DIR)/tsu.def \
+	    SPEF=$(CHECK_VIEWS_DIR)/tsu_$$corner.spef SDC=$(CHECK_VIEWS_DIR)/tsu_views.sdc \
 	    FLAT_TABLE=$(HANDOFF_DIR)/view_check/flat_$$corner.tsv FLAT_SDC=$(HANDOFF_DIR)/view_check/flat_$$corner.sdc \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/view_check.tcl > $(HANDOFF_DIR)/view_check/flat_$$corner.log 2>&1 \
 	    || { tail -n 5 $(HANDOFF_DIR)/view_check/flat_$$corner.log; status=1; }; \
-	  SIDE=model CORNER=$$corner MODEL=$(VIEWS_DIR)/tsu_$$corner.lib NETLIST=$(VIEWS_DIR)/tsu.v \
+	  SIDE=model CORNER=$$corner MODEL=$(CHECK_VIEWS_DIR)/tsu_$$corner.lib NETLIST=$(CHECK_VIEWS_DIR)/tsu.v \
 	    WRAPPER=$(HANDOFF_DIR)/view_check/tsu_model.v TOLERANCE_PS=$(VIEW_TOLERANCE_PS) \
 	    FLAT_TABLE=$(HANDOFF_DIR)/view_check/flat_$$corner.tsv FLAT_SDC=$(HANDOFF_DIR)/view_check/flat_$$corner.sdc \
-	    LAYOUT="layout $(LAYOUT_NAME); model $(VIEWS_DIR)/tsu_$$corner.lib; parasitics $(VIEWS_DIR)/tsu_$$corner.spef" \
+	    LAYOUT="layout $(LAYOUT_NAME); model $(CHECK_VIEWS_DIR)/tsu_$$corner.lib; parasitics $(CHECK_VIEWS_DIR)/tsu_$$corner.spef" \
 	    OUT=$(HANDOFF_DIR)/view_check/view_check_$$corner.rst \
 	    PORTS_OUT=$(HANDOFF_DIR)/view_check/view_check_$${corner}_ports.rst \
 	    $(STA) -no_init -no_splash -exit scripts/view_check.tcl || status=1; \
@@ -332,7 +339,7 @@ view-check: stamps-views
 # fail on a layout with a spare removed and on one with a spare flop's clock
 # behind a clock gate
 TSU_SPARE_REACH ?= 30
-SPARE_DEF ?= $(FINAL_DIR)/tsu.def
+SPARE_DEF ?= $(CHECK_DIR)/tsu.def
 SPARE_REPORT ?= $(FLOW_BUILD)/spares/spare_report.txt
 SPARE_USED_ALLOWED ?= 0
 SPARE_REPORT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TSU_SPARE_PITCH=$(TSU_SPARE_PITCH) TSU_MACRO_HALO=$(TSU_MACRO_HALO) \
@@ -343,28 +350,54 @@ spare-report: $(call stamps_for,$(SPARE_DEF) $(SCAN_CHAINS))
 	  $(OPENROAD) -no_init -no_splash -exit scripts/spare_report.tcl > $(SPARE_REPORT:.txt=.log) 2>&1; \
 	  status=$$?; cat $(SPARE_REPORT) || status=1; exit $$status
 
-spare-report-bad: stamps-final
+spare-report-bad: $(call stamps_for,$(CHECK_DIR)/tsu.gds)
 	@mkdir -p $(FLOW_BUILD)/spares/bad
 	status=0; \
 	for fault in removed:spare_c05_nand2_0 gated:spare_c10_flop_0; do \
 	  def=$(FLOW_BUILD)/spares/bad/$${fault%%:*}.def; \
-	  $(PYTHON) tests/spare_report_bad.py $(FINAL_DIR)/tsu.def $$def --fault $${fault%%:*} --spare $${fault#*:} || status=1; \
+	  $(PYTHON) tests/spare_report_bad.py $(CHECK_DIR)/tsu.def $$def --fault $${fault%%:*} --spare $${fault#*:} || status=1; \
 	  if $(SPARE_REPORT_ENV) DEF=$$def OUT=$${def%.def}.txt \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/spare_report.tcl > $${def%.def}.log 2>&1; then \
 	    echo "spare report passed a layout with a $${fault%%:*} spare"; status=1; \
 	  else grep MISS $${def%.def}.txt | head -n 3; fi; \
 	done; exit $$status
 
+OWN_CHECKS ?= scan-shift reset-xcheck layout-reports slvt-final check-floorplan-final view-check \
+  spare-report spare-report-bad
+
 own-checks:
 	status=0; \
-	for check in scan-shift reset-xcheck layout-reports slvt-final check-floorplan-final view-check \
-	  spare-report spare-report-bad; do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; exit $$status
 
+# Own checks of the descriptor flags ECO: the base's checks on the ECO
+# layout and its views, the patched RTL's reset check, the spares with the
+# used ones allowed, and the ECO stage's checks on bad inputs
+ECO_OWN_CHECKS = scan-shift eco-reset-xcheck layout-reports slvt-final check-floorplan-final view-check \
+  spare-report eco-flags-faults
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" CHECK_DIR=$(ECO_FINAL_DIR) \
+	  CHECK_VIEWS_DIR=$(ECO_VIEWS_DIR) HANDOFF_DIR=$(ECO_FLAGS_DIR)/handoff REPORTS_DIR=$(ECO_FLAGS_DIR)/reports \
+	  SPARE_REPORT=$(ECO_FLAGS_DIR)/spare_report.txt SPARE_USED_ALLOWED=1
+
+# Hand-off reports and picture of the ECO layout, power and drop from its
+# sign-off run, the spares that the ECO took ringed
+ECO_USED_SPARES = $$(sed -n 's/^eco logic: [a-z_]* *on \(spare_[a-z0-9_]*\) .*/\1/p' $(ECO_LAYOUT_DIR)/eco_flags.log)
+.PHONY: eco-handoff
+eco-handoff:
+	$(MAKE) --no-print-directory handoff-reports layout-picture CHECK_DIR=$(ECO_FINAL_DIR) \
+	  CHECK_VIEWS_DIR=$(ECO_VIEWS_DIR) HANDOFF_DIR=$(ECO_FLAGS_DIR)/handoff SIGNOFF_RUN=build/signoff/tsu_eco \
+	  USED_SPARES="$(ECO_USED_SPARES)"
+
+# Release 1.3 (the base) and then release 1.3.1 (the descriptor flags ECO on
+# it), each signed off with its own configuration and own checks
 signoff: final
 	$(MAKE) --no-print-directory views fanout-merge
 	status=0; \
 	signoff run signoff/tsu.toml || status=1; \
 	$(NESTED_MAKE) own-checks || status=1; \
+	$(NESTED_MAKE) eco-flags eco-flags-views eco-synth || exit 1; \
+	signoff run signoff/tsu_eco.toml || status=1; \
+	$(NESTED_MAKE) eco-own-checks || status=1; \
 	exit $$status

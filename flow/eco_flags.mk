@@ -91,3 +91,41 @@ eco-flags-faults: stamps-eco-flags
 	$(ECO_ENV) PNR_RUN="$(PNR_RUN)" PYTHON_EXE=$(PYTHON_EXE) ECO_FINAL_DIR=$(ECO_FINAL_DIR) \
 	  ECO_BASE_GDS=$(ECO_BASE_GDS) ECO_LAYERS_ALLOWED="$(ECO_LAYERS_ALLOWED)" WORK_DIR=$(ECO_FLAGS_DIR)/faults \
 	  sh tests/run_eco_flags_faults.sh
+
+# Hand-off views of the ECO layout, written as the base's views are (the
+# views rule of flow/flow.mk belongs to the frozen base and reads its final
+# layout alone)
+ECO_VIEWS_DIR = $(ECO_FLAGS_DIR)/views
+STAMP_INPUTS_$(ECO_VIEWS_DIR) = $(ECO_FINAL_DIR)/tsu.odb $(ECO_FINAL_DIR)/tsu.gds $(LATE_SCRIPTS) \
+  $(FLOW_DIR)/tsu/views.tcl $(SDC_SHIFT) scripts/check_abstract.py $(VIEW_TIMING_HOOK)
+STAMP_SETTINGS_$(ECO_VIEWS_DIR) = $(LATE_SETTINGS)
+
+$(ECO_VIEWS_DIR)/inputs.sha256: stamps-eco-flags
+
+STAGES += eco-flags-views
+DERIVED_STAGES += eco-flags-views
+STAGE_RESULT_eco-flags-views = $(ECO_VIEWS_DIR)/views.sha256
+STAGE_FROM_eco-flags-views = eco-flags
+
+$(ECO_VIEWS_DIR)/views.sha256: $(ECO_VIEWS_DIR)/inputs.sha256
+	rm -f $(addprefix $(@D)/,$(VIEW_FILES))
+	grep -v "set_driving_cell" $(SDC_FUNC) > $(@D)/tsu_views.sdc
+	for corner in ss ff; do \
+	  $(LATE_ENV) LOAD_DB=$(ECO_FINAL_DIR)/tsu.odb STAGE_DIR=$(@D) VIEW_CORNER=$$corner VIEW_SDC=$(@D)/tsu_views.sdc \
+	    VIEW_TIMING_HOOK=$(VIEW_TIMING_HOOK) \
+	    $(PNR_RUN) $(FLOW_DIR)/tsu/views.tcl > $(@D)/views_$$corner.log 2>&1 \
+	    || { tail -n 30 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	  sdc=$(SDC_FUNC); [ $$mode = shift ] && sdc=$(SDC_SHIFT); \
+	  $(LATE_ENV) LOAD_DB=$(ECO_FINAL_DIR)/tsu.odb STAGE_DIR=$(@D) VIEW_CORNER=ss VIEW_MODE=$$mode VIEW_SDC=$$sdc \
+	    VIEW_TIMING_HOOK=$(VIEW_TIMING_HOOK) \
+	    $(PNR_RUN) $(FLOW_DIR)/tsu/views.tcl > $(@D)/views_$$mode.log 2>&1 \
+	    || { tail -n 30 $(@D)/views_$$mode.log; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/check_abstract.py --lef $(@D)/tsu.lef --def $(ECO_FINAL_DIR)/tsu.def --layer M9
+	sha256sum $(addprefix $(@D)/,$(VIEW_FILES)) $(ECO_FINAL_DIR)/tsu.gds > $@.part
+	mv $@.part $@
+
+.PHONY: eco-flags-views
+eco-flags-views: $(ECO_VIEWS_DIR)/views.sha256

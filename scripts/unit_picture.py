@@ -110,19 +110,29 @@ for number, unit in enumerate(order, start=1):
     text_index, text_node = add_layer(100 + number, None, "#000000", 1)
     nodes.append(text_node)
     count = len(boxes[unit]) - (len(clusters) if unit == SPARES else 0)
-    text = f"{unit} ({count:,} cells in {len(clusters)} clusters)" if unit == SPARES else f"{unit} ({count:,} cells)"
+    text = f"{unit} ({count:,} in {len(clusters)} clusters)" if unit == SPARES else f"{unit} ({count:,} cells)"
     label = pya.DText(text, pya.DTrans(x + 6.0, y))
     label.valign = pya.DText.VAlignCenter
     top.shapes(text_index).insert(label)
-legend_y = die[1] - 5.0 - 6.0 * ((len(order) - 1) // columns)
+legend_entries = len(order)
 
-# Used spares
+# Used spares, with a legend entry after the units
 if used_boxes:
     used_index, used_node = add_layer(150, None, "#ff00ff", 1)
     used_node.width = 3
     nodes.append(used_node)
     for box in used_boxes:
         top.shapes(used_index).insert(box)
+    x = die[0] + column_width * (legend_entries % columns)
+    y = die[1] - 5.0 - 6.0 * (legend_entries // columns)
+    top.shapes(used_index).insert(pya.DBox(x, y - 1.5, x + 4.0, y + 1.5))
+    text_index, text_node = add_layer(151, None, "#000000", 1)
+    nodes.append(text_node)
+    label = pya.DText(f"spares used ({len(used_boxes)}, ringed)", pya.DTrans(x + 6.0, y))
+    label.valign = pya.DText.VAlignCenter
+    top.shapes(text_index).insert(label)
+    legend_entries += 1
+legend_y = die[1] - 5.0 - 6.0 * ((legend_entries - 1) // columns)
 
 # Die and macros as outlines
 outline_index, outline_node = add_layer(200, None, "#000000", 1)
