@@ -3,7 +3,9 @@ Fibrolite-TSU design review
 
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second review of the plan added the
-cases R1 to R5. The project added its own findings (P1 onwards) while the
+cases R1 to R5. The plan's section on spare cells and metal-only changes,
+added for release 1.3, was reviewed once on its own in the same way (DR16
+to DR18). The project added its own findings (P1 onwards) while the
 design was built; those still open are marked so. Each row gives the failing case, its severity, the fix and
 the test or run that covers it. Test names are runs of the top-level
 testbench (``+test=NAME``); runs are records under runs/.
@@ -122,6 +124,47 @@ choose R90, which the process forbids.
      - A bank conflict is any other access to the macro in that cycle,
        writes included.
      - test ``reads`` (FIGURE read_latency from reads without a conflict)
+   * - DR16
+     - FIRST taken from the sequencer's job history: triangle A (one region
+       per eye) sends its descriptors at c0+39 and c0+48, but triangle B is
+       accepted at c0+36, so a flag taken at acceptance marks A's second
+       descriptor as first. A spare flop without reset, left at 0 by a core
+       reset after A's first descriptor, leaves the next triangle without
+       FIRST.
+     - serious
+     - One state bit, ``first_pending``, set by a core reset or pipeline
+       clear and by a closing descriptor, cleared by any other descriptor,
+       loaded into bit 220 and written as one register, cleared through its
+       D logic. LAST is the existing last-job flag into the kept
+       ``desc_data[219]`` register.
+     - run ``flags`` of the patched bench (core reset mid-triangle, one-eye
+       and dropped triangles, a triangle accepted while the last one's
+       descriptors leave) on RTL, from five random starts and with three
+       lanes (make eco-test), and failing on the frozen RTL; ECO sign-off
+       gatesim from random starts (run 14)
+   * - DR17
+     - An ECO started from the routed database, or run through the repair
+       and fill steps, lacks or moves cells that the base masks hold, and a
+       rebuild at another thread count gives another base.
+     - serious
+     - The ECO is a stage of its own after the base's final stage, with no
+       repair and no fill, and stops unless the base's DEF has the sha256
+       of the release 1.3 record.
+     - ECO sign-off frozen and goals (cells added, removed, resized and
+       moved all zero, run 14); the hash check seen to stop on a changed
+       base (tests/run_eco_flags_faults.sh)
+   * - DR18
+     - The router's incremental pass reroutes neighbour nets and clock
+       trunks, which neither base_layers nor clock_tree compares, and moves
+       the bank clock lead and the port register arrivals that no cell may
+       then repair.
+     - serious
+     - Only the ECO's nets are routed, every other net held as special
+       wiring in a scratch session, and their wires spliced back. Layers
+       M1, V7, M8, V8 and M9 are frozen.
+     - ECO sign-off nets_rerouted and frozen layers (run 14); the GDS
+       comparison by layer and the DEF wiring comparison of every net
+       (run 14)
    * - R1
      - A triangle with area but no covered region reserves a tag with a
        count of zero that nobody releases; 64 of them hang the input.
@@ -376,3 +419,78 @@ choose R90, which the process forbids.
        one DEF gives one GDS. Under ``make -n`` the stamps are compared and
        never written.
      - two merges of run 10's DEF (one sha256); tests/check_dry_run.sh
+   * - P24
+     - Release 1.2 had no spare cells, so any change after its base layers
+       were fixed needed a new mask set.
+     - moderate
+     - 780 spares in 52 clusters on a 24 um grid, every type in each, with
+       tied inputs, open outputs and two scan flops on the free trees
+       (specification, Spare cells).
+     - spare report on the final layout, in make signoff (run 13: reach
+       25.2 um at most)
+   * - P25
+     - Spares placed by hand or before placement would be moved, buffered,
+       resized or left off the tree and the chains by later stages.
+     - moderate
+     - A stage after placement fixes the spares in place and marks the
+       gates, ties and tie nets for repair to leave alone. Flops take the
+       clock port's net before the tree and join the chains.
+     - spare report (types and counts by cluster, ties, open outputs, free
+       tree, chain order), seen to fail on a removed spare and on a flop
+       behind a clock gate (make spare-report-bad, run 13)
+   * - P26
+     - The rank gate proofs read their reference RTL with ``git show``, so
+       an archive of a release without history failed make test.
+     - minor
+     - The reference files are committed with their generator; the proofs
+       read them, and a CI step compares them with the commit.
+     - make test in an archive of the tree without .git (passed); make
+       test-reference, seen to fail on a changed reference file
+   * - P27
+     - Release 1.3 must keep every target with 780 more cells and 104 more
+       clock sinks.
+     - minor
+     - The spares are not part of the planned size. Synthesis and the
+       outline are unchanged.
+     - run 13 (make signoff from a clean checkout, record and release
+       runs; the base DEF rebuilt twice with one sha256)
+   * - P28
+     - The rasterizer needs a triangle's first and last descriptor, which
+       release 1.3 does not mark.
+     - moderate
+     - Release 1.3.1 sets LAST (bit 219) and FIRST (bit 220) by a patch in
+       eco/ that make applies to a copy of the frozen sources, with the
+       model and the regenerated cases.
+     - make eco-test (case check seen to fail on another bit changed, every
+       run of the patched bench, the flags run failing on the frozen RTL)
+   * - P29
+     - A functional change on a released layout must reuse its cells and
+       masks below V1 and above V6.
+     - serious
+     - The ECO stage maps the patch's logic onto the nearest spares,
+       reroutes only its own nets and compares the GDS with the base by
+       layer.
+     - ECO stage checks on bad inputs (make eco-flags-faults); run 14
+   * - P30
+     - The ECO must be judged by the same limits as the base, with the
+       layout held to the base.
+     - moderate
+     - signoff/tsu_eco.toml includes the same limits and the shared
+       configuration, takes the patched RTL and bench, and adds the
+       [frozen] table and the ECO's goals.
+     - ECO sign-off (run 14)
+   * - P31
+     - The flags' paths and their neighbours must close at SS and FF with
+       no cell added.
+     - moderate
+     - Spares chosen near the mean place of the pins they join, so no net
+       runs longer than about 100 um and no spare buffer is needed.
+     - ECO sign-off slack and port budgets, ECO own checks (run 14)
+   * - P32
+     - Chip integration needs the ECO's views and the rules for the next
+       metal-only change.
+     - minor
+     - Views, hand-off reports and picture from the ECO layout; the
+       integration notes give the flags, the spare inventory and the
+       procedure.
+     - run 14 (view model check on the ECO views)
