@@ -1,7 +1,8 @@
 #!/bin/sh
 # Each check of the metal-only ECO must fail on a bad input: the hash check on a
-# changed base DEF, the GDS comparison on an M1 shape added to the ECO's GDS,
-# and the wiring comparison on a DEF in which a net outside the ECO has moved.
+# changed base DEF, the V1 landing check on a via moved off its pin, the GDS
+# comparison on an M1 shape added to the ECO's GDS, and the wiring comparison
+# on a DEF in which a net outside the ECO has moved.
 # Run by make eco-flags-faults, which gives the environment below.
 set -u
 cd "$(dirname "$0")/.."
@@ -55,6 +56,31 @@ elif grep -q "differs from the one recorded" "$work/hash/eco_flags.log" && [ ! -
   verdict "the hash check stops the stage on a changed base DEF" expected
 else
   verdict "the stage failed on a changed base DEF for another reason, see $work/hash/eco_flags.log" unexpected
+fi
+
+# V1 landing check on an ECO net whose first via from M1 has moved off its pin
+mkdir -p "$work/landing"
+cp "$ECO_FINAL_DIR/eco_nets.txt" "$work/landing/"
+$PYTHON_EXE - "$ECO_FINAL_DIR/tsu.def" "$ECO_FINAL_DIR/eco_nets.txt" "$work/landing/tsu.def" <<'EOF'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+own = set(open(sys.argv[2]).read().split())
+nets = text.index("\nNETS ")
+for match in re.finditer(r"^    - (\S+) [^;]*?NEW M1 \( (\d+) \d+ \) VIA12", text[nets:], re.M | re.S):
+    if match.group(1) in own:
+        start, end = nets + match.start(2), nets + match.end(2)
+        open(sys.argv[3], "w").write(text[:start] + str(int(match.group(2)) + 54) + text[end:])
+        print(f"eco faults: moved a VIA12 of {match.group(1)} by 54 nm")
+        break
+EOF
+if STAGE_DIR=$work/landing $PNR_RUN flow/tsu/eco_final.tcl > "$work/landing/eco_final.log" 2>&1; then
+  verdict "the final checks passed a VIA12 moved off its pin" unexpected
+elif grep "not inside an M1 pin" "$work/landing/eco_final.log"; then
+  verdict "the V1 landing check fails on a VIA12 moved off its pin" expected
+else
+  verdict "the final checks failed for another reason, see $work/landing/eco_final.log" unexpected
 fi
 
 # Wiring comparison on a net outside the ECO whose first M2 point has moved
