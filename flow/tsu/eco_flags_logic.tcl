@@ -128,8 +128,8 @@ puts "eco logic: clear from [$clear_root getName], [llength $clear_nets] nets hi
 
 # Spares
 # A spare is free while all its inputs are on its cluster's tie-low net and
-# its output drives nothing. Only
-# flops on the ungated core clock can hold first_pending.
+# its output drives nothing. Only flops on the ungated core clock can hold
+# first_pending.
 set spares {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![regexp {^spare_c(\d+)_(inv|buf|nand2|nor2|aoi21|oai21|xnor2|flop)_\d+$} [$inst getName] -> cluster kind]} {
