@@ -234,6 +234,45 @@ printed (excerpt)::
     eco faults: PASS, the GDS comparison fails on an added M1 shape
     4 passed, 0 failed
 
+Equivalence
+-----------
+
+The RTL side of release 1.3.1 is not on this branch, so we checked against
+a local copy of the RTL in which ``tsu_write_stage`` has first_pending (set
+by ``rst``, loaded with desc_last on ``desc_load``) and loads
+``{35'd0, first_pending, desc_last, ...}`` into desc_data. With scan_en held
+low and scan_out left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - golden
+     - candidate
+     - checker
+     - result
+   * - unpatched RTL
+     - base netlist (build/base13)
+     - equivalence checker
+     - EQUIVALENT
+   * - patched copy
+     - its synthesis (4 threads)
+     - equivalence checker
+     - EQUIVALENT
+   * - synthesis of the patched copy
+     - ECO netlist
+     - sign-off command, ``--only equiv``
+     - PASS: 808 of 808 outputs, 19,545 of 19,545 next states, clocks,
+       resets and 1,855 macro inputs proved
+   * - patched copy
+     - ECO netlist
+     - equivalence checker
+     - INCONCLUSIVE (exit 2) four times: hints from release 1.2's synthesis
+       or from the patched copy's, resets named, spare flop renamed
+
+The sign-off command's list of points it did not prove (points.txt in its
+equiv folder) is empty, so the spare flop holds first_pending as the
+synthesized register does.
+
 What failed or went unchecked
 -----------------------------
 
@@ -254,16 +293,9 @@ What failed or went unchecked
   The configuration has to settle this (a pending row that starts with
   ``tool:``, with the GDS comparison and the landing check standing in, or
   M1 left out of the frozen layers).
-- The equivalence of the ECO's netlist was not proved. The equivalence
-  checker, with scan_en held low and scan_out removed, ended INCONCLUSIVE
-  (exit 2, no relation between the registers) against a locally patched
-  copy of the RTL with hints from release 1.2's synthesis, with hints from
-  a synthesis of the patched copy, with the resets named, and with the
-  spare flop renamed to the RTL register. With the same setup the base's
-  netlist against the unpatched RTL and the patched synthesis against the
-  patched RTL were both EQUIVALENT. The netlists of the base and of the
-  ECO differ in exactly the seven instances of the mapping (compared by
-  script), and the gate network is the one derived above.
+- The equivalence checker alone gave no answer on the ECO's netlist
+  against the RTL (see Equivalence), so the proof rests on the synthesis
+  of a local copy of the RTL, which no stage of the project builds yet.
 - Not run on the ECO: the benches on its netlist, the scan shift
   simulation (the spare flop stays in its chain, with two more loads on
   its QN), and the sign-off command's routing, antenna, DRC, LVS, slack and
