@@ -215,7 +215,9 @@ move:
      - 256,349
 
 The base's figures come from the same two sessions (eco_final.tcl and
-eco_timing.tcl) run by hand on a copy of its DEF.
+eco_timing.tcl) run by hand on a copy of its DEF. At commit 1338a2f, after a
+comment of the mapping script changed, the first stage ran again in 17 s and
+wrote the same DEF byte for byte, so the second stage's stamp still held.
 
 Checks on bad inputs
 --------------------
