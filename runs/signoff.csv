@@ -19,3 +19,23 @@ tsu,synth_cells,79760
 tsu,timed_endpoints,82005
 tsu,tri_lane_cycles,72
 tsu,wire_length_um,1.04652e+06
+tsu_eco,bench_lanes,2
+tsu_eco,bench_plane_latency,39
+tsu_eco,bench_read_latency,5
+tsu_eco,bench_region_cycles,9
+tsu_eco,bench_tri_cycles,36
+tsu_eco,cell_area_um2,14927.4
+tsu_eco,core_area_um2,45324.8
+tsu_eco,die_area_um2,45324.8
+tsu_eco,excepted_endpoints,8280
+tsu_eco,exceptions,15
+tsu_eco,hold_slack_ns,0.011734
+tsu_eco,max_delays_ns,15.943
+tsu_eco,period_ns,0.943
+tsu_eco,power_mw,53.8517
+tsu_eco,region_lane_cycles,18
+tsu_eco,setup_slack_ns,0.024735
+tsu_eco,synth_cells,79299
+tsu_eco,timed_endpoints,82219
+tsu_eco,tri_lane_cycles,72
+tsu_eco,wire_length_um,1.04617e+06
