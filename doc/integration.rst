@@ -337,6 +337,85 @@ Where a model errs the other way, it does so by at most 0.34 ps at SS and
 them. The models do not cover the shift mode, and the clocks, the resets,
 ``scan_en`` and ``scan_mode`` are not compared.
 
+Spare cells
+-----------
+
+From release 1.3 the block carries 780 spare cells in 52 clusters of 15, so
+that a later change of function can be made in the metal and via layers
+alone. A cluster holds two each of ``INVx2``, ``BUFx4``, ``NAND2x1`` and
+``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1`` and ``XNOR2x1``, a
+``TIELOx1``, a ``TIEHIx1`` and two ``SDFHx1`` scan flops, all regular VT
+(specification, Spare cells). The layout picture of each run record marks
+them in black.
+
+.. list-table:: Where the clusters are (grid points; the cells lie within 5.3 um of them)
+   :header-rows: 1
+
+   * - row
+     - y (um)
+     - clusters
+     - x (um)
+   * - lower band
+     - 11.4
+     - c00 to c19
+     - 12 to 468, every 24
+   * - upper band below the macros
+     - 34.1
+     - c20 to c39
+     - 12 to 468, every 24
+   * - beside the macros
+     - 74.9
+     - c40 to c51
+     - 12, 36, 60, 84 (west end), 108, 121.3, 204, 228, 302.9, 324, 420,
+       442.1 (pin channels)
+
+The flops of c06, c08 and c35, beside the APB registers, run on ``pclk``
+and sit in scan chain 7. All other spare flops run on ``clk`` in chains 0
+to 6. Every point of the standard-cell area lies within 25.2 um of a free
+spare of each type (spare report, run 13). A spare gate's inputs are on its
+cluster's tie-low net and its output is open, so spares draw only leakage,
+and the flops' clock pins 0.13 mW in the workload.
+
+Descriptor flags (release 1.3.1)
+--------------------------------
+
+From release 1.3.1 the descriptor marks each triangle's first and last
+descriptor for the rasterizer: bit 220 (FIRST) and bit 219 (LAST), read
+only with ``desc_valid`` (interface document, Edge descriptor). A triangle
+with one descriptor has both, bits 255:221 stay zero, and after a core
+reset or pipeline clear the next descriptor has FIRST. Releases 1.3 and
+earlier drive both bits low. The pins, their timing and the views are those
+of release 1.3 apart from the two bits, whose budget (330 ps of output
+delay) holds at SS on the ECO layout.
+
+The next metal-only change
+--------------------------
+
+A later ECO follows release 1.3.1 (specification, Metal-only changes). Its
+RTL, model and bench change goes into eco/ as a patch that make applies to
+the copy in build/eco_flags/src, never into rtl/, tb/ or
+tests/cases/bench/. Its logic goes into an edit script like
+flow/tsu/eco_flags_logic.tcl, which finds its signals from registers by
+name and takes the nearest free spare of each type, and its sign-off into a
+configuration like signoff/tsu_eco.toml with the same limits and a [frozen]
+table against the base's final DEF.
+
+* It may change only V1 to V6 and M2 to M7, and may not add, remove, resize
+  or move a cell, fill included. No repair or fill step runs.
+* It starts only from the base whose final DEF has the sha256 in
+  eco/base_layout.sha256 (release 1.3), rebuilt by ``make final`` at the
+  build's thread count.
+* ``make signoff`` builds the base and each ECO from a clean checkout. The
+  ECO stage routes its own nets alone, with every other net held, and
+  stops if the GDS differs from the base's on any other layer or if any
+  other net's wiring moved.
+
+After release 1.3.1, 775 spares are free: 102 inverters, 104 buffers, 104
+NAND2, 104 NOR2, 51 AOI21, 51 OAI21, 52 XNOR2, 103 scan flops and the 104
+ties. Clusters c12 and c13, between the
+sequencer and the descriptor registers, gave up one inverter, and an
+inverter, an AOI21, an OAI21 and a flop.
+
 Estimates
 ---------
 

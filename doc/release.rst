@@ -1,6 +1,122 @@
 Fibrolite-TSU releases
 ======================
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is the first metal-only change of the release 1.3 base: the
+edge descriptor's LAST (bit 219) and FIRST (bit 220) flags for the
+rasterizer (interface document, Edge descriptor). The base's cells, fill,
+clock tree and pins stay as released, and only V1 to V6 and M2 to M7
+change. Its own sign-off configuration (signoff/tsu_eco.toml) passes every
+check but one item, which stays open as a fault of the command (Open
+below), so release 1.3.1 is not signed off.
+
+Changes
+~~~~~~~
+
+* eco/ holds the change as patches of the RTL (``first_pending`` and the two
+  bits in the write stage), the model and the bench (a run ``flags`` with a
+  core reset in the middle of a triangle, one-eye and dropped triangles,
+  and a triangle accepted while the last one's descriptors still leave).
+  make applies them to a copy of the frozen sources, regenerates the cases
+  and checks that they differ from the base's only in bits 220:219.
+* The ECO stage checks the base DEF's sha256 and maps the logic onto five
+  spares in clusters c12 and c13: LAST on ``spare_c12_inv_1``, and FIRST on
+  ``spare_c13_flop_1`` (``first_pending``), ``spare_c13_aoi21_0``,
+  ``spare_c13_oai21_0`` and ``spare_c13_inv_0``. No cell is added, removed,
+  resized or moved.
+* Only the ECO's 12 nets are routed, every other net held. The GDS differs
+  from the base's on M2 to M7 and V1 to V6 alone, and no other net's wiring
+  changed.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with spare cells in its base layers, built by
+commit d5fe2ec, with the same RTL, bench, model, constraints and outline.
+It passes the sign-off command and every one of the project's own checks,
+and its base RTL and scripts are frozen from this commit, so that make
+rebuilds its database. The final DEF had sha256 01f7f1e12192 in build/ and
+in a clean clone, and eco/base_layout.sha256 holds it for the ECOs that
+start from it.
+
+Changes
+~~~~~~~
+
+* A stage after placement puts 52 clusters of 15 regular-VT spares (780
+  cells, 1.0% of the synthesized cells) on a 24 um grid over the
+  standard-cell area (specification, Spare cells). Every point of that area
+  lies within 25.2 um of a free spare of each type. Gates and ties are
+  fixed and kept from repair, and the 104 spare flops hang on the free
+  trees of their clocks (98 on ``clk``, 6 on ``pclk`` beside the APB
+  registers) and sit in the scan chains.
+* A spare report checks the spares of the final layout in ``make signoff``
+  and is seen to fail on a removed spare and on a flop behind a clock gate.
+* The rank gate proofs read committed reference RTL instead of the history,
+  so an archive of the release passes ``make test``. CI compares the files
+  with their commit.
+* The sign-off settings shared with the ECOs moved to
+  signoff/tsu_common.toml.
+
+Figures
+~~~~~~~
+
+From run 13, ``make signoff`` from a clean checkout of d5fe2ec (SIGNOFF
+PASS with 29 checks, every own check passing), with its record and release
+runs on the same layout (runs/run13_spares.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.2
+   * - workload power (an estimate, with 5 mW for each SRAM)
+     - 53.85 mW
+     - 53.7 mW
+   * - cells after synthesis, flops
+     - 79,760, 19,479
+     - 79,760, 19,479
+   * - spare cells
+     - 780 in 52 clusters
+     - none
+   * - die, cell area, utilization
+     - 45,325 um2, 14,927 um2, 57.2%
+     - 45,325 um2, 14,822 um2, 57.0%
+   * - setup slack at SS, func and shift
+     - +24.7 ps, +4.76 ns
+     - +24.5 ps, +4.77 ns
+   * - hold slack at SS and FF
+     - +28.8 ps, +11.7 ps
+     - +28.5 ps, +11.0 ps
+   * - clock latency, skew, port skew
+     - 331, 39.7, 22.7 ps
+     - 342, 46.4, 18.7 ps
+   * - static drop, worst rail (an estimate)
+     - 11.1 mV, 1.58% of 0.70 V
+     - 11.1 mV, 1.58%
+   * - stage report, slowest rank and the widest gap below it
+     - 730.8 ps, 126.7 ps (limit 188.6 ps)
+     - 744.1 ps, 172.6 ps
+   * - fanout report
+     - 19 loads at most, slack +135.3 ps at least
+     - 19 loads at most, slack +120.2 ps at least
+   * - model check
+     - 0 of 2,304 outside 2 ps at SS and FF
+     - 0 of 2,304 outside 2 ps at SS and FF
+   * - SLVT share
+     - 12.8%
+     - 8.8%
+   * - mutants caught, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+
+The SLVT share rose from 8.8% to 12.8% (12,091 cells), within the limit of
+25%. The spares are regular VT, so the rise comes from timing repair, which
+swapped more cells to SLVT on the layout with the spares and their 104
+clock sinks. No recovery step was tried.
+
 Release 1.2
 -----------
 

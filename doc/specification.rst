@@ -1317,6 +1317,80 @@ synthesized design (0.5%). In the workload the spare cells draw 0.13 mW, almost
 all of it in the flops' clock pins, and the block draws 53.85 mW against
 53.7 mW in release 1.2 (run 12).
 
+Metal-only changes
+------------------
+
+The base's RTL and scripts are frozen at release 1.3 (commit d5fe2ec), so
+that make rebuilds its database exactly. Its final DEF has one sha256 on
+every rebuild at the build's thread count, and eco/base_layout.sha256 holds
+it. A change of function after that is an ECO in three parts.
+
+* A patch in eco/ (RTL, model and bench) that make applies to a copy of the
+  frozen sources in build/eco_flags/src. The copy's generator rewrites the
+  bench cases, and its own design.json points into the copy.
+* A layout stage after the base's final stage. It stops unless the base's
+  DEF has the recorded sha256, maps the patch's logic onto the nearest free
+  spares by a script, and runs no repair and no fill, so that no cell is
+  added, moved, resized or removed. Only the ECO's own nets are routed. A
+  scratch session read from the edited DEF makes every other signal net
+  special, with its wires as special wires, so that the router can neither
+  route nor move it, and routes the changed nets on M2 to M7. Their wiring
+  is spliced into the edited DEF. The router's incremental mode would
+  otherwise reroute neighbours and clock trunks, which would move the bank
+  clock lead and the port registers' arrivals, and no cell could then
+  repair them.
+* A sign-off configuration of its own (signoff/tsu_eco.toml) with the same
+  limits, the patched RTL and bench, the resynthesized patched RTL for
+  equivalence, and a [frozen] table against the base's final DEF. Only V1 to
+  V6 and M2 to M7 may change, and a comparison of the GDS with the base's,
+  layer by layer, names every layer that did.
+
+Descriptor flags (release 1.3.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first ECO sets two descriptor bits that release 1.3 ties low: LAST
+(bit 219) on a triangle's last descriptor and FIRST (bit 220) on its first
+(interface document, Edge descriptor). LAST is the job's existing last flag
+(``seq_job_last``) into the kept ``desc_data[219]`` register. FIRST needs
+one bit of state, because the sequencer's job history is shorter than the
+plane latency and the next triangle is accepted before the last one's
+descriptors leave. ``first_pending`` is set by the pipeline clear (which a
+core reset raises) and by a closing descriptor, cleared by any other
+descriptor, and loaded into ``desc_data[220]``. Its spare flop has no reset,
+so the clear reaches it through D:
+
+::
+
+    next = clear | (load & last) | (~load & first)
+         = OAI21(load, first_n, AOI21(load, last, clear))
+
+Here ``load`` is the D of ``desc_valid``, ``last`` is ``seq_job_last[2]``
+(its QN inverted) and ``first_n`` is the spare flop's QN. Five spares carry
+it, all in clusters c12 and c13, which lie between the sequencer's register
+(x = 246 um) and the descriptor registers (x = 343 um), so no new net runs
+longer than about 100 um and no spare buffer is needed.
+
+.. list-table:: Spares taken by release 1.3.1
+   :header-rows: 1
+
+   * - function
+     - spare
+   * - LAST, ``desc_data[219].D`` from the QN of ``seq_job_last[2]``
+     - ``spare_c12_inv_1``
+   * - ``~(load & last | clear)``
+     - ``spare_c13_aoi21_0``
+   * - next state of ``first_pending``
+     - ``spare_c13_oai21_0``
+   * - ``first_pending``
+     - ``spare_c13_flop_1`` (clk, scan chain kept)
+   * - FIRST, ``desc_data[220].D`` from the flop's QN
+     - ``spare_c13_inv_0``
+
+The change reroutes 12 nets: the four new ones, the four that gain a pin
+(the last flag's QN, the load, the clear and the spare flop's QN), the two
+tie nets that the flag registers leave and the two tie-low nets of c12 and
+c13.
+
 Internal interfaces
 -------------------
 
