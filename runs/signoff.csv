@@ -4,21 +4,21 @@ tsu,bench_plane_latency,39
 tsu,bench_read_latency,5
 tsu,bench_region_cycles,9
 tsu,bench_tri_cycles,36
-tsu,cell_area_um2,14821.7
+tsu,cell_area_um2,14927.4
 tsu,core_area_um2,45324.8
 tsu,die_area_um2,45324.8
 tsu,excepted_endpoints,8280
 tsu,exceptions,15
-tsu,hold_slack_ns,0.010977
+tsu,hold_slack_ns,0.011734
 tsu,max_delays_ns,15.943
 tsu,period_ns,0.943
-tsu,power_mw,53.7139
+tsu,power_mw,53.8496
 tsu,region_lane_cycles,18
-tsu,setup_slack_ns,0.024546
+tsu,setup_slack_ns,0.024735
 tsu,synth_cells,79760
-tsu,timed_endpoints,82005
+tsu,timed_endpoints,82213
 tsu,tri_lane_cycles,72
-tsu,wire_length_um,1.04652e+06
+tsu,wire_length_um,1.046e+06
 tsu_eco,bench_lanes,2
 tsu_eco,bench_plane_latency,39
 tsu_eco,bench_read_latency,5
