@@ -67,7 +67,14 @@ def read_report(run):
 
 def layout_digest(run, report, def_path):
     """Digest of the DEF that the run read; a DEF that is given must be that one."""
-    digests = [value for path, value in report.get("inputs", {}).items() if path.endswith("final/tsu.def")]
+    inputs = report.get("inputs", {})
+    # An ECO's run also reads the base's final DEF (its frozen start), so a
+    # given DEF is looked up by its own path first.
+    if def_path and def_path in inputs:
+        if unit_map.sha256(need(def_path)) != inputs[def_path]:
+            fail(f"the sign-off run in {run} was not made on {def_path}")
+        return inputs[def_path]
+    digests = [value for path, value in inputs.items() if path.endswith("final/tsu.def")]
     if len(digests) != 1:
         fail(f"{run}/report.json names no single final DEF among its inputs")
     if def_path and unit_map.sha256(need(def_path)) != digests[0]:
