@@ -11,7 +11,7 @@ Outline and pins
 ----------------
 
 The outline is 479.628 x 94.500 um (45,325 um2), fixed at the first RTL
-freeze (commit 7cbc913) and kept for releases 1.1 and 1.2. The long
+freeze (commit 7cbc913) and kept for every release since, 1.3.1 included. The long
 edges face north and south. Seven fakeram7_64x256 macros stand in one row along the
 north edge, from the west: shared banks 0 to 2, then the two banks of eye 0
 and the two of eye 1. In the final layout the input stage with the edge and
@@ -427,11 +427,14 @@ the static drop.
 Open items
 ----------
 
-Release 1.2 passes the sign-off command and every one of the project's own
-checks (run 12). Setup at SS keeps +24.5 ps, inside the reciprocal's first
-division step, and hold at FF +11.0 ps. Hold repair pads no pin below
-40 ps of setup slack, so the read port inputs keep about 41 ps (the layout
-flow's timer) where release 1.1 kept +8.0 ps.
+Release 1.3 passes the sign-off command and every one of the project's own
+checks (run 13). Setup at SS keeps +24.7 ps, inside the reciprocal's
+division steps, and hold at FF +11.7 ps. Release 1.3.1 has the same
+figures and passes every own check, but its own sign-off keeps one item
+open (run 14): the frozen check counts the ECO's new V1 vias on cell pins
+as M1 changes, while the GDS comparison finds the M1 mask unchanged. It is
+listed in signoff/pending as a fault of the command, and release 1.3.1 is
+not signed off.
 
 The timing models, the drop and the power rest on the SRAM's typical-only
 view and are estimates.

@@ -30,6 +30,52 @@ Changes
   from the base's on M2 to M7 and V1 to V6 alone, and no other net's wiring
   changed.
 
+Figures
+~~~~~~~
+
+From run 14, ``make signoff`` from a clean checkout of e48cc07, which
+rebuilds the base of release 1.3 (the recorded DEF sha256) and then the
+ECO (runs/run14_eco.rst). Timing, power, drop, the stage and fanout reports
+and the SLVT share are those of release 1.3. The patched bench's 12 runs
+pass on the patched RTL and on the ECO netlist from random starts, the ECO
+views pass the model check (0 of 2,304 at SS and FF), and the ECO's own
+checks pass. The release run of signoff/tsu_eco.toml fails on the open item
+below. CI passed 8 of 8 steps on e48cc07.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3.1
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - 12, the ECO's own
+   * - layers changed (GDS against release 1.3)
+     - M2 to M7 and V1 to V6
+   * - spares used and left
+     - 5 used (2 inverters, an AOI21, an OAI21, a flop), 775 free
+   * - setup at SS, hold at SS and FF
+     - +24.7 ps, +28.8 ps, +11.7 ps
+   * - new paths: setup at SS, hold at SS and FF
+     - +178 ps, +86.6 ps, +34.3 ps at least
+   * - workload power
+     - 53.85 mW
+   * - coverage, mutants
+     - 100% of lines and branches, 29 of 30 (control 20 of 20)
+
+Open
+~~~~
+
+* The sign-off's frozen check fails its item layer/M1: it counts the ECO's
+  new V1 vias on cell pins (12 nets) as M1 changes. Each via's M1 enclosure
+  lies inside its pin, and the GDS comparison finds M1 unchanged. The item
+  stands in signoff/pending as a fault of the command, so the release run of
+  signoff/tsu_eco.toml cannot pass.
+* The project's own equivalence checker gave no answer on the ECO netlist
+  against the patched RTL. The sign-off command's equiv and rtl checks
+  passed.
+
 Release 1.3
 -----------
 

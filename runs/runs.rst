@@ -163,3 +163,30 @@ command's.
      - 0
      - 0 router markers; DRC and LVS pass
      - 14,822
+   * - run13, release 1.3 (spare cells): make signoff from a clean checkout, record and release runs
+     - d5fe2ec
+     - routed, whole sign-off, own checks
+     - +24.7
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 14,927
+   * - eco_flags, descriptor flags ECO stage: trial on release 1.2, mapping on the release 1.3 base (flow figures)
+     - 9355232
+     - ECO routed (2, then 12 nets)
+     - +15.6 (flow)
+     - 0
+     - +11.9 (FF, flow)
+     - 0
+     - 0 router markers
+     - 14,927
+   * - run14, release 1.3.1 (descriptor flags ECO on the spares): make signoff from a clean checkout of both releases, record and release runs
+     - e48cc07
+     - ECO routed (12 nets), whole sign-off of both configurations, own checks
+     - +24.7
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0 router markers; DRC and LVS pass; frozen layer/M1 open (tool)
+     - 14,927
