@@ -383,7 +383,7 @@ eco-own-checks:
 
 # Hand-off reports and picture of the ECO layout, power and drop from its
 # sign-off run, the spares that the ECO took ringed
-ECO_USED_SPARES = $$(sed -n 's/^eco logic: [a-z_]* *on \(spare_[a-z0-9_]*\) .*/\1/p' $(ECO_LAYOUT_DIR)/eco_flags.log)
+ECO_USED_SPARES = $$(sed -n 's/^eco logic: [a-z_]* *on \(spare_[a-z0-9_]*\) .*/\1/p' $(ECO_LAYOUT_DIR)/eco_flags.log | tr '\n' ' ')
 .PHONY: eco-handoff
 eco-handoff:
 	$(MAKE) --no-print-directory handoff-reports layout-picture CHECK_DIR=$(ECO_FINAL_DIR) \

@@ -145,6 +145,25 @@ has 461 fewer cells than release 1.3's because synthesis rearranges the
 whole netlist for any change. It serves only as the reference of the
 equivalence check.
 
+Hand-off
+--------
+
+``make eco-handoff`` on the clean clone wrote the ECO layout's views,
+cells, area and power by unit and by cause, the drop map, the clock tree
+reports, the SLVT share and the picture. Its first run stopped in the power
+budget, which looked for one final DEF among the sign-off run's inputs and
+found two, the ECO's and the base's (the frozen start). The script now looks
+the given DEF up by its path (f2d5a05). The second run's reports passed,
+and its picture stopped because the list of used spares reached the
+picture's command line with newlines. The list is now joined with spaces,
+and the picture made with it is the one above. The 104 spare flops count among the free-running registers:
+
+::
+
+    registers, free-running                         3,489     4.889      0.347    0.004   5.240   27.8%
+    computed total                                256,349    11.120      6.676    1.056  18.852  100.0%
+    sign-off power                                                                       53.852
+
 What was not run
 ----------------
 
