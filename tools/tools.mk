@@ -14,7 +14,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC := constraints/tsu_func.sdc
 STAMP_INPUTS_$(SYNTH_DIR) = $(RTL_FILES) $(RTL_LIST) $(SYNTH_SDC) $(CELL_LIBS) $(MACRO_LIBS) \
   tools/synth.tcl tools/tools.mk /opt/signoff/sdc.tcl
-STAMP_SETTINGS_$(SYNTH_DIR) = $(shell $(SYNTH_TOOL) --version) threads $(BUILD_THREADS) includes $(RTL_INCLUDES)
+STAMP_SETTINGS_$(SYNTH_DIR) = $(shell $(SYNTH_TOOL) --version) period $(PERIOD) threads $(BUILD_THREADS) includes $(RTL_INCLUDES)
 
 $(SYNTH_DIR)/inputs.sha256: $(CELL_LIBS)
 
