@@ -8,3 +8,9 @@ BUILD_THREADS := 8
 
 # Reports, simulations and checks, which no stamp records
 THREADS ?= 4
+
+# Core clock period of the layout in ns, which the functional SDC reads. The
+# layout is built for the 1.2 GHz grade, and each sign-off configuration sets
+# its own period.
+PERIOD := 0.833
+export PERIOD

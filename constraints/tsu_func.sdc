@@ -4,7 +4,16 @@
 if {![info exists ::clock_tree_built]} { set ::clock_tree_built 0 }
 if {![info exists ::scan_en_free]} { set ::scan_en_free 0 }
 
-set core_period 943
+# The core period comes in ns from PERIOD, which each sign-off configuration
+# sets for its grade and the flow sets to the layout's period.
+if {[info exists ::PERIOD]} {
+    set core_period_ns $::PERIOD
+} elseif {[info exists ::env(PERIOD)]} {
+    set core_period_ns $::env(PERIOD)
+} else {
+    error "tsu_func.sdc: PERIOD (clk period in ns) is not set"
+}
+set core_period [expr {round($core_period_ns * 1000.0)}]
 set apb_period 5000
 
 # Core clock
