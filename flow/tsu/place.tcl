@@ -46,6 +46,15 @@ buffer_ports -inputs -outputs
 # repair_design also builds the scan_en tree.
 estimate_parasitics -placement
 repair_design
+
+# Setup repair on placement wires, so that the placed slack is the one that
+# the clock tree stage starts from. The report before it is kept for the RTL's
+# own paths.
+report_wns -digits 1 > $out/timing_unrepaired.rpt
+report_tns -digits 1 >> $out/timing_unrepaired.rpt
+report_checks -corner ss -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+  -sort_by_slack -format end >> $out/timing_unrepaired.rpt
+repair_timing -setup -verbose
 detailed_placement
 check_placement -verbose
 optimize_mirroring
