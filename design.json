@@ -75,7 +75,8 @@
    "+test=degenerate",
    "+test=apb",
    "+test=tokens",
-   "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7"
+   "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
+   "+test=flags +verilator+rand+reset+2 +verilator+seed+12"
   ],
   "timescale": "1ns/1ps"
  },

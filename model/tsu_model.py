@@ -290,6 +290,14 @@ def process_triangle(beats, eyesets, number=0):
     if "eye_order" in PLANTS:
         per_eye.sort(key=lambda item: -item[0])
     descriptors = [d for _, group in per_eye for d in group]
+
+    # LAST and FIRST flags
+    groups = [group for _, group in per_eye] if "eye_flags" in PLANTS else [descriptors]
+    for group in groups:
+        if group:
+            group[-1].word |= 1 << 219
+            group[0].word |= 1 << 220
+
     kept = [eye for eye, _ in per_eye]
     return Triangle(number, descriptors, shared_entry(beats) if descriptors else None, kept)
 
@@ -547,6 +555,7 @@ def self_test():
     check.equal("no-region eye kept", triangle.kept, [1])
     check.equal("no-region eye first descriptor", (triangle.descriptors[0].eye, triangle.descriptors[0].region),
                 (1, 0))
+    check.equal("one descriptor, FIRST and LAST", field(triangle.descriptors[0].word, 219, 37), 3)
     triangle = process_triangle(triangle_beats(outside, outside, zeros), [right, right])
     check.equal("no eye covered", (triangle.kept, triangle.shared), ([], None))
 
@@ -562,6 +571,7 @@ def self_test():
     triangle = process_triangle(triangle_beats(spread, inside, zeros), [right, right])
     check.equal("descriptor order", [(d.eye, d.region) for d in triangle.descriptors],
                 [(0, 0), (0, 1), (0, 2), (0, 3), (0, 4), (0, 6), (1, 0)])
+    check.equal("flags of both eyes", [field(d.word, 219, 37) for d in triangle.descriptors], [2, 0, 0, 0, 0, 0, 1])
 
     # planes: z = 1 + x + 2y and 1/w = 0.5, region origin at pixel 8 with scale 2
     verts = [(px(4), px(4), fp(1.0 + 4 + 8), fp(0.5)), (px(12), px(4), fp(1.0 + 12 + 8), fp(0.5)),
@@ -730,7 +740,7 @@ def main():
         PLANTS.add(arguments[arguments.index("--plant") + 1])
     if "--self-test" in arguments:
         return 0 if self_test() else 1
-    print("usage: tsu_model.py --self-test [--plant bbox|rounded_det|eye_order]")
+    print("usage: tsu_model.py --self-test [--plant bbox|rounded_det|eye_order|eye_flags]")
     return 2
 
 

@@ -4,10 +4,10 @@
 # parasitics estimated. Writes $stage_report_file and exits 1 when a rank
 # matches no register, a plane-path register belongs to no rank or to two, or
 # a rank lies more than $stage_spread_limit_ps below the slowest one (the
-# specification's 20% of the 943 ps period).
+# specification's 20% of the clk period in the constraints read).
 
 if {![info exists stage_spread_limit_ps]} {
-    set stage_spread_limit_ps 188.6
+    set stage_spread_limit_ps [expr {0.2 * [get_property [get_clocks clk] period]}]
 }
 
 # Ranks as the specification's stage balance section defines them: every
@@ -44,6 +44,7 @@ set plane_ranks {
         context {u_plane_path.u_plane_context.ctx_*}
         broadcast {u_plane_path.u_plane_context.bc_*}
         operand_selects {u_plane_path.u_lane*.sel_*}
+        descriptor_flags {u_plane_path.u_write_stage.first_pending*}
     }
     outputs {
         gather {u_plane_path.u_write_stage.*gather_*}

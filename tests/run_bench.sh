@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-runs="workload regions reads alloc resets apb_phases frames degenerate apb tokens reset_min"
+runs="workload regions reads alloc resets apb_phases frames degenerate apb tokens reset_min flags"
 if [ $# -gt 0 ]; then
   runs="$*"
 fi
