@@ -1,12 +1,5 @@
-# Modes, macros, scan, ports and crossings of tsu, shared by the base and its ECOs
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tsu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tsu_shift.sdc"]
+# Macros, scan, ports and crossings of tsu, shared by every configuration.
+# The modes stand in each configuration, which sets its own clk period.
 
 [[macro]]
 name = "fakeram7_64x256"

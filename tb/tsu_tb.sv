@@ -140,7 +140,8 @@ module tsu_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    if (!$value$plusargs("period_ns=%f", period_ns))
+    // clk_ns sets the grade's period for a power run, ahead of the design file's period_ns
+    if (!$value$plusargs("clk_ns=%f", period_ns) && !$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.943;
     clk_high = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
     clk_low = period_ns - clk_high;
