@@ -178,10 +178,6 @@ test-reference:
 
 # Layout stages
 -include flow/flow.mk
--include flow/eco_flags.mk
-
-# Release 1.3.1 changes on the frozen design, built from a patched copy
-include eco/eco.mk
 
 # Stamp checks of the built stages
 # A stage that a goal of the same run builds is checked after it is built.
@@ -233,7 +229,7 @@ check-floorplan: stamps-ci-place
 
 # Sign-off: the whole layout from a clean checkout, the sign-off command, and
 # the project's own checks of what the command does not measure
-.PHONY: signoff own-checks eco-own-checks layout-reports slvt-final check-floorplan-final
+.PHONY: signoff own-checks layout-reports slvt-final check-floorplan-final
 REPORTS_DIR ?= build/reports
 
 # A sub-make on a line that also runs a tool is called through NESTED_MAKE.
@@ -362,8 +358,17 @@ spare-report-bad: $(call stamps_for,$(CHECK_DIR)/tsu.gds)
 	  else grep MISS $${def%.def}.txt | head -n 3; fi; \
 	done; exit $$status
 
+# Checks of the metal-only ECO stage (its hash check, the V1 landing check,
+# the DEF wiring and GDS comparisons), each on a bad input made from the
+# final layout
+ECO_LAYERS_ALLOWED = M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+.PHONY: eco-faults
+eco-faults: $(call stamps_for,$(CHECK_DIR)/tsu.gds)
+	$(LATE_ENV) THREADS=$(THREADS) PNR_RUN="$(PNR_RUN)" PYTHON_EXE=$(PYTHON_EXE) BASE_DIR=$(CHECK_DIR) \
+	  ECO_LAYERS_ALLOWED="$(ECO_LAYERS_ALLOWED)" WORK_DIR=$(FLOW_BUILD)/eco_faults sh tests/run_eco_faults.sh
+
 OWN_CHECKS ?= scan-shift reset-xcheck layout-reports slvt-final check-floorplan-final view-check \
-  spare-report spare-report-bad
+  spare-report spare-report-bad eco-faults
 
 own-checks:
 	status=0; \
@@ -371,33 +376,10 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; exit $$status
 
-# Own checks of the descriptor flags ECO: the base's checks on the ECO
-# layout and its views, the patched RTL's reset check, the spares with the
-# used ones allowed, and the ECO stage's checks on bad inputs
-ECO_OWN_CHECKS = scan-shift eco-reset-xcheck layout-reports slvt-final check-floorplan-final view-check \
-  spare-report eco-flags-faults
-eco-own-checks:
-	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" CHECK_DIR=$(ECO_FINAL_DIR) \
-	  CHECK_VIEWS_DIR=$(ECO_VIEWS_DIR) HANDOFF_DIR=$(ECO_FLAGS_DIR)/handoff REPORTS_DIR=$(ECO_FLAGS_DIR)/reports \
-	  SPARE_REPORT=$(ECO_FLAGS_DIR)/spare_report.txt SPARE_USED_ALLOWED=1
-
-# Hand-off reports and picture of the ECO layout, power and drop from its
-# sign-off run, the spares that the ECO took ringed
-ECO_USED_SPARES = $$(sed -n 's/^eco logic: [a-z_]* *on \(spare_[a-z0-9_]*\) .*/\1/p' $(ECO_LAYOUT_DIR)/eco_flags.log | tr '\n' ' ')
-.PHONY: eco-handoff
-eco-handoff:
-	$(MAKE) --no-print-directory handoff-reports layout-picture CHECK_DIR=$(ECO_FINAL_DIR) \
-	  CHECK_VIEWS_DIR=$(ECO_VIEWS_DIR) HANDOFF_DIR=$(ECO_FLAGS_DIR)/handoff SIGNOFF_RUN=build/signoff/tsu_eco \
-	  USED_SPARES="$(ECO_USED_SPARES)"
-
-# Release 1.3 (the base) and then release 1.3.1 (the descriptor flags ECO on
-# it), each signed off with its own configuration and own checks
+# Sign-off of the final layout with its own checks
 signoff: final
 	$(MAKE) --no-print-directory views fanout-merge
 	status=0; \
 	signoff run signoff/tsu.toml || status=1; \
 	$(NESTED_MAKE) own-checks || status=1; \
-	$(NESTED_MAKE) eco-flags eco-flags-views eco-synth || exit 1; \
-	signoff run signoff/tsu_eco.toml || status=1; \
-	$(NESTED_MAKE) eco-own-checks || status=1; \
 	exit $$status

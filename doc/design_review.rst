@@ -152,7 +152,7 @@ choose R90, which the process forbids.
        of the release 1.3 record.
      - ECO sign-off frozen and goals (cells added, removed, resized and
        moved all zero, run 14); the hash check seen to stop on a changed
-       base (tests/run_eco_flags_faults.sh)
+       base (make eco-faults)
    * - DR18
      - The router's incremental pass reroutes neighbour nets and clock
        trunks, which neither base_layers nor clock_tree compares, and moves
@@ -470,7 +470,7 @@ choose R90, which the process forbids.
      - The ECO stage maps the patch's logic onto the nearest spares,
        reroutes only its own nets and compares the GDS with the base by
        layer.
-     - ECO stage checks on bad inputs (make eco-flags-faults); run 14
+     - ECO stage checks on bad inputs (make eco-faults); run 14
    * - P30
      - The ECO must be judged by the same limits as the base, with the
        layout held to the base.

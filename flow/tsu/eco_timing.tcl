@@ -6,7 +6,7 @@ set out $::env(STAGE_DIR)
 
 write_verilog $out/tsu.v
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-stage_figures $out eco_flags
+stage_figures $out eco_final
 
 # Paths through the ECO's nets
 # Tie nets and the spares' own nets start no path, and show a dash.
