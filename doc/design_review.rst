@@ -461,8 +461,9 @@ choose R90, which the process forbids.
      - Release 1.3.1 sets LAST (bit 219) and FIRST (bit 220) by a patch in
        eco/ that make applies to a copy of the frozen sources, with the
        model and the regenerated cases.
-     - make eco-test (case check seen to fail on another bit changed, every
-       run of the patched bench, the flags run failing on the frozen RTL)
+     - make check-case-flags (the cases against release 1.3's, seen to
+       fail on another bit changed); test ``flags``, which failed on
+       release 1.3's RTL (release 1.3.1, make eco-test at e48cc07)
    * - P29
      - A functional change on a released layout must reuse its cells and
        masks below V1 and above V6.

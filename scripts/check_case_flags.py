@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks that regenerated bench cases differ from the frozen ones only in descriptor bits 220:219."""
+"""Checks that the bench cases differ from release 1.3's only in descriptor bits 220:219."""
 
 import argparse
 import os
@@ -98,8 +98,8 @@ def compare(name, before_path, after_path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("before", help="the project's case folder (tests/cases/bench)")
-    parser.add_argument("after", help="the case folder of the patched copy")
+    parser.add_argument("before", help="the case folder of release 1.3")
+    parser.add_argument("after", help="the case folder with the flags (tests/cases/bench)")
     args = parser.parse_args()
 
     for folder in (args.before, args.after):
