@@ -126,8 +126,9 @@ equiv: $(EQUIV_PASS)
 
 # Tests: models against exact arithmetic, unit benches, the top-level bench
 .PHONY: test test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-mutant-recip-valid test-formal
-.PHONY: test-reference
-test: test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-mutant-recip-valid test-formal
+.PHONY: test-mutant-first-reset test-mutant-first-accept test-reference
+test: test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-mutant-recip-valid \
+  test-mutant-first-reset test-mutant-first-accept test-formal
 
 test-models:
 	$(PYTHON) model/fp32.py
@@ -157,6 +158,19 @@ test-mutant-lanes3:
 # must catch that mutant
 test-mutant-recip-valid:
 	sh tests/run_mutant_recip_valid.sh
+
+# FIRST flag mutants, each a patch on a copy of rtl/: first_pending without
+# its reset, and first_pending set at acceptance in place of a closing
+# descriptor. The bench must fail on each with a flag error.
+MUTANT_FIRST_RESET ?= tests/mutants/first_reset.patch
+MUTANT_FIRST_ACCEPT ?= tests/mutants/first_accept.patch
+FLAG_ERROR = FIRST [01], LAST
+
+test-mutant-first-reset:
+	sh tests/run_mutant_bench.sh first_reset $(MUTANT_FIRST_RESET) '$(FLAG_ERROR)'
+
+test-mutant-first-accept:
+	sh tests/run_mutant_bench.sh first_accept $(MUTANT_FIRST_ACCEPT) '$(FLAG_ERROR)'
 
 # Proofs that three surviving mutants (the input stage's count, the read
 # port's head load, the early gate with two lanes) change no output, and that

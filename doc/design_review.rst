@@ -137,11 +137,12 @@ choose R90, which the process forbids.
        loaded into bit 220 and written as one register, cleared through its
        D logic. LAST is the existing last-job flag into the kept
        ``desc_data[219]`` register.
-     - run ``flags`` of the patched bench (core reset mid-triangle, one-eye
-       and dropped triangles, a triangle accepted while the last one's
-       descriptors leave) on RTL, from five random starts and with three
-       lanes (make eco-test), and failing on the frozen RTL; ECO sign-off
-       gatesim from random starts (run 14)
+     - test ``flags`` (core reset mid-triangle, one-eye and dropped
+       triangles, a triangle accepted while the last one's descriptors
+       leave), with two and three lanes and from a random start in the
+       sign-off bench; both faults as mutants that the bench must fail on
+       (make test-mutant-first-reset, make test-mutant-first-accept); ECO
+       sign-off gatesim from random starts (release 1.3.1, run 14)
    * - DR17
      - An ECO started from the routed database, or run through the repair
        and fill steps, lacks or moves cells that the base masks hold, and a
