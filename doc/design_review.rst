@@ -496,3 +496,30 @@ choose R90, which the process forbids.
        integration notes give the flags, the spare inventory and the
        procedure.
      - run 14 (view model check on the ECO views)
+   * - P33
+     - The sign-off mutant draw of release 1.3 left one survivor on the
+       top-level testbench: the reciprocal's ``valid_stage`` reset value
+       with bit 1 of its constant set, so that the second valid bit is
+       set in reset. The top-level testbench cannot
+       catch it, because no port of the block shows it. The valid bits
+       shift beside the ranks, each one opening the clock gate of the rank
+       after it, and the last one is ``result_valid``. With one bit set in
+       reset, that rank reloads from the rank before it while reset is
+       held, and after reset one extra valid bit runs to the end, reloading
+       each later rank once and raising ``result_valid`` once. Nothing
+       takes ``recip_rdet`` then, because every taker is timed by a job in
+       the sequencer's history, which reset empties. A later determinant's
+       valid bit keeps its distance behind the extra one and reloads every
+       rank it passes, so the result it leaves is the one without the
+       mutant, whatever the reset's timing or the start state.
+       ``result_valid`` feeds only the assertion that ``recip_rdet`` is
+       taken with it, which an extra pulse cannot fire. The argument holds
+       for any bit and any depth of the reciprocal. It is read from the RTL
+       and not proved.
+     - minor
+     - None in the design. The reciprocal unit testbench, where
+       ``result_valid`` is a port, fails on the mutant. The top-level
+       testbench keeps it as a miss.
+     - make test-mutant-recip-valid. The top-level testbench passes on
+       the mutant in every run from the zero start and in ``reset_min``,
+       ``resets`` and ``flags`` from five random starts each.
