@@ -139,6 +139,7 @@ def main():
         det_first = eyes[first][2]
         det_second = eyes[second][2] if kept == 3 else rng.randrange(1 << 35)
         count = 0
+        start = len(expect_lines)
         for eye in (first, second):
             verts, edges, det, mask = eyes[eye]
             if not kept >> eye & 1:
@@ -152,6 +153,9 @@ def main():
                 word = descriptor(edges, eye, region, det, 0, tag)
                 expect_lines.append((high << 256 | low) << 256 | word)
                 count += 1
+        if count:
+            expect_lines[start] |= 1 << 220
+            expect_lines[-1] |= 1 << 219
 
         edge_words = [descriptor(e[1], 0, 0, 1) & ((1 << 201) - 1) for e in eyes]
         fields = [(edge_words[0], 0, 201), (edge_words[1], 201, 201),
