@@ -137,11 +137,12 @@ choose R90, which the process forbids.
        loaded into bit 220 and written as one register, cleared through its
        D logic. LAST is the existing last-job flag into the kept
        ``desc_data[219]`` register.
-     - run ``flags`` of the patched bench (core reset mid-triangle, one-eye
-       and dropped triangles, a triangle accepted while the last one's
-       descriptors leave) on RTL, from five random starts and with three
-       lanes (make eco-test), and failing on the frozen RTL; ECO sign-off
-       gatesim from random starts (run 14)
+     - test ``flags`` (core reset mid-triangle, one-eye and dropped
+       triangles, a triangle accepted while the last one's descriptors
+       leave), with two and three lanes and from a random start in the
+       sign-off bench; both faults as mutants that the bench must fail on
+       (make test-mutant-first-reset, make test-mutant-first-accept); ECO
+       sign-off gatesim from random starts (release 1.3.1, run 14)
    * - DR17
      - An ECO started from the routed database, or run through the repair
        and fill steps, lacks or moves cells that the base masks hold, and a
@@ -152,7 +153,7 @@ choose R90, which the process forbids.
        of the release 1.3 record.
      - ECO sign-off frozen and goals (cells added, removed, resized and
        moved all zero, run 14); the hash check seen to stop on a changed
-       base (tests/run_eco_flags_faults.sh)
+       base (make eco-faults)
    * - DR18
      - The router's incremental pass reroutes neighbour nets and clock
        trunks, which neither base_layers nor clock_tree compares, and moves
@@ -461,8 +462,9 @@ choose R90, which the process forbids.
      - Release 1.3.1 sets LAST (bit 219) and FIRST (bit 220) by a patch in
        eco/ that make applies to a copy of the frozen sources, with the
        model and the regenerated cases.
-     - make eco-test (case check seen to fail on another bit changed, every
-       run of the patched bench, the flags run failing on the frozen RTL)
+     - make check-case-flags (the cases against release 1.3's, seen to
+       fail on another bit changed); test ``flags``, which failed on
+       release 1.3's RTL (release 1.3.1, make eco-test at e48cc07)
    * - P29
      - A functional change on a released layout must reuse its cells and
        masks below V1 and above V6.
@@ -470,7 +472,7 @@ choose R90, which the process forbids.
      - The ECO stage maps the patch's logic onto the nearest spares,
        reroutes only its own nets and compares the GDS with the base by
        layer.
-     - ECO stage checks on bad inputs (make eco-flags-faults); run 14
+     - ECO stage checks on bad inputs (make eco-faults); run 14
    * - P30
      - The ECO must be judged by the same limits as the base, with the
        layout held to the base.
@@ -494,3 +496,30 @@ choose R90, which the process forbids.
        integration notes give the flags, the spare inventory and the
        procedure.
      - run 14 (view model check on the ECO views)
+   * - P33
+     - The sign-off mutant draw of release 1.3 left one survivor on the
+       top-level testbench: the reciprocal's ``valid_stage`` reset value
+       with bit 1 of its constant set, so that the second valid bit is
+       set in reset. The top-level testbench cannot
+       catch it, because no port of the block shows it. The valid bits
+       shift beside the ranks, each one opening the clock gate of the rank
+       after it, and the last one is ``result_valid``. With one bit set in
+       reset, that rank reloads from the rank before it while reset is
+       held, and after reset one extra valid bit runs to the end, reloading
+       each later rank once and raising ``result_valid`` once. Nothing
+       takes ``recip_rdet`` then, because every taker is timed by a job in
+       the sequencer's history, which reset empties. A later determinant's
+       valid bit keeps its distance behind the extra one and reloads every
+       rank it passes, so the result it leaves is the one without the
+       mutant, whatever the reset's timing or the start state.
+       ``result_valid`` feeds only the assertion that ``recip_rdet`` is
+       taken with it, which an extra pulse cannot fire. The argument holds
+       for any bit and any depth of the reciprocal. It is read from the RTL
+       and not proved.
+     - minor
+     - None in the design. The reciprocal unit testbench, where
+       ``result_valid`` is a port, fails on the mutant. The top-level
+       testbench keeps it as a miss.
+     - make test-mutant-recip-valid. The top-level testbench passes on
+       the mutant in every run from the zero start and in ``reset_min``,
+       ``resets`` and ``flags`` from five random starts each.
