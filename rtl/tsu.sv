@@ -104,6 +104,7 @@ module tsu
 
   // acceptance
   logic accept;
+  logic accepted;
   logic [1:0] tri_kept;
   logic tri_first_eye;
   logic [8:0] tri_mask0;
@@ -207,6 +208,7 @@ module tsu
     .input_close(input_close),
     .input_close_set(input_close_set),
     .accept(accept),
+    .accepted(accepted),
     .tri_kept(tri_kept),
     .tri_first_eye(tri_first_eye),
     .tri_mask0(tri_mask0),
@@ -240,6 +242,7 @@ module tsu
     .rst(pipeline_clear),
     .scan_en(scan_en),
     .accept(accept),
+    .accepted(accepted),
     .tri_kept(tri_kept),
     .tri_first_eye(tri_first_eye),
     .tri_mask0(tri_mask0),

@@ -32,6 +32,7 @@ module tsu_input_stage (
 
   // plane path
   output logic          accept,
+  output logic          accepted,
   output logic [1:0]    tri_kept,
   output logic          tri_first_eye,
   output logic [8:0]    tri_mask0,
@@ -237,7 +238,6 @@ module tsu_input_stage (
   end
 
   // the last beat of a triangle with a kept eye
-  logic accepted;
   logic [5:0] tag_at_accept;
 
   assign accept = in_valid & ~in_first & accept_armed;
@@ -337,6 +337,8 @@ module tsu_input_stage (
     .release_error(release_error)
   );
 
-  assign tri_tag = tag_next;
+  // The plane path loads its context from accepted, a cycle after acceptance,
+  // when a release may already have moved tag_next.
+  assign tri_tag = tag_at_accept;
 
 endmodule

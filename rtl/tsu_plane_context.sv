@@ -1,22 +1,24 @@
 // Triangle context of the plane path and the broadcast registers of the R jobs
 //
 // The values that R jobs and the descriptor read (x0, y0, z0, q0, edges, tag,
-// set, det sign) are kept in two copies that alternate by triangle. The E job
-// constants are kept once per eye slot, because the next acceptance always
-// comes after the last E job has read them: with three lanes the second E job
-// reads them last at offset 17 (c0+24), and the next acceptance is never before
-// c0+24 when both eyes are kept, nor before c0+18 when only the first is. With
-// two lanes the last reads are at offset 16 (c0+26 and c0+17) against c0+36 and
-// c0+27. The broadcast registers take the region's offset, scale and the vertex
-// position of the job one cycle before the lanes read them.
+// set, det sign) are kept in two copies that alternate by triangle. Both load
+// in the cycle after acceptance (c0+1), and the first E job starts at c0+2. The
+// E job constants are kept once per eye slot, because the next triangle's load
+// always comes after the last E job has read them: with three lanes the second
+// E job reads them last at offset 17 (c0+25), and the next acceptance is never
+// before c0+24 when both eyes are kept, so its load is seen from c0+26, nor
+// before c0+18 when only the first is (last read c0+19). With two lanes the
+// last reads are at offset 16 (c0+27 and c0+18) against acceptances at c0+36
+// and c0+27. The broadcast registers take the region's offset, scale and the
+// vertex position of the job one cycle before the lanes read them.
 module tsu_plane_context
   import tsu_pkg::*;
 (
   input  logic          clk,
   input  logic          scan_en,
 
-  // acceptance
-  input  logic          accept,
+  // the cycle after acceptance
+  input  logic          accepted,
   input  logic          accept_parity,
   input  logic          tri_first_eye,
   input  logic [5:0]    tri_tag,
@@ -95,7 +97,7 @@ module tsu_plane_context
 
   tsu_clock_gate u_constants_gate (
     .clk(clk),
-    .enable(accept),
+    .enable(accepted),
     .scan_en(scan_en),
     .gated_clk(constants_clk)
   );
@@ -120,14 +122,14 @@ module tsu_plane_context
 
   tsu_clock_gate u_copy0_gate (
     .clk(clk),
-    .enable(accept & ~accept_parity),
+    .enable(accepted & ~accept_parity),
     .scan_en(scan_en),
     .gated_clk(copy0_clk)
   );
 
   tsu_clock_gate u_copy1_gate (
     .clk(clk),
-    .enable(accept & accept_parity),
+    .enable(accepted & accept_parity),
     .scan_en(scan_en),
     .gated_clk(copy1_clk)
   );

@@ -13,8 +13,9 @@ module tsu_plane_path
   input  logic          rst,
   input  logic          scan_en,
 
-  // acceptance
+  // acceptance, and the accepted flag a cycle later
   input  logic          accept,
+  input  logic          accepted,
   input  logic [1:0]    tri_kept,
   input  logic          tri_first_eye,
   input  logic [8:0]    tri_mask0,
@@ -136,6 +137,7 @@ module tsu_plane_path
     .rst(rst),
     .scan_en(scan_en),
     .accept(accept),
+    .accepted(accepted),
     .tri_kept(tri_kept),
     .tri_first_eye(tri_first_eye),
     .tri_mask0(tri_mask0),
@@ -213,7 +215,7 @@ module tsu_plane_path
   tsu_plane_context u_plane_context (
     .clk(clk),
     .scan_en(scan_en),
-    .accept(accept),
+    .accepted(accepted),
     .accept_parity(accept_parity),
     .tri_first_eye(tri_first_eye),
     .tri_tag(tri_tag),

@@ -24,8 +24,9 @@ module tsu_sequencer
   input  logic                      rst,
   input  logic                      scan_en,
 
-  // acceptance
+  // acceptance, and the accepted flag a cycle later
   input  logic                      accept,
+  input  logic                      accepted,
   input  logic [1:0]                tri_kept,
   input  logic                      tri_first_eye,
   input  logic [8:0]                tri_mask0,
@@ -102,8 +103,8 @@ module tsu_sequencer
     $error("tsu_pkg sets LANES = %0d, but the plane path has slot tables for 2 and 3 lanes only", LANES);
   end
 
-  if (FMA_LATENCY != 4 || RECIP_LATENCY != 12) begin : g_latency_check
-    $error("the slot tables need FMA_LATENCY = 4 and RECIP_LATENCY = 12, tsu_pkg has %0d and %0d",
+  if (FMA_LATENCY != 4 || RECIP_LATENCY != 13) begin : g_latency_check
+    $error("the slot tables need FMA_LATENCY = 4 and RECIP_LATENCY = 13, tsu_pkg has %0d and %0d",
            FMA_LATENCY, RECIP_LATENCY);
   end
 
@@ -183,7 +184,7 @@ module tsu_sequencer
     mask_second_next = seq_mask_second;
     first_eye_next = seq_first_eye;
 
-    if (accept) begin
+    if (accepted) begin
       next_valid = 1'b1;
       next_eye = tri_first_eye;
       next_parity = ~seq_parity;
@@ -278,6 +279,9 @@ module tsu_sequencer
 
   assign pending_any = seq_pending_second | (seq_mask_first != 9'd0) | (seq_mask_second != 9'd0);
 
+  // The last beat is accepted in the phase before the last (c0), and the job
+  // is chosen from the registered accepted flag in the last phase, so the
+  // stream's valid reaches no job record. The first job starts at c0+2.
   logic       seq_accept_slot;
   logic [1:0] seq_entry_take;
 
@@ -286,7 +290,7 @@ module tsu_sequencer
       seq_accept_slot <= 1'b0;
       seq_entry_take <= 2'b00;
     end else begin
-      seq_accept_slot <= seq_phase[LAST-2] & ~pending_any;
+      seq_accept_slot <= seq_phase[LAST-3] & ~pending_any;
       seq_entry_take[0] <= seq_phase[LAST] & next_valid & next_region_job & ~next_eye;
       seq_entry_take[1] <= seq_phase[LAST] & next_valid & next_region_job & next_eye;
     end
@@ -295,41 +299,37 @@ module tsu_sequencer
   assign accept_slot_next = seq_accept_slot;
   assign entry_take = seq_entry_take;
 
-  // The first eye's determinant enters the reciprocal in the last phase (c0),
-  // the second's in phase 0. The select is a copy of the phase before, so that
-  // acceptance stays off the reciprocal's first stage. Three copies, one per
-  // 12-bit slice of the determinant, keep each under the broadcast load limit.
+  // The first eye's determinant enters the reciprocal in the acceptance
+  // phase (c0), the second's in the last phase. The select is a copy of the
+  // phase before, so that acceptance stays off the reciprocal's first stage.
+  // Three copies, one per 12-bit slice of the determinant, keep each under the
+  // broadcast load limit.
   logic [2:0] sel_recip_first;
 
   always_ff @(posedge clk) begin
-    sel_recip_first <= {3{seq_phase[LAST-1]}};
+    sel_recip_first <= {3{seq_phase[LAST-2]}};
   end
 
   assign recip_select_first = sel_recip_first;
 
   // Reciprocal stage 1 loads in every offered acceptance slot (c0) and in the
-  // cycle after an acceptance that keeps a second eye (c0+1). The input stage
-  // arms accept only one cycle after accept_slot_next, so the load covers every
-  // accept while it still comes straight from a register, as the stage 1 clock
-  // gate needs. The valid bit marks exactly the determinants of kept eyes.
+  // cycle after it (c0+1). The input stage arms accept only one cycle after
+  // accept_slot_next, so the load covers every accept while it still comes
+  // straight from a register, as the stage 1 clock gate needs. The valid bit
+  // marks exactly the determinants of kept eyes: accept in c0, and the
+  // registered accepted flag with a kept second eye in c0+1.
   logic seq_recip_load;
-  logic seq_recip_second;
-  logic second_kept_at_accept;
-
-  assign second_kept_at_accept = accept & tri_kept[~tri_first_eye];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       seq_recip_load <= 1'b0;
-      seq_recip_second <= 1'b0;
     end else begin
-      seq_recip_load <= seq_accept_slot | second_kept_at_accept;
-      seq_recip_second <= second_kept_at_accept;
+      seq_recip_load <= seq_accept_slot | (seq_recip_load & seq_phase[LAST-1]);
     end
   end
 
   assign recip_load = seq_recip_load;
-  assign recip_valid = accept | seq_recip_second;
+  assign recip_valid = accept | (accepted & tri_kept[~tri_first_eye]);
 
   // slot tables
   if (LANES == 3) begin : g_three
@@ -797,7 +797,7 @@ module tsu_sequencer
   // an acceptance outside the window would lose the triangle
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!accept || (seq_phase[LAST] && !pending_any))
+      assert (!accept || (seq_phase[LAST-1] && !pending_any))
         else $error("accept outside the job slot window");
     end
   end

@@ -6,7 +6,7 @@ module tsu_tb;
 
   // schedule figures of the specification for two and three lanes
   localparam bit SPEC_LANES_KNOWN = LANES == 2 || LANES == 3;
-  localparam int SPEC_PLANE_LATENCY = LANES == 2 ? 39 : 36;
+  localparam int SPEC_PLANE_LATENCY = LANES == 2 ? 40 : 37;
   localparam int SPEC_JOB_INTERVAL = LANES == 2 ? 9 : 6;
   localparam real SPEC_TRI_CYCLES = LANES == 2 ? 36.0 : 24.0;
   localparam real SPEC_REGION_CYCLES = LANES == 2 ? 9.0 : 6.0;

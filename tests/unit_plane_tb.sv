@@ -7,15 +7,17 @@ module unit_plane_tb;
   localparam int MAX_DESCRIPTORS = 4096;
   localparam int TIMEOUT = 100000;
 
-  // The first R job starts two job slots after acceptance, so its descriptor
-  // is valid DESC_OFFSET cycles after the job start.
-  localparam int DESC_OFFSET = PLANE_LATENCY - 1 - 2 * JOB_INTERVAL;
+  // The first E job starts two cycles after acceptance and the first R job two
+  // job slots later, so its descriptor is valid DESC_OFFSET cycles after the
+  // R job's start.
+  localparam int DESC_OFFSET = PLANE_LATENCY - 2 - 2 * JOB_INTERVAL;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
   logic scan_en = 1'b0;
 
   logic          accept;
+  logic          accepted;
   logic [1:0]    tri_kept;
   logic          tri_first_eye;
   logic [8:0]    tri_mask0;
@@ -128,8 +130,8 @@ module unit_plane_tb;
   assign entry_next1 = entry_take[1] ? entry_counter[1] : 6'h3f ^ entry_counter[0];
 
   // Input stage stand-in: a last beat is accepted in the cycle after
-  // accept_slot_next, once the triangle's gap has passed. Fields carry junk in
-  // every other cycle.
+  // accept_slot_next, once the triangle's gap has passed. The fields hold in the
+  // cycle after, with accepted, and carry junk in every other cycle.
   int  next_triangle = 0;
   int  available = 0;
   bit  slot_seen = 1'b0;
@@ -154,6 +156,7 @@ module unit_plane_tb;
 
   initial begin
     accept = 1'b0;
+    accepted = 1'b0;
     drive_junk();
     det_second = {$urandom, $urandom};
     entry_counter[0] = 6'd5;
@@ -162,7 +165,10 @@ module unit_plane_tb;
     rst = 1'b0;
     forever begin
       @(negedge clk);
-      drive_junk();
+      accepted = accept;
+      if (!accept) begin
+        drive_junk();
+      end
       det_second = {$urandom, $urandom};
       if (accept) begin
         det_second = current[1333 +: 35];
