@@ -16,7 +16,7 @@ package tsu_pkg;
 
   // plane path timing, in core clock cycles
   localparam int FMA_LATENCY = 4;
-  localparam int RECIP_LATENCY = 12;
+  localparam int RECIP_LATENCY = 13;
   localparam int SUB_LATENCY = 2;
   // A LANES value without a schedule gets zeros here and stops elaboration in tsu_sequencer.
   localparam int JOB_INTERVAL = LANES == 2 ? 9 : LANES == 3 ? 6 : 0;

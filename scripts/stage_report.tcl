@@ -31,6 +31,7 @@ set plane_ranks {
     recip_09 {recip_09 {u_plane_path.u_recip.st09_*}}
     recip_10 {recip_10 {u_plane_path.u_recip.st10_*}}
     recip_11 {recip_11 {u_plane_path.u_recip.st11_*}}
+    recip_12 {recip_12 {u_plane_path.u_recip.st12_*}}
     sub_1 {sub_1 {u_input_stage.u_attribute.g_subtractor*.u_subtractor.st1_*}}
     sub_2 {sub_2 {u_input_stage.u_attribute.g_subtractor*.u_subtractor.st2_*}}
     fma_1 {fma_1 {u_plane_path.u_lane*.u_fma.st1_*}}
