@@ -381,10 +381,10 @@ The reciprocal takes the exact determinant, normalises it without rounding
 (leading-one detection and shift) and divides 1 by the normalised mantissa
 (34 bits, because the magnitude never exceeds 2^34) with a restoring
 recurrence. Quotient bit 1 is always one, bits 2 to 24 are the 23 fraction
-bits and bit 25 is the guard bit. The result is rounded once to nearest even
-with the final remainder as the sticky bit. Because the determinant is exact,
-the result is the correctly rounded RN(256/det). Twelve stages are used, and
-both eyes' determinants follow each other in consecutive cycles.
+bits and bit 25 is the guard bit. The result is rounded once to nearest even.
+Because the determinant is exact, the result is the correctly rounded
+RN(256/det). Thirteen stages are used, and both eyes' determinants follow
+each other in consecutive cycles.
 
 .. list-table:: Reciprocal stages
    :header-rows: 1
@@ -400,38 +400,44 @@ both eyes' determinants follow each other in consecutive cycles.
    * - 2
      - ``st02_*``
      - 1 to 3
-     - bit 1 from r = 1, then one radix-4 step
-   * - 3
-     - ``st03_*``
-     - 4, 5
+     - bit 1 from r = 1, bits 2 and 3 by comparing the fraction with
+       constants
+   * - 3 to 11
+     - ``st03_*`` to ``st11_*``
+     - 4 to 21, two a stage
      - two radix-2 steps
-   * - 4
-     - ``st04_*``
-     - 6 to 8
-     - one radix-4 and one radix-2 step
-   * - 5 to 7
-     - ``st05_*`` to ``st07_*``
-     - 9 to 14, two a stage
-     - two radix-2 steps
-   * - 8
-     - ``st08_*``
-     - 15 to 17
-     - one radix-4 and one radix-2 step
-   * - 9 to 11
-     - ``st09_*`` to ``st11_*``
-     - 18 to 23, two a stage
-     - two radix-2 steps, and stage 11 also forms the exponent
    * - 12
+     - ``st12_*``
+     - 22, 23
+     - two radix-2 steps, and the exponent
+   * - 13
      - ``rdet``
      - 24 and the guard bit
-     - one radix-2 step, the guard trial, sticky and rounding
+     - two radix-2 trials and the rounding
 
-A radix-4 step and a radix-2 step take about as long as two radix-2 steps,
-and stage 12 does two steps' worth of work as well, so no stage stands out.
-In stage 12 the guard trial's remainder is zero only when twice the remainder
-equals the divisor. That equality is formed beside the trial's subtraction
-and gives the sticky bit, so the rounding waits for one subtraction and not
-for a zero test behind it. The divisor is carried into stage 12 for this.
+Every stage after the first does two radix-2 steps' worth of work. In a pair
+of steps the second trial is formed for both values of the first bit before
+that bit is known: 2(2r - m) - m from the first trial's difference and
+4r - m from the remainder. The first and second bits then select one of four
+remainders, so no select lies between the two subtractions.
+
+Stage 2 starts from r = 1, which leaves r = 2 - m after bit 1. With
+m = 1 + f, bit 2 is set for f <= 1/3, and bit 3 for f <= 1/7 after a set
+bit 2 or for f <= 3/5 after a clear one. The stage compares the 33-bit
+fraction with these limits, scaled by 2^33 and rounded down (``0aaaaaaaa``,
+``049249249`` and ``133333333``), and forms the four remainders 8 - km
+(k = 4 to 7) beside the comparisons. For example, m = 1.25 gives bits 1 to 3
+as 110 and the remainder 8 - 6m = 0.5.
+
+Stage 13 needs no sticky bit. For m > 1 the quotient 1/m has no finite
+binary form, so no remainder is ever zero, and for m = 1 the recurrence
+keeps r = m with every quotient bit one. A set guard bit therefore always
+rounds up, and no tie can occur. Bit 24 and the guard bit come from the
+trials 2r - m, 2(2r - m) - m and 4r - m, which run side by side, and the
+rounding selects either the exponent and bits 2 to 23 from stage 12 or
+their increment, which is formed from the registers beside the trials. A
+carry out of the fraction moves into the exponent, which gives the exact
+power of two for a determinant of 2^k.
 
 Each stage has a clock gate, so the reciprocal's ranks load only for a
 determinant that the plane path will read. A valid bit per stage
@@ -465,7 +471,7 @@ further.
 
 Between valid determinants the ranks and ``rdet`` hold their last values.
 The plane path takes ``rdet`` only in the cycle that ``result_valid`` marks
-(c0+12 for the first kept eye and c0+13 for the second), in the two
+(c0+13 for the first kept eye and c0+14 for the second), in the two
 captures ``rdet_first`` and ``rdet_second`` and in the lanes' b operand at
 offset 11 of the first E job. Both rules are assertions in the RTL, and the
 rank gate proof (Mutant proofs, Reciprocal rank gates) proves them for the
@@ -510,8 +516,8 @@ register of these units is in no rank or in two.
        (``sel_recip_first``)
      - the subtractors' first stage, the context's load logic and the
        reciprocal's first stage
-   * - ``recip_01`` to ``recip_11``
-     - the reciprocal's ranks ``st01`` to ``st11``
+   * - ``recip_01`` to ``recip_12``
+     - the reciprocal's ranks ``st01`` to ``st12``
      - the next reciprocal step
    * - ``sub_1``, ``sub_2``
      - the subtractors' two ranks
