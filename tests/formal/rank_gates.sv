@@ -1,6 +1,6 @@
 // Tops of the reciprocal rank gate proof
 
-// The ungated reciprocal of the reference commit and the gated one, on the same determinants.
+// The reciprocal with every stage register on clk and the gated one, on the same determinants.
 // Stage 1 of the gated side loads whenever the plane path may drive det_load, that is in every
 // cycle with det_valid and in any other, so the proof holds for every drive that the
 // reciprocal's own assertion allows.
@@ -18,8 +18,13 @@ module recip_pair (
 
   tsu_recip_reference u_reference (
     .clk(clk),
+    .rst(rst),
+    .scan_en(1'b0),
+    .det_load(1'b1),
+    .det_valid(det_valid),
     .det(det),
-    .rdet(rdet_reference)
+    .rdet(rdet_reference),
+    .result_valid()
   );
 
   tsu_recip u_gated (
@@ -113,10 +118,17 @@ module recip_pair (
     assert (!u_gated.valid_stage[11] ||
         (u_gated.st11_sign == u_reference.st11_sign &&
          u_gated.st11_zero == u_reference.st11_zero &&
-         u_gated.st11_exponent == u_reference.st11_exponent &&
+         u_gated.st11_shift == u_reference.st11_shift &&
          u_gated.st11_fraction == u_reference.st11_fraction &&
          u_gated.st11_remainder == u_reference.st11_remainder &&
          u_gated.st11_quotient == u_reference.st11_quotient));
+    assert (!u_gated.valid_stage[12] ||
+        (u_gated.st12_sign == u_reference.st12_sign &&
+         u_gated.st12_zero == u_reference.st12_zero &&
+         u_gated.st12_exponent == u_reference.st12_exponent &&
+         u_gated.st12_fraction == u_reference.st12_fraction &&
+         u_gated.st12_remainder == u_reference.st12_remainder &&
+         u_gated.st12_quotient == u_reference.st12_quotient));
   end
 
 endmodule

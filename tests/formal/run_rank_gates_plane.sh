@@ -9,17 +9,22 @@ work=${WORK_DIR:-$root/build/formal/rank_gates_plane}
 rm -rf "$work"
 mkdir -p "$work/src"
 
-# The reference is the last ungated reciprocal, renamed so that both can be read together, as
-# make_reference.sh wrote it into tests/formal/reference. REFERENCE_DIR names another such folder.
-if [ -n "${REFERENCE:-}" ]; then
-  echo "rank_gates_plane proof: FAIL, REFERENCE (a commit) is gone: write a folder with" \
-    "tests/formal/make_reference.sh COMMIT DIR and give it as REFERENCE_DIR"
+# The reference is the same reciprocal with every stage register on clk, renamed so that both
+# can be read together. It is made from the RTL before SUBSTITUTION, so a change to the gated
+# side shows as a difference.
+if [ -n "${REFERENCE:-}" ] || [ -n "${REFERENCE_DIR:-}" ]; then
+  echo "rank_gates_plane proof: FAIL, the reference is made from the RTL, so REFERENCE and" \
+    "REFERENCE_DIR are not read"
   exit 1
 fi
-reference_dir=${REFERENCE_DIR:-$root/tests/formal/reference}
-cp "$reference_dir/tsu_recip_reference.sv" "$work/src/" 2> /dev/null
-if ! grep -q '^module tsu_recip_reference (' "$work/src/tsu_recip_reference.sv" 2> /dev/null; then
-  echo "rank_gates_plane proof: FAIL, no reference reciprocal in $reference_dir"
+sed -e 's/^module tsu_recip (/module tsu_recip_reference (/' -e 's/posedge stage_clk\[[0-9]*\]/posedge clk/' \
+  "$rtl_dir/tsu_recip.sv" > "$work/src/tsu_recip_reference.sv" 2> /dev/null
+stages=$(sed -n 's/^ *localparam int STAGES = \([0-9]*\);$/\1/p' "$rtl_dir/tsu_recip.sv" 2> /dev/null)
+moved=$(grep -c 'always_ff @(posedge clk) begin$' "$work/src/tsu_recip_reference.sv")
+gated=$(grep -c 'always_ff @(posedge clk) begin$' "$rtl_dir/tsu_recip.sv")
+if ! grep -q '^module tsu_recip_reference (' "$work/src/tsu_recip_reference.sv" || [ -z "$stages" ] \
+    || [ $((moved - gated)) != "$stages" ] || grep -q 'posedge stage_clk' "$work/src/tsu_recip_reference.sv"; then
+  echo "rank_gates_plane proof: FAIL, the reference did not get all ${stages:-?} stages onto clk"
   exit 1
 fi
 
