@@ -170,8 +170,8 @@ Not met or not run
 - No layout was taken through the clock tree or routed, and the sign-off
   command was not run. The equivalence check of the netlist was not run.
 - The top-level bench, the plane path unit bench, the early gate proof and
-  both parts of the reciprocal rank gate proof stop at elaboration, because
-  the sequencer requires ``RECIP_LATENCY`` 12. The recip part of the rank
-  gate proof also compares every rank with the 12-stage reference of
-  abd8897 and names ``st11_exponent``, so it needs a 13-stage ungated
-  reference and new rank checks.
+  the reads part of the reciprocal rank gate proof stop at elaboration,
+  because the sequencer requires ``RECIP_LATENCY`` 12. The recip part of the
+  rank gate proof, which compared every rank with the 12-stage reference of
+  abd8897, now takes the working reciprocal with its stage registers on
+  ``clk`` as the reference and passes (``PARTS=recip``, commit e789d42).
