@@ -30,6 +30,7 @@ module unit_input_tb;
 
   // plane path, modelled here
   logic         accept;
+  logic         accepted;
   logic [1:0]   tri_kept;
   logic         tri_first_eye;
   logic [8:0]   tri_mask0;
@@ -183,12 +184,26 @@ module unit_input_tb;
   logic [34:0]  got_det_first;
   logic [34:0]  got_det_second;
   bit     capture_second = 1'b0;
+  logic [1356:0] fields_at_accept;
   int     rule_errors = 0;
   int     last_beat_waited = 0;
 
+  // The plane path reads the triangle's fields in c0+1, with accepted, so
+  // they must still hold their acceptance values then; the tag is read there.
   always @(posedge clk) begin
+    if (accepted !== capture_second) begin
+      rule_errors++;
+      $display("rule: accepted is %b at cycle %0d, one cycle after accept it must be %b", accepted, cycle,
+               capture_second);
+    end
     if (capture_second) begin
       got_det_second = det_second;
+      got_tag = tri_tag;
+      if ({tri_kept, tri_first_eye, tri_mask0, tri_mask1, tri_set, tri_edges0, tri_edges1, tri_det_negative,
+           tri_const0, tri_const1, det_first} !== fields_at_accept) begin
+        rule_errors++;
+        $display("rule: triangle fields changed in the cycle after accept (cycle %0d)", cycle);
+      end
       capture_second = 1'b0;
     end
     if (in_valid & in_ready & beat_queue.size() > 0) begin
@@ -210,7 +225,6 @@ module unit_input_tb;
       got_first_eye = tri_first_eye;
       got_mask0 = tri_mask0;
       got_mask1 = tri_mask1;
-      got_tag = tri_tag;
       got_set = tri_set;
       got_edges0 = tri_edges0;
       got_edges1 = tri_edges1;
@@ -218,6 +232,8 @@ module unit_input_tb;
       got_const0 = tri_const0;
       got_const1 = tri_const1;
       got_det_first = det_first;
+      fields_at_accept = {tri_kept, tri_first_eye, tri_mask0, tri_mask1, tri_set, tri_edges0, tri_edges1,
+                          tri_det_negative, tri_const0, tri_const1, det_first};
       capture_second = 1'b1;
       plane_close_due.push_back(int'(cycle) + 40);
       plane_close_set.push_back(int'(tri_set));
