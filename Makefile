@@ -251,8 +251,10 @@ reset-xcheck:
 equiv-place: stamps-ci-place
 	$(MAKE) equiv EQUIV_NAME=place EQUIV_NETLIST=$(CI_DIR)/tsu.v EQUIV_SCAN=1
 
+# Both sign-off configurations judge the one placed layout
 early: stamps-ci-place
 	signoff run signoff/tsu.toml --early $(CI_DIR)/tsu.def
+	signoff run signoff/tsu_1200.toml --early $(CI_DIR)/tsu.def
 
 check-floorplan: stamps-ci-place
 	$(STAGE_ENV) TSU_UTILIZATION=$(TSU_UTILIZATION) DEF=$(CI_DIR)/tsu.def \
