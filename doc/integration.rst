@@ -11,7 +11,8 @@ Outline and pins
 ----------------
 
 The outline is 479.628 x 94.500 um (45,325 um2), fixed at the first RTL
-freeze (commit 7cbc913) and kept for every release since, 1.3.1 included. The long
+freeze (commit 7cbc913) and kept for every release since, 1.3.1 included, and
+for release 2.0. The long
 edges face north and south. Seven fakeram7_64x256 macros stand in one row along the
 north edge, from the west: shared banks 0 to 2, then the two banks of eye 0
 and the two of eye 1. In the final layout the input stage with the edge and
@@ -111,13 +112,18 @@ Clocks
      - pin
      - mean arrival at the registers, SS / FF (run 12)
    * - ``clk``
-     - 0.943 ns
+     - 0.943 ns (0.833 ns in release 2.0)
      - south edge, centre
      - 343 / 194 ps
    * - ``pclk``
      - 5 ns
      - north edge, west end
      - 360 / 212 ps
+
+Release 2.0 is the 1.2 GHz grade of the same block, with the same pins and
+port budgets in picoseconds. Its constraints take the ``clk`` period from
+``PERIOD``. The arrivals above are release 1.2's, and release 2.0 has no
+routed layout yet.
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the pin. The Liberty views already contain the insertion delay in
@@ -376,39 +382,41 @@ spare of each type (spare report, run 13). A spare gate's inputs are on its
 cluster's tie-low net and its output is open, so spares draw only leakage,
 and the flops' clock pins 0.13 mW in the workload.
 
-Descriptor flags (release 1.3.1)
---------------------------------
+Descriptor flags
+----------------
 
 From release 1.3.1 the descriptor marks each triangle's first and last
 descriptor for the rasterizer: bit 220 (FIRST) and bit 219 (LAST), read
 only with ``desc_valid`` (interface document, Edge descriptor). A triangle
 with one descriptor has both, bits 255:221 stay zero, and after a core
 reset or pipeline clear the next descriptor has FIRST. Releases 1.3 and
-earlier drive both bits low. The pins, their timing and the views are those
-of release 1.3 apart from the two bits, whose budget (330 ps of output
-delay) holds at SS on the ECO layout.
+earlier drive both bits low. Release 1.3.1 made them by a metal-only ECO,
+and from release 2.0 they are part of the RTL.
 
 The next metal-only change
 --------------------------
 
-A later ECO follows release 1.3.1 (specification, Metal-only changes). Its
-RTL, model and bench change goes into eco/ as a patch that make applies to
-the copy in build/eco_flags/src, never into rtl/, tb/ or
-tests/cases/bench/. Its logic goes into an edit script like
-flow/tsu/eco_flags_logic.tcl, which finds its signals from registers by
-name and takes the nearest free spare of each type, and its sign-off into a
-configuration like signoff/tsu_eco.toml with the same limits and a [frozen]
-table against the base's final DEF.
+A later ECO on the release 2.0 base follows the specification's
+Metal-only changes section. Its RTL, model and bench change goes into eco/
+as a patch that make applies to a copy of the frozen sources, never into
+rtl/, tb/ or tests/cases/bench/. Its logic goes into an edit script that
+flow/tsu/eco_edit.tcl sources, which finds its signals from registers by
+name and takes the nearest free spare of each type.
 
 * It may change only V1 to V6 and M2 to M7, and may not add, remove, resize
   or move a cell, fill included. No repair or fill step runs.
-* It starts only from the base whose final DEF has the sha256 in
-  eco/base_layout.sha256 (release 1.3), rebuilt by ``make final`` at the
-  build's thread count.
+* It starts only from the base whose final DEF has the sha256 of the
+  release 2.0 record, rebuilt by ``make final`` at the build's thread count.
+* It is signed off at both periods, by one configuration with the
+  requirements' limits at 0.943 ns and one with the grade's limits at
+  0.833 ns, each with the same [frozen] table and goals.
 * ``make signoff`` builds the base and each ECO from a clean checkout. The
   ECO stage routes its own nets alone, with every other net held, and
   stops if the GDS differs from the base's on any other layer or if any
   other net's wiring moved.
+
+Release 1.3.1 (commit e48cc07) shows a complete change of this kind, with
+its patch, edit script and configuration.
 
 After release 1.3.1, 775 spares are free: 102 inverters, 104 buffers, 104
 NAND2, 104 NOR2, 51 AOI21, 51 OAI21, 52 XNOR2, 103 scan flops and the 104
@@ -435,6 +443,10 @@ open (run 14): the frozen check counts the ECO's new V1 vias on cell pins
 as M1 changes, while the GDS comparison finds the M1 mask unchanged. It is
 listed in signoff/pending as a fault of the command, and release 1.3.1 is
 not signed off.
+
+Release 2.0 is at RTL freeze, with its placed figures in the README and
+the specification's Speed grade section. It has no routed layout and is not
+signed off.
 
 The timing models, the drop and the power rest on the SRAM's typical-only
 view and are estimates.
