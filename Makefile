@@ -133,6 +133,14 @@ test-models:
 	$(PYTHON) model/fp32.py
 	$(PYTHON) model/recip.py
 	$(PYTHON) model/tsu_model.py --self-test
+	$(PYTHON) scripts/schedule_search.py --self-test
+
+# Best plane latency of the two-lane schedule by FMA stages and extra reciprocal
+# cycles, with the slot table's lane split and without it (about a minute)
+.PHONY: schedule
+schedule:
+	$(PYTHON) scripts/schedule_search.py
+	$(PYTHON) scripts/schedule_search.py --relax lanes
 
 test-units:
 	sh tests/run_fp_tests.sh
