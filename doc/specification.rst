@@ -13,7 +13,9 @@ interpolators read all banks through a two-port crossbar. The GPU has two
 copies, one per raster pipe.
 
 The block is one flat ASAP7 macro with about 52,000 cells and seven
-fakeram7_64x256 macros, signed off at 1.06 GHz at SS (0.63 V, 100 C). What
+fakeram7_64x256 macros, signed off at 1.06 GHz at SS (0.63 V, 100 C) up to
+release 1.3. Release 2.0 closes the same block for 1.2 GHz (Speed grade
+1.2 GHz), and its layout is built with ``clk`` at 0.833 ns. What
 is seen at the ports and registers is specified in the interface document
 (Fibrolite-TSU interface). This document covers how the block is built.
 
@@ -291,32 +293,38 @@ Latency
    * - event
      - two lanes
      - three lanes
-   * - last beat accepted
-     - c0
-     - c0
-   * - first E job starts; determinant of the first kept eye enters the
+   * - last beat accepted; determinant of the first kept eye enters the
        reciprocal at the end of c0
+     - c0
+     - c0
+   * - job chosen from the registered ``accepted`` flag; triangle context
+       loaded
      - c0+1
      - c0+1
+   * - first E job starts
+     - c0+2
+     - c0+2
    * - second E job starts
-     - c0+10
-     - c0+7
-   * - reciprocal of the first eye in its output register (12 cycles), read
+     - c0+11
+     - c0+8
+   * - reciprocal of the first eye in its output register (13 cycles), read
        by t1 at offset 11
-     - c0+12
-     - c0+12
-   * - first R job starts
-     - c0+19
      - c0+13
+     - c0+13
+   * - first R job starts
+     - c0+20
+     - c0+14
    * - last result of the first R job in its lane result and gather
        registers; descriptor valid; entry written to the macros at the edge
        that ends this cycle
-     - c0+39 (offset 16 + 4)
-     - c0+36 (offset 19 + 4)
+     - c0+40 (offset 16 + 4)
+     - c0+37 (offset 19 + 4)
 
-The plane latency is therefore 39 cycles with two lanes and 36 with three,
+The plane latency is therefore 40 cycles with two lanes and 37 with three,
 against the specification's limit of 46. It is the schedule's own length,
-with no delay stage. With two lanes the E job sets it. The reciprocal of the
+with no delay stage. The cycle between acceptance and the first job keeps
+the stream's valid off the job records, and the reciprocal uses it as its
+13th stage (Speed grade 1.2 GHz). With two lanes the E job sets it. The reciprocal of the
 first eye is first read at offset 11, so t1 and t2 issue at 11 at the
 earliest and the four weight values at 15 at the earliest, which takes two
 offsets on two lanes (15 and 16). The R job uses the same offsets, and its
@@ -368,11 +376,20 @@ Acceptance of the last beat
 
 The last beat is accepted in cycle c0 only when all of these hold: the edge
 unit has finished, a shared tag is free, each kept eye has enough unreserved
-free entries, and c0+1 is the start of a job slot with no job of an earlier
+free entries, and c0+2 is the start of a job slot with no job of an earlier
 triangle still to issue. ``in_ready`` is registered, so the input stage
 decides it a cycle ahead from the sequencer's ``accept_slot_next``. A
 triangle with no kept eye needs no slot and is accepted as soon as the edge
 unit has finished.
+
+``accept`` itself reaches only the reciprocal's valid bit and the input
+stage's ``accepted`` register. The sequencer chooses the triangle's first job
+from ``accepted`` in c0+1, and the triangle context loads in the same cycle
+with the shared tag captured at acceptance, because a release in c0 can
+already move the allocator's next free tag. The edge unit's and the
+attribute unit's results hold until the next triangle's first beat strobe,
+which comes in c0+2 at the earliest, so they are still the accepted
+triangle's in c0+1.
 
 Reciprocal unit
 ---------------
@@ -1326,33 +1343,49 @@ all of it in the flops' clock pins, and the block draws 53.85 mW against
 Metal-only changes
 ------------------
 
-The base's RTL and scripts are frozen at release 1.3 (commit d5fe2ec), so
-that make rebuilds its database exactly. Its final DEF has one sha256 on
-every rebuild at the build's thread count, and eco/base_layout.sha256 holds
-it. A change of function after that is an ECO in three parts.
+Once a base is released, its RTL and scripts stay as they are, so that make
+rebuilds its database exactly. Its final DEF has one sha256 on every rebuild
+at the build's thread count, and the release record keeps it. A change of
+function after that is an ECO in three parts.
 
 * A patch in eco/ (RTL, model and bench) that make applies to a copy of the
-  frozen sources in build/eco_flags/src. The copy's generator rewrites the
-  bench cases, and its own design.json points into the copy.
-* A layout stage after the base's final stage. It stops unless the base's
-  DEF has the recorded sha256, maps the patch's logic onto the nearest free
-  spares by a script, and runs no repair and no fill, so that no cell is
-  added, moved, resized or removed. Only the ECO's own nets are routed. A
-  scratch session read from the edited DEF makes every other signal net
-  special, with its wires as special wires, so that the router can neither
-  route nor move it, and routes the changed nets on M2 to M7. Their wiring
-  is spliced into the edited DEF. The router's incremental mode would
-  otherwise reroute neighbours and clock trunks, which would move the bank
-  clock lead and the port registers' arrivals, and no cell could then
-  repair them.
-* A sign-off configuration of its own (signoff/tsu_eco.toml) with the same
-  limits, the patched RTL and bench, the resynthesized patched RTL for
-  equivalence, and a [frozen] table against the base's final DEF. Only V1 to
-  V6 and M2 to M7 may change, and a comparison of the GDS with the base's,
-  layer by layer, names every layer that did.
+  frozen sources under build/. The copy's generator rewrites the bench
+  cases, and its own design.json points into the copy.
+* A layout stage after the base's final stage. flow/tsu/eco_edit.tcl stops
+  unless the base's DEF has the recorded sha256, sources the ECO's own edit
+  script, which maps the patch's logic onto the nearest free spares, and
+  checks that no cell was added, moved, resized or removed. No repair and
+  no fill step runs. Only the ECO's own nets are routed
+  (flow/tsu/eco_route.tcl): a scratch session read from the edited DEF makes
+  every other signal net special, with its wires as special wires, so that
+  the router can neither route nor move it, and routes the changed nets on
+  M2 to M7. Their wiring is spliced into the edited DEF
+  (scripts/def_splice.py). The router's incremental mode would otherwise
+  reroute neighbours and clock trunks, which would move the bank clock lead
+  and the port registers' arrivals, and no cell could then repair them.
+  scripts/def_wiring_compare.py then finds no other net changed, and
+  scripts/gds_compare.py names every GDS layer that differs from the base's.
+* Sign-off configurations of its own with the same limits, the patched RTL
+  and bench, the resynthesized patched RTL for equivalence, and a [frozen]
+  table against the base's final DEF, so that only V1 to V6 and M2 to M7
+  may change. On the release 2.0 base there is one configuration at each
+  period, one including signoff/tsu.limits.toml at 0.943 ns and one
+  including signoff/tsu_1200.limits.toml at 0.833 ns, with the same [frozen]
+  table and goals, and both must pass. A spare gate wired into a path that
+  closed at 0.833 ns can fail there while it passes at 0.943 ns, and no cell
+  may be resized to repair it.
+
+The ECO stage's checks are seen to fail on bad inputs made from the final
+layout (``make eco-faults``, one of the own checks of ``make signoff``).
 
 Descriptor flags (release 1.3.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3.1 (commit e48cc07, run 14) was the first such change, and its
+patch, edit script and configuration stay at that commit. From release 2.0
+the flags are part of the RTL, model and bench, and ``first_pending`` is an
+ordinary register of the write stage. What follows is how release 1.3.1
+built them on the release 1.3 base.
 
 The first ECO sets two descriptor bits that release 1.3 ties low: LAST
 (bit 219) on a triangle's last descriptor and FIRST (bit 220) on its first
@@ -1396,6 +1429,179 @@ The change reroutes 12 nets: the four new ones, the four that gain a pin
 (the last flag's QN, the load, the clear and the spare flop's QN), the two
 tie nets that the flag registers leave and the two tie-low nets of c12 and
 c13.
+
+Speed grade 1.2 GHz (release 2.0)
+---------------------------------
+
+Release 2.0 is the same block closed for a faster grade of the raster clock,
+``clk`` at 0.833 ns (1.2 GHz) at SS (0.63 V, 100 C), so that it drops into the
+channel of the 1.06 GHz part. The outline (479.628 x 94.500 um), the pins and
+their places, the seven macros in their row and every interface stay as they
+are. It carries the descriptor flags of release 1.3.1 in its RTL and the
+spare cells of release 1.3 in its base layers.
+
+.. list-table:: What the grade changes
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - release 2.0
+   * - layout
+     - built with ``clk`` at 0.943 ns
+     - built with ``clk`` at 0.833 ns (``PERIOD`` in settings.mk)
+   * - sign-off
+     - signoff/tsu.toml
+     - signoff/tsu.toml with ``PERIOD`` 0.943 and the requirements' limits,
+       and signoff/tsu_1200.toml with ``PERIOD`` 0.833 and the grade's
+       limits, both on the one layout
+   * - port budgets
+     - 380, 330 and 470 ps, APB 2.5 ns
+     - unchanged in picoseconds, because the neighbours' delays do not
+       shrink with our clock
+   * - uncertainty, shift
+     - 28 ps setup, 8 ps hold (150 ps on ``pclk``), shift at 10 ns
+     - unchanged
+   * - SRAM power in the drop analysis
+     - 5 mW a macro
+     - 5 mW in tsu, 5.66 mW in tsu_1200 (5 mW at 1.06 GHz scaled by the
+       clock)
+   * - power workload
+     - ``clk`` at 0.943 ns
+     - each configuration runs it with ``clk`` at its own period, since
+       sign-off takes power at the SDC's period
+   * - cycle targets
+     - plane latency 39, read latency 5, 72 and 18 lane-cycles
+     - plane latency 40 (at most 46), read latency 5, 72 and 18 lane-cycles,
+       ``LANES`` = 2
+
+The functional SDC reads the period from ``PERIOD`` (ns), which the flow sets
+and each sign-off configuration sets for its ``func`` mode, so one committed
+SDC serves both grades. The bench takes ``+clk_ns`` ahead of the design
+file's period, and tsu_1200's power workload passes ``+clk_ns=0.833``. The
+port budgets count from the mean clock arrival at the registers, so the tree's
+insertion delay costs none of them at either period.
+
+Where the time comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 meets 0.943 ns with 24.7 ps to spare (run 13), so the same
+netlist is about 85 ps short at 0.833 ns. Cell sizing and threshold swaps
+cannot give that much within the 25% SLVT share, so the time comes from the
+RTL, and only in the ranks and paths that are over the period. The first
+trial placement at 0.833 ns (run 15) lists them. Each is fixed at its cause:
+more reciprocal stages, the FMA's four stages rebalanced, the stream's valid
+taken off the sequencer's job records by a registered decision, and the edge
+unit, allocator and read paths cut where they are over. The plane-path ranks
+must then lie within 166.6 ps (20% of 0.833 ns) of the slowest.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The plane latency is the schedule's own length, so a stage added on the
+dependent chain from the last beat to the first descriptor costs a cycle only
+where the schedule has no room for it. The FMA keeps four stages, because
+five would move every dependent operation and, by the search of the offset
+patterns below, cost six cycles. The job offsets, the slot tables
+and the slot registers' hold times (a value read within nine cycles of its
+load) are then those of release 1.3.
+
+.. list-table:: Dependent chain to the first descriptor, two lanes
+   :header-rows: 1
+
+   * - step
+     - release 1.3
+     - release 2.0
+   * - last beat accepted, first determinant into the reciprocal
+     - c0
+     - c0
+   * - job chosen from the registered ``accepted`` flag
+     - (in c0)
+     - c0+1
+   * - first E job starts
+     - c0+1
+     - c0+2
+   * - reciprocal of the first eye in its output register
+     - c0+12 (12 stages)
+     - c0+13 (13 stages)
+   * - t1 and t2 read it at offset 11
+     - c0+12
+     - c0+13
+   * - first R job starts, two intervals after the first E job
+     - c0+19
+     - c0+20
+   * - last result of the first R job, descriptor and bank write
+     - c0+39
+     - c0+40
+
+Registering the acceptance adds one cycle, and the reciprocal's 13th stage
+fits into that same cycle, because its result is read at a fixed offset of
+the E job. With three lanes the same two changes give 37 cycles (was 36).
+The latency stays constant, since every triangle's first descriptor still
+follows its acceptance by the schedule alone.
+
+The search of the offset patterns (``make schedule``, scripts/schedule_search.py)
+takes the E and R jobs' operations as data dependencies, keeps release 1.3's
+rules (one offset pattern for both job kinds on both lanes, the first R job
+two intervals after the first E job, slot registers read within nine cycles)
+and gives the shortest latency for each FMA depth and number of extra
+reciprocal cycles. Lane 0 keeps the a values and lane 1 the b values, as in
+the slot table.
+
+.. list-table:: Shortest plane latency by the search (two lanes)
+   :header-rows: 1
+
+   * - FMA stages
+     - extra reciprocal cycles
+     - latency
+     - one best offset pattern
+   * - 4
+     - 0
+     - 39
+     - 0 4 8 10 11 12 14 15 16 (release 1.3's)
+   * - 4
+     - 1 to 7
+     - 40 to 46
+     - release 1.3's, shifted by the extra cycles
+   * - 4
+     - 8
+     - 47, over the limit
+     - 8 12 16 18 19 20 22 23 24
+   * - 5
+     - 0
+     - 45
+     - 4 9 11 14 15 16 17 19 21
+   * - 5
+     - 1
+     - 46
+     - 5 10 12 15 16 17 18 20 22
+   * - 5
+     - 2 or more
+     - 47 or more, over the limit
+     - 6 11 13 16 17 18 19 21 23 (two extra cycles)
+
+With four FMA stages the latency is 39 plus the reciprocal's extra cycles,
+because t1 and t2 cannot read 1/det before offset 11 plus those cycles and
+the four weight values need two more offsets after them. Release 2.0's one
+extra cycle gives 40, which is what the table above reaches with release
+1.3's offsets. Five FMA stages would cost six cycles with no extra
+reciprocal cycle, and leave room for one. Without the lane split the search
+gives 43, 43, 44, 45 and 46 cycles for five FMA stages and zero to four
+extra reciprocal cycles, and a pattern of offsets 0, 5, 6, 12, 13, 16, 17,
+19 and 20 at two extra cycles has a schedule only if the first R job reads
+two weight values from the lane result register a cycle before the eye
+context holds them. We keep the lane split and four FMA stages.
+
+Power
+~~~~~
+
+Release 1.3's workload power is 53.85 mW at 0.943 ns (run 13), of which
+37.28 mW is the macros (35 mW of it the fixed SRAM estimate) and 1.06 mW
+leakage. At 0.833 ns the macros' estimate becomes 39.62 mW (5.66 mW each)
+and their clock pins scale with the clock, the cells' dynamic power grows by
+the clock ratio (1.132) to about 17.6 mW, and faster repair at the new period
+adds cell area. We plan the workload power at no more than 70 mW, about
+62 mW plus room for the repair and the added registers. It is an estimate on
+the SRAM's typical model. signoff/tsu_1200.toml holds it as a goal.
 
 Internal interfaces
 -------------------
@@ -1486,13 +1692,17 @@ unless the table says otherwise.
      - ``accept``, ``tri_kept``, ``tri_first_eye``, ``tri_mask0/1``,
        ``tri_tag``, ``tri_set``, ``tri_edges0/1``, ``tri_det_negative``,
        ``tri_const0/1``, ``det_first``
-     - valid in c0, the cycle the last beat is accepted; ``det_second``
-       valid in c0+1
+     - valid in c0, the cycle the last beat is accepted, and held in c0+1;
+       ``det_second`` valid in c0+1, ``tri_tag`` in c0+1 only
+   * - input stage
+     - plane path
+     - ``accepted``
+     - high in c0+1 after an ``accept`` in c0
    * - plane path
      - input stage
      - ``accept_slot_next``
      - high in cycle t when a last beat accepted in t+1 can start its first
-       job in t+2
+       job in t+3
    * - plane path, allocator
      - each other
      - ``entry_take[1:0]``, ``entry_next0/1``
