@@ -57,11 +57,27 @@ def cancellation_cases(rng):
     return triples
 
 
+def far_addend_cases():
+    # products that are ties on their own, with c far below the window, so that
+    # only c's sticky bit breaks the tie (both parities, both signs of c)
+    triples = []
+    for a, b in ((0x3F800001, 0x3FC00000), (0x3F800003, 0x3FC00000),
+                 (0xDF800001, 0x3FC00000), (0x5F800003, 0xBFC00000)):
+        product_top = ((a >> 23) & 0xFF) + ((b >> 23) & 0xFF) - 100
+        for distance in (72, 73, 74, 75, 97, 98, 99, 127, 128, 129, 200):
+            exponent = product_top - distance
+            if 1 <= exponent <= 254:
+                triples.append((a, b, (exponent << 23) | 0x012345))
+                triples.append((a, b, 0x80000000 | (exponent << 23) | 0x012345))
+    return triples
+
+
 def main():
     rng = random.Random(7)
     OUTPUT.mkdir(parents=True, exist_ok=True)
 
-    triples = fp32.directed_cases() + cancellation_cases(rng) + fp32.random_cases(rng, 5000)
+    triples = fp32.directed_cases() + cancellation_cases(rng) + far_addend_cases()
+    triples += fp32.random_cases(rng, 5000)
     with open(OUTPUT / "fma.hex", "w") as out:
         out.write(HEADER)
         out.write("// a b c result, one 128-bit word a line\n")
