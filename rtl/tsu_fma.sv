@@ -2,12 +2,12 @@
 //
 // The product is formed as radix-4 Booth rows in a carry-save tree while c is
 // aligned against it in a 75-bit window, c sitting two bits above the product
-// when the shift is zero. The tree and the aligned addend meet in three 25-bit
-// segment adders that give each segment both ways, and a carry select after
-// the stage 2 registers joins them. Stage 3 counts the leading zeros and
-// shifts by 64 when the count reaches it, and the last stage finishes the
-// shift, rounds, flushes tiny results to a signed zero and packs. Subnormal
-// inputs count as zeros.
+// when the shift is zero. In stage 2 the tree and the aligned addend meet in
+// five 15-bit segment adders that give each segment both ways. Stage 3 joins
+// the segments by their carries, counts the leading zeros and shifts by 64
+// when the count reaches it, and the last stage finishes the shift, rounds,
+// flushes tiny results to a signed zero and packs. Subnormal inputs count as
+// zeros.
 module tsu_fma (
   input  logic        clk,
   input  logic [31:0] a,
@@ -87,22 +87,11 @@ module tsu_fma (
   logic signed [9:0] product_top;
   logic signed [9:0] distance;
   logic signed [9:0] base_exponent;
-  logic [6:0] align_shift;
 
   assign product_top = $signed({2'b00, exponent_a}) + $signed({2'b00, exponent_b}) - 10'sd100;
   assign distance = product_top - $signed({2'b00, exponent_c});
 
-  // A zero product leaves c unshifted, and a zero c takes its exponent from the product.
-  always_comb begin
-    if (zero_product | (distance <= 10'sd0)) begin
-      align_shift = 7'd0;
-    end else if (distance >= 10'sd74) begin
-      align_shift = 7'd74;
-    end else begin
-      align_shift = distance[6:0];
-    end
-  end
-
+  // A zero c takes its exponent from the product, and a zero product from c.
   always_comb begin
     if (zero_product) begin
       base_exponent = $signed({2'b00, exponent_c});
@@ -113,14 +102,35 @@ module tsu_fma (
     end
   end
 
-  // align c, bits shifted below the window become sticky
+  // Align c, bits shifted below the window become sticky. The shifter takes
+  // the low distance bits as the subtraction gives them, and the clamps pick
+  // after it: c stays put when the product is zero or not above it, and a
+  // distance of 74 or more leaves only the sticky bit.
+  logic        align_none;
+  logic        align_far;
   logic [97:0] addend_shifted;
+  logic [74:0] addend_window;
   logic [74:0] addend;
   logic        addend_sticky;
 
-  assign addend_shifted = {significand_c, 74'd0} >> align_shift;
-  assign addend_sticky = |addend_shifted[23:0];
-  assign addend = {1'b0, addend_shifted[97:24]} ^ {75{effective_sub}};
+  assign align_none = zero_product | (distance <= 10'sd0);
+  assign align_far = distance >= 10'sd74;
+  assign addend_shifted = {significand_c, 74'd0} >> distance[6:0];
+
+  always_comb begin
+    if (align_none) begin
+      addend_window = {1'b0, significand_c, 50'd0};
+      addend_sticky = 1'b0;
+    end else if (align_far) begin
+      addend_window = '0;
+      addend_sticky = ~zero_c;
+    end else begin
+      addend_window = {1'b0, addend_shifted[97:24]};
+      addend_sticky = |addend_shifted[23:0];
+    end
+  end
+
+  assign addend = addend_window ^ {75{effective_sub}};
 
   // Booth radix-4 rows of significand_a times significand_b
   // A zero product clears the multiplicand alone, which keeps the flush out of the recoding.
@@ -223,29 +233,39 @@ module tsu_fma (
     tree_carry = csa_carry(level5[0], level5[1], level5[2]);
   end
 
-  // Carry-propagate adds in three 25-bit segments. The low segment is added with
-  // and without the carry-in, the upper two with and without a carry into them,
-  // and stage 3 picks each upper segment by the carry out of the one below.
-  logic [25:0] low_sum;
-  logic [25:0] low_sum_less_one;
-  logic [25:0] middle_sum;
-  logic [25:0] middle_sum_plus_one;
-  logic [24:0] high_sum;
-  logic [24:0] high_sum_plus_one;
+  // Carry-propagate adds in five 15-bit segments. The low segment is added with
+  // and without the carry-in, the upper four with and without a carry into
+  // them. The carry-in goes into bit 0 of the carry row, which the tree leaves
+  // at zero.
+  logic [74:0] carry_row;
+  logic [15:0] low_sum;
+  logic [15:0] low_sum_less_one;
+  logic [15:0] middle_sum [3];
+  logic [15:0] middle_sum_plus_one [3];
+  logic [14:0] high_sum;
+  logic [14:0] high_sum_plus_one;
 
-  assign low_sum = {1'b0, tree_sum[24:0]} + {1'b0, tree_carry[24:0]} + {25'd0, st1_carry_in};
-  assign low_sum_less_one = {1'b0, tree_sum[24:0]} + {1'b0, tree_carry[24:0]};
-  assign middle_sum = {1'b0, tree_sum[49:25]} + {1'b0, tree_carry[49:25]};
-  assign middle_sum_plus_one = {1'b0, tree_sum[49:25]} + {1'b0, tree_carry[49:25]} + 26'd1;
-  assign high_sum = tree_sum[74:50] + tree_carry[74:50];
-  assign high_sum_plus_one = tree_sum[74:50] + tree_carry[74:50] + 25'd1;
+  assign carry_row = {tree_carry[74:1], st1_carry_in};
+  assign low_sum = {1'b0, tree_sum[14:0]} + {1'b0, carry_row[14:0]};
+  assign low_sum_less_one = {1'b0, tree_sum[14:0]} + {1'b0, tree_carry[14:0]};
 
-  logic [25:0]       st2_low_sum;
-  logic [25:0]       st2_low_sum_less_one;
-  logic [25:0]       st2_middle_sum;
-  logic [25:0]       st2_middle_sum_plus_one;
-  logic [24:0]       st2_high_sum;
-  logic [24:0]       st2_high_sum_plus_one;
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      middle_sum[i] = {1'b0, tree_sum[15 * i + 15 +: 15]} + {1'b0, tree_carry[15 * i + 15 +: 15]};
+      middle_sum_plus_one[i] = {1'b0, tree_sum[15 * i + 15 +: 15]} + {1'b0, tree_carry[15 * i + 15 +: 15]}
+                               + 16'd1;
+    end
+  end
+
+  assign high_sum = tree_sum[74:60] + tree_carry[74:60];
+  assign high_sum_plus_one = tree_sum[74:60] + tree_carry[74:60] + 15'd1;
+
+  logic [15:0]       st2_low_sum;
+  logic [15:0]       st2_low_sum_less_one;
+  logic [15:0]       st2_middle_sum [3];
+  logic [15:0]       st2_middle_sum_plus_one [3];
+  logic [14:0]       st2_high_sum;
+  logic [14:0]       st2_high_sum_plus_one;
   logic              st2_sign_product;
   logic              st2_sticky;
   logic signed [9:0] st2_base_exponent;
@@ -272,25 +292,46 @@ module tsu_fma (
 
   // ---------------------------------------------------------------- stage 3
 
-  // carry select of the upper segments
-  logic [25:0] total_middle;
-  logic [25:0] total_less_one_middle;
-  logic [24:0] total_high;
-  logic [24:0] total_less_one_high;
+  // carries into the upper segments, with and without the carry-in
+  logic [4:1] carry;
+  logic [4:1] carry_less_one;
 
-  assign total_middle = st2_low_sum[25] ? st2_middle_sum_plus_one : st2_middle_sum;
-  assign total_less_one_middle = st2_low_sum_less_one[25] ? st2_middle_sum_plus_one : st2_middle_sum;
-  assign total_high = total_middle[25] ? st2_high_sum_plus_one : st2_high_sum;
-  assign total_less_one_high = total_less_one_middle[25] ? st2_high_sum_plus_one : st2_high_sum;
+  always_comb begin
+    carry[1] = st2_low_sum[15];
+    carry_less_one[1] = st2_low_sum_less_one[15];
+    for (int i = 0; i < 3; i++) begin
+      carry[i + 2] = st2_middle_sum[i][15] | (carry[i + 1] & st2_middle_sum_plus_one[i][15]);
+      carry_less_one[i + 2] = st2_middle_sum[i][15]
+                              | (carry_less_one[i + 1] & st2_middle_sum_plus_one[i][15]);
+    end
+  end
+
+  // carry select of the upper segments
+  logic [59:15] total_middle;
+  logic [59:15] total_less_one_middle;
+  logic [74:60] total_high;
+  logic [74:60] total_less_one_high;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      total_middle[15 * i + 15 +: 15] = carry[i + 1] ? st2_middle_sum_plus_one[i][14:0]
+                                                     : st2_middle_sum[i][14:0];
+      total_less_one_middle[15 * i + 15 +: 15] = carry_less_one[i + 1] ? st2_middle_sum_plus_one[i][14:0]
+                                                                       : st2_middle_sum[i][14:0];
+    end
+  end
+
+  assign total_high = carry[4] ? st2_high_sum_plus_one : st2_high_sum;
+  assign total_less_one_high = carry_less_one[4] ? st2_high_sum_plus_one : st2_high_sum;
 
   // When the sum is negative there is no sticky and the carry-in was set, so the
   // magnitude is the complement of the sum without the carry-in.
   logic        negative;
   logic [73:0] magnitude;
 
-  assign negative = total_high[24];
-  assign magnitude = negative ? ~{total_less_one_high[23:0], total_less_one_middle[24:0], st2_low_sum_less_one[24:0]}
-                              : {total_high[23:0], total_middle[24:0], st2_low_sum[24:0]};
+  assign negative = total_high[74];
+  assign magnitude = negative ? ~{total_less_one_high[73:60], total_less_one_middle, st2_low_sum_less_one[14:0]}
+                              : {total_high[73:60], total_middle, st2_low_sum[14:0]};
 
   // leading-zero count as a tree of halves
   logic [127:0] lz_input;
