@@ -197,8 +197,8 @@ module tsu_write_stage
   assign eye_write_entry1 = write_entry;
 
   // FIRST flag of the next descriptor
-  // Keep this a single register with its reset in the D logic, because the
-  // metal-only change maps it onto a spare flop that has no reset pin.
+  // A single register, set by a core reset or pipeline clear and by a closing
+  // descriptor, because the next triangle is accepted before these leave.
   logic first_pending;
 
   always_ff @(posedge clk) begin
