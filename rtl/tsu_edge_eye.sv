@@ -275,10 +275,42 @@ module tsu_edge_eye (
 
   // ------------------------------------------------------------ edge constants
 
+  // Every sum below is written as carry-save steps and a Kogge-Stone carry
+  // tree. Synthesis made ripple adders of these multi-operand sums, which
+  // missed the 0.833 ns clock by over 100 ps.
+  function automatic logic [69:0] compress(input logic [34:0] a, input logic [34:0] b, input logic [34:0] c);
+    logic [34:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    return {majority[33:0], 1'b0, a ^ b ^ c};
+  endfunction
+
+  function automatic logic [34:0] prefix_add(input logic [34:0] a, input logic [34:0] b, input logic carry_in);
+    logic [34:0] propagate;
+    logic [34:0] group_generate;
+    logic [34:0] group_propagate;
+    propagate = a ^ b;
+    group_generate = a & b;
+    group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
+    group_propagate = propagate;
+    for (int span = 1; span < 35; span = span * 2) begin
+      for (int i = 34; i >= span; i--) begin
+        group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - span]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i - span];
+      end
+    end
+    return propagate ^ {group_generate[33:0], carry_in};
+  endfunction
+
   // difference of two carry-save products, whose biases cancel
   function automatic logic [32:0] product_difference(input logic [32:0] sum_a, input logic [32:1] carry_a,
                                                      input logic [32:0] sum_b, input logic [32:1] carry_b);
-    return sum_a + {carry_a, 1'b0} + ~sum_b + ~{carry_b, 1'b0} + 33'd2;
+    logic [69:0] first;
+    logic [69:0] second;
+    logic [34:0] total;
+    first = compress(35'(sum_a), 35'({carry_a, 1'b0}), 35'(~sum_b));
+    second = compress(first[34:0], first[69:35], 35'({~carry_b, 1'b1}));
+    total = prefix_add(second[34:0], second[69:35] | 35'd1, 1'b1);
+    return total[32:0];
   endfunction
 
   logic signed [32:0] c0;
@@ -321,7 +353,10 @@ module tsu_edge_eye (
   logic        negative;
   logic [2:0]  negative_row;
 
-  assign det_next = 35'(c0) + 35'(c1) + 35'(c2);
+  logic [69:0] det_pair;
+
+  assign det_pair = compress(35'(c0), 35'(c1), 35'(c2));
+  assign det_next = prefix_add(det_pair[34:0], det_pair[69:35], 1'b0);
   assign coefficient_sign = {b2[16], b1[16], b0[16], a2[16], a1[16], a0[16]};
   assign negative = det[34];
 
@@ -378,8 +413,18 @@ module tsu_edge_eye (
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      u_next[k] = 34'(product_sum[k]) + 34'({product_carry[k], ~negative}) + 34'(edge_constant[k]) + 34'h3_5555_FFFF;
-      v_next[k] = product_sum[k + 3][31:0] + {product_carry[k + 3][31:1], 1'b0} + 32'h5556_0000;
+      logic [69:0] u_first;
+      logic [69:0] u_second;
+      logic [69:0] v_pair;
+      logic [34:0] u_total;
+      logic [34:0] v_total;
+      u_first = compress(35'(product_sum[k]), 35'({product_carry[k], ~negative}), 35'(edge_constant[k]));
+      u_second = compress(u_first[34:0], u_first[69:35], 35'h3_5555_FFFF);
+      u_total = prefix_add(u_second[34:0], u_second[69:35], 1'b0);
+      u_next[k] = u_total[33:0];
+      v_pair = compress(35'(product_sum[k + 3][31:0]), 35'({product_carry[k + 3][31:1], 1'b0}), 35'h5556_0000);
+      v_total = prefix_add(v_pair[34:0], v_pair[69:35], 1'b0);
+      v_next[k] = v_total[31:0];
     end
   end
 
@@ -420,7 +465,7 @@ module tsu_edge_eye (
         logic        outside;
         outside = 1'b0;
         for (int k = 0; k < 3; k++) begin
-          edge_sum = 35'(u[k][c]) + 35'(v[k][r]);
+          edge_sum = prefix_add(35'(u[k][c]), 35'(v[k][r]), 1'b0);
           outside = outside | (edge_sum[34] ^ negative_row[r]);
         end
         mask_next[3 * r + c] = col_overlap[c] & row_overlap[r] & ~outside;
