@@ -117,7 +117,18 @@ module tsu_region_sets (
   assign target_free = in_flight[~current_set] == '0;
 
   // release error count
-  assign error_pulses = 3'(release_error[0]) + 3'(release_error[1]) + 3'(bank7_error[0]) + 3'(bank7_error[1]);
+  //
+  // The bank-7 errors come straight from the read ports' head registers at the
+  // south edge, so the pulses of a cycle are counted into a register first
+  // and added to the count a cycle later.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_pulses <= 3'd0;
+    end else begin
+      error_pulses <= 3'(release_error[0]) + 3'(release_error[1]) + 3'(bank7_error[0]) + 3'(bank7_error[1]);
+    end
+  end
+
   assign error_sum = {1'b0, release_errors} + 17'(error_pulses);
 
   always_ff @(posedge clk) begin
