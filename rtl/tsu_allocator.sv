@@ -181,11 +181,21 @@ module tsu_allocator (
     assign freed_count = {1'b0, entry_release_ok[0] & (release_eye[0] == 1'(e))} + {1'b0, entry_release_ok[1] & (release_eye[1] == 1'(e))};
     assign reserved = reserve ? ((e == 0) ? reserve_entries0 : reserve_entries1) : 4'd0;
 
+    // The release checks settle late in the cycle, so both increments are
+    // formed beside them from the reserved count, and the checks only pick one.
+    logic [6:0] free_base;
+
+    assign free_base = free_count - {3'd0, reserved};
+
     always_ff @(posedge clk) begin
       if (rst) begin
         free_count <= 7'd64;
+      end else if (freed_count[1]) begin
+        free_count <= free_base + 7'd2;
+      end else if (freed_count[0]) begin
+        free_count <= free_base + 7'd1;
       end else begin
-        free_count <= free_count - {3'd0, reserved} + {5'd0, freed_count};
+        free_count <= free_base;
       end
     end
 
