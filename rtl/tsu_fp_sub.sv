@@ -53,28 +53,55 @@ module tsu_fp_sub (
   // order by magnitude
   logic        swap;
   logic [30:0] larger;
-  logic [30:0] smaller;
   logic        sign_larger;
-  logic [7:0]  difference;
 
   assign swap = magnitude_b > magnitude_a;
   assign larger = swap ? magnitude_b : magnitude_a;
-  assign smaller = swap ? magnitude_a : magnitude_b;
   assign sign_larger = swap ? sign_b : sign_a;
-  assign difference = larger[30:23] - smaller[30:23];
 
   // align the smaller significand with guard, round and sticky
+  //
+  // Each operand is aligned as if it were the smaller one, by its own
+  // exponent difference, beside the magnitude compare, which then only picks
+  // one. Only the picked difference is ever non-negative and used. A
+  // difference of 27 or more leaves the significand in the sticky bit alone,
+  // so the shift takes the low five bits and a difference of 32 or more
+  // clears what is left.
+  logic [23:0] significand_a;
+  logic [23:0] significand_b;
+  logic [7:0]  difference_a;
+  logic [7:0]  difference_b;
+  logic [50:0] shifted_a;
+  logic [50:0] shifted_b;
+  logic [25:0] aligned_a;
+  logic [25:0] aligned_b;
   logic [23:0] significand_larger;
-  logic [23:0] significand_smaller;
-  logic [4:0]  shift;
-  logic [50:0] shifted;
   logic [26:0] aligned;
 
-  assign significand_larger = (larger[30:23] == 8'd0) ? 24'd0 : {1'b1, larger[22:0]};
-  assign significand_smaller = (smaller[30:23] == 8'd0) ? 24'd0 : {1'b1, smaller[22:0]};
-  assign shift = (difference > 8'd27) ? 5'd27 : difference[4:0];
-  assign shifted = {significand_smaller, 27'd0} >> shift;
-  assign aligned = {shifted[50:25], |shifted[24:0]};
+  assign significand_a = (magnitude_a[30:23] == 8'd0) ? 24'd0 : {1'b1, magnitude_a[22:0]};
+  assign significand_b = (magnitude_b[30:23] == 8'd0) ? 24'd0 : {1'b1, magnitude_b[22:0]};
+  assign difference_a = magnitude_b[30:23] - magnitude_a[30:23];
+  assign difference_b = magnitude_a[30:23] - magnitude_b[30:23];
+  assign shifted_a = {significand_a, 27'd0} >> difference_a[4:0];
+  assign shifted_b = {significand_b, 27'd0} >> difference_b[4:0];
+  assign aligned_a = (difference_a[7:5] != 3'd0) ? 26'd0 : shifted_a[50:25];
+  assign aligned_b = (difference_b[7:5] != 3'd0) ? 26'd0 : shifted_b[50:25];
+
+  // Significand bit i lands in the sticky bits when i + 3 <= difference, so
+  // the sticky bit is taken from the significand under a mask of the
+  // difference, off the shifter's path.
+  logic [23:0] sticky_mask_a;
+  logic [23:0] sticky_mask_b;
+
+  always_comb begin
+    for (int i = 0; i < 24; i++) begin
+      sticky_mask_a[i] = difference_a >= 8'(i + 3);
+      sticky_mask_b[i] = difference_b >= 8'(i + 3);
+    end
+  end
+
+  assign significand_larger = swap ? significand_b : significand_a;
+  assign aligned = swap ? {aligned_a, |(significand_a & sticky_mask_a)} : {aligned_b, |(significand_b & sticky_mask_b)};
 
   logic [23:0] st1_larger;
   logic [26:0] st1_smaller;
@@ -104,9 +131,32 @@ module tsu_fp_sub (
   // ---------------------------------------------------------------- stage 2
 
   // add or subtract, the larger operand keeps the result positive
+  //
+  // The sum is written as a Kogge-Stone carry tree, because synthesis built
+  // a slow adder here that left too little of the cycle for the
+  // leading-zero levels behind it.
+  logic [27:0] addend;
+  logic [27:0] propagate;
+  logic [27:0] group_generate;
+  logic [27:0] group_propagate;
   logic [27:0] sum;
 
-  assign sum = st1_subtract ? ({1'b0, st1_larger, 3'd0} - {1'b0, st1_smaller}) : ({1'b0, st1_larger, 3'd0} + {1'b0, st1_smaller});
+  assign addend = {1'b0, st1_smaller} ^ {28{st1_subtract}};
+  assign propagate = {1'b0, st1_larger, 3'd0} ^ addend;
+
+  always_comb begin
+    group_generate = {1'b0, st1_larger, 3'd0} & addend;
+    group_generate[0] = group_generate[0] | (propagate[0] & st1_subtract);
+    group_propagate = propagate;
+    for (int span = 1; span < 28; span = span * 2) begin
+      for (int i = 27; i >= span; i--) begin
+        group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - span]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i - span];
+      end
+    end
+  end
+
+  assign sum = propagate ^ {group_generate[26:0], st1_subtract};
 
   // leading zeros of the 28-bit sum as a tree of halves, up to bytes here; the
   // last two levels run in the rounding stage to even out the two stages
@@ -186,14 +236,31 @@ module tsu_fp_sub (
   assign rounded = {1'b0, normalized[27:4]} + {24'd0, round_up};
 
   // Both exponents are formed beside the shift and the rounding, and the
-  // rounding carry only selects one, so the exponent adds no delay here.
+  // rounding carry only selects one, so the exponent adds no delay here. The
+  // flush and overflow tests compare the leading-zero count with bounds taken
+  // from the stage's exponent, so that they do not wait for the exponent sums.
   logic signed [9:0] exponent_normal;
   logic signed [9:0] exponent_carry;
   logic signed [9:0] final_exponent;
+  logic signed [9:0] overflow_bound;
+  logic              underflow_normal;
+  logic              underflow_carry;
+  logic              overflow_normal;
+  logic              overflow_carry;
+  logic              underflow;
+  logic              overflow;
 
   assign exponent_normal = $signed({2'b00, st2_exponent}) + 10'sd1 - $signed({5'd0, leading_zeros});
   assign exponent_carry = $signed({2'b00, st2_exponent}) + 10'sd2 - $signed({5'd0, leading_zeros});
   assign final_exponent = rounded[24] ? exponent_carry : exponent_normal;
+
+  assign overflow_bound = $signed({2'b00, st2_exponent}) - 10'sd254;
+  assign underflow_normal = {5'd0, leading_zeros} >= {2'b00, st2_exponent} + 10'd1;
+  assign underflow_carry = {5'd0, leading_zeros} >= {2'b00, st2_exponent} + 10'd2;
+  assign overflow_normal = overflow_bound >= $signed({5'd0, leading_zeros});
+  assign overflow_carry = overflow_bound + 10'sd1 >= $signed({5'd0, leading_zeros});
+  assign underflow = rounded[24] ? underflow_carry : underflow_normal;
+  assign overflow = rounded[24] ? overflow_carry : overflow_normal;
 
   // flush, overflow and specials
   always_comb begin
@@ -203,9 +270,9 @@ module tsu_fp_sub (
       result = {st2_special_sign, 8'hFF, 23'd0};
     end else if (zero) begin
       result = {st2_negative_zero, 31'd0};
-    end else if (final_exponent <= 10'sd0) begin
+    end else if (underflow) begin
       result = {st2_sign, 31'd0};
-    end else if (final_exponent >= 10'sd255) begin
+    end else if (overflow) begin
       result = {st2_sign, 8'hFF, 23'd0};
     end else begin
       result = {st2_sign, final_exponent[7:0], rounded[22:0]};
