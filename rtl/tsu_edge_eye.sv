@@ -458,16 +458,23 @@ module tsu_edge_eye (
   logic       clk_mask;
   logic       clk_count;
 
+  // one sum per region and edge, of which only the sign is used
+  logic [2:0] edge_sign [9];
+
+  for (genvar region = 0; region < 9; region++) begin : g_region
+    for (genvar k = 0; k < 3; k++) begin : g_edge_sum
+      logic [34:0] edge_sum;
+
+      assign edge_sum = prefix_add(35'(u[k][region % 3]), 35'(v[k][region / 3]), 1'b0);
+      assign edge_sign[region][k] = edge_sum[34];
+    end
+  end
+
   always_comb begin
     for (int r = 0; r < 3; r++) begin
       for (int c = 0; c < 3; c++) begin
-        logic [34:0] edge_sum;
-        logic        outside;
-        outside = 1'b0;
-        for (int k = 0; k < 3; k++) begin
-          edge_sum = prefix_add(35'(u[k][c]), 35'(v[k][r]), 1'b0);
-          outside = outside | (edge_sum[34] ^ negative_row[r]);
-        end
+        logic outside;
+        outside = |(edge_sign[3 * r + c] ^ {3{negative_row[r]}});
         mask_next[3 * r + c] = col_overlap[c] & row_overlap[r] & ~outside;
       end
     end
