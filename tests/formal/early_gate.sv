@@ -47,6 +47,7 @@ module plane_env
   input  logic [511:0]  region_bounds,
 
   output logic          accept,
+  output logic          accepted,
   output logic [1535:0] region_params,
   output logic          accept_slot_next,
   output logic [1:0]    entry_take,
@@ -71,12 +72,18 @@ module plane_env
 
   assign accept = last_beat & env_armed;
 
+  // The input stage registers accept, and the plane path loads its context a cycle later.
+  always_ff @(posedge clk) begin
+    accepted <= ~rst & accept;
+  end
+
   // A set may load unless a triangle of it was accepted after the sequencer last offered an
   // acceptance slot. The region sets load a set only when none of its triangles is in flight,
   // and a triangle is in flight from its opening, before acceptance, to its plane close, which
   // comes after its last R job has started and so after the next offered slot. Every load the
   // region sets make is therefore allowed here, and more: the pipeline clear empties the
-  // model although the region sets keep their counts.
+  // model although the region sets keep their counts. The set is the one that the context
+  // takes with accepted, since the inputs here are free in every cycle.
   logic [1:0]   env_busy;
   logic [767:0] env_params [2];
 
@@ -84,7 +91,7 @@ module plane_env
     always_ff @(posedge clk) begin
       if (rst) begin
         env_busy[set] <= 1'b0;
-      end else if (accept && tri_set == set) begin
+      end else if (accepted && tri_set == set) begin
         env_busy[set] <= 1'b1;
       end else if (accept_slot_next) begin
         env_busy[set] <= 1'b0;
@@ -105,6 +112,7 @@ module plane_env
     .rst(rst),
     .scan_en(1'b0),
     .accept(accept),
+    .accepted(accepted),
     .tri_kept(tri_kept),
     .tri_first_eye(tri_first_eye),
     .tri_mask0(tri_mask0),
@@ -137,7 +145,7 @@ module plane_env
 
 endmodule
 
-// Mutant side, taking accept and region_params from the original side
+// Mutant side, taking accept, accepted and region_params from the original side
 module plane_bare
   import tsu_pkg::*;
 (
@@ -168,6 +176,7 @@ module plane_bare
   input  logic [511:0]  region_bounds,
 
   input  logic          accept,
+  input  logic          accepted,
   input  logic [1535:0] region_params,
   output logic          accept_slot_next,
   output logic [1:0]    entry_take,
@@ -187,6 +196,7 @@ module plane_bare
     .rst(rst),
     .scan_en(1'b0),
     .accept(accept),
+    .accepted(accepted),
     .tri_kept(tri_kept),
     .tri_first_eye(tri_first_eye),
     .tri_mask0(tri_mask0),

@@ -1,6 +1,6 @@
 # Miter of the plane path with and without the mutant, both from a start of zeros
 
-# The original side drives accept and region_params of the mutant side (-cross), so the
+# The original side drives accept, accepted and region_params of the mutant side (-cross), so the
 # environment model exists once.
 read_json gold_state.json
 rename plane_env gold
