@@ -253,6 +253,15 @@ reset-xcheck:
 	@printf '%s\n' $(RTL_FILES) > $(XCHECK_DIR)/rtl.f
 	THREADS=$(THREADS) XCHECK_DIR=$(XCHECK_DIR) $(RESET_XCHECK) $(XCHECK_DIR)/rtl.f
 
+# Scan shift and four-state reset check of the placed netlist of the CI placement, whose
+# chains are stitched after global placement (the RTL freeze checks)
+.PHONY: place-checks
+place-checks: stamps-ci-place
+	THREADS=$(THREADS) SCAN_SIM_DIR=$(CI_DIR)/scan_sim scripts/run_scan_shift.sh $(CI_DIR)/tsu.v $(CI_DIR)/scan_chains.txt
+	@mkdir -p $(CI_DIR)/xcheck
+	@printf '%s\n' $(abspath $(CI_DIR)/tsu.v) $(abspath $(CI_DIR)/scan_sim/cells.v) > $(CI_DIR)/xcheck/netlist.f
+	THREADS=$(THREADS) XCHECK_DIR=$(CI_DIR)/xcheck $(RESET_XCHECK) $(CI_DIR)/xcheck/netlist.f
+
 # CI after the flow through global placement: equivalence of its netlist with
 # scan held off, the early sign-off checks and the floorplan check
 .PHONY: equiv-place early check-floorplan
