@@ -427,9 +427,12 @@ own-checks:
 	done; exit $$status
 
 # Sign-off of the final layout with its own checks
+# The one layout is signed off at the requirements' 0.943 ns and at the grade's 0.833 ns,
+# one whole run after the other.
 signoff: final
 	$(MAKE) --no-print-directory views fanout-merge
 	status=0; \
 	signoff run signoff/tsu.toml || status=1; \
+	signoff run signoff/tsu_1200.toml || status=1; \
 	$(NESTED_MAKE) own-checks || status=1; \
 	exit $$status
