@@ -253,6 +253,28 @@ reset-xcheck:
 	@printf '%s\n' $(RTL_FILES) > $(XCHECK_DIR)/rtl.f
 	THREADS=$(THREADS) XCHECK_DIR=$(XCHECK_DIR) $(RESET_XCHECK) $(XCHECK_DIR)/rtl.f
 
+# Workload power of the placed layout at the grade's period, an estimate before the clock
+# tree. The sign-off command's power check runs the workload on the placed netlist and writes
+# the pin activity, then stops at extraction, which needs a routed layout, so its verdict is
+# not read here; scripts/placed_power.tcl takes that activity with placement wire estimates
+# and adds the grade's SRAM estimate.
+PLACED_POWER_DIR ?= $(FLOW_BUILD)/placed_power
+PLACED_POWER_MACRO_MW ?= 5.66
+.PHONY: placed-power
+placed-power: stamps-place
+	rm -rf $(PLACED_POWER_DIR)
+	mkdir -p $(PLACED_POWER_DIR)/layout/final
+	cp $(PLACE_DIR)/tsu.def $(PLACED_POWER_DIR)/layout/final/tsu.def
+	signoff run signoff/tsu_1200.toml --only power -D flow_build=$(PLACED_POWER_DIR)/layout \
+	  --out $(PLACED_POWER_DIR)/signoff > $(PLACED_POWER_DIR)/activity.log 2>&1 || true
+	@test -s $(PLACED_POWER_DIR)/signoff/activity/activity.tcl \
+	  || { tail -n 5 $(PLACED_POWER_DIR)/activity.log; echo "placed-power: the workload left no activity"; exit 1; }
+	DEF=$(PLACE_DIR)/tsu.def ACTIVITY=$(PLACED_POWER_DIR)/signoff/activity/activity.tcl \
+	  OUT=$(PLACED_POWER_DIR)/power.txt PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(SDC_FUNC) \
+	  MACRO_MW=$(PLACED_POWER_MACRO_MW) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
+	  scripts/placed_power.tcl > $(PLACED_POWER_DIR)/power.log 2>&1 || { tail -n 5 $(PLACED_POWER_DIR)/power.log; exit 1; }
+	@cat $(PLACED_POWER_DIR)/power.txt
+
 # Scan shift and four-state reset check of the placed netlist of the CI placement, whose
 # chains are stitched after global placement (the RTL freeze checks)
 .PHONY: place-checks
