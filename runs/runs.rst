@@ -190,3 +190,21 @@ command's.
      - 0
      - 0 router markers; DRC and LVS pass; frozen layer/M1 open (tool)
      - 14,927
+   * - run15, first trial placement at 0.833 ns: release 1.3 RTL with the flags (after the placement's repair; before it -206.0 ps)
+     - 7c2e4d7
+     - placement
+     - -63.6
+     - -6,053
+     - not timed
+     - not routed
+     - not routed
+     - 12,124 (synthesis)
+   * - run15, release 2.0 RTL freeze placed at 0.833 ns (after the placement's repair; before it -105.5 ps)
+     - f464bfd
+     - placement
+     - -16.3
+     - -56
+     - not timed
+     - not routed
+     - not routed
+     - 12,645 (synthesis)
