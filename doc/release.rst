@@ -1,6 +1,50 @@
 Fibrolite-TSU releases
 ======================
 
+Release 2.0 (RTL freeze)
+------------------------
+
+Release 2.0 is the 1.2 GHz grade of the block: ``clk`` at 0.833 ns at SS in
+the outline, pins and interfaces of release 1.3, with the descriptor flags
+of release 1.3.1 in its RTL. Its RTL is frozen at commit f464bfd. It has
+been placed, not routed, and is not signed off.
+
+Changes
+~~~~~~~
+
+* The descriptor flags LAST and FIRST are part of the RTL, the model and the
+  bench, whose cases differ from release 1.3's only in bits 220:219. The
+  release 1.3.1 patch and its configuration left the tree.
+* The last beat is accepted a cycle before the job issue, and the sequencer
+  chooses the job from the registered ``accepted`` flag. The first job
+  starts at c0+2 and the plane latency is 40 cycles (37 with three lanes).
+* The reciprocal has 13 stages of two quotient bits, and the FMA's four
+  stages are rebalanced. The edge unit's sums, the attribute subtractors,
+  the allocator's free counts and the region sets' error count were cut
+  where they were over 0.833 ns.
+* The functional SDC takes the period from ``PERIOD``. signoff/tsu.toml
+  signs off at 0.943 ns with the requirements' limits and
+  signoff/tsu_1200.toml at 0.833 ns with the grade's, on one layout.
+* The placement stage repairs setup on placement wires.
+
+Figures
+~~~~~~~
+
+From run 15 on commit f464bfd (runs/run15_trial_1200.rst): placed at
+0.833 ns with -16.3 ps of setup slack after the placement's repair (-105.5 ps
+before it), every plane-path rank within 60.3 ps of the slowest (688.8 ps),
+10.7% SLVT, 84,991 cells after synthesis and 56.59 mW of placed
+workload power without the clock tree (an estimate). The bench passes with
+two and three lanes, with 100% of lines and branches and 30 of 30 mutants
+(control 20 of 20), and the scan shift and four-state reset checks pass on
+the placed netlist.
+
+Open
+~~~~
+
+No clock tree, routing or sign-off has been run. Closure of both
+configurations follows once the release 2.0 bench is locked.
+
 Release 1.3.1
 -------------
 

@@ -1603,6 +1603,27 @@ adds cell area. We plan the workload power at no more than 70 mW, about
 62 mW plus room for the repair and the added registers. It is an estimate on
 the SRAM's typical model. signoff/tsu_1200.toml holds it as a goal.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL of release 2.0 is frozen at commit f464bfd. Placed with ``clk`` at
+0.833 ns (run 15), it has -16.3 ps of setup slack at SS after the
+placement's repair, every plane-path rank lies within 60.3 ps of the
+slowest (688.8 ps), 10.7% of the cells are SLVT, and the placed workload
+power is 56.59 mW without the clock tree.
+
+Synthesis gives 84,991 cells (release 1.3: 79,760), of which about 4,600
+came with the fixes of the edge unit, attribute subtractors, allocator and
+region sets. Two lanes stay, because two still come nearest to the planned
+52,000 cells. The outline stays fixed, so the cells and macros take 54.5% of
+it at synthesis (flops as scan flops) instead of 53%, and 56.9% after the
+placement's repair.
+
+At 0.833 ns the unchanged port budgets leave less of the cycle inside the
+block: 425 ps from a stream input to its first register, 475 ps from the
+last register to a descriptor output and 335 ps on each side of the read
+ports, after 28 ps of uncertainty.
+
 Internal interfaces
 -------------------
 
