@@ -500,7 +500,7 @@ Stage balance
 The plane path's stages are the logic between its register ranks, from the
 port register of a triangle's last beat to the bank writes and the
 descriptor port. No stage's worst path may lie more than 20% of the period
-(189 ps) below the slowest stage's.
+(189 ps at 0.943 ns, 166.6 ps at 0.833 ns) below the slowest stage's.
 
 A rank is every register that one stage of logic reads. A register that
 several stages read joins their ranks into one, and a register that holds a
@@ -641,7 +641,7 @@ Clocks, resets and crossings
      - period
      - domain
    * - ``clk``
-     - 0.943 ns
+     - 0.943 ns (0.833 ns in release 2.0)
      - everything but the APB registers
    * - ``pclk``
      - 5 ns
