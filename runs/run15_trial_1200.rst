@@ -283,10 +283,29 @@ activity for every one of the 394,302 pins, with placement wire estimates.
 The picture shows the frozen RTL's placement by unit, macros outlined and no
 wiring.
 
+Clock tree
+----------
+
+To see where closure will start, the clock tree stage (``make cts``: spare
+cells, clock tree, scan chains, repair after the tree) was run once on the
+frozen RTL's placement. With propagated clocks it reports, in the flow's own
+timing:
+
+::
+
+    cts: setup wns ss       7.8 ps
+    cts: hold wns ss       25.6 ps
+    cts: hold wns ff       10.3 ps
+    utilization 57.9% (target 53%)
+    scan flops 19680, chained 19680
+
+The SLVT share after the stage is 12.4%. These are flow figures on global
+routes' estimates, not the sign-off command's.
+
 Not run
 -------
 
-No clock tree, routing or sign-off was run on the frozen RTL: closure
-follows once the release 2.0 bench is locked. The fanout report of the
+No routing or sign-off was run on the frozen RTL: closure follows once the
+release 2.0 bench is locked. The fanout report of the
 broadcast registers and the equivalence of the placed netlist were not run in
 this record (CI runs the latter on every landing).
