@@ -208,3 +208,12 @@ command's.
      - not routed
      - not routed
      - 12,645 (synthesis)
+   * - run15, clock tree stage of the frozen RTL at 0.833 ns (flow figures)
+     - f464bfd
+     - clock tree, repair after it
+     - +7.8 (flow)
+     - 0
+     - +10.3 (FF, flow)
+     - not routed
+     - not routed
+     - 15,215
