@@ -42,9 +42,10 @@ the placed netlist.
 Open
 ~~~~
 
-No routing or sign-off has been run. One clock tree stage on the frozen
-RTL's placement gave +7.8 ps of setup at SS and +25.6 and +10.3 ps of hold
-at SS and FF in the flow's own timing (run 15). Closure of both
+No final layout or sign-off has been run. The clock tree and routing
+stages on the frozen RTL's placement gave +12.8 ps of setup at SS and +28.0
+and +10.5 ps of hold at SS and FF after routing, with no overflow and no
+router marker, in the flow's own timing (run 15). Closure of both
 configurations follows once the release 2.0 bench is locked.
 
 Release 1.3.1

@@ -283,13 +283,14 @@ activity for every one of the 394,302 pins, with placement wire estimates.
 The picture shows the frozen RTL's placement by unit, macros outlined and no
 wiring.
 
-Clock tree
-----------
+Clock tree and routing
+----------------------
 
 To see where closure will start, the clock tree stage (``make cts``: spare
-cells, clock tree, scan chains, repair after the tree) was run once on the
-frozen RTL's placement. With propagated clocks it reports, in the flow's own
-timing:
+cells, clock tree, scan chains, repair after the tree) and the routing stage
+(``make route``: global route, repair on it, detailed route, fill) were run
+once on the frozen RTL's placement. After the clock tree, with propagated
+clocks, the flow's own timing reports:
 
 ::
 
@@ -299,13 +300,28 @@ timing:
     utilization 57.9% (target 53%)
     scan flops 19680, chained 19680
 
-The SLVT share after the stage is 12.4%. These are flow figures on global
-routes' estimates, not the sign-off command's.
+The SLVT share after the stage is 12.4%. After routing, on the router's
+wires:
+
+::
+
+    route: global route after repair, overflow on 0 gcell edges, 17 s
+    route: detailed route took 29 s
+    route: 0 antenna violations
+    route: 0 router markers after fill
+    route: setup wns ss      12.8 ps
+    route: hold wns ss       28.0 ps
+    route: hold wns ff       10.5 ps
+    route: utilization       58.5 %
+
+The SLVT share after routing is 14.9%. These are flow figures, not the
+sign-off command's: the hold ECO stage, the final GDS, the views and the
+sign-off itself were not run.
 
 Not run
 -------
 
-No routing or sign-off was run on the frozen RTL: closure follows once the
-release 2.0 bench is locked. The fanout report of the
+No hold ECO stage, final layout or sign-off was run on the frozen RTL:
+closure follows once the release 2.0 bench is locked. The fanout report of the
 broadcast registers and the equivalence of the placed netlist were not run in
 this record (CI runs the latter on every landing).

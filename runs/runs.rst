@@ -217,3 +217,12 @@ command's.
      - not routed
      - not routed
      - 15,215
+   * - run15, routing stage of the frozen RTL at 0.833 ns (flow figures)
+     - f464bfd
+     - routed, fill
+     - +12.8 (flow)
+     - 0
+     - +10.5 (FF, flow)
+     - 0
+     - 0 router markers
+     - 15,515
