@@ -318,10 +318,16 @@ The SLVT share after routing is 14.9%. These are flow figures, not the
 sign-off command's: the hold ECO stage, the final GDS, the views and the
 sign-off itself were not run.
 
+CI (``bash .ci/run`` from a fresh clone with an empty HOME) passed 9 of 9
+steps on commit db4d650 in 34 minutes: make test, the proof references, the
+case check against release 1.3, the function checks of both configurations
+(coverage and mutants in tsu's), placement, equivalence of the placed
+netlist, the early checks of both configurations and the floorplan check.
+
 Not run
 -------
 
-No hold ECO stage, final layout or sign-off was run on the frozen RTL:
-closure follows once the release 2.0 bench is locked. The fanout report of the
-broadcast registers and the equivalence of the placed netlist were not run in
-this record (CI runs the latter on every landing).
+No hold ECO stage, final layout or sign-off was run on the frozen RTL.
+Closure follows once the release 2.0 bench is locked. The fanout report of
+the broadcast registers was not run. The equivalence of the placed netlist
+was run only by CI, on its own placement.
