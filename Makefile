@@ -439,8 +439,14 @@ eco-faults: $(call stamps_for,$(CHECK_DIR)/tsu.gds)
 	$(LATE_ENV) THREADS=$(THREADS) PNR_RUN="$(PNR_RUN)" PYTHON_EXE=$(PYTHON_EXE) BASE_DIR=$(CHECK_DIR) \
 	  ECO_LAYERS_ALLOWED="$(ECO_LAYERS_ALLOWED)" WORK_DIR=$(FLOW_BUILD)/eco_faults sh tests/run_eco_faults.sh
 
+# Equivalence of the final netlist (scan chains, tree, spares and repair
+# buffers in it) with the RTL, scan_en held low
+.PHONY: equiv-final
+equiv-final: $(call stamps_for,$(CHECK_DIR)/tsu.gds)
+	$(MAKE) equiv EQUIV_NAME=final EQUIV_NETLIST=$(CHECK_DIR)/tsu.v EQUIV_SCAN=1
+
 OWN_CHECKS ?= scan-shift reset-xcheck layout-reports slvt-final check-floorplan-final view-check \
-  spare-report spare-report-bad eco-faults
+  spare-report spare-report-bad eco-faults equiv-final
 
 own-checks:
 	status=0; \
@@ -451,10 +457,13 @@ own-checks:
 # Sign-off of the final layout with its own checks
 # The one layout is signed off at the requirements' 0.943 ns and at the grade's 0.833 ns,
 # one whole run after the other.
+# A release run adds SIGNOFF_FLAGS=--release, under which an open item fails.
+SIGNOFF_FLAGS ?=
+
 signoff: final
 	$(MAKE) --no-print-directory views fanout-merge
 	status=0; \
-	signoff run signoff/tsu.toml || status=1; \
-	signoff run signoff/tsu_1200.toml || status=1; \
+	signoff run signoff/tsu.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/tsu_1200.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(NESTED_MAKE) own-checks || status=1; \
 	exit $$status
