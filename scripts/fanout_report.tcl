@@ -2,11 +2,12 @@
 #
 # Clones are grouped by name. A register name is its hierarchy, a stem, an
 # optional copy word and its indices, and the last index is the bit. The copy
-# words are _high and _low (a 16-bit half) and _byte with an index of its own
-# (a byte). Registers with the same hierarchy, stem and bit are clones of one
-# signal. Bits of a vector without a copy word are clones as well when their
-# D pins trace back through buffers and inverters to one driver with the same
-# polarity (sel_recip_first holds three copies of one phase bit).
+# words are _high and _low (a 16-bit half), and _byte and _lane with an index
+# of their own (a byte, or one lane's copy of the word). Registers with the
+# same hierarchy, stem and bit are clones of one signal. Bits of a vector
+# without a copy word are clones as well when their D pins trace back through
+# buffers and inverters to one driver with the same polarity (sel_recip_first
+# holds three copies of one phase bit).
 #
 # The limit counts the loads on a register's output net. Loads behind buffers
 # and inverters are listed beside them but not held to the limit.
@@ -43,7 +44,7 @@ proc broadcast_signal_name {name} {
     if {[regexp {^(.*)_(high|low)$} $base -> stem]} {
         return $hierarchy$stem$indices
     }
-    if {[regexp {^(.*)_byte$} $base -> stem] && [regexp {^\[[0-9]+\](\[.*)$} $indices -> bit]} {
+    if {[regexp {^(.*)_(byte|lane)$} $base -> stem] && [regexp {^\[[0-9]+\](\[.*)$} $indices -> bit]} {
         return $hierarchy$stem$bit
     }
     return $hierarchy$base$indices
