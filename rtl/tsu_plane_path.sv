@@ -67,6 +67,7 @@ module tsu_plane_path
   localparam int LANE2_B_INPUTS = TWO_LANES ? 1 : 14;
   localparam int LANE2_C_INPUTS = TWO_LANES ? 1 : 3;
   localparam int SLOTS = TWO_LANES ? 5 : 6;
+  localparam int RECIP_READERS = TWO_LANES ? 2 : 1;
 
   function automatic logic [63:0] negate_pair(input logic [63:0] pair);
     return pair ^ {1'b1, 31'd0, 1'b1, 31'd0};
@@ -282,6 +283,7 @@ module tsu_plane_path
 
   // reciprocal: the first eye's determinant in c0, the second's in c0+1
   logic [31:0] recip_rdet;
+  logic [RECIP_READERS-1:0][31:0] recip_lane_rdet;
   logic        recip_rdet_valid;
 
   // determinant select, one select copy per slice
@@ -289,7 +291,9 @@ module tsu_plane_path
   assign recip_det[23:12] = recip_select_first[1] ? det_first[23:12] : det_second[23:12];
   assign recip_det[34:24] = recip_select_first[2] ? det_first[34:24] : det_second[34:24];
 
-  tsu_recip u_recip (
+  tsu_recip #(
+    .LANE_COPIES(RECIP_READERS)
+  ) u_recip (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
@@ -297,6 +301,7 @@ module tsu_plane_path
     .det_valid(recip_valid),
     .det(recip_det),
     .rdet(recip_rdet),
+    .lane_rdet(recip_lane_rdet),
     .result_valid(recip_rdet_valid)
   );
 
@@ -424,14 +429,14 @@ module tsu_plane_path
     assign lane0_a_sources = {aw2, aw1, bq, bz, aq, az, bc_position, slot_lane1_offset11, lane0_result,
                               q1, d1z, d1q, d2q, d2z};
     assign lane0_b_sources = {bc_sx, slot_lane1_offset0, slot_lane0_offset0, lane0_result, FP_MINUS_ONE,
-                              negate_pair(dy1), rdet_second, rdet_first, recip_rdet, dy2, dy1};
+                              negate_pair(dy1), rdet_second, rdet_first, recip_lane_rdet[0], dy2, dy1};
     assign lane0_c_sources = {lane0_result, slot_lane0_offset4, base_q, base_z, slot_lane0_offset0 ^ 32'h8000_0000,
                               lane0_result ^ 32'h8000_0000, bc_offset, FP_MINUS_ZERO};
 
     assign lane1_a_sources = {bq, bw2, bz, bw1, aw2, aw1, bc_position_row, slot_lane1_offset11, lane0_result,
                               lane1_result, q2, d2z, d2q, d1q, d1z};
     assign lane1_b_sources = {bc_sy, slot_lane1_offset0, slot_lane0_offset0, lane0_result, FP_MINUS_ONE,
-                              negate_pair(dx2), rdet_second, rdet_first, recip_rdet, dx1, dx2};
+                              negate_pair(dx2), rdet_second, rdet_first, recip_lane_rdet[1], dx1, dx2};
     assign lane1_c_sources = {lane1_result, slot_lane1_offset4, slot_lane1_offset0 ^ 32'h8000_0000,
                               lane1_result ^ 32'h8000_0000, bc_offset_row, FP_MINUS_ZERO};
 
@@ -464,7 +469,7 @@ module tsu_plane_path
     logic [LANE2_C_INPUTS*32-1:0] lane2_c_sources;
 
     assign lane0_a_sources = {slot_offset2, bc_position, q2, q1, d1q, d2q, d1z, d2z};
-    assign lane0_b_sources = {aq, az, aw2, aw1, FP_MINUS_ONE, rdet_second, rdet_first, recip_rdet, dx2, dy1};
+    assign lane0_b_sources = {aq, az, aw2, aw1, FP_MINUS_ONE, rdet_second, rdet_first, recip_lane_rdet[0], dx2, dy1};
     assign lane0_c_sources = {base_q, base_z, bc_offset, FP_MINUS_ZERO};
 
     assign lane1_a_sources = {bc_sy, bc_sx, slot_offset7, bw2, bw1, lane1_result, slot_offset12, slot_offset11, d1q, d1z};
@@ -495,8 +500,9 @@ module tsu_plane_path
 
   // The reciprocal's stages hold between valid determinants, so its output is
   // stale in every cycle but the one that its valid bit marks. Each taker of
-  // recip_rdet is checked against that bit: the two captures in their own
-  // cycle, and the lanes' b operand (input 4) one cycle after the select.
+  // the result is checked against that bit: the two captures of recip_rdet in
+  // their own cycle, and the lanes' copies at b operand input 4 one cycle after
+  // the select.
   localparam int RECIP_B_INPUT = 4;
 
   logic check_recip_lane_read;

@@ -7,7 +7,9 @@
 // Each stage loads only when the stage before holds a determinant that the
 // plane path will take: a valid bit runs beside the data and opens the clock
 // gate of the next stage.
-module tsu_recip (
+module tsu_recip #(
+  parameter int LANE_COPIES = 1
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -15,6 +17,7 @@ module tsu_recip (
   input  logic        det_valid,
   input  logic [34:0] det,
   output logic [31:0] rdet,
+  output logic [LANE_COPIES-1:0][31:0] lane_rdet,
   output logic        result_valid
 );
 
@@ -454,12 +457,24 @@ module tsu_recip (
   assign upper_next = upper + 30'd1;
   assign packed_magnitude = {last_bit & guard ? upper_next : upper, last_bit ^ guard};
 
+  logic [31:0] result;
+
+  assign result = st12_zero ? POS_INF : {st12_sign, packed_magnitude};
+
+  // Each lane that reads the result has its own copy of rdet, so that the
+  // placer can put it beside that lane's b mux. rdet itself feeds the eye
+  // context's captures.
+  logic [31:0] rdet_lane [LANE_COPIES];
+
   always_ff @(posedge stage_clk[13]) begin
-    if (st12_zero) begin
-      rdet <= POS_INF;
-    end else begin
-      rdet <= {st12_sign, packed_magnitude};
+    rdet <= result;
+    for (int lane = 0; lane < LANE_COPIES; lane++) begin
+      rdet_lane[lane] <= result;
     end
+  end
+
+  for (genvar lane = 0; lane < LANE_COPIES; lane++) begin : g_lane_copy
+    assign lane_rdet[lane] = rdet_lane[lane];
   end
 
 endmodule

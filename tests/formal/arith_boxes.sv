@@ -10,7 +10,9 @@ module tsu_fma (
 endmodule
 
 (* blackbox *)
-module tsu_recip (
+module tsu_recip #(
+  parameter int LANE_COPIES = 1
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -18,6 +20,7 @@ module tsu_recip (
   input  logic        det_valid,
   input  logic [34:0] det,
   output logic [31:0] rdet,
+  output logic [LANE_COPIES-1:0][31:0] lane_rdet,
   output logic        result_valid
 );
 endmodule

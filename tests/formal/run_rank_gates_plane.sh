@@ -17,12 +17,12 @@ if [ -n "${REFERENCE:-}" ] || [ -n "${REFERENCE_DIR:-}" ]; then
     "REFERENCE_DIR are not read"
   exit 1
 fi
-sed -e 's/^module tsu_recip (/module tsu_recip_reference (/' -e 's/posedge stage_clk\[[0-9]*\]/posedge clk/' \
+sed -e 's/^module tsu_recip \(#\)\{0,1\}(/module tsu_recip_reference \1(/' -e 's/posedge stage_clk\[[0-9]*\]/posedge clk/' \
   "$rtl_dir/tsu_recip.sv" > "$work/src/tsu_recip_reference.sv" 2> /dev/null
 stages=$(sed -n 's/^ *localparam int STAGES = \([0-9]*\);$/\1/p' "$rtl_dir/tsu_recip.sv" 2> /dev/null)
 moved=$(grep -c 'always_ff @(posedge clk) begin$' "$work/src/tsu_recip_reference.sv")
 gated=$(grep -c 'always_ff @(posedge clk) begin$' "$rtl_dir/tsu_recip.sv")
-if ! grep -q '^module tsu_recip_reference (' "$work/src/tsu_recip_reference.sv" || [ -z "$stages" ] \
+if ! grep -q '^module tsu_recip_reference #\{0,1\}(' "$work/src/tsu_recip_reference.sv" || [ -z "$stages" ] \
     || [ $((moved - gated)) != "$stages" ] || grep -q 'posedge stage_clk' "$work/src/tsu_recip_reference.sv"; then
   echo "rank_gates_plane proof: FAIL, the reference did not get all ${stages:-?} stages onto clk"
   exit 1
