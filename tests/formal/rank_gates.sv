@@ -12,8 +12,11 @@ module recip_pair (
   input  logic [34:0] det
 );
 
+  localparam int LANE_COPIES = 2;
+
   logic [31:0] rdet_reference;
   logic [31:0] rdet_gated;
+  logic [LANE_COPIES-1:0][31:0] lane_rdet_gated;
   logic        result_valid;
 
   tsu_recip_reference u_reference (
@@ -24,10 +27,13 @@ module recip_pair (
     .det_valid(det_valid),
     .det(det),
     .rdet(rdet_reference),
+    .lane_rdet(),
     .result_valid()
   );
 
-  tsu_recip u_gated (
+  tsu_recip #(
+    .LANE_COPIES(LANE_COPIES)
+  ) u_gated (
     .clk(clk),
     .rst(rst),
     .scan_en(1'b0),
@@ -35,6 +41,7 @@ module recip_pair (
     .det_valid(det_valid),
     .det(det),
     .rdet(rdet_gated),
+    .lane_rdet(lane_rdet_gated),
     .result_valid(result_valid)
   );
 
@@ -43,6 +50,15 @@ module recip_pair (
   always_ff @(posedge clk) begin
     if (result_valid) begin
       assert (rdet_gated == rdet_reference);
+    end
+  end
+
+  // each lane's copy of rdet
+  for (genvar lane = 0; lane < LANE_COPIES; lane++) begin : g_lane_copy
+    always_ff @(posedge clk) begin
+      if (result_valid) begin
+        assert (lane_rdet_gated[lane] == rdet_reference);
+      end
     end
   end
 
