@@ -226,3 +226,12 @@ command's.
      - 0
      - 0 router markers
      - 15,515
+   * - run16, a copy of rdet for each lane, placed at 0.833 ns (after the placement's repair; before it -185.6 ps)
+     - 94bf04c
+     - placement
+     - +12.3
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 12,659 (synthesis)
