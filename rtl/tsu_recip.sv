@@ -461,9 +461,9 @@ module tsu_recip #(
 
   assign result = st12_zero ? POS_INF : {st12_sign, packed_magnitude};
 
-  // Each lane that reads the result has its own copy of rdet, so that the
-  // placer can put it beside that lane's b mux. rdet itself feeds the eye
-  // context's captures.
+  // Each lane that reads the result takes its own copy of rdet, so that no
+  // register drives both lanes' b muxes. rdet itself feeds the eye context's
+  // captures.
   logic [31:0] rdet_lane [LANE_COPIES];
 
   always_ff @(posedge stage_clk[13]) begin
