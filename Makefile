@@ -125,10 +125,11 @@ timing: $(TIMING_DIR)/paths.txt
 equiv: $(EQUIV_PASS)
 
 # Tests: models against exact arithmetic, unit benches, the top-level bench
+ARITH_CHECKS := test-recip-stage2
 .PHONY: test test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-mutant-recip-valid test-formal
 .PHONY: test-mutant-first-reset test-mutant-first-accept test-reference
 test: test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-mutant-recip-valid \
-  test-mutant-first-reset test-mutant-first-accept test-formal
+  test-mutant-first-reset test-mutant-first-accept test-formal $(ARITH_CHECKS) $(ARITH_CHECKS:=-bad)
 
 test-models:
 	$(PYTHON) model/fp32.py
@@ -190,6 +191,23 @@ test-formal:
 	sh tests/formal/run_early_gate.sh
 	sh tests/formal/run_rank_gates_plane.sh
 	sh tests/formal/run_rank_gates_input.sh
+
+# Arithmetic checks (ARITH_CHECKS), by proof or by every input in the simulator. Each -bad target
+# passes only when its check fails on every change that it lists.
+.PHONY: $(ARITH_CHECKS) $(ARITH_CHECKS:=-bad)
+MUST_FAIL = sh tests/must_fail.sh
+COUNTEREXAMPLE = proof: FAIL (counterexample
+
+test-recip-stage2:
+	sh tests/formal/run_recip_stage2.sh
+
+# each limit one off, and the remainder for k = 5 without its last term
+test-recip-stage2-bad:
+	$(MUST_FAIL) tests/formal/run_recip_stage2.sh '$(COUNTEREXAMPLE)' "s/33'h0_aaaa_aaaa;/33'h0_aaaa_aaab;/"
+	$(MUST_FAIL) tests/formal/run_recip_stage2.sh '$(COUNTEREXAMPLE)' "s/33'h0_4924_9249;/33'h0_4924_9248;/"
+	$(MUST_FAIL) tests/formal/run_recip_stage2.sh '$(COUNTEREXAMPLE)' "s/33'h1_3333_3333;/33'h1_3333_3334;/"
+	$(MUST_FAIL) tests/formal/run_recip_stage2.sh '$(COUNTEREXAMPLE)' \
+	  "s/3 \* UNIT - (fraction01 << 2) - fraction01;/3 * UNIT - (fraction01 << 2);/"
 
 # The rank gate proofs read committed copies of the RTL before the gates, and
 # this check compares them with the commit they come from. It needs that
