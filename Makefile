@@ -125,7 +125,7 @@ timing: $(TIMING_DIR)/paths.txt
 equiv: $(EQUIV_PASS)
 
 # Tests: models against exact arithmetic, unit benches, the top-level bench
-ARITH_CHECKS := test-recip-stage2
+ARITH_CHECKS := test-recip-stage2 test-adders
 .PHONY: test test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-mutant-recip-valid test-formal
 .PHONY: test-mutant-first-reset test-mutant-first-accept test-reference
 test: test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-mutant-recip-valid \
@@ -208,6 +208,18 @@ test-recip-stage2-bad:
 	$(MUST_FAIL) tests/formal/run_recip_stage2.sh '$(COUNTEREXAMPLE)' "s/33'h1_3333_3333;/33'h1_3333_3334;/"
 	$(MUST_FAIL) tests/formal/run_recip_stage2.sh '$(COUNTEREXAMPLE)' \
 	  "s/3 \* UNIT - (fraction01 << 2) - fraction01;/3 * UNIT - (fraction01 << 2);/"
+
+test-adders:
+	sh tests/formal/run_adders.sh
+
+# the last span of each prefix tree, the carry-in, the bias one and a sum bit of the compressor
+test-adders-bad:
+	$(MUST_FAIL) tests/formal/run_adders.sh '$(COUNTEREXAMPLE)' "s/span < 35;/span < 32;/"
+	$(MUST_FAIL) tests/formal/run_adders.sh '$(COUNTEREXAMPLE)' \
+	  "s/group_generate\[0\] | (propagate\[0\] & carry_in)/group_generate[0]/"
+	$(MUST_FAIL) tests/formal/run_adders.sh '$(COUNTEREXAMPLE)' "s/second\[69:35\] | 35'd1, 1'b1/second[69:35], 1'b1/"
+	$(MUST_FAIL) tests/formal/run_adders.sh '$(COUNTEREXAMPLE)' "s/1'b0, a ^ b ^ c}/1'b0, a ^ b}/"
+	$(MUST_FAIL) tests/formal/run_adders.sh '$(COUNTEREXAMPLE)' "s/span < 28;/span < 16;/"
 
 # The rank gate proofs read committed copies of the RTL before the gates, and
 # this check compares them with the commit they come from. It needs that
