@@ -125,7 +125,7 @@ timing: $(TIMING_DIR)/paths.txt
 equiv: $(EQUIV_PASS)
 
 # Tests: models against exact arithmetic, unit benches, the top-level bench
-ARITH_CHECKS := test-recip-stage2 test-adders
+ARITH_CHECKS := test-recip-stage2 test-adders test-edge-float
 .PHONY: test test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-mutant-recip-valid test-formal
 .PHONY: test-mutant-first-reset test-mutant-first-accept test-reference
 test: test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-mutant-recip-valid \
@@ -220,6 +220,14 @@ test-adders-bad:
 	$(MUST_FAIL) tests/formal/run_adders.sh '$(COUNTEREXAMPLE)' "s/second\[69:35\] | 35'd1, 1'b1/second[69:35], 1'b1/"
 	$(MUST_FAIL) tests/formal/run_adders.sh '$(COUNTEREXAMPLE)' "s/1'b0, a ^ b ^ c}/1'b0, a ^ b}/"
 	$(MUST_FAIL) tests/formal/run_adders.sh '$(COUNTEREXAMPLE)' "s/span < 28;/span < 16;/"
+
+test-edge-float:
+	sh tests/run_edge_to_float.sh
+
+# the exponent bias, and the exponent of a negative power of two
+test-edge-float-bad:
+	$(MUST_FAIL) tests/run_edge_to_float.sh ', expected ' "s/8'd123 + {3'd0, leading}/8'd122 + {3'd0, leading}/"
+	$(MUST_FAIL) tests/run_edge_to_float.sh ', expected ' "s/8'd124 + {3'd0, leading}/8'd123 + {3'd0, leading}/"
 
 # The rank gate proofs read committed copies of the RTL before the gates, and
 # this check compares them with the commit they come from. It needs that
