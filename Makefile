@@ -125,7 +125,7 @@ timing: $(TIMING_DIR)/paths.txt
 equiv: $(EQUIV_PASS)
 
 # Tests: models against exact arithmetic, unit benches, the top-level bench
-ARITH_CHECKS := test-recip-stage2 test-adders test-edge-float
+ARITH_CHECKS := test-recip-stage2 test-adders test-edge-float test-fma-sticky
 .PHONY: test test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-mutant-recip-valid test-formal
 .PHONY: test-mutant-first-reset test-mutant-first-accept test-reference
 test: test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-mutant-recip-valid \
@@ -228,6 +228,15 @@ test-edge-float:
 test-edge-float-bad:
 	$(MUST_FAIL) tests/run_edge_to_float.sh ', expected ' "s/8'd123 + {3'd0, leading}/8'd122 + {3'd0, leading}/"
 	$(MUST_FAIL) tests/run_edge_to_float.sh ', expected ' "s/8'd124 + {3'd0, leading}/8'd123 + {3'd0, leading}/"
+
+test-fma-sticky:
+	sh tests/formal/run_fma_sticky.sh
+
+# the sticky bit forced in the two arms that shift c
+test-fma-sticky-bad:
+	$(MUST_FAIL) tests/formal/run_fma_sticky.sh '$(COUNTEREXAMPLE)' "s/addend_sticky = ~zero_c;/addend_sticky = 1'b1;/"
+	$(MUST_FAIL) tests/formal/run_fma_sticky.sh '$(COUNTEREXAMPLE)' \
+	  "s/addend_sticky = |addend_shifted\[23:0\];/addend_sticky = 1'b1;/"
 
 # The rank gate proofs read committed copies of the RTL before the gates, and
 # this check compares them with the commit they come from. It needs that
