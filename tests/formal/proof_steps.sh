@@ -1,4 +1,10 @@
-# Steps shared by the arithmetic proofs, sourced after name, root and work are set
+# Steps shared by the arithmetic proofs, sourced after name is set
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+rtl_dir=${RTL_DIR:-$root/rtl}
+work=${WORK_DIR:-$root/build/formal/$name}
+rm -rf "$work"
+mkdir -p "$work/src"
 
 fail() {
   echo "$name proof: FAIL, $*"

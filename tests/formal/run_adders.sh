@@ -4,12 +4,7 @@
 # prover finishes with a pass on every part.
 set -u
 name=adders
-root=$(cd "$(dirname "$0")/../.." && pwd)
-rtl_dir=${RTL_DIR:-$root/rtl}
-work=${WORK_DIR:-$root/build/formal/$name}
-. "$root/tests/formal/proof_steps.sh"
-rm -rf "$work"
-mkdir -p "$work/src"
+. "$(dirname "$0")/proof_steps.sh"
 
 for file in "$rtl_dir/tsu_edge_eye.sv" "$rtl_dir/tsu_fp_sub.sv" "$rtl_dir/tsu_clock_gate.sv" \
     "$root/tests/formal/boxes.sv" "$root/tests/formal/edge_adders.sv" "$root/tests/formal/fp_sub_sum.sv"; do

@@ -4,12 +4,7 @@
 # prover finishes with a pass on every mutant.
 set -u
 name=fma_sticky
-root=$(cd "$(dirname "$0")/../.." && pwd)
-rtl_dir=${RTL_DIR:-$root/rtl}
-work=${WORK_DIR:-$root/build/formal/$name}
-. "$root/tests/formal/proof_steps.sh"
-rm -rf "$work"
-mkdir -p "$work/src"
+. "$(dirname "$0")/proof_steps.sh"
 cp "$rtl_dir/tsu_fma.sv" "$work/src/" || fail "tsu_fma.sv missing"
 
 # The mutants: the sticky bit set in the arm that leaves c in place, which also clears the

@@ -4,12 +4,7 @@
 # finishes with a pass.
 set -u
 name=recip_stage2
-root=$(cd "$(dirname "$0")/../.." && pwd)
-rtl_dir=${RTL_DIR:-$root/rtl}
-work=${WORK_DIR:-$root/build/formal/$name}
-. "$root/tests/formal/proof_steps.sh"
-rm -rf "$work"
-mkdir -p "$work/src"
+. "$(dirname "$0")/proof_steps.sh"
 
 for file in "$rtl_dir/tsu_pkg.sv" "$rtl_dir/tsu_clock_gate.sv" "$rtl_dir/tsu_recip.sv" \
     "$root/tests/formal/boxes.sv" "$root/tests/formal/recip_stage2.sv"; do
