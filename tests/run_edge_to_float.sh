@@ -25,11 +25,12 @@ ${MAKE:-make} --no-print-directory -s bench BENCH_TOP=edge_to_float_tb SIM_DIR="
   BENCH_FILES="$source tests/edge_to_float_tb.sv" > "$work/bench.txt" 2>&1
 status=$?
 log=$work/edge_to_float_tb.1.log
-grep '^value ' "$log" | head -n 5
-summary=$(grep -E '[0-9]+ passed, [0-9]+ failed' "$log" | tail -n 1 | grep -oE '[0-9]+ passed, [0-9]+ failed')
+grep '^value ' "$log" 2> /dev/null | head -n 5
+summary=$(grep -oE '[0-9]+ passed, [0-9]+ failed' "$log" 2> /dev/null | tail -n 1)
 if [ $status -eq 0 ] && [ "$summary" = "131072 passed, 0 failed" ]; then
   echo "edge_to_float: PASS, $summary"
   exit 0
 fi
+[ -n "$summary" ] || tail -n 5 "$work/bench.txt"
 echo "edge_to_float: FAIL, ${summary:-no summary}, see $log"
 exit 1

@@ -17,17 +17,19 @@ if [ -n "${SUBSTITUTION:-}" ]; then
   substitute "$SUBSTITUTION" tsu_edge_eye.sv tsu_fp_sub.sv
 fi
 
-# The edge part calls the edge eye's functions, copied from its RTL, in one assertion each.
 verdict=PASS
 for part in ${PARTS:-edge fp_sub}; do
   case $part in
     edge)
+      # the edge eye's functions, copied from its RTL, in one assertion each
       mkdir -p "$work/edge"
       python3 "$root/tests/formal/rtl_functions.py" "$work/src/tsu_edge_eye.sv" edge_eye_functions \
-        "$work/src/edge_eye_functions.sv" compress prefix_add product_difference || fail "the functions were not copied"
+        "$work/src/edge_eye_functions.sv" compress prefix_add product_difference \
+        || fail "the functions were not copied"
       (cd "$work/src" && yosys -q -l ../edge/model.log -p "
         read_slang --top edge_adders edge_eye_functions.sv edge_adders.sv; hierarchy -top edge_adders
-        proc; flatten; select -assert-count 3 t:\$check; write_rtlil ../edge/model.il" > /dev/null 2>&1) || { tail -n 20 "$work/edge/model.log"; fail "the edge part was not read"; }
+        proc; flatten; select -assert-count 3 t:\$check; write_rtlil ../edge/model.il" > /dev/null 2>&1) || {
+        tail -n 20 "$work/edge/model.log"; fail "the edge part was not read"; }
       prove edge edge_adders ;;
     fp_sub)
       # the stage 1 registers are cut, so the sum is proved for every value they can hold
