@@ -15,10 +15,9 @@ arm="s/^      addend_sticky = 1'b0;\$/      addend_sticky = 1'b1;/"
 register="s/^    st1_sticky <= addend_sticky;\$/    st1_sticky <= addend_sticky | align_none;/"
 
 # Each side reads the whole FMA, whose four stages run on clk without an enable, so from equal
-# inputs the outputs are compared after the pipeline in every cycle. The induction needs a depth
-# of at least the three stage registers and the output, and z3 takes it, where PDR spent 37 s on
-# the first mutant and did not find the counterexample of a sticky bit forced in the shifting arm
-# within 300 s.
+# inputs the outputs are compared after the pipeline in every cycle. The induction depth must
+# cover the three stage registers. z3 runs it because PDR found no counterexample within 300 s
+# for a sticky bit forced in the shifting arm.
 mutant() {
   cp "$work/src/tsu_fma.sv" "$work/src/$1.sv"
   substitute "$2" "$1.sv"
