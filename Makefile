@@ -125,10 +125,11 @@ timing: $(TIMING_DIR)/paths.txt
 equiv: $(EQUIV_PASS)
 
 # Tests: models against exact arithmetic, unit benches, the top-level bench
+ARITH_CHECKS := test-recip-stage2 test-adders test-edge-float test-fma-sticky
 .PHONY: test test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-mutant-recip-valid test-formal
 .PHONY: test-mutant-first-reset test-mutant-first-accept test-reference
 test: test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-mutant-recip-valid \
-  test-mutant-first-reset test-mutant-first-accept test-formal
+  test-mutant-first-reset test-mutant-first-accept test-formal $(ARITH_CHECKS) $(ARITH_CHECKS:=-bad)
 
 test-models:
 	$(PYTHON) model/fp32.py
@@ -190,6 +191,52 @@ test-formal:
 	sh tests/formal/run_early_gate.sh
 	sh tests/formal/run_rank_gates_plane.sh
 	sh tests/formal/run_rank_gates_input.sh
+
+# Arithmetic checks (ARITH_CHECKS), by proof or by every input in the simulator. Each -bad target
+# passes only when its check fails on every change that it lists.
+.PHONY: $(ARITH_CHECKS) $(ARITH_CHECKS:=-bad)
+MUST_FAIL = sh tests/must_fail.sh
+COUNTEREXAMPLE = proof: FAIL (counterexample
+
+test-recip-stage2:
+	sh tests/formal/run_recip_stage2.sh
+
+# each limit one off, and the remainder for k = 5 without its last term
+test-recip-stage2-bad:
+	$(MUST_FAIL) tests/formal/run_recip_stage2.sh '$(COUNTEREXAMPLE)' "s/33'h0_aaaa_aaaa;/33'h0_aaaa_aaab;/"
+	$(MUST_FAIL) tests/formal/run_recip_stage2.sh '$(COUNTEREXAMPLE)' "s/33'h0_4924_9249;/33'h0_4924_9248;/"
+	$(MUST_FAIL) tests/formal/run_recip_stage2.sh '$(COUNTEREXAMPLE)' "s/33'h1_3333_3333;/33'h1_3333_3334;/"
+	$(MUST_FAIL) tests/formal/run_recip_stage2.sh '$(COUNTEREXAMPLE)' \
+	  "s/3 \* UNIT - (fraction01 << 2) - fraction01;/3 * UNIT - (fraction01 << 2);/"
+
+test-adders:
+	sh tests/formal/run_adders.sh
+
+# the last span of each prefix tree, the carry-in, the bias one and a sum bit of the compressor
+test-adders-bad:
+	$(MUST_FAIL) tests/formal/run_adders.sh '$(COUNTEREXAMPLE)' "s/span < 35;/span < 32;/"
+	$(MUST_FAIL) tests/formal/run_adders.sh '$(COUNTEREXAMPLE)' \
+	  "s/group_generate\[0\] | (propagate\[0\] & carry_in)/group_generate[0]/"
+	$(MUST_FAIL) tests/formal/run_adders.sh '$(COUNTEREXAMPLE)' "s/second\[69:35\] | 35'd1, 1'b1/second[69:35], 1'b1/"
+	$(MUST_FAIL) tests/formal/run_adders.sh '$(COUNTEREXAMPLE)' "s/1'b0, a ^ b ^ c}/1'b0, a ^ b}/"
+	$(MUST_FAIL) tests/formal/run_adders.sh '$(COUNTEREXAMPLE)' "s/span < 28;/span < 16;/"
+
+test-edge-float:
+	sh tests/run_edge_to_float.sh
+
+# the exponent bias, and the exponent of a negative power of two
+test-edge-float-bad:
+	$(MUST_FAIL) tests/run_edge_to_float.sh ', expected ' "s/8'd123 + {3'd0, leading}/8'd122 + {3'd0, leading}/"
+	$(MUST_FAIL) tests/run_edge_to_float.sh ', expected ' "s/8'd124 + {3'd0, leading}/8'd123 + {3'd0, leading}/"
+
+test-fma-sticky:
+	sh tests/formal/run_fma_sticky.sh
+
+# the sticky bit forced in the two arms that shift c
+test-fma-sticky-bad:
+	$(MUST_FAIL) tests/formal/run_fma_sticky.sh '$(COUNTEREXAMPLE)' "s/addend_sticky = ~zero_c;/addend_sticky = 1'b1;/"
+	$(MUST_FAIL) tests/formal/run_fma_sticky.sh '$(COUNTEREXAMPLE)' \
+	  "s/addend_sticky = |addend_shifted\[23:0\];/addend_sticky = 1'b1;/"
 
 # The rank gate proofs read committed copies of the RTL before the gates, and
 # this check compares them with the commit they come from. It needs that
