@@ -1,24 +1,44 @@
 name,figure,value
 tsu,bench_lanes,2
-tsu,bench_plane_latency,39
+tsu,bench_plane_latency,40
 tsu,bench_read_latency,5
 tsu,bench_region_cycles,9
 tsu,bench_tri_cycles,36
-tsu,cell_area_um2,14927.4
+tsu,cell_area_um2,15522.2
 tsu,core_area_um2,45324.8
 tsu,die_area_um2,45324.8
 tsu,excepted_endpoints,8280
 tsu,exceptions,15
-tsu,hold_slack_ns,0.011734
+tsu,hold_slack_ns,0.00906
 tsu,max_delays_ns,15.943
 tsu,period_ns,0.943
-tsu,power_mw,53.8496
+tsu,power_mw,54.4945
 tsu,region_lane_cycles,18
-tsu,setup_slack_ns,0.024735
-tsu,synth_cells,79760
-tsu,timed_endpoints,82213
+tsu,setup_slack_ns,0.141612
+tsu,synth_cells,84892
+tsu,timed_endpoints,82863
 tsu,tri_lane_cycles,72
-tsu,wire_length_um,1.046e+06
+tsu,wire_length_um,1.0814e+06
+tsu_1200,bench_lanes,2
+tsu_1200,bench_plane_latency,40
+tsu_1200,bench_read_latency,5
+tsu_1200,bench_region_cycles,9
+tsu_1200,bench_tri_cycles,36
+tsu_1200,cell_area_um2,15522.2
+tsu_1200,core_area_um2,45324.8
+tsu_1200,die_area_um2,45324.8
+tsu_1200,excepted_endpoints,8280
+tsu_1200,exceptions,15
+tsu_1200,hold_slack_ns,0.00906
+tsu_1200,max_delays_ns,15.833
+tsu_1200,period_ns,0.833
+tsu_1200,power_mw,61.4491
+tsu_1200,region_lane_cycles,18
+tsu_1200,setup_slack_ns,0.031612
+tsu_1200,synth_cells,84892
+tsu_1200,timed_endpoints,82863
+tsu_1200,tri_lane_cycles,72
+tsu_1200,wire_length_um,1.0814e+06
 tsu_eco,bench_lanes,2
 tsu_eco,bench_plane_latency,39
 tsu_eco,bench_read_latency,5
