@@ -492,7 +492,18 @@ eco-faults: $(call stamps_for,$(CHECK_DIR)/tsu.gds)
 equiv-final: $(call stamps_for,$(CHECK_DIR)/tsu.gds)
 	$(MAKE) equiv EQUIV_NAME=final EQUIV_NETLIST=$(CHECK_DIR)/tsu.v EQUIV_SCAN=1
 
-OWN_CHECKS ?= scan-shift reset-xcheck layout-reports slvt-final check-floorplan-final view-check \
+# Four-state reset check of the final netlist, with the cell models of the
+# scan shift check
+XCHECK_FINAL_DIR ?= build/xcheck_final
+.PHONY: reset-xcheck-final
+reset-xcheck-final: $(call stamps_for,$(SCAN_NETLIST))
+	@mkdir -p $(XCHECK_FINAL_DIR)
+	scripts/scan_models.sh $(XCHECK_FINAL_DIR) > $(XCHECK_FINAL_DIR)/models.log 2>&1 \
+	  || { cat $(XCHECK_FINAL_DIR)/models.log; exit 1; }
+	@printf '%s\n' $(abspath $(SCAN_NETLIST)) $(abspath $(XCHECK_FINAL_DIR)/cells.v) > $(XCHECK_FINAL_DIR)/netlist.f
+	THREADS=$(THREADS) XCHECK_DIR=$(XCHECK_FINAL_DIR) $(RESET_XCHECK) $(XCHECK_FINAL_DIR)/netlist.f
+
+OWN_CHECKS ?= scan-shift reset-xcheck reset-xcheck-final layout-reports slvt-final check-floorplan-final view-check \
   spare-report spare-report-bad eco-faults equiv-final
 
 own-checks:
