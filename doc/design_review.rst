@@ -177,7 +177,9 @@ choose R90, which the process forbids.
        at each period, with the same [frozen] table and goals, and both
        must pass (specification, Metal-only changes).
      - both ECO configurations in the next metal-only change's make
-       signoff; not run yet, since no change has been made on the 2.0 base
+       signoff; not run yet, since no change has been made on the 2.0 base.
+       The base's two configurations pass on the release 2.0 layout
+       (run 17), and eco/base_layout.sha256 holds its final DEF
    * - DR20
      - The bench's clock comes from the design file, while the power check
        wants the SDC's period within 1%, so one workload period fails the
@@ -188,8 +190,9 @@ choose R90, which the process forbids.
        tsu at the design file's 0.943 ns, tsu_1200 with ``+clk_ns=0.833``,
        which the bench takes ahead of the design file's period.
      - the power check of tsu_1200 on the placed layout of the frozen RTL
-       (run 15); the power and ir checks of both configurations in the
-       closure's make signoff
+       (run 15); the power and ir checks of both configurations on the
+       release 2.0 layout (run 17: 54.49 mW at 0.943 ns, 61.45 mW at
+       0.833 ns, each workload at its own period)
    * - DR21
      - The 5 mW for an SRAM accessed every cycle is a figure at 1.06 GHz. At
        1.2 GHz it is 5.66 mW, so a fixed 5 mW leaves out 4.6 mW of the seven
@@ -197,7 +200,8 @@ choose R90, which the process forbids.
      - moderate
      - The grade's locked limits (signoff/tsu_1200.limits.toml) add 5.66 mW
        for each macro.
-     - the ir check of tsu_1200 in the closure's make signoff; not run yet
+     - the ir check of tsu_1200 on the release 2.0 layout (run 17: 12.5 mV,
+       1.79%, with 5.66 mW for each macro)
    * - DR22
      - The plan charged one cycle of plane latency for each added stage,
        which with a five-stage FMA leaves no room for a deeper reciprocal,
@@ -211,7 +215,8 @@ choose R90, which the process forbids.
        40 cycles. Only the ranks and paths over the period were changed.
      - make schedule (its self-test seen to fail on broken copies); every
        bench run with plane latency 40 and 37 (two and three lanes); the
-       stage report at placement at 0.833 ns (run 15)
+       stage report at placement at 0.833 ns (run 15) and of the routed
+       layout (run 17, every rank within 118.3 ps of the slowest)
    * - R1
      - A triangle with area but no covered region reserves a tag with a
        count of zero that nobody releases; 64 of them hang the input.
@@ -616,3 +621,65 @@ choose R90, which the process forbids.
        and the flow set, and stops when it is unset.
      - early checks of both configurations in CI; the SDC's stop seen when
        a report ran without ``PERIOD``
+   * - P39
+     - Release 2.0 is signed off at two periods. A layout built at
+       0.943 ns would leave the grade to luck, and one layout for each
+       grade would double the hand-off and the base of every later
+       metal-only change.
+     - serious
+     - One layout is built with ``clk`` at 0.833 ns, with the spares of
+       release 1.3, the clock tree, scan chains, the hold ECO stage, fill,
+       GDS and views, and both configurations judge it. Its final DEF
+       sha256 is kept in eco/base_layout.sha256.
+     - run 17: signoff/tsu.toml and signoff/tsu_1200.toml both SIGNOFF PASS
+       on the one layout, the spare report, and the DEF rebuilt with the
+       same sha256 in a clean clone
+   * - P40
+     - At 0.833 ns one ``rdet`` register fed both lanes' b muxes and both
+       eye captures, and it was the worst path left at placement
+       (-16.3 ps, run 15).
+     - moderate
+     - Each lane reads its own copy of ``rdet``, loaded from the same
+       rounded result, and ``rdet`` keeps the eye captures. Only the copy
+       was added after the freeze, for that report.
+     - run 16 (+43.7 ps on the worst rdet path at placement); the fanout
+       report of run 17 (3 loads, +189.6 ps routed, -100.2 ps merged); the
+       reciprocal rank gate proof with both copies; every bench run
+   * - P41
+     - The positions' FP32 conversion in the context's load path was
+       -105.5 ps before the placement's repair (run 15) and might have
+       stayed over the period after routing.
+     - moderate
+     - None. After routing it is not among the worst paths (the context
+       rank has 78.3 ps below the slowest), so it stays unregistered and
+       the input stage keeps its proven cycle timing.
+     - the slack check of both configurations and the stage report
+       (run 17)
+   * - P42
+     - Scan, reset, balance, fanout, SLVT, models, spares, equivalence and
+       the ECO stage's checks were last run on release 1.3's layout, and
+       the ECO checks never on release 2.0's.
+     - moderate
+     - ``make signoff`` runs every own check on the release 2.0 layout,
+       with equivalence of the final netlist added to them.
+     - run 17 (``make own-checks``: every check passed, ``make
+       eco-faults`` with each bad input seen to fail)
+   * - P43
+     - The reciprocal's stage 2 shortcut, the edge unit's prefix adders and
+       float conversion, and the FMA's sticky bit were checked only in
+       runs that were not kept.
+     - minor
+     - Proofs of the shortcut, the adders and the sticky mutants, and every
+       input of the conversion in the simulator, each with bad changes
+       that it must catch.
+     - make test-recip-stage2, test-adders, test-edge-float and
+       test-fma-sticky, and their -bad targets, in make test
+   * - P44
+     - Timing views written with several corners loaded give the fast view
+       the slow corner's clock-to-output, which hides hold misses at the
+       top.
+     - serious
+     - Each corner's Liberty view and SPEF is written in a session with
+       that corner alone loaded (``make views``).
+     - make view-check on the release 2.0 views (run 17): 0 of 2,304
+       figures outside 2 ps at FF and at SS

@@ -110,20 +110,23 @@ Clocks
    * - clock
      - period
      - pin
-     - mean arrival at the registers, SS / FF (run 12)
+     - mean arrival at the registers, SS / FF (release 2.0, run 17)
    * - ``clk``
-     - 0.943 ns (0.833 ns in release 2.0)
+     - 0.833 ns (1.2 GHz grade) or 0.943 ns
      - south edge, centre
-     - 343 / 194 ps
+     - 330 / 187 ps
    * - ``pclk``
      - 5 ns
      - north edge, west end
-     - 360 / 212 ps
+     - 304 / 177 ps
 
-Release 2.0 is the 1.2 GHz grade of the same block, with the same pins and
-port budgets in picoseconds. Its constraints take the ``clk`` period from
-``PERIOD``. The arrivals above are release 1.2's, and release 2.0 has no
-routed layout yet.
+Release 2.0 is the 1.2 GHz grade of the same block, with the same outline,
+pins and port budgets in picoseconds as release 1.3. Its constraints take
+the ``clk`` period from ``PERIOD``. The one layout is signed off for both
+grades: signoff/tsu_1200.toml at 0.833 ns with the grade's limits, and
+signoff/tsu.toml at 0.943 ns with the requirements' limits, so a top at
+either clock can take the same views. Release 1.2's arrivals were 343 / 194
+ps on ``clk`` and 360 / 212 ps on ``pclk``.
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the pin. The Liberty views already contain the insertion delay in
@@ -142,7 +145,12 @@ lie inside the block and change nothing at its pins.
 Power
 -----
 
-The sign-off power check gives 53.7 mW on the bench workload at 1.06 GHz
+In release 2.0 the sign-off power check gives 61.45 mW on the bench
+workload with ``clk`` at 0.833 ns and 54.49 mW at 0.943 ns, at the TT
+corner with the clock tree in (run 17). At 0.833 ns, 39.62 mW of it is the
+grade's fixed estimate of 5.66 mW for each SRAM, and the computed 21.83 mW
+splits as plane path 9.54, clock tree 4.06, banks 4.04 and input stage
+3.92 mW (runs/handoff20.rst). Release 1.2 drew 53.7 mW at 1.06 GHz
 and the TT corner (run 12), of which 35.0 mW is the specification's fixed
 estimate of 5 mW for each SRAM and 18.7 mW is computed from Liberty power
 (plane path 8.0, banks 3.7 with 0.9 of SRAM leakage, input stage 3.2, clock
@@ -418,11 +426,10 @@ name and takes the nearest free spare of each type.
 Release 1.3.1 (commit e48cc07) shows a complete change of this kind, with
 its patch, edit script and configuration.
 
-After release 1.3.1, 775 spares are free: 102 inverters, 104 buffers, 104
-NAND2, 104 NOR2, 51 AOI21, 51 OAI21, 52 XNOR2, 103 scan flops and the 104
-ties. Clusters c12 and c13, between the
-sequencer and the descriptor registers, gave up one inverter, and an
-inverter, an AOI21, an OAI21 and a flop.
+On the release 2.0 base all 780 spares are free, within 25.2 um of every
+point of the standard-cell area for each type (run 17), since its flags are
+in the RTL. Release 1.3.1 took five of them on the release 1.3 base, in
+clusters c12 and c13.
 
 Estimates
 ---------
@@ -444,9 +451,11 @@ as M1 changes, while the GDS comparison finds the M1 mask unchanged. It is
 listed in signoff/pending as a fault of the command, and release 1.3.1 is
 not signed off.
 
-Release 2.0 is at RTL freeze, with its placed figures in the README and
-the specification's Speed grade section. It has no routed layout and is not
-signed off.
+Release 2.0 passes the sign-off command at both periods and every one of
+the project's own checks (run 17), with no open item. Setup at SS keeps
++31.6 ps at 0.833 ns, in one of the reciprocal's division steps, and hold at
+FF +9.1 ps on a scan input, so the top should check hold across the block
+with its own flat timing.
 
 The timing models, the drop and the power rest on the SRAM's typical-only
 view and are estimates.

@@ -1,13 +1,18 @@
 Fibrolite-TSU releases
 ======================
 
-Release 2.0 (RTL freeze)
-------------------------
+Release 2.0
+-----------
 
 Release 2.0 is the 1.2 GHz grade of the block: ``clk`` at 0.833 ns at SS in
 the outline, pins and interfaces of release 1.3, with the descriptor flags
-of release 1.3.1 in its RTL. Its RTL is frozen at commit f464bfd. It has
-been placed, not routed, and is not signed off.
+of release 1.3.1 in its RTL and the spares of release 1.3 in its base
+layers. Commit 5c4ac76 builds it. One layout, made with ``clk`` at
+0.833 ns, passes the sign-off command with signoff/tsu.toml (the
+requirements' limits at 0.943 ns) and with signoff/tsu_1200.toml (the
+grade's limits at 0.833 ns), and every one of the project's own checks. Its
+final DEF has sha256 06106e41e62b, kept in eco/base_layout.sha256 for the
+metal-only changes that start from it.
 
 Changes
 ~~~~~~~
@@ -22,31 +27,88 @@ Changes
   stages are rebalanced. The edge unit's sums, the attribute subtractors,
   the allocator's free counts and the region sets' error count were cut
   where they were over 0.833 ns.
+* Each lane reads its own copy of the reciprocal's result, and ``rdet``
+  keeps the eye captures. This came after the RTL freeze (f464bfd), for the
+  worst placed path (run 16).
 * The functional SDC takes the period from ``PERIOD``. signoff/tsu.toml
   signs off at 0.943 ns with the requirements' limits and
   signoff/tsu_1200.toml at 0.833 ns with the grade's, on one layout.
 * The placement stage repairs setup on placement wires.
+* The own checks add the four-state reset check and equivalence of the
+  final netlist, and ``make test`` adds proofs of the reciprocal's stage 2,
+  the edge unit's and subtractor's adders and the FMA's sticky bit, and
+  every input of the float conversion.
 
 Figures
 ~~~~~~~
 
-From run 15 on commit f464bfd (runs/run15_trial_1200.rst): placed at
-0.833 ns with -16.3 ps of setup slack after the placement's repair (-105.5 ps
-before it), every plane-path rank within 60.3 ps of the slowest (688.8 ps),
-10.7% SLVT, 84,991 cells after synthesis and 56.59 mW of placed
-workload power without the clock tree (an estimate). The bench passes with
-two and three lanes, with 100% of lines and branches and 30 of 30 mutants
-(control 20 of 20), and the scan shift and four-state reset checks pass on
-the placed netlist.
+From run 17: the record runs of both configurations and the own checks on
+the layout of commit 768ef69, and ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of 5c4ac76 (runs/run17_release_2_0.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 at 0.833 ns (tsu_1200)
+     - release 2.0 at 0.943 ns (tsu)
+     - release 1.3 at 0.943 ns
+   * - setup slack at SS, func and shift
+     - +31.6 ps, +4.77 ns
+     - +141.6 ps, +4.77 ns
+     - +24.7 ps, +4.76 ns
+   * - hold slack at SS and FF
+     - +25.8 ps, +9.1 ps
+     - +25.8 ps, +9.1 ps
+     - +28.8 ps, +11.7 ps
+   * - workload power (an estimate)
+     - 61.45 mW with 5.66 mW for each SRAM (goal 70 mW)
+     - 54.49 mW with 5 mW for each SRAM (target 62 mW)
+     - 53.85 mW
+   * - static drop, worst rail (an estimate)
+     - 12.5 mV, 1.79% of 0.70 V
+     - 11.1 mV, 1.58%
+     - 11.1 mV, 1.58%
+   * - cells after synthesis, flops
+     - 84,892, 19,640
+     - the same layout
+     - 79,760, 19,479
+   * - cell area, utilization
+     - 15,522 um2, 58.5%
+     - the same layout
+     - 14,927 um2, 57.2%
+   * - plane latency, read latency
+     - 40 cycles, 5 cycles
+     - the same
+     - 39 cycles, 5 cycles
+   * - stage report, slowest rank and the widest gap below it
+     - 634.0 ps, 118.3 ps (limit 166.6 ps)
+     - the same delays (limit 188.6 ps)
+     - 730.8 ps, 126.7 ps
+   * - fanout report
+     - 18 loads at most, +97.2 ps at least
+     - the same layout
+     - 19 loads at most, +135.3 ps
+   * - SLVT share
+     - 15.0%
+     - the same layout
+     - 12.8%
+   * - spares
+     - 780 free, within 25.2 um of every point
+     - the same layout
+     - 780, 25.2 um
+   * - model check
+     - 0 of 2,304 outside 2 ps at SS and FF
+     - the same views
+     - 0 of 2,304
 
 Open
 ~~~~
 
-No final layout or sign-off has been run. The clock tree and routing
-stages on the frozen RTL's placement gave +12.8 ps of setup at SS and +28.0
-and +10.5 ps of hold at SS and FF after routing, with no overflow and no
-router marker, in the flow's own timing (run 15). Closure of both
-configurations follows once the release 2.0 bench is locked.
+Nothing is open in the sign-off of release 2.0. The hold margin at FF is
+9.1 ps on a scan input in the reciprocal, and the top should check its own
+hold across the block's pins. The power, drop and the timing of the bank
+paths rest on the SRAM's typical-only view and are estimates.
 
 Release 1.3.1
 -------------

@@ -1601,7 +1601,9 @@ and their clock pins scale with the clock, the cells' dynamic power grows by
 the clock ratio (1.132) to about 17.6 mW, and faster repair at the new period
 adds cell area. We plan the workload power at no more than 70 mW, about
 62 mW plus room for the repair and the added registers. It is an estimate on
-the SRAM's typical model. signoff/tsu_1200.toml holds it as a goal.
+the SRAM's typical model. signoff/tsu_1200.toml holds it as a goal. The
+release layout draws 61.45 mW at 0.833 ns and 54.49 mW at 0.943 ns with
+the clock tree in (run 17).
 
 RTL freeze
 ~~~~~~~~~~
@@ -1623,6 +1625,24 @@ At 0.833 ns the unchanged port budgets leave less of the cycle inside the
 block: 425 ps from a stream input to its first register, 475 ps from the
 last register to a descriptor output and 335 ps on each side of the read
 ports, after 28 ps of uncertainty.
+
+After the freeze
+~~~~~~~~~~~~~~~~
+
+One change followed the freeze, for the worst path of run 15's placement,
+``rdet[0]`` to lane 1's first FMA stage (-16.3 ps). The reciprocal now loads
+its rounded result into ``rdet`` and into one copy for each lane that reads
+it (``rdet_lane``, two with two lanes and one with three), all on the same
+gated clock. Each lane's b operand takes its own copy, and ``rdet`` keeps
+the eye context's two captures. The copies are clones of one broadcast
+signal, so the fanout report merges them back into ``rdet`` for the slack
+before cloning. No cycle changes.
+
+Placed, the worst rdet path went from -16.3 to +43.7 ps (run 16). On the
+routed layout the copies have +189.6 ps and the block +31.6 ps of setup at
+0.833 ns, and both sign-off configurations pass (run 17). The positions'
+FP32 conversion stays in the context's load path, since after routing it is
+not among the worst paths.
 
 Internal interfaces
 -------------------

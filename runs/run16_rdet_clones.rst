@@ -245,6 +245,7 @@ Not run
 Only one placement of each netlist was made, so the gain is a direction, not
 an exact figure. The three-lane build, which has one copy, was simulated but
 not synthesized or placed. The clock tree, routing, hold ECO, final layout
-and sign-off timing were not run on the copies, so it is not known how much
-of the 60 ps remains after the clock tree. The fanout report was run on the placed
-DEF, not on a final layout. CI was not run.
+and sign-off timing were not run on the copies in this trial, and the fanout
+report was run on the placed DEF, not on a final layout. Run 17 took the
+copies to GDS and sign-off: the worst rdet register has +189.6 ps on the
+final layout, against +148.0 ps for the frozen RTL's single ``rdet``.

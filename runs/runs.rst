@@ -235,3 +235,21 @@ command's.
      - not routed
      - not routed
      - 12,659 (synthesis)
+   * - run17, frozen RTL to GDS at 0.833 ns, signed off at both periods (tsu_1200 record not yet written)
+     - f464bfd
+     - final, views, sign-off
+     - +18.9
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 15,601
+   * - run17, release 2.0 with the rdet copies: SIGNOFF PASS at 0.833 ns (tsu_1200) and 0.943 ns (tsu, +141.6 ps)
+     - 768ef69
+     - final, views, sign-off
+     - +31.6
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 15,522
