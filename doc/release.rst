@@ -44,7 +44,9 @@ Figures
 
 From run 17: the record runs of both configurations and the own checks on
 the layout of commit 768ef69, and ``make signoff SIGNOFF_FLAGS=--release``
-from a clean checkout of 5c4ac76 (runs/run17_release_2_0.rst).
+from a clean checkout of 5c4ac76, which rebuilt the same final DEF and
+passed both configurations under the release bars and every own check
+(runs/run17_release_2_0.rst).
 
 .. list-table::
    :header-rows: 1

@@ -22,6 +22,13 @@ in both.
 * ``signoff run signoff/tsu.toml --record`` on it: SIGNOFF PASS with 28
   checks, record written (30 minutes). Both records are in commit 5c4ac76.
 * ``make own-checks`` on it: every own check passed (28 minutes).
+* ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of 5c4ac76
+  with an empty build folder, in 86 minutes: the same final DEF
+  (06106e41e62b) and GDS (a65ca907ff63), SIGNOFF PASS of signoff/tsu.toml
+  and of signoff/tsu_1200.toml with 28 checks each under the release bars
+  (the record compared, 22 of 22 figures), every own check passed, status
+  0. The lock check had nothing to compare in that clone, which has no
+  locked folder beside it, and passed in the build/ runs.
 * CI (``bash .ci/run`` from a fresh clone of 768ef69 with an empty HOME)
   passed 9 of 9 steps in 40 minutes, beside the sign-off runs.
 
