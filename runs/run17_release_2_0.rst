@@ -30,7 +30,8 @@ in both.
   0. The lock check had nothing to compare in that clone, which has no
   locked folder beside it, and passed in the build/ runs.
 * CI (``bash .ci/run`` from a fresh clone of 768ef69 with an empty HOME)
-  passed 9 of 9 steps in 40 minutes, beside the sign-off runs.
+  passed 9 of 9 steps in 40 minutes, beside the sign-off runs, and again
+  on 843858c in 35 minutes.
 
 Flow
 ----
