@@ -98,18 +98,25 @@ source $flow_dir/tsu/pdn.tcl
 # Stream on the west edge, descriptors and read ports on the south under the
 # banks, clock and reset at the south centre, APB and scan at the north-west.
 # Pins follow the grid, so that they keep clear of its M5 straps at the north
-# and south edges.
-set_io_pin_constraint -region left:* -pin_names [get_ports {in_*}]
-set_io_pin_constraint -region [format "bottom:%.1f-%.1f" $west_end $die_width] \
-  -pin_names [get_ports {desc_* rd0_* rd1_*}]
-set centre [expr {$die_width / 2}]
-set_io_pin_constraint -region [format "bottom:%.1f-%.1f" [expr {$centre - 4}] [expr {$centre + 4}]] \
-  -pin_names [get_ports {clk rst_n}]
-set_io_pin_constraint -region [format "top:0-%.1f" [expr {$west_end - 2}]] \
-  -pin_names [get_ports {apb_* pclk presetn scan_*}]
-# Pins stand four tracks apart. At two, the M4 landings of neighbouring M5
-# pins on the south edge broke spacing that the router could not mend.
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1 -min_distance 4 -min_distance_in_tracks
+# and south edges. Pins stand four tracks apart. At two, the M4 landings of
+# neighbouring M5 pins on the south edge broke spacing that the router could
+# not mend.
+# A variant that keeps another layout's pin order names that layout's pin
+# table in TSU_PIN_TABLE, and its pins take the same order along each edge.
+if {[info exists ::env(TSU_PIN_TABLE)] && $::env(TSU_PIN_TABLE) ne ""} {
+  source $flow_dir/tsu/pins.tcl
+  pins_from_table $::env(TSU_PIN_TABLE) $west_end 4 0.084
+} else {
+  set_io_pin_constraint -region left:* -pin_names [get_ports {in_*}]
+  set_io_pin_constraint -region [format "bottom:%.1f-%.1f" $west_end $die_width] \
+    -pin_names [get_ports {desc_* rd0_* rd1_*}]
+  set centre [expr {$die_width / 2}]
+  set_io_pin_constraint -region [format "bottom:%.1f-%.1f" [expr {$centre - 4}] [expr {$centre + 4}]] \
+    -pin_names [get_ports {clk rst_n}]
+  set_io_pin_constraint -region [format "top:0-%.1f" [expr {$west_end - 2}]] \
+    -pin_names [get_ports {apb_* pclk presetn scan_*}]
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1 -min_distance 4 -min_distance_in_tracks
+}
 
 # Scan flops
 scan_swap_flops
