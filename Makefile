@@ -292,8 +292,9 @@ SCAN_CHAINS ?= $(CTS_DIR)/scan_chains.txt
 XCHECK_DIR ?= build/xcheck
 
 .PHONY: scan-shift reset-xcheck
+SCAN_SIM_DIR ?= $(FLOW_BUILD)/scan_sim
 scan-shift: $(call stamps_for,$(SCAN_NETLIST) $(SCAN_CHAINS))
-	THREADS=$(THREADS) scripts/run_scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
+	THREADS=$(THREADS) SCAN_SIM_DIR=$(SCAN_SIM_DIR) scripts/run_scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 reset-xcheck:
 	@mkdir -p $(XCHECK_DIR)
@@ -345,11 +346,12 @@ early: stamps-ci-place
 check-floorplan: stamps-ci-place
 	$(STAGE_ENV) TSU_UTILIZATION=$(TSU_UTILIZATION) DEF=$(CI_DIR)/tsu.def \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+	$(if $(TSU_PIN_TABLE),$(PYTHON) scripts/pin_order.py compare $(TSU_PIN_TABLE) $(CI_DIR)/tsu.def)
 
 # Sign-off: the whole layout from a clean checkout, the sign-off command, and
 # the project's own checks of what the command does not measure
 .PHONY: signoff own-checks layout-reports slvt-final check-floorplan-final
-REPORTS_DIR ?= build/reports
+REPORTS_DIR ?= $(FLOW_BUILD)/reports
 
 # A sub-make on a line that also runs a tool is called through NESTED_MAKE.
 # Make -n runs every line that names MAKE itself, so it would run the tool.
@@ -365,9 +367,43 @@ layout-reports: $(call stamps_for,$(CHECK_DIR)/tsu.gds) stamps-fanout-merge
 slvt-final: $(call stamps_for,$(CHECK_DIR)/tsu.gds)
 	$(PYTHON) scripts/slvt_share.py $(CHECK_DIR)/tsu.v
 
-check-floorplan-final: $(call stamps_for,$(CHECK_DIR)/tsu.gds)
+check-floorplan-final: $(call stamps_for,$(CHECK_DIR)/tsu.gds) $(if $(PIN_ORDER_OF),check-pin-order)
 	$(STAGE_ENV) TSU_UTILIZATION=$(TSU_UTILIZATION) DEF=$(CHECK_DIR)/tsu.def \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Pin order by edge of this layout's abstract against another layout's
+# (PIN_ORDER_OF, set by a variant that keeps release 2.0's pins), and the
+# comparison seen to fail on a copy of the abstract with two neighbouring
+# pins of each edge swapped
+PIN_ORDER_OF ?=
+.PHONY: check-pin-order check-pin-order-bad
+check-pin-order: $(call stamps_for,$(CHECK_VIEWS_DIR)/views.sha256 $(PIN_ORDER_OF))
+	$(if $(PIN_ORDER_OF),,$(error check-pin-order: PIN_ORDER_OF names no abstract to compare with))
+	$(PYTHON) scripts/pin_order.py compare $(PIN_ORDER_OF) $(CHECK_VIEWS_DIR)/tsu.lef
+
+check-pin-order-bad: $(call stamps_for,$(CHECK_VIEWS_DIR)/views.sha256 $(PIN_ORDER_OF))
+	$(if $(PIN_ORDER_OF),,$(error check-pin-order-bad: PIN_ORDER_OF names no abstract to compare with))
+	@mkdir -p $(FLOW_BUILD)/pin_order_bad
+	status=0; \
+	for edge in west south north; do \
+	  bad=$(FLOW_BUILD)/pin_order_bad/swapped_$$edge.lef; \
+	  $(PYTHON) tests/pin_order_bad.py $(CHECK_VIEWS_DIR)/tsu.lef $$bad --edge $$edge || status=1; \
+	  if $(PYTHON) scripts/pin_order.py compare $(PIN_ORDER_OF) $$bad > $${bad%.lef}.txt; then \
+	    echo "pin order check passed an abstract with a swapped pair on the $$edge edge"; status=1; \
+	  else grep MISS $${bad%.lef}.txt; fi; \
+	done; exit $$status
+
+# The release 2.0 layout's final DEF against its release record; a variant
+# is laid out beside it and must leave it as released
+BASE_DEF ?= build/final/tsu.def
+BASE_SHA256 ?= eco/base_layout.sha256
+.PHONY: check-base-def
+check-base-def:
+	@test -f $(BASE_DEF) || { echo "check-base-def: FAIL, $(BASE_DEF) is not built"; exit 1; }
+	@want=$$(grep -v '^#' $(BASE_SHA256) | awk 'NF { print $$1; exit }'); \
+	have=$$(sha256sum $(BASE_DEF) | cut -d' ' -f1); \
+	if [ -n "$$want" ] && [ "$$want" = "$$have" ]; then echo "check-base-def: PASS, $(BASE_DEF) sha256 $$have"; \
+	else echo "check-base-def: FAIL, $(BASE_DEF) sha256 $$have, released $${want:-(none in $(BASE_SHA256))}"; exit 1; fi
 
 # Hand-off reports of the final layout in HANDOFF_DIR: cells, area and workload
 # power by unit, the static drop map, the clock tree at SS and FF, the SLVT
@@ -490,11 +526,11 @@ eco-faults: $(call stamps_for,$(CHECK_DIR)/tsu.gds)
 # buffers in it) with the RTL, scan_en held low
 .PHONY: equiv-final
 equiv-final: $(call stamps_for,$(CHECK_DIR)/tsu.gds)
-	$(MAKE) equiv EQUIV_NAME=final EQUIV_NETLIST=$(CHECK_DIR)/tsu.v EQUIV_SCAN=1
+	$(MAKE) equiv EQUIV_NAME=final EQUIV_DIR=$(FLOW_BUILD)/equiv/final EQUIV_NETLIST=$(CHECK_DIR)/tsu.v EQUIV_SCAN=1
 
 # Four-state reset check of the final netlist, with the cell models of the
 # scan shift check
-XCHECK_FINAL_DIR ?= build/xcheck_final
+XCHECK_FINAL_DIR ?= $(FLOW_BUILD)/xcheck_final
 .PHONY: reset-xcheck-final
 reset-xcheck-final: $(call stamps_for,$(SCAN_NETLIST))
 	@mkdir -p $(XCHECK_FINAL_DIR)
@@ -512,16 +548,29 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; exit $$status
 
-# Sign-off of the final layout with its own checks
-# The one layout is signed off at the requirements' 0.943 ns and at the grade's 0.833 ns,
-# one whole run after the other.
+# Sign-off of both layouts with their own checks
+# Release 2.0's layout is signed off at the requirements' 0.943 ns and at the
+# grade's 0.833 ns, and the compact derivative's (VARIANT=compact) at 0.833 ns
+# in its own outline, one whole run after the other. Release 2.0's final DEF
+# must keep its released sha256.
 # A release run adds SIGNOFF_FLAGS=--release, under which an open item fails.
 SIGNOFF_FLAGS ?=
+SIGNOFF_VARIANTS ?= compact
 
 signoff: final
 	$(MAKE) --no-print-directory views fanout-merge
+	for variant in $(SIGNOFF_VARIANTS); do \
+	  $(MAKE) --no-print-directory VARIANT=$$variant final views fanout-merge || exit 1; \
+	done
 	status=0; \
+	$(NESTED_MAKE) check-base-def || status=1; \
 	signoff run signoff/tsu.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tsu_1200.toml $(SIGNOFF_FLAGS) || status=1; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+	  signoff run signoff/tsu_$$variant.toml $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(NESTED_MAKE) own-checks || status=1; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+	  $(NESTED_MAKE) VARIANT=$$variant own-checks || status=1; \
+	done; \
 	exit $$status

@@ -8,6 +8,19 @@ PYTHON_EXE ?= python3
 SDC_FUNC ?= constraints/tsu_func.sdc
 PLACE_NETLIST ?= $(SYNTH_NETLIST)
 
+# Variants: the same netlist laid out again with other settings. make
+# VARIANT=NAME reads flow/tsu/NAME.mk, which sets the variant's build folder
+# (FLOW_BUILD), its outline file and every setting that differs from release
+# 2.0's layout, whose settings stand below as the defaults.
+VARIANT ?=
+ifneq ($(VARIANT),)
+VARIANT_FILE := $(FLOW_DIR)/tsu/$(VARIANT).mk
+ifeq ($(wildcard $(VARIANT_FILE)),)
+$(error VARIANT=$(VARIANT): $(VARIANT_FILE) does not exist)
+endif
+include $(VARIANT_FILE)
+endif
+
 # Layout stages build below FLOW_BUILD, so that a trial can have a folder of its own
 FLOW_BUILD ?= build
 
@@ -18,7 +31,7 @@ FLOW_BUILD ?= build
 # freeze only, and no layout stage depends on it.
 TSU_UTILIZATION ?= 0.53
 TSU_ASPECT ?= 5
-TSU_OUTLINE_FILE := $(FLOW_DIR)/tsu/outline.mk
+TSU_OUTLINE_FILE ?= $(FLOW_DIR)/tsu/outline.mk
 TSU_OUTLINE_DERIVED ?= $(COUNT_DIR)/outline.mk
 include $(TSU_OUTLINE_FILE)
 
@@ -60,20 +73,27 @@ TSU_WEST_END ?= 85
 TSU_MACRO_STYLE ?= mirrored
 TSU_MACRO_HALO ?= 2
 SYNC_FIRST_STAGE ?= *sync?stage1*
+# Global placement's target density (the placer raises it to the free area's
+# utilization when that is higher)
+TSU_PLACE_DENSITY ?= 0.6
+# Pins: placed by the pin placer from connectivity in each interface's region,
+# or, with a pin table (scripts/pin_order.py), in that table's order by edge
+TSU_PIN_TABLE ?=
 
 STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(BUILD_THREADS) SDC_FUNC=$(SDC_FUNC) \
   TSU_DIE_WIDTH=$(TSU_DIE_WIDTH) TSU_DIE_HEIGHT=$(TSU_DIE_HEIGHT) TSU_WEST_END=$(TSU_WEST_END) \
   TSU_MACRO_STYLE=$(TSU_MACRO_STYLE) TSU_MACRO_HALO=$(TSU_MACRO_HALO) \
-  SYNC_FIRST_STAGE='$(SYNC_FIRST_STAGE)'
+  SYNC_FIRST_STAGE='$(SYNC_FIRST_STAGE)' TSU_PLACE_DENSITY=$(TSU_PLACE_DENSITY) TSU_PIN_TABLE=$(TSU_PIN_TABLE)
 STAGE_SETTINGS = $(PERIOD) $(TSU_DIE_WIDTH) $(TSU_DIE_HEIGHT) $(TSU_WEST_END) $(TSU_MACRO_STYLE) \
-  $(TSU_MACRO_HALO) $(SYNC_FIRST_STAGE) $(BUILD_THREADS) $(PNR_TOOL)
+  $(TSU_MACRO_HALO) $(SYNC_FIRST_STAGE) $(BUILD_THREADS) $(PNR_TOOL) density $(TSU_PLACE_DENSITY) \
+  pins $(or $(TSU_PIN_TABLE),placer)
 COMMON_SCRIPTS = $(FLOW_DIR)/tsu/setup.tcl scripts/check_floorplan.tcl $(FLOW_DIR)/lib/macros.tcl \
   $(FLOW_DIR)/lib/sdc.tcl $(SDC_FUNC) /opt/signoff/sdc.tcl
 
 # Floorplan
 FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
 STAMP_INPUTS_$(FLOORPLAN_DIR) = $(PLACE_NETLIST) $(COMMON_SCRIPTS) $(FLOW_DIR)/tsu/floorplan.tcl \
-  $(FLOW_DIR)/tsu/pdn.tcl $(FLOW_DIR)/tsu/scan.tcl $(TSU_OUTLINE_FILE)
+  $(FLOW_DIR)/tsu/pdn.tcl $(FLOW_DIR)/tsu/scan.tcl $(FLOW_DIR)/tsu/pins.tcl $(TSU_OUTLINE_FILE) $(TSU_PIN_TABLE)
 STAMP_SETTINGS_$(FLOORPLAN_DIR) = $(STAGE_SETTINGS)
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(PLACE_NETLIST)
@@ -323,7 +343,7 @@ $(VIEWS_DIR)/views.sha256: $(VIEWS_DIR)/inputs.sha256
 	sha256sum $(addprefix $(@D)/,$(VIEW_FILES)) $(FINAL_DIR)/tsu.gds > $@.part
 	mv $@.part $@
 
-.PHONY: outline floorplan place spares ci-place cts route eco final views fanout-merge picture congestion-picture
+.PHONY: outline floorplan place spares ci-place cts route eco final views fanout-merge picture congestion-map
 outline: $(TSU_OUTLINE_DERIVED)
 	@cat $<
 floorplan: $(FLOORPLAN_DIR)/tsu.odb
@@ -336,11 +356,17 @@ eco: $(ECO_DIR)/tsu.odb
 final: $(FINAL_DIR)/tsu.gds
 views: $(VIEWS_DIR)/views.sha256
 
-# Congestion of the global routes that the router starts from, in OpenROAD
-congestion-picture: stamps-cts
-	QT_QPA_PLATFORM=offscreen DEF=$(CTS_DIR)/tsu.def PLATFORM_DIR=$(PLATFORM_DIR) PNG=$(ROUTE_DIR)/congestion.png \
-	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(FLOW_DIR)/tsu/congestion_picture.tcl \
-	  > $(ROUTE_DIR)/congestion_picture.log 2>&1 || { tail -n 10 $(ROUTE_DIR)/congestion_picture.log; exit 1; }
+# Congestion map of a layout's global routes: the router's heat map (filled
+# only in a GUI session, so on an offscreen display) drawn over the outline,
+# with usage by region. make congestion-map CONGESTION_DEF=build/cts/tsu.def
+CONGESTION_DEF ?= $(PLACE_DIR)/tsu.def
+congestion-map: $(call stamps_for,$(CONGESTION_DEF))
+	QT_QPA_PLATFORM=offscreen DEF=$(CONGESTION_DEF) PLATFORM_DIR=$(PLATFORM_DIR) CSV=$(CONGESTION_DEF:.def=_congestion.csv) \
+	  $(OPENROAD) -gui -no_init -no_splash -threads $(THREADS) $(FLOW_DIR)/tsu/congestion_picture.tcl \
+	  > $(CONGESTION_DEF:.def=_congestion.log) 2>&1 || { tail -n 10 $(CONGESTION_DEF:.def=_congestion.log); exit 1; }
+	$(PYTHON) scripts/congestion_map.py $(CONGESTION_DEF:.def=_congestion.csv) $(CONGESTION_DEF) \
+	  --west-end $(TSU_WEST_END) --png $(CONGESTION_DEF:.def=_congestion.png) > $(CONGESTION_DEF:.def=_congestion.txt); \
+	  status=$$?; cat $(CONGESTION_DEF:.def=_congestion.txt); exit $$status
 
 # Picture of a stage: make picture PICTURE_DEF=build/place/tsu.def
 PICTURE_DEF ?= $(PLACE_DIR)/tsu.def
@@ -374,6 +400,18 @@ $(FANOUT_MERGED): $(FANOUT_DIR)/inputs.sha256
 	  || { tail -n 30 $(@D)/merge.log; exit 1; }
 
 fanout-merge: $(FANOUT_MERGED)
+
+# Stage and fanout reports of the placed layout on placement wire estimates,
+# which decide between floorplan trials
+PLACE_REPORTS_DIR ?= $(FLOW_BUILD)/place_reports
+.PHONY: place-reports
+place-reports: stamps-place stamps-fanout-merge
+	@mkdir -p $(PLACE_REPORTS_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PLACE_DIR)/tsu.def OUT=$(PLACE_REPORTS_DIR) SDC_FUNC=$(SDC_FUNC) ROUTED=0 \
+	  FANOUT_BEFORE=$(FANOUT_MERGED) FANOUT_LIMIT=$(FANOUT_LIMIT) \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/layout_reports.tcl \
+	  > $(PLACE_REPORTS_DIR)/layout_reports.log 2>&1; \
+	  status=$$?; cat $(PLACE_REPORTS_DIR)/stage_report.txt $(PLACE_REPORTS_DIR)/fanout_report.txt || status=1; exit $$status
 
 .PHONY: fanout-report
 fanout-report: $(call stamps_for,$(FANOUT_MERGED) $(FANOUT_DEF))

@@ -1,4 +1,7 @@
-# Congestion heat map of a layout's global routes, in OpenROAD from DEF
+# Congestion heat map of a layout's global routes, in OpenROAD from DEF. The
+# heat map is only filled in a session with the GUI, so make runs this with
+# -gui on an offscreen display. It writes the map's cells as CSV, which
+# scripts/congestion_map.py draws (the GUI's own picture fails offscreen).
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -9,10 +12,6 @@ read_def $::env(DEF)
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -allow_congestion
 
-set options {}
-foreach layer {M1 M2 M8 M9 V1 V7 V8} {
-  lappend options -display_option [list Layers/$layer false]
-}
-lappend options -display_option [list "Heat Maps/Routing Congestion" true]
 gui::set_heatmap Routing rebuild
-save_image -width 2400 {*}$options $::env(PNG)
+gui::dump_heatmap Routing $::env(CSV)
+exit

@@ -22,7 +22,10 @@ if {[llength $faults]} {
 
 # Global placement
 set start [clock seconds]
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+# The placer raises the density to the free area's utilization when it is
+# higher; a variant may give its own (TSU_PLACE_DENSITY).
+set density [expr {[info exists ::env(TSU_PLACE_DENSITY)] ? $::env(TSU_PLACE_DENSITY) : 0.6}]
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
 
 # CI stops here, legalized and with the chains stitched, so that its

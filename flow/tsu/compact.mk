@@ -1,0 +1,18 @@
+# Variant compact: the compact derivative (release 2.1), release 2.0's netlist
+# laid out again in a 5:1 outline of at most 40,000 um2 with release 2.0's pin
+# order. Every setting that differs from release 2.0's layout stands here; the
+# rest are the defaults of flow/flow.mk and the Makefile.
+
+FLOW_BUILD := build/compact
+TSU_OUTLINE_FILE := flow/tsu/outline_compact.mk
+TSU_UTILIZATION := 0.64
+
+# Pins in release 2.0's order along each edge, from its final DEF's pin table
+TSU_PIN_TABLE := flow/tsu/pins_2_0.txt
+
+# Own checks: the reset check of the RTL is release 2.0's and stays there;
+# the floorplan check compares the pin order with release 2.0's abstract
+PIN_ORDER_OF := build/views/tsu.lef
+SIGNOFF_RUN := build/signoff/tsu_compact
+OWN_CHECKS := scan-shift reset-xcheck-final layout-reports slvt-final check-floorplan-final check-pin-order-bad \
+  view-check spare-report spare-report-bad eco-faults equiv-final
