@@ -393,6 +393,18 @@ check-pin-order-bad: $(call stamps_for,$(CHECK_VIEWS_DIR)/views.sha256 $(PIN_ORD
 	  else grep MISS $${bad%.lef}.txt; fi; \
 	done; exit $$status
 
+# Release 2.0's pin table, which a variant's floorplan reads, against one
+# written again from release 2.0's final DEF (make pin-table writes it)
+PIN_TABLE_2_0 := flow/tsu/pins_2_0.txt
+.PHONY: pin-table check-pin-table
+pin-table: check-base-def
+	$(PYTHON) scripts/pin_order.py table $(BASE_DEF) --west-end 85 -o $(PIN_TABLE_2_0)
+
+check-pin-table: check-base-def
+	@mkdir -p build/pin_table
+	$(PYTHON) scripts/pin_order.py table $(BASE_DEF) --west-end 85 -o build/pin_table/pins_2_0.txt
+	cmp $(PIN_TABLE_2_0) build/pin_table/pins_2_0.txt && echo "check-pin-table: PASS, $(PIN_TABLE_2_0) is release 2.0's"
+
 # The release 2.0 layout's final DEF against its release record; a variant
 # is laid out beside it and must leave it as released
 BASE_DEF ?= build/final/tsu.def
@@ -406,7 +418,7 @@ check-base-def:
 	else echo "check-base-def: FAIL, $(BASE_DEF) sha256 $$have, released $${want:-(none in $(BASE_SHA256))}"; exit 1; fi
 
 # Hand-off reports of the final layout in HANDOFF_DIR: cells, area and workload
-# power by unit, the static drop map, the clock tree at SS and FF, the SLVT
+# power by unit, the static drop map and the worst drop by region, the clock tree at SS and FF, the SLVT
 # share, and the stage and fanout reports. Power and drop are read from the
 # sign-off run in SIGNOFF_RUN, which must have been made on this layout. The
 # fanout report needs the placed database, so a trial folder without one skips
@@ -439,6 +451,8 @@ handoff-reports: $(call stamps_for,$(CHECK_VIEWS_DIR)/views.sha256) $(HANDOFF_DI
 	  > $(HANDOFF_DIR)/power_by_cause_compare.txt || status=1; \
 	$(KLAYOUT) -zz -r scripts/ir_picture.py -rd ir_dir=$(SIGNOFF_RUN)/ir -rd def_file=$(CHECK_DIR)/tsu.def \
 	  -rd lefs="$(PLATFORM_LEFS)" -rd png=$(abspath $(HANDOFF_DIR))/ir_drop.png || status=1; \
+	$(PYTHON) scripts/ir_regions.py $(SIGNOFF_RUN)/ir $(CHECK_DIR)/tsu.def --west-end $(TSU_WEST_END) \
+	  > $(HANDOFF_DIR)/ir_regions.txt || { cat $(HANDOFF_DIR)/ir_regions.txt; status=1; }; \
 	for corner in ss ff; do \
 	  CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DEF=$(CHECK_DIR)/tsu.def \
 	    SPEF=$(CHECK_VIEWS_DIR)/tsu_$$corner.spef SDC=$(SDC_FUNC) OUT=$(HANDOFF_DIR)/clock_tree_$$corner.txt \
@@ -450,6 +464,7 @@ handoff-reports: $(call stamps_for,$(CHECK_VIEWS_DIR)/views.sha256) $(HANDOFF_DI
 	  $(NESTED_MAKE) layout-reports REPORTS_DIR=$(HANDOFF_DIR) || status=1; \
 	else echo "handoff-reports: no stage or fanout report, $(PLACE_DIR)/tsu.odb is missing"; status=1; fi; \
 	cat $(HANDOFF_DIR)/cells_by_unit.txt $(HANDOFF_DIR)/power_by_unit.txt $(HANDOFF_DIR)/power_by_cause_compare.txt \
+	  $(HANDOFF_DIR)/ir_regions.txt \
 	  $(HANDOFF_DIR)/clock_tree_ss.txt \
 	  $(HANDOFF_DIR)/clock_tree_ff.txt $(HANDOFF_DIR)/slvt_share.txt || status=1; \
 	exit $$status
@@ -540,7 +555,7 @@ reset-xcheck-final: $(call stamps_for,$(SCAN_NETLIST))
 	THREADS=$(THREADS) XCHECK_DIR=$(XCHECK_FINAL_DIR) $(RESET_XCHECK) $(XCHECK_FINAL_DIR)/netlist.f
 
 OWN_CHECKS ?= scan-shift reset-xcheck reset-xcheck-final layout-reports slvt-final check-floorplan-final view-check \
-  spare-report spare-report-bad eco-faults equiv-final
+  spare-report spare-report-bad eco-faults equiv-final check-pin-table
 
 own-checks:
 	status=0; \

@@ -48,12 +48,14 @@ proc pin_map {anchors value} {
 }
 
 # Spans along an edge (dbu) that the supply's shapes on a layer take near that
-# edge, widened by the layer's spacing and half a pin
+# edge, widened by half a pin and by the spacing that the layer's table asks
+# next to a shape of that width (72 nm beside a 0.12 um M5 strap, against the
+# 24 nm of two thin wires)
 proc pin_blocked_spans {edge layer_name depth half_width} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
-  set spacing [[[ord::get_db_tech] findLayer $layer_name] getSpacing]
-  set reach [expr {$depth + $spacing}]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set reach [expr {$depth + 4 * [$layer getSpacing]}]
   set spans {}
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
@@ -73,6 +75,7 @@ proc pin_blocked_spans {edge layer_name depth half_width} {
         if {!$near} {
           continue
         }
+        set spacing [expr {max([$layer getSpacing], [$layer getSpacing [expr {min([$box getDX], [$box getDY])}] $depth])}]
         if {$edge in {south north}} {
           lappend spans [list [expr {[$box xMin] - $spacing - $half_width}] [expr {[$box xMax] + $spacing + $half_width}]]
         } else {
