@@ -560,17 +560,29 @@ OWN_CHECKS ?= scan-shift reset-xcheck reset-xcheck-final layout-reports slvt-fin
 own-checks:
 	status=0; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	  if $(MAKE) --no-print-directory $$check; then echo "own check $$check passed$(if $(VARIANT), ($(VARIANT)))"; \
+	  else echo "own check $$check failed$(if $(VARIANT), ($(VARIANT)))"; status=1; fi; \
 	done; exit $$status
 
 # Sign-off of both layouts with their own checks
 # Release 2.0's layout is signed off at the requirements' 0.943 ns and at the
 # grade's 0.833 ns, and the compact derivative's (VARIANT=compact) at 0.833 ns
 # in its own outline, one whole run after the other. Release 2.0's final DEF
-# must keep its released sha256.
+# must keep its released sha256. The own checks of both layouts run beside
+# the sign-off runs, one layout after the other, into build/own_checks.log.
 # A release run adds SIGNOFF_FLAGS=--release, under which an open item fails.
 SIGNOFF_FLAGS ?=
 SIGNOFF_VARIANTS ?= compact
+
+.PHONY: own-checks-all
+own-checks-all:
+	status=0; \
+	$(NESTED_MAKE) own-checks || status=1; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+	  $(NESTED_MAKE) VARIANT=$$variant own-checks || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "own checks: every check of every layout passed"; \
+	else echo "own checks: FAIL, see the lines 'own check ... failed'"; fi; exit $$status
 
 signoff: final
 	$(MAKE) --no-print-directory views fanout-merge
@@ -578,14 +590,13 @@ signoff: final
 	  $(MAKE) --no-print-directory VARIANT=$$variant final views fanout-merge || exit 1; \
 	done
 	status=0; \
+	$(NESTED_MAKE) own-checks-all > build/own_checks.log 2>&1 & own=$$!; \
 	$(NESTED_MAKE) check-base-def || status=1; \
 	signoff run signoff/tsu.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tsu_1200.toml $(SIGNOFF_FLAGS) || status=1; \
 	for variant in $(SIGNOFF_VARIANTS); do \
 	  signoff run signoff/tsu_$$variant.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	$(NESTED_MAKE) own-checks || status=1; \
-	for variant in $(SIGNOFF_VARIANTS); do \
-	  $(NESTED_MAKE) VARIANT=$$variant own-checks || status=1; \
-	done; \
+	wait $$own || status=1; \
+	grep -E "^own check" build/own_checks.log; \
 	exit $$status

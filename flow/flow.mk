@@ -228,7 +228,9 @@ $(ROUTE_DIR)/tsu.odb: $(ROUTE_DIR)/inputs.sha256
 # ECO on the routed layout for the last violations
 ECO_DIR = $(FLOW_BUILD)/eco
 STAMP_INPUTS_$(ECO_DIR) = $(ROUTE_DIR)/tsu.odb $(LATE_SCRIPTS) $(FLOW_DIR)/tsu/eco.tcl
-STAMP_SETTINGS_$(ECO_DIR) = $(LATE_SETTINGS) $(ROUTE_THREADS)
+# Ports under case analysis whose nets get one more electrical repair
+TSU_ECO_SLEW_PORTS ?=
+STAMP_SETTINGS_$(ECO_DIR) = $(LATE_SETTINGS) $(ROUTE_THREADS) $(if $(TSU_ECO_SLEW_PORTS),slew ports $(TSU_ECO_SLEW_PORTS))
 
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/tsu.odb
 
@@ -237,7 +239,7 @@ STAGE_RESULT_eco = $(ECO_DIR)/tsu.odb
 STAGE_FROM_eco = route
 
 $(ECO_DIR)/tsu.odb: $(ECO_DIR)/inputs.sha256
-	$(LATE_ENV) LOAD_DB=$(ROUTE_DIR)/tsu.odb STAGE_DIR=$(@D) \
+	$(LATE_ENV) TSU_ECO_SLEW_PORTS='$(TSU_ECO_SLEW_PORTS)' LOAD_DB=$(ROUTE_DIR)/tsu.odb STAGE_DIR=$(@D) \
 	  $(PNR_RUN) $(FLOW_DIR)/tsu/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -n 30 $(@D)/eco.log; exit 1; }
 

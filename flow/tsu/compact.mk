@@ -16,3 +16,8 @@ PIN_ORDER_OF := build/views/tsu.lef
 SIGNOFF_RUN := build/signoff/tsu_compact
 OWN_CHECKS := scan-shift reset-xcheck-final layout-reports slvt-final check-floorplan-final check-pin-order-bad \
   view-check spare-report spare-report-bad eco-faults equiv-final
+
+# The inverted scan_mode net (constant in both modes) reached 0.347 ns at 13
+# pins against the 0.32 ns slew limit in the first sign-off of the variant:
+# the ECO stage repairs it with scan_mode freed
+TSU_ECO_SLEW_PORTS := scan_mode

@@ -42,6 +42,19 @@ repair_timing -hold -hold_margin $::env(TSU_HOLD_MARGIN) -setup_margin $::env(TS
 set ::scan_en_free 0
 set_case_analysis 0 [get_ports scan_en]
 
+# A net behind a port under case analysis is constant to the repair, which
+# then leaves its slew alone, while sign-off holds every pin to the limit.
+# The ports in TSU_ECO_SLEW_PORTS are freed for one more electrical repair.
+if {[info exists ::env(TSU_ECO_SLEW_PORTS)] && $::env(TSU_ECO_SLEW_PORTS) ne ""} {
+  foreach port $::env(TSU_ECO_SLEW_PORTS) {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design
+  foreach port $::env(TSU_ECO_SLEW_PORTS) {
+    set_case_analysis 0 [get_ports $port]
+  }
+}
+
 # Legalization of the new and resized cells alone
 # The others are locked, so that their wires stay as routed.
 set locked {}
