@@ -338,10 +338,14 @@ place-checks: stamps-ci-place
 equiv-place: stamps-ci-place
 	$(MAKE) equiv EQUIV_NAME=place EQUIV_NETLIST=$(CI_DIR)/tsu.v EQUIV_SCAN=1
 
-# Both sign-off configurations judge the one placed layout
+# Release 2.0's two sign-off configurations judge its one placed layout, and
+# a variant's configurations (EARLY_CONFIGS of its settings file) its own
+EARLY_CONFIGS ?= signoff/tsu.toml signoff/tsu_1200.toml
 early: stamps-ci-place
-	signoff run signoff/tsu.toml --early $(CI_DIR)/tsu.def
-	signoff run signoff/tsu_1200.toml --early $(CI_DIR)/tsu.def
+	status=0; \
+	for config in $(EARLY_CONFIGS); do \
+	  signoff run $$config --early $(CI_DIR)/tsu.def || status=1; \
+	done; exit $$status
 
 check-floorplan: stamps-ci-place
 	$(STAGE_ENV) TSU_UTILIZATION=$(TSU_UTILIZATION) DEF=$(CI_DIR)/tsu.def \
@@ -409,7 +413,13 @@ check-pin-table: check-base-def
 # is laid out beside it and must leave it as released
 BASE_DEF ?= build/final/tsu.def
 BASE_SHA256 ?= eco/base_layout.sha256
-.PHONY: check-base-def
+# A variant's final DEF against its own record (LAYOUT_SHA256, set by the
+# variant), the base of its own metal-only changes
+LAYOUT_SHA256 ?= $(BASE_SHA256)
+.PHONY: check-base-def check-layout-def
+check-layout-def:
+	$(NESTED_MAKE) check-base-def BASE_DEF=$(FINAL_DIR)/tsu.def BASE_SHA256=$(LAYOUT_SHA256)
+
 check-base-def:
 	@test -f $(BASE_DEF) || { echo "check-base-def: FAIL, $(BASE_DEF) is not built"; exit 1; }
 	@want=$$(grep -v '^#' $(BASE_SHA256) | awk 'NF { print $$1; exit }'); \
@@ -592,6 +602,9 @@ signoff: final
 	status=0; \
 	$(NESTED_MAKE) own-checks-all > build/own_checks.log 2>&1 & own=$$!; \
 	$(NESTED_MAKE) check-base-def || status=1; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+	  $(NESTED_MAKE) VARIANT=$$variant check-layout-def || status=1; \
+	done; \
 	signoff run signoff/tsu.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tsu_1200.toml $(SIGNOFF_FLAGS) || status=1; \
 	for variant in $(SIGNOFF_VARIANTS); do \

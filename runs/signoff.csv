@@ -39,6 +39,26 @@ tsu_1200,synth_cells,84892
 tsu_1200,timed_endpoints,82863
 tsu_1200,tri_lane_cycles,72
 tsu_1200,wire_length_um,1.0814e+06
+tsu_compact,bench_lanes,2
+tsu_compact,bench_plane_latency,40
+tsu_compact,bench_read_latency,5
+tsu_compact,bench_region_cycles,9
+tsu_compact,bench_tri_cycles,36
+tsu_compact,cell_area_um2,15485.4
+tsu_compact,core_area_um2,38614
+tsu_compact,die_area_um2,38614
+tsu_compact,excepted_endpoints,8280
+tsu_compact,exceptions,15
+tsu_compact,hold_slack_ns,0.009094
+tsu_compact,max_delays_ns,15.833
+tsu_compact,period_ns,0.833
+tsu_compact,power_mw,61.3177
+tsu_compact,region_lane_cycles,18
+tsu_compact,setup_slack_ns,0.015264
+tsu_compact,synth_cells,84892
+tsu_compact,timed_endpoints,82843
+tsu_compact,tri_lane_cycles,72
+tsu_compact,wire_length_um,997668
 tsu_eco,bench_lanes,2
 tsu_eco,bench_plane_latency,39
 tsu_eco,bench_read_latency,5

@@ -21,3 +21,12 @@ OWN_CHECKS := scan-shift reset-xcheck-final layout-reports slvt-final check-floo
 # pins against the 0.32 ns slew limit in the first sign-off of the variant:
 # the ECO stage repairs it with scan_mode freed
 TSU_ECO_SLEW_PORTS := scan_mode
+
+# The variant's final DEF as released, the base of its own metal-only changes
+LAYOUT_SHA256 := eco/base_layout_compact.sha256
+
+# CI judges the variant's placement with its own configuration
+EARLY_CONFIGS := signoff/tsu_compact.toml
+
+# Hand-off reports read the variant's sign-off run, with the grade's SRAM estimate
+MACRO_ACCESS_MW := 5.66
