@@ -126,10 +126,43 @@ equiv: $(EQUIV_PASS)
 
 # Tests: models against exact arithmetic, unit benches, the top-level bench
 ARITH_CHECKS := test-recip-stage2 test-adders test-edge-float test-fma-sticky
+UNIT_TESTS := test-fp test-recip test-unit-input test-unit-plane test-unit-banks
+FORMAL_PROOFS := test-pin-count test-head-load test-early-gate test-rank-gates-plane test-rank-gates-input
 .PHONY: test test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-mutant-recip-valid test-formal
-.PHONY: test-mutant-first-reset test-mutant-first-accept test-reference
-test: test-models test-units test-bench test-bench-lanes3 test-mutant-lanes3 test-mutant-recip-valid \
-  test-mutant-first-reset test-mutant-first-accept test-formal $(ARITH_CHECKS) $(ARITH_CHECKS:=-bad)
+.PHONY: test-mutant-first-reset test-mutant-first-accept test-reference $(UNIT_TESTS) $(FORMAL_PROOFS)
+
+# make test runs these parts side by side, TEST_JOBS at a time, longest first.
+# Each part writes its own log in TEST_LOG_DIR and prints one line, with the
+# log's tail when it fails. Every part has build folders of its own. The
+# simulator and the bench builds take TEST_THREADS each, so that the parts
+# stay within TEST_JOBS x TEST_THREADS threads; the proofs take one.
+TEST_PARTS := test-rank-gates-input test-mutant-lanes3 test-unit-input test-early-gate test-mutant-first-reset \
+  test-mutant-first-accept test-bench test-bench-lanes3 test-head-load test-unit-banks test-rank-gates-plane \
+  test-fma-sticky test-fma-sticky-bad test-edge-float test-edge-float-bad test-adders-bad test-recip-stage2-bad \
+  test-fp test-pin-count test-unit-plane test-models test-adders test-recip test-mutant-recip-valid test-recip-stage2
+TEST_JOBS := 6
+TEST_THREADS := 2
+TEST_LOG_DIR ?= build/test
+TEST_TAIL ?= 30
+
+test:
+	+@$(MAKE) --no-print-directory -k -j $(TEST_JOBS) -O THREADS=$(TEST_THREADS) BENCH_JOBS=$(TEST_THREADS) \
+	  $(TEST_PARTS:%=part-%) || { failed=$$(cd $(TEST_LOG_DIR) && ls *.failed 2> /dev/null | sed 's/\.failed$$//'); \
+	  echo "make test: FAIL, $$(echo $$failed | wc -w) of $(words $(TEST_PARTS)) parts failed ($$(echo $$failed))," \
+	  "logs in $(TEST_LOG_DIR)"; exit 1; }
+	@echo "make test: PASS, $(words $(TEST_PARTS)) parts, logs in $(TEST_LOG_DIR)"
+
+.PHONY: $(TEST_PARTS:%=part-%)
+$(TEST_PARTS:%=part-%): part-%:
+	@mkdir -p $(TEST_LOG_DIR)
+	@rm -f $(TEST_LOG_DIR)/$*.failed; start=$$(date +%s); \
+	if $(NESTED_MAKE) $* > $(TEST_LOG_DIR)/$*.log 2>&1; then \
+	  echo "$*: pass, $$(($$(date +%s) - start)) s"; \
+	else \
+	  tail -n $(TEST_TAIL) $(TEST_LOG_DIR)/$*.log | sed 's/^/    /'; \
+	  echo "$*: FAIL, $$(($$(date +%s) - start)) s, see $(TEST_LOG_DIR)/$*.log"; \
+	  touch $(TEST_LOG_DIR)/$*.failed; exit 1; \
+	fi
 
 test-models:
 	$(PYTHON) model/fp32.py
@@ -144,11 +177,21 @@ schedule:
 	$(PYTHON) scripts/schedule_search.py
 	$(PYTHON) scripts/schedule_search.py --relax lanes
 
-test-units:
+test-units: $(UNIT_TESTS)
+
+test-fp:
 	sh tests/run_fp_tests.sh
+
+test-recip:
 	sh tests/run_recip_test.sh
+
+test-unit-input:
 	sh tests/run_unit_input.sh
+
+test-unit-plane:
 	sh tests/run_unit_plane.sh
+
+test-unit-banks:
 	sh tests/run_unit_banks.sh
 
 test-bench:
@@ -185,11 +228,21 @@ test-mutant-first-accept:
 # port's head load, the early gate with two lanes) change no output, and that
 # the rank gates of the reciprocal and of the input stage change nothing that
 # a reader takes
-test-formal:
+test-formal: $(FORMAL_PROOFS)
+
+test-pin-count:
 	sh tests/formal/run_pin_count.sh
+
+test-head-load:
 	sh tests/formal/run_head_load.sh
+
+test-early-gate:
 	sh tests/formal/run_early_gate.sh
+
+test-rank-gates-plane:
 	sh tests/formal/run_rank_gates_plane.sh
+
+test-rank-gates-input:
 	sh tests/formal/run_rank_gates_input.sh
 
 # Arithmetic checks (ARITH_CHECKS), by proof or by every input in the simulator. Each -bad target

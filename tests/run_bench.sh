@@ -13,12 +13,13 @@ mkdir -p "$work"
 
 # sources: the RTL list, the cell and macro models, then the bench
 # RTL_DIR builds from a copy of rtl/, for example while the input stage is being edited,
-# BENCH_FILE from a copy of the bench, and LANES=3 builds the three-lane plane path
+# BENCH_FILE from a copy of the bench, LANES=3 builds the three-lane plane path, and
+# BENCH_JOBS sets the build's jobs (4)
 rtl_dir=${RTL_DIR:-rtl}
 bench=${BENCH_FILE:-tb/tsu_tb.sv}
 lanes=${LANES:+-DTSU_LANES=$LANES}
 sources=$(grep -v '^#' rtl/files.f | grep -v '^$' | sed "s|^rtl/|$rtl_dir/|")
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Werror-USERERROR \
+verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Werror-USERERROR \
   --top-module tsu_tb -Mdir "$work/obj" -o tsu_tb $lanes \
   $sources tb/models/icg_cell.sv tb/models/fakeram7_64x256.sv "$bench" \
   > "$work/build.log" 2>&1
