@@ -390,10 +390,13 @@ place-checks: stamps-ci-place
 equiv-place: stamps-ci-place
 	$(MAKE) equiv EQUIV_NAME=place EQUIV_NETLIST=$(CI_DIR)/tsu.v EQUIV_SCAN=1
 
-# Both sign-off configurations judge the one placed layout
+# Both sign-off configurations judge the one placed layout. An early run times
+# its six mode and corner sessions side by side, then two audits, so six cores
+# serve it and leave the rest to the work beside it.
+EARLY_CORES ?= 6
 early: stamps-ci-place
-	signoff run signoff/tsu.toml --early $(CI_DIR)/tsu.def
-	signoff run signoff/tsu_1200.toml --early $(CI_DIR)/tsu.def
+	signoff run signoff/tsu.toml --early $(CI_DIR)/tsu.def -j $(EARLY_CORES)
+	signoff run signoff/tsu_1200.toml --early $(CI_DIR)/tsu.def -j $(EARLY_CORES)
 
 check-floorplan: stamps-ci-place
 	$(STAGE_ENV) TSU_UTILIZATION=$(TSU_UTILIZATION) DEF=$(CI_DIR)/tsu.def \
