@@ -6,7 +6,8 @@ working concrete cases through it. A second review of the plan added the
 cases R1 to R5. The plan's section on spare cells and metal-only changes,
 added for release 1.3, was reviewed once on its own in the same way (DR16
 to DR18), and so was the section on the 1.2 GHz speed grade for release 2.0
-(DR19 to DR22). The project added its own findings (P1 onwards) while the
+(DR19 to DR22), and the section on the compact derivative for release 2.1
+(DR23 to DR27). The project added its own findings (P1 onwards) while the
 design was built; those still open are marked so. Each row gives the failing case, its severity, the fix and
 the test or run that covers it. Test names are runs of the top-level
 testbench (``+test=NAME``); runs are records under runs/.
@@ -217,6 +218,63 @@ choose R90, which the process forbids.
        bench run with plane latency 40 and 37 (two and three lanes); the
        stage report at placement at 0.833 ns (run 15) and of the routed
        layout (run 17, every rank within 118.3 ps of the slowest)
+   * - DR23
+     - The outline was sized from release 2.0's cell area with plain flops
+       (12,659 um2). The outline step counts each of the 19,640 flops as
+       its scan flop (14,091 um2), so 62% needs 39,859 um2, and the example
+       432.000 x 86.400 um starts at 66% with its macro row at 39.42 um,
+       off the M4 track grid.
+     - serious
+     - The outline is sized on the outline step's basis at 64% with the
+       macro row on a row and on a multiple of 2.16 um:
+       438.696 x 88.020 um, 38,614.0 um2, macro row at 41.040 um
+       (flow/tsu/outline_compact.mk).
+     - ``make outline TSU_UTILIZATION=0.64``; the floorplan check on the
+       variant's placement and final DEF (runs 18 and 19); the sign-off
+       command's die area of 38,614.0 um2 against the 40,000 um2 limit
+       (run 19)
+   * - DR24
+     - The density was taken over all the area outside the macros. Over
+       the rows open to logic, release 2.0's 15,522 um2 of final cells is
+       76% in 432 x 86.4 um against 59.7% in release 2.0, and the
+       utilization over the core would reach 71%, past the floorplan
+       check's target plus 8 points.
+     - serious
+     - The larger outline of DR23 and the variant's own utilization target
+       (64%) in its floorplan check.
+     - the floorplan check on the variant's final DEF (run 19: 68.6% over
+       the core against 64% + 8; 72.7% of the 21,290 um2 of open rows)
+   * - DR25
+     - With the macro row fixed, the west end and four channels share
+       about 207 um, so an 85 um west end leaves channels of about 30 um
+       against 40.3 um, and two facing macros bring 1,042 M4 pins that
+       leave south through them.
+     - serious
+     - The west end and channel width were chosen from trial placements and
+       global routes of three floorplans (west end 70, 85 and 95 um).
+     - run 18 (overflow, heat map by region, placed timing by rank and the
+       fanout report of each trial: 85 um with 30.06 um channels chosen);
+       run 19 (global route without overflow, detailed route with no
+       router marker)
+   * - DR26
+     - The pin placer orders pins by connectivity, so the derivative would
+       not keep release 2.0's pin order.
+     - serious
+     - The variant places its pins in the order of release 2.0's pin table
+       (written from its final DEF), mapped between the macros' edges.
+     - ``make check-pin-order`` (in the variant's floorplan check: 260,
+       797 and 101 pins in the same order on the west, south and north
+       edges) and ``make check-pin-order-bad`` (fails on a swapped pair on
+       each edge); ``make check-pin-table`` (run 19)
+   * - DR27
+     - The plan gave the drop in % of the sign-off command's 0.70 V. At
+       the SS supply of 0.63 V the same mV are a larger share, and the band
+       is denser than the average.
+     - moderate
+     - The drop is stated in mV, in % of 0.70 V and of 0.63 V, and by
+       region from the drop map.
+     - the ir check of tsu_compact and scripts/ir_regions.py in ``make
+       handoff-reports`` (run 19)
    * - R1
      - A triangle with area but no covered region reserves a tag with a
        count of zero that nobody releases; 64 of them hang the input.
@@ -683,3 +741,33 @@ choose R90, which the process forbids.
        that corner alone loaded (``make views``).
      - make view-check on the release 2.0 views (run 17): 0 of 2,304
        figures outside 2 ps at FF and at SS
+   * - P45
+     - The inverted ``scan_mode`` net is constant in both modes, so the
+       repair leaves its slew alone, while sign-off holds every pin to the
+       limit: in the compact layout it reached 0.347 ns at 13 pins against
+       0.32 ns.
+     - serious
+     - The ECO stage repairs the nets of the ports in TSU_ECO_SLEW_PORTS
+       once more with their case analysis removed; the compact variant
+       names ``scan_mode``. Release 2.0's layout passed without it and keeps
+       its DEF.
+     - the electrical check of tsu_compact (run 19: failed on the first
+       layout, passed after the change; 0.274 ns at those pins)
+   * - P46
+     - Pins placed by the project at the layer's minimum spacing (24 nm)
+       from the grid's 0.12 um M5 straps: the spacing table asks 72 nm for
+       that width, and the router left 15 markers at the south edge.
+     - serious
+     - Pins keep the spacing that the table gives for the strap's width.
+     - run 19 (detailed route with no router marker)
+   * - P47 (open)
+     - The compact layout's hold ECO met its own 10 ps margin at FF on the
+       flow's extraction (+10.2 ps), and the sign-off command reads +9.1 ps
+       (``attributes0[57]`` to ``shared_base[57]`` in the attribute unit). A
+       top that loses 4 to 6 ps of hold in flat timing keeps 3 to 5 ps.
+     - minor
+     - Not fixed in release 2.1: a larger margin rebuilds the layout from
+       the clock tree. The next layout of the variant should set its hold
+       margin about 1 ps above the flow's gap to sign-off.
+     - the slack check of tsu_compact (run 19: +9.1 ps at FF, +26.5 ps at
+       SS)

@@ -89,6 +89,100 @@ edges and layers are those of release 1.1, but most pins moved along their
 edge in release 1.2 (1,039 of 1,158), because the netlist changed. The
 stream pins sit on M4 on the west edge. Every other signal pin is on M5.
 
+Compact derivative (release 2.1)
+--------------------------------
+
+Release 2.1 delivers a second layout of the same block for a channel that is
+shorter in both directions. Both layouts are release 2.0's netlist with the
+same ports, functions, clocks, resets, scan chains by domain, port budgets
+and descriptor flags; they differ in outline, placement and wiring only.
+
+.. list-table:: Which layout to take
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - compact derivative (release 2.1)
+   * - outline
+     - 479.628 x 94.500 um, 45,325 um2
+     - 438.696 x 88.020 um, 38,614 um2
+   * - build folder, views
+     - build/final, build/views
+     - build/compact/final, build/compact/views (``make VARIANT=compact
+       views``)
+   * - signed off by
+     - signoff/tsu.toml at 0.943 ns and signoff/tsu_1200.toml at 0.833 ns
+     - signoff/tsu_compact.toml at 0.833 ns
+   * - final DEF sha256 (base of metal-only changes)
+     - 06106e41e62b (eco/base_layout.sha256)
+     - 47df8ddd6a09 (eco/base_layout_compact.sha256)
+   * - clock arrival at SS / FF (clk)
+     - 330 / 187 ps
+     - 304 / 175 ps
+   * - setup at SS, hold at SS / FF, 0.833 ns
+     - +31.6 ps, +25.8 / +9.1 ps
+     - +15.3 ps, +26.5 / +9.1 ps
+   * - workload power, 0.833 ns (estimate)
+     - 61.45 mW
+     - 61.32 mW
+   * - worst static drop (estimate)
+     - 12.5 mV, in the macro row
+     - 12.6 mV (2.00% of 0.63 V), in the band under the macros
+
+Take the compact layout where the channel is under 479.6 um long or under
+94.5 um high; take release 2.0 where the 1.06 GHz part's place is reused.
+The compact layout is signed off at 0.833 ns only; no sign-off run was made
+on it at the requirements' 0.943 ns.
+
+The pins keep release 2.0's edges, layers and order along each edge
+(``make check-pin-order`` compares the two abstracts), so a top's bit order
+and routing order carry over; their places move with the shorter edges.
+Along the south edge each pin keeps its place relative to its bank or
+channel. Read them from build/compact/views/tsu.lef.
+
+.. list-table:: Signal pins of the compact derivative (final DEF of run 19)
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - layer
+     - pins
+     - span along the edge (um)
+   * - stream (``in_*``)
+     - west
+     - M4
+     - 260
+     - 4.0 to 85.1
+   * - descriptors (``desc_*``)
+     - south
+     - M5
+     - 257
+     - 85.1 to 379.4
+   * - read port 0 (``rd0_*``)
+     - south
+     - M5
+     - 269
+     - 252.8 to 385.1
+   * - read port 1 (``rd1_*``)
+     - south
+     - M5
+     - 269
+     - 230.0 to 386.3
+   * - ``clk``, ``rst_n``
+     - south
+     - M5
+     - 2
+     - 215.4 to 223.3
+   * - APB, ``pclk``, ``presetn``, scan
+     - north
+     - M5
+     - 101
+     - 1.0 to 82.8
+
+The supply pins are M9 straps as in release 2.0, 20 for each net. The macro
+row stands from 41.04 to 87.84 um, with the same banks in the same order
+and orientations.
+
 Supply
 ------
 
@@ -456,6 +550,11 @@ the project's own checks (run 17), with no open item. Setup at SS keeps
 +31.6 ps at 0.833 ns, in one of the reciprocal's division steps, and hold at
 FF +9.1 ps on a scan input, so the top should check hold across the block
 with its own flat timing.
+
+The compact derivative passes the sign-off command at 0.833 ns and every
+one of its own checks (run 19). Setup at SS keeps +15.3 ps and hold at FF
++9.1 ps, 0.9 ps under the project's own 10 ps margin (in the attribute
+unit), so the top should check hold across it with flat timing as well.
 
 The timing models, the drop and the power rest on the SRAM's typical-only
 view and are estimates.

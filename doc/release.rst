@@ -1,6 +1,92 @@
 Fibrolite-TSU releases
 ======================
 
+Release 2.1
+-----------
+
+Release 2.1 adds the compact derivative: a second layout of release 2.0's
+netlist (RTL 768ef69) for a shorter channel, 438.696 x 88.020 um
+(38,614 um2, against 45,325 um2), with release 2.0's pins on the same edges
+in the same order and the seven macros in the same north row. Commit 60cbdc4
+builds both layouts. The derivative's layout, made with ``clk`` at 0.833 ns,
+passes the sign-off command with signoff/tsu_compact.toml (the grade's
+limits with the die at most 40,000 um2) and every one of its own checks.
+Release 2.0's layout, rebuilt from the same tree, keeps its released final
+DEF (06106e41e62b) and passes signoff/tsu.toml and signoff/tsu_1200.toml.
+The derivative's final DEF has sha256 47df8ddd6a09, kept in
+eco/base_layout_compact.sha256 for its own metal-only changes.
+
+Changes
+~~~~~~~
+
+* The flow has variants: ``make VARIANT=compact`` reads
+  flow/tsu/compact.mk, which holds every setting that differs from release
+  2.0 (build folder build/compact, outline file flow/tsu/outline_compact.mk,
+  utilization target 64%, release 2.0's pin table, the ECO stage's extra
+  slew repair of the ``scan_mode`` net, the configurations of CI's early
+  checks and of the hand-off reports).
+* Pins can follow another layout's pin table (scripts/pin_order.py,
+  flow/tsu/pins.tcl), mapped between the macros' edges, on tracks and clear
+  of the M5 straps by the spacing table.
+* ``make signoff`` builds both layouts, checks both final DEFs against their
+  records, runs the three configurations one after the other, and runs
+  both layouts' own checks beside them (build/own_checks.log).
+* New own checks and reports: the pin order against release 2.0's abstract
+  and its swapped-pair bad inputs, the pin table against release 2.0's
+  final DEF, the placed stage and fanout reports and the global-route
+  congestion map for floorplan trials, and the worst drop by region.
+* CI also places the derivative and runs its floorplan check and
+  ``signoff run signoff/tsu_compact.toml --early``.
+
+Figures
+~~~~~~~
+
+From run 19 (the derivative's layout, its record run and own checks) and
+run 20 (``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of
+60cbdc4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - compact derivative
+   * - die, cell area, utilization over the core
+     - 38,614 um2, 15,485 um2, 68.6% (72.7% of the rows open to logic)
+   * - west end, channels
+     - 85 um, four of 30.06 um
+   * - setup at SS, func and shift, 0.833 ns
+     - +15.3 ps, +4.83 ns
+   * - hold at SS and FF
+     - +26.5 ps, +9.1 ps
+   * - clock latency at SS, skew
+     - 304 ps, 44.9 ps
+   * - workload power (an estimate, 5.66 mW for each SRAM)
+     - 61.32 mW
+   * - static drop, worst rail (an estimate)
+     - 12.6 mV, 1.80% of 0.70 V, 2.00% of 0.63 V, in the band
+   * - slowest rank, widest gap below it
+     - 648.0 ps, 137.1 ps (limit 166.6)
+   * - broadcast fanout
+     - 18 loads at most; clone groups +95.0 ps or more routed
+   * - SLVT share
+     - 14.4%
+   * - spares
+     - 705 in 47 clusters, all free, within 24.4 um of every point
+   * - timing models
+     - 0 of 2,304 figures outside 2 ps at SS and FF
+   * - plane and read latency, cycles x lanes
+     - 40, 5, 72, 18 (release 2.0's bench)
+
+Open
+~~~~
+
+* Hold at FF is +9.1 ps in sign-off, 0.9 ps under the project's own 10 ps
+  margin, which the hold ECO met on the flow's extraction (P47).
+* The derivative is signed off at 0.833 ns only.
+* Release 2.0's open points stand for both layouts (release 2.0, Open).
+* Bank timing, power and drop rest on the SRAM's typical-only model and are
+  estimates.
+
 Release 2.0
 -----------
 

@@ -1644,6 +1644,198 @@ routed layout the copies have +189.6 ps and the block +31.6 ps of setup at
 FP32 conversion stays in the context's load path, since after routing it is
 not among the worst paths.
 
+Compact derivative (release 2.1)
+--------------------------------
+
+Release 2.1 adds a second layout of release 2.0's netlist for a GPU
+floorplan that gives the setup unit a shorter channel. The RTL, model,
+bench, constraints and interfaces are release 2.0's (RTL 768ef69). The pins
+stand on the same edges in the same order along each edge, and the seven
+macros stand in one row along the north edge, in the same order and
+orientations. The layout is the variant ``compact`` of the flow
+(``make VARIANT=compact``), built in build/compact, and signed off by
+signoff/tsu_compact.toml: the grade's limits (``clk`` 0.833 ns, 5.66 mW a
+SRAM) with the die at most 40,000 um2. Release 2.0's layout is built from
+the same tree and keeps its released final DEF.
+
+Outline
+~~~~~~~
+
+The outline step counts release 2.0's synthesized cells with every flop as
+its scan flop and adds the macros' Liberty area, and sizes the core at 64%
+of that with an aspect of 5:1:
+
+.. list-table:: Outline of the compact derivative (synthesis of RTL 768ef69)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells, flops as SDFHx1
+     - 84,892 cells, 14,088.8 um2
+   * - seven fakeram7_64x256 (Liberty area)
+     - 10,621.9 um2
+   * - core at 64%
+     - 38,610.5 um2
+   * - die
+     - 438.696 x 88.020 um, 38,614.0 um2 (release 2.0: 45,325 um2)
+   * - rows, sites
+     - 326 rows, 8,124 sites a row
+   * - aspect
+     - 4.98
+   * - macro row
+     - bottom edge at 41.040 um (19 x 2.16 um, row 152), top 0.18 um under
+       the north edge
+
+The height is the largest row count whose macro row lies on a row, on a
+multiple of 2.16 um (so that every M4 macro pin is on its track) and less
+than a row below the north edge; the width then takes up the area. The
+outline is held in flow/tsu/outline_compact.mk beside release 2.0's.
+
+Floorplan
+~~~~~~~~~
+
+The macros keep release 2.0's row: bank 0 alone in R0, then three mirrored
+pairs (MY beside R0) that share a pin channel each. Between the west end and
+the east edge (353.7 um), the seven macros take 7 x 33.25 = 232.75 um, and
+the two sites kept between the macros of each pair and the snapping to
+sites about 0.7 um more, which leaves 120.2 um for the four channels.
+
+Three trials (run 18) placed and globally routed the variant with a west
+end of 70, 85 and 95 um. The 85 um west end was chosen: it had the best
+timing before the placement's repair and met the period after it, kept the
+west end's density below 77%, and left channels wide enough that the
+router's heat map had few full cells in them.
+
+.. list-table:: Floorplan, worked
+   :header-rows: 1
+
+   * - item
+     - compact (release 2.1)
+     - release 2.0
+   * - west end
+     - 85 um x 88.02 um = 7,481.7 um2
+     - 85 um x 94.5 um = 8,032.5 um2
+   * - macro channels (4)
+     - 30.06 um each: 85.0 to 115.1, 181.7 to 211.8, 278.4 to 308.5,
+       375.1 to 405.2 um
+     - 40.3 um each
+   * - band under the macros, below their 2 um halo
+     - 353.696 x 39.04 um = 13,808.3 um2
+     - 394.628 x 45.52 um = 17,963.5 um2
+   * - rows open to logic (west end and band)
+     - 21,290.0 um2
+     - 25,996.0 um2
+   * - final cells (tree, repair and hold buffers, spares)
+     - 15,485.4 um2 (run 19)
+     - 15,522.2 um2 (run 17)
+   * - density over the rows open to logic
+     - 72.7%
+     - 59.7%
+   * - utilization over the core (cells, taps and macros)
+     - 68.6%
+     - 58.5%
+
+The floorplan check holds the utilization over the core within 3 points
+below and 8 above the variant's own target of 64%, and release 2.0's to its
+53%.
+
+Pins
+~~~~
+
+The pin placer orders pins by connectivity, so a new floorplan would move
+them. The variant instead reads release 2.0's pin table
+(flow/tsu/pins_2_0.txt, written by scripts/pin_order.py from release 2.0's
+final DEF, which ``make check-pin-table`` compares again) and keeps each
+pin's edge, layer and order. Along the north and south edges a pin's place
+is mapped piecewise linearly between the west end and both edges of each
+macro, so a pin stays under the same part of the same bank or channel; along
+the west edge it is scaled with the height. The pins are then set on their
+layer's tracks in order, at least four tracks (0.192 um) apart, and clear of
+the grid's M5 straps by the spacing that the layer's table asks beside a
+0.12 um strap (72 nm).
+
+.. list-table:: Pins of the compact derivative (final DEF of run 19)
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - from (um)
+     - to (um)
+     - release 2.0, from and to (um)
+   * - west
+     - 260 ``in_*``
+     - M4
+     - 3.996
+     - 85.116
+     - 4.284 to 90.684
+   * - south
+     - 797: ``desc_*``, ``rd0_*``, ``rd1_*``, ``clk``, ``rst_n``
+     - M5
+     - 85.116
+     - 386.268
+     - 85.116 to 419.964
+   * - north
+     - 101: ``apb_*``, ``pclk``, ``presetn``, ``scan_*``
+     - M5
+     - 1.020
+     - 82.812
+     - 1.020 to 82.812
+
+``clk`` and ``rst_n`` stand at 215.4 and 223.3 um, within 5 um of the
+centre (219.3 um). At four tracks the south pins need 153 um; they take
+301.2 um because they stay under their banks. The floorplan check compares
+the pin order by edge of the variant's abstract with release 2.0's
+(``make check-pin-order``) and is seen to fail on a copy of the abstract
+with one neighbouring pair swapped on each edge (``make
+check-pin-order-bad``).
+
+Settings of the variant
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every setting that differs from release 2.0's layout is a variable in
+flow/tsu/compact.mk: the build folder, the outline file, the 64%
+utilization target, the pin table, and the ECO stage's extra electrical
+repair with ``scan_mode`` freed from its case analysis. That repair is
+needed because the inverted ``scan_mode`` net, constant in both modes, is
+left alone by the repair, and in the variant it reached 0.347 ns at 13 pins
+against the 0.32 ns slew limit (run 19). Release 2.0's layout keeps every
+default, and ``make check-base-def`` holds its final DEF to the sha256 of
+its release record.
+
+Drop
+~~~~
+
+The same power in 85% of the area was expected to raise release 2.0's
+12.5 mV drop towards 14.6 mV, 2.3% of the SS supply of 0.63 V. The ir check
+of signoff/tsu_compact.toml (run 19, 61.32 mW with 5.66 mW for each SRAM)
+gives 12.6 mV on VDD, 1.80% of the check's 0.70 V and 2.00% of 0.63 V, and
+10.9 mV on VSS. The worst pins now lie in the band under the macros, below
+banks 5 and 6, where release 2.0's lay in the macro row:
+
+.. list-table:: Worst static drop by region (run 19, scripts/ir_regions.py)
+   :header-rows: 1
+
+   * - region
+     - VDD (mV, % of 0.63 V)
+     - VSS (mV, % of 0.63 V)
+     - release 2.0, VDD (run 17)
+   * - west end
+     - 4.4, 0.69%
+     - 4.0, 0.64%
+     - 3.9, 0.62%
+   * - band under the macros
+     - 12.6, 2.00%
+     - 10.9, 1.73%
+     - 10.9, 1.73%
+   * - macro row
+     - 10.9, 1.73%
+     - 9.5, 1.50%
+     - 12.5, 1.98%
+
+The area scaling overestimated the rise; why was not analysed. Even taken
+at 0.63 V, the band keeps 1.0 point of the 3% limit.
+
 Internal interfaces
 -------------------
 

@@ -253,3 +253,48 @@ command's.
      - 0
      - 0 router markers; DRC and LVS pass
      - 15,522
+   * - run18, compact trial A: west end 85 um, channels 30.06 um, placed at 0.833 ns (chosen; before the repair -109.5 ps)
+     - 761ca70
+     - placement, global route
+     - 0.0
+     - 0.0
+     - not timed
+     - 0 (19,991 in the first pass)
+     - not routed
+     - 12,659 (synthesis)
+   * - run18, compact trial B: west end 70 um, channels 33.81 um (before the repair -128.0 ps; floorplan check 5 misses)
+     - 761ca70
+     - placement, global route
+     - -13.5
+     - -18.9
+     - not timed
+     - 0 (18,250 in the first pass)
+     - not routed
+     - 12,659 (synthesis)
+   * - run18, compact trial C: west end 95 um, channels 27.56 um (before the repair -145.6 ps)
+     - 761ca70
+     - placement, global route
+     - 0.0
+     - 0.0
+     - not timed
+     - 0 (13,327 in the first pass)
+     - not routed
+     - 12,659 (synthesis)
+   * - run19, compact derivative to GDS, first sign-off: electrical failed (scan_mode net slew 0.347 ns at 13 pins)
+     - 2258f21
+     - final, views, sign-off
+     - +15.3
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 15,485
+   * - run19, release 2.1 compact derivative after the ECO stage's slew repair: SIGNOFF PASS (tsu_compact, 38,614 um2)
+     - e6f1e29
+     - final, views, sign-off
+     - +15.3
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 15,485
