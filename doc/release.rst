@@ -43,7 +43,9 @@ Figures
 
 From run 19 (the derivative's layout, its record run and own checks) and
 run 20 (``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of
-60cbdc4).
+60cbdc4: both final DEFs as recorded, SIGNOFF PASS of signoff/tsu.toml,
+signoff/tsu_1200.toml and signoff/tsu_compact.toml with 28 checks each and
+the record compared, every own check of both layouts passed, status 0).
 
 .. list-table::
    :header-rows: 1

@@ -298,3 +298,12 @@ command's.
      - 0
      - 0 router markers; DRC and LVS pass
      - 15,485
+   * - run20, release run of release 2.1 from a clean clone of 60cbdc4: SIGNOFF PASS of tsu, tsu_1200 and tsu_compact under the release bars, every own check of both layouts, both final DEFs as recorded
+     - 60cbdc4
+     - final, views, sign-off
+     - +15.3 (compact)
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 15,485 (compact), 15,522 (release 2.0)
