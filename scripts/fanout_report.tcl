@@ -7,17 +7,19 @@
 # same hierarchy, stem and bit are clones of one signal. Bits of a vector
 # without a copy word are clones as well when their D pins trace back through
 # buffers and inverters to one driver with the same polarity (sel_recip_first
-# holds three copies of one phase bit).
+# holds four copies of one phase bit).
 #
-# The limit counts the loads on a register's output net. Loads behind buffers
-# and inverters are listed beside them but not held to the limit.
+# A load is an input pin that is neither a buffer's nor an inverter's, or an
+# output port, reached from the register's output through any buffers and
+# inverters (behind). The limit holds that count and the pins on the output
+# net itself (loads).
 #
 # Sourced alone, the file only defines the groups and procs for the merged run.
 # With fanout_report_file set, in a timed session, it writes that summary and
 # every register ($fanout_registers_file) beside the merged run
 # ($fanout_before_file). It fails when a group matches no register, a register
-# has more than $fanout_limit loads, a register has no timed path, or the two
-# runs disagree.
+# has more than $fanout_limit loads on its net or behind its buffers and
+# inverters, a register has no timed path, or the two runs disagree.
 
 if {![info exists fanout_limit]} {
     set fanout_limit 24
@@ -246,7 +248,10 @@ dict for {signal entry} $signals {
         lassign [register_loads $cell] loads behind
         set slack [register_slack $cell]
         if {$loads > $fanout_limit} {
-            lappend failures "$name: $loads loads, over the limit of $fanout_limit"
+            lappend failures "$name: $loads loads on its net, over the limit of $fanout_limit"
+        }
+        if {$behind > $fanout_limit} {
+            lappend failures "$name: $behind loads behind buffers and inverters, over the limit of $fanout_limit"
         }
         if {$slack eq ""} {
             lappend failures "$name: no timed path through its output"
@@ -337,8 +342,8 @@ close $listing
 
 # Summary by group
 set report [open $fanout_report_file w]
-puts $report "Broadcast fanout (scripts/fanout_report.tcl): loads on each register's output net (limit $fanout_limit),"
-puts $report "loads behind buffers and inverters, and the worst setup slack (ps, SS) through each register on this"
+puts $report "Broadcast fanout (scripts/fanout_report.tcl): loads on each register's output net and loads behind"
+puts $report "buffers and inverters (limit $fanout_limit on each), and the worst setup slack (ps, SS) through each register on this"
 puts $report "layout, on the placed database, and through each signal's first clone with its clones merged into it there."
 puts $report ""
 puts $report [format "%-18s %7s %6s %5s | %5s %6s %9s | %9s | %5s %6s %9s" \
