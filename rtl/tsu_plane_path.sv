@@ -84,7 +84,7 @@ module tsu_plane_path
   logic [LANE2_A_INPUTS-1:0] lane2_a_select_next;
   logic [LANE2_B_INPUTS-1:0] lane2_b_select_next;
   logic [LANE2_C_INPUTS-1:0] lane2_c_select_next;
-  logic [2:0]                recip_select_first;
+  logic [3:0]                recip_select_first;
   logic [34:0]               recip_det;
   logic                      recip_load;
   logic                      recip_valid;
@@ -287,9 +287,10 @@ module tsu_plane_path
   logic        recip_rdet_valid;
 
   // determinant select, one select copy per slice
-  assign recip_det[11:0] = recip_select_first[0] ? det_first[11:0] : det_second[11:0];
-  assign recip_det[23:12] = recip_select_first[1] ? det_first[23:12] : det_second[23:12];
-  assign recip_det[34:24] = recip_select_first[2] ? det_first[34:24] : det_second[34:24];
+  assign recip_det[8:0] = recip_select_first[0] ? det_first[8:0] : det_second[8:0];
+  assign recip_det[17:9] = recip_select_first[1] ? det_first[17:9] : det_second[17:9];
+  assign recip_det[26:18] = recip_select_first[2] ? det_first[26:18] : det_second[26:18];
+  assign recip_det[34:27] = recip_select_first[3] ? det_first[34:27] : det_second[34:27];
 
   tsu_recip #(
     .LANE_COPIES(RECIP_READERS)

@@ -51,7 +51,7 @@ module tsu_sequencer
   output logic [LANE2_C_INPUTS-1:0] lane2_c_select_next,
 
   // reciprocal input select, captures and slot registers
-  output logic [2:0]                recip_select_first,
+  output logic [3:0]                recip_select_first,
   output logic                      recip_load,
   output logic                      recip_valid,
   output logic                      rdet_first_load,
@@ -302,12 +302,12 @@ module tsu_sequencer
   // The first eye's determinant enters the reciprocal in the acceptance
   // phase (c0), the second's in the last phase. The select is a copy of the
   // phase before, so that acceptance stays off the reciprocal's first stage.
-  // Three copies, one per 12-bit slice of the determinant, keep each under the
-  // broadcast load limit.
-  logic [2:0] sel_recip_first;
+  // Four copies, one per slice of eight or nine bits of the determinant, keep
+  // each under the broadcast load limit, buffers included.
+  logic [3:0] sel_recip_first;
 
   always_ff @(posedge clk) begin
-    sel_recip_first <= {3{seq_phase[LAST-2]}};
+    sel_recip_first <= {4{seq_phase[LAST-2]}};
   end
 
   assign recip_select_first = sel_recip_first;
