@@ -32,8 +32,8 @@ module tsu_core_reset (
 
   assign recent_rise = |rise_seen;
 
-  // clear while a request that outlasted the drain is still present
-  assign held_through_drain = request_history[DRAIN_CYCLES-1] & reset_request;
+  // clear while a request that has lasted through the whole drain is still present
+  assign held_through_drain = (&request_history[DRAIN_CYCLES-1:0]) & reset_request;
 
   // two clear cycles after the drain of every request
   assign drain_end = rise_seen[DRAIN_CYCLES-1] | rise_seen[DRAIN_CYCLES];
