@@ -31,7 +31,8 @@ set_load 5 [all_outputs]
 # scan_en is high for the whole shift, which selects the scan inputs of every flop,
 # opens every clock gate and holds the bank enables off.
 set_case_analysis 1 [get_ports scan_en]
-# scan_mode is high in test, so the resets come straight from the pins.
+# scan_mode is high in test, so the reset synchronizers hold the internal resets inactive
+# and each reset pin reaches only the first flop of its synchronizer.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Variation
@@ -78,8 +79,8 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports presetn]
 # The tester holds rst_n and presetn inactive during shift. They are asynchronous to the
-# tester clocks and, with the synchronizers bypassed, reach the reset registers directly.
-# Bound each to one tester cycle.
+# tester clocks and reach only the first flop of their synchronizers, whose outputs scan
+# mode keeps off the internal resets. Bound each to one tester cycle.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}] $tester_period
 
 # Crossings between clk and pclk

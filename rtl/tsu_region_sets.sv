@@ -1,8 +1,10 @@
 // Core side of the region registers. Two active sets are kept, and a commit
 // copies the held set from the APB side into the set that is not current and
-// makes it current. The commit request and the status request each cross on a
-// four-phase handshake, and the data on either side is only loaded while the
-// other side holds it still. The in-flight counts tell the input stage when
+// makes it current. The commit request crosses on a four-phase handshake. The
+// status request is a two-phase toggle: the APB side toggles status_req
+// whenever status_ack matches it, and the core loads the status words and
+// returns the new level on each change. The data on either side is only
+// loaded while the other side holds it still. The in-flight counts tell the input stage when
 // the target set has no triangles left.
 module tsu_region_sets (
   input  logic            clk,

@@ -46,7 +46,7 @@ reason = "both reset pins are asynchronous and enter through their reset synchro
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.commit_req", "u_apb_regs.status_req", "u_region_sets.commit_ack", "u_region_sets.status_ack"]
-reason = "request and acknowledge levels of the commit and status four-phase handshakes, each into a two-flop synchronizer"
+reason = "request and acknowledge levels of the commit handshake (four-phase) and of the status handshake (two-phase toggle), each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
