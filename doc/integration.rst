@@ -226,8 +226,15 @@ The port budgets count from the mean clock arrival at the block's registers,
 not from the pin. The Liberty views already contain the insertion delay in
 their arcs. Clock uncertainty in the constraints is 28 ps for setup and 8 ps
 for hold on ``clk``, 150 ps and 8 ps on ``pclk``. The two clocks are
-asynchronous. Every crossing between them is a synchronized handshake inside
-the block, so the top needs no exception between them.
+asynchronous. The block's functional constraints bound every path between
+them to one core period (``set_max_delay -ignore_clock_latency``) and make
+hold between them false. The handshake bits pass two-flop synchronizers, but
+the held set and the status words cross as data paths that rely on that
+bound. A top that times the block flat must therefore carry the block's
+max-delay and hold exceptions between ``clk`` and ``pclk``, which are in the
+hand-off ``tsu_func.sdc``. With no exception the top would time those bits as
+synchronous paths, and declaring the clocks asynchronous would drop the
+bound.
 
 Each SRAM's clock pin is driven by a clock gate inside the block, enabled
 by that bank's chip enable, so the macro sees an edge only in the cycles in
@@ -286,7 +293,7 @@ Descriptor timing
 
 From release 1.1 the descriptor register loads with the last results, so a
 descriptor is valid one cycle earlier than in release 1.0. The plane latency
-is 39 cycles (two lanes), and the eye-bank entry is written at the edge that
+is 40 cycles (two lanes), and the eye-bank entry is written at the edge that
 ends the descriptor's cycle. A read of that entry accepted in the
 descriptor's cycle or later returns the new data, as before, and the bank
 write is arbitrated in the cycle before the descriptor (the interface
@@ -491,9 +498,9 @@ From release 1.3.1 the descriptor marks each triangle's first and last
 descriptor for the rasterizer: bit 220 (FIRST) and bit 219 (LAST), read
 only with ``desc_valid`` (interface document, Edge descriptor). A triangle
 with one descriptor has both, bits 255:221 stay zero, and after a core
-reset or pipeline clear the next descriptor has FIRST. Releases 1.3 and
-earlier drive both bits low. Release 1.3.1 made them by a metal-only ECO,
-and from release 2.0 they are part of the RTL.
+reset the next descriptor has FIRST. Releases 1.3 and earlier drive both
+bits low. Release 1.3.1 made them by a metal-only ECO, and from release 2.0
+they are part of the RTL.
 
 The next metal-only change
 --------------------------

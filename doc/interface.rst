@@ -184,10 +184,12 @@ and discarded while no triangle is open (after a reset, for example).
 with ``in_ready`` high, except after a beat 0 with ``in_frame`` while a
 commit is pending: beat 1 then waits for at least one cycle, in which the
 commit is copied, and for as long as the target register set still has
-triangles in flight (see Register sets). Beat 5, the last beat, is held (``in_ready`` low) until
-the triangle's coverage is known and, for a triangle that covers anything,
-its shared tag, its eye-bank entries and its lane time are reserved. Nothing
-after the last beat ever waits.
+triangles in flight (see Register sets). ``in_ready`` rises for beat 1 in the
+later of cycles b0+2 and X+2, where b0 is the cycle of beat 0 and X that of
+the last descriptor of the target set's triangles. Beat 5, the last beat, is
+held (``in_ready`` low) until the triangle's coverage is known and, for a
+triangle that covers anything, its shared tag, its eye-bank entries and its
+lane time are reserved. Nothing after the last beat ever waits.
 
 Triangle processing
 -------------------
@@ -227,9 +229,10 @@ For each kept eye the unit computes four planes: z, 1/w (q) and two
 perspective weights (w1 = q1 times barycentric 1, w2 = q2 times barycentric
 2). Every operation is one FP32 fused multiply-add ``fma(a, b, c)``,
 round-to-nearest-even with one rounding, with subnormal inputs flushed to
-zero (sign kept), results flushed to a signed zero when the rounded magnitude
-is below 2^-126, canonical NaN 0x7FC00000 for every NaN result, and IEEE rules
-for infinities and the sign of an exact zero. Subtraction is
+zero (sign kept), results flushed to a signed zero when the result, rounded to
+24 bits as if the exponent range were unbounded, is below 2^-126 in magnitude
+(so 2^-126 - 2^-150 is flushed), canonical NaN 0x7FC00000 for every NaN
+result, and IEEE rules for infinities and the sign of an exact zero. Subtraction is
 ``sub(a, b) = fma(1.0, a, -b)``. Position values enter as exact FP32 numbers
 (x/16). All constants below are exact.
 
@@ -342,15 +345,18 @@ default):
      - stereo triangle, one region per eye
      - each further eye-region
    * - 2
-     - 39 cycles
+     - 40 cycles
      - one every 9 cycles
      - 36 cycles
      - 9 cycles
    * - 3
-     - 36 cycles
+     - 37 cycles
      - one every 6 cycles
      - 24 cycles
      - 6 cycles
+
+At full input rate, triangles with no kept eye are accepted no more than 18
+cycles apart, unless beat 1 of a frame token waits for its commit.
 
 Banks
 -----
@@ -397,7 +403,9 @@ Read ports
 A request names one macro and one entry. A request accepted in cycle t
 returns ``rdK_rsp_valid`` and the word in cycle t+5 when it meets no bank
 conflict. Responses of one port return in request order and cannot be
-stalled. ``rdK_req_ready`` is a registered output.
+stalled. ``rdK_req_ready`` is a registered output. Outside a core reset it is
+high in every cycle that begins with at most one request held in the port,
+so a port takes a request every cycle while its requests are granted.
 
 A bank conflict is another access to the same macro in the cycle in which the
 request is arbitrated (cycle t+1): a bank write, which always wins, or the
@@ -411,7 +419,7 @@ decided. A request that loses stays at the head of its port and is
 arbitrated again in the next cycle, and the requests behind it wait, so each
 lost conflict delays that response and every later response of its port by
 one cycle. A request of bank 7 is accepted, returns zero data at the normal
-latency and counts as an error.
+latency and counts as one error, whether or not its release bit is set.
 
 **Release.** ``rdK_req_release`` frees a resource after the read. On banks 3
 to 6 it frees that eye's entry. On banks 0 to 2 it lowers the shared tag's
@@ -468,8 +476,9 @@ must not rely on particular numbers: the descriptor names them.
 Register sets
 -------------
 
-Each eye has a region set: four column edges, four row edges (12.4, bits 15:0
-of their registers), and per column and per row a scale and an offset (FP32).
+Each eye has a region set: four column edges, four row edges (signed 12.4,
+bits 15:0 of their registers), and per column and per row a scale and an
+offset (FP32).
 Software writes shadow registers and commits them with ``CTRL.COMMIT``. The
 APB side then holds a copy of the shadows, unchanged until the core has taken
 it, so software can go on writing the shadows. The core keeps two active sets.
@@ -479,7 +488,11 @@ and acknowledges; if that set still has triangles in flight, the copy waits
 until it has none. The triangle's beat 1 is not accepted before the cycle
 after the copy. A commit that
 arrives at the core after a frame's beat 0 waits for the next frame token. A triangle uses the set that is current
-at its beat 0 until its last descriptor.
+at its beat 0 until its last descriptor, except that the triangle of a frame
+token that applies a commit uses the new set. If ``presetn`` withdraws the
+request before the copy is made, no copy is made, the frame token's triangle
+uses the current set, and ``in_ready`` rises for beat 1 within 3 pclk and 5
+clk cycles of the pin falling.
 
 After a core reset neither set is valid, and triangles are accepted and
 dropped (no reservation, no descriptor) until a commit has been applied at a
@@ -495,23 +508,25 @@ frame token. ``STATUS.SET_VALID`` shows this.
    * - 0x000
      - CTRL
      - W
-     - bit 0 COMMIT: write 1 to commit the shadows; reads 0
+     - bit 0 COMMIT: writing 1 commits the shadows and writing 0 does nothing;
+       reads 0
    * - 0x004
      - STATUS
      - R
-     - bit 0 COMMIT_BUSY, bit 1 SET_VALID
+     - bit 0 COMMIT_BUSY, bit 1 SET_VALID; bits 31:2 read as zero
    * - 0x008
      - RELEASE_ERRORS
      - R
-     - ignored releases and bank-7 requests since the core reset, 16 bits, saturating
+     - ignored releases and bank-7 requests since the core reset, 16 bits,
+       saturating; bits 31:16 read as zero
    * - E+0x00 to E+0x0C
      - COL0 to COL3
      - RW
-     - column edges, 12.4 in bits 15:0; bits 31:16 read as zero
+     - column edges, signed 12.4 in bits 15:0; bits 31:16 read as zero
    * - E+0x10 to E+0x1C
      - ROW0 to ROW3
      - RW
-     - row edges
+     - row edges, signed 12.4
    * - E+0x20 to E+0x28
      - SX0 to SX2
      - RW
@@ -530,15 +545,16 @@ frame token. ``STATUS.SET_VALID`` shows this.
      - row offsets
 
 Shadow registers reset to zero on ``presetn``. Every access completes in its
-access phase (``apb_pready`` high) except while the APB side is in reset,
-when ``apb_pready`` is low. ``apb_pslverr`` is high for an address that is not
+access phase (``apb_pready`` high) except while the APB side is in reset, when
+``apb_pready`` is low. ``apb_pslverr`` is high for an address that is not
 listed, a write to STATUS or RELEASE_ERRORS, and a COMMIT while COMMIT_BUSY is
 set; such writes change nothing. COMMIT_BUSY is set by COMMIT and clears when
 the core's acknowledgement has returned, which is at least one frame token
-later. A commit is pending at the core no later than 2 pclk cycles and then
-4 clk cycles after the access phase of the COMMIT write, and a beat 0 with
-``in_frame`` accepted after that applies it. STATUS and RELEASE_ERRORS reach the APB side within 20 pclk cycles of
-a change.
+later and at most 8 pclk cycles after the copy. A commit is pending at the
+core no later than 2 pclk cycles and then 4 clk cycles after the access phase
+of the COMMIT write, and a beat 0 with ``in_frame`` accepted after that
+applies it. STATUS and RELEASE_ERRORS reach the APB side within 20 pclk cycles
+of a change.
 
 Resets
 ------
@@ -564,24 +580,30 @@ Resets
      - The APB side drops ``apb_pready`` within 3 pclk cycles, resets the
        shadow registers to zero and withdraws a pending commit that the
        core has not applied. The held copy is never reset. ``apb_pready``
-       rises at most 4 pclk cycles after the pin rises.
+       rises at most 4 pclk cycles after the pin rises, and COMMIT_BUSY is
+       clear when it rises. The APB side's copy of the status is not reset
+       either, so STATUS and RELEASE_ERRORS keep showing the core's values
+       within 20 pclk cycles of a change.
 
 A reset held for n cycles has its pin low at n consecutive rising edges of
 its own clock. A core reset of the minimum length drains for the same 20
 cycles as a long one, so the pin may rise while responses are still being
 returned.
 
-At power-up ``rst_n`` must be held for 26 cycles of a running ``clk``,
-because the core reset sequence keeps a history of the request rather than
-a reset of its own. Until that first reset has ended (the readies rise),
-the read ports' responses, like every other output, are undefined: the read
-pipeline drains whatever state it powered up with. A reset of one domain alone leaves the other running. A core reset with a
-commit pending on the APB side is followed by that commit being applied at
-the next frame token. A commit that the core applied before the reset is lost
-with the active sets, and COMMIT_BUSY still clears, so software commits
-again. An APB reset never changes an active set, because the
-core applies a commit only while the request is present, and the held copy
-never changes while a request is present.
+At power-up ``rst_n`` must be held for 26 cycles of a running ``clk``, because
+the core reset sequence keeps a history of the request rather than a reset of
+its own. Until that first reset has ended (the readies rise), the read ports'
+responses, like every other output, are undefined: the read pipeline drains
+whatever state it powered up with. A reset of one domain alone leaves the
+other running. A core reset with a commit pending on the APB side is followed
+by that commit being applied at the next frame token. A commit that the core
+applied before the reset is lost with the active sets, and COMMIT_BUSY still
+clears, so software commits again. A frame token accepted after ``rst_n``
+falls but before ``in_ready`` falls can still apply a pending commit, which
+the reset then loses (COMMIT_BUSY clears and SET_VALID is low after the
+reset). An APB reset never changes an active set, because the core applies a
+commit only while the request is present, and the held copy never changes
+while a request is present.
 
 A core reset voids every descriptor sent before it. The rasterizer and
 interpolators are reset with the core (they share ``rst_n`` in the raster

@@ -580,8 +580,8 @@ the signs of ``s*A`` and ``s*B``. This needs one product per edge and column
 and one per edge and row, 18 products per eye, which the unit forms over a
 few cycles with a small set of 17 x 17-bit multipliers, then 27 sums per eye
 and their signs. It finishes 11 cycles after beat 4 reaches the port
-register, so the input takes a triangle at most every 18 cycles, inside the
-36 cycles of a two-lane triangle (24 with three lanes).
+register, so the edge unit lets the input take a triangle every 18 cycles,
+inside the 36 cycles of a two-lane triangle (24 with three lanes).
 
 The multipliers' operand registers load only in the cycles whose products a
 later register reads (beats 2 and 4 and coverage stages 4 to 6), through the
@@ -662,9 +662,10 @@ high, so the copy is a qualified crossing. An APB reset lowers the request;
 the core then cancels a commit that it has not applied.
 
 Status (SET_VALID and the release error count) crosses the other way as a
-qualified crossing behind its own four-phase handshake that runs
-continuously: the core loads a status register when it sees the request,
-and the APB side copies it when it sees the acknowledgement.
+qualified crossing behind a two-phase toggle that runs continuously. The APB
+side toggles ``status_req`` whenever ``status_ack`` matches it and copies the
+status register in that cycle. The core loads the status register on each
+change of the request and returns the new level on ``status_ack``.
 
 A core reset goes through ``tsu_core_reset``: the synchronized reset first
 drops every ready, lets the read pipeline drain for 20 cycles, then holds the
