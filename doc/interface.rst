@@ -10,7 +10,9 @@ read ports. Software programs the foveation regions over APB.
 This document gives everything that is seen at the ports and registers. Cycle
 numbers count core clock (``clk``) rising edges. "Accepted in cycle t" means
 that valid and ready were both high in cycle t, so the transfer is sampled at
-the edge that ends cycle t.
+the edge that ends cycle t. Only such a cycle transfers: ``in_valid`` and
+``rdK_req_valid`` may fall, and their data change, before the transfer is
+accepted.
 
 Ports
 -----
@@ -184,7 +186,7 @@ and discarded while no triangle is open (after a reset, for example).
 with ``in_ready`` high, except after a beat 0 with ``in_frame`` while a
 commit is pending: beat 1 then waits for at least one cycle, in which the
 commit is copied, and for as long as the target register set still has
-triangles in flight (see Register sets). ``in_ready`` rises for beat 1 in the
+triangles in flight (see Register sets). ``in_ready`` then rises for beat 1 in the
 later of cycles b0+2 and X+2, where b0 is the cycle of beat 0 and X that of
 the last descriptor of the target set's triangles. Beat 5, the last beat, is
 held (``in_ready`` low) until the triangle's coverage is known and, for a
