@@ -453,8 +453,9 @@ check-pin-order-bad: $(call stamps_for,$(CHECK_VIEWS_DIR)/views.sha256 $(PIN_ORD
 	  else grep MISS $${bad%.lef}.txt; fi; \
 	done; exit $$status
 
-# Release 2.0's pin table, which a variant's floorplan reads, against one
-# written again from release 2.0's final DEF (make pin-table writes it)
+# Release 2.0's pin table, which every floorplan reads, against one written
+# again from this tree's release 2.0 layout (make pin-table writes it from
+# the released DEF): the same pins in the same places, header lines aside
 PIN_TABLE_2_0 := flow/tsu/pins_2_0.txt
 .PHONY: pin-table check-pin-table
 pin-table: check-base-def
@@ -463,7 +464,11 @@ pin-table: check-base-def
 check-pin-table: check-base-def
 	@mkdir -p build/pin_table
 	$(PYTHON) scripts/pin_order.py table $(BASE_DEF) --west-end 85 -o build/pin_table/pins_2_0.txt
-	cmp $(PIN_TABLE_2_0) build/pin_table/pins_2_0.txt && echo "check-pin-table: PASS, $(PIN_TABLE_2_0) is release 2.0's"
+	grep -v '^#' $(PIN_TABLE_2_0) > build/pin_table/table.txt
+	grep -v '^#' build/pin_table/pins_2_0.txt > build/pin_table/layout.txt
+	diff build/pin_table/table.txt build/pin_table/layout.txt > build/pin_table/diff.txt \
+	  && echo "check-pin-table: PASS, $(BASE_DEF) has the pins of $(PIN_TABLE_2_0)" \
+	  || { head -n 20 build/pin_table/diff.txt; echo "check-pin-table: FAIL, $(BASE_DEF) moves pins of $(PIN_TABLE_2_0)"; exit 1; }
 
 # The release 2.0 layout's final DEF against its release record; a variant
 # is laid out beside it and must leave it as released

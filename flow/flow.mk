@@ -76,9 +76,12 @@ SYNC_FIRST_STAGE ?= *sync?stage1*
 # Global placement's target density (the placer raises it to the free area's
 # utilization when that is higher)
 TSU_PLACE_DENSITY ?= 0.6
-# Pins: placed by the pin placer from connectivity in each interface's region,
-# or, with a pin table (scripts/pin_order.py), in that table's order by edge
-TSU_PIN_TABLE ?=
+# Pins: in a pin table's order by edge (scripts/pin_order.py), or, with no
+# table, placed by the pin placer from connectivity in each interface's region.
+# Release 2.0's pins were placed by the pin placer, whose order follows the
+# netlist, so every layout since takes them from release 2.0's table, which
+# on release 2.0's outline puts each pin where release 2.0 has it.
+TSU_PIN_TABLE ?= flow/tsu/pins_2_0.txt
 
 STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(BUILD_THREADS) SDC_FUNC=$(SDC_FUNC) \
   TSU_DIE_WIDTH=$(TSU_DIE_WIDTH) TSU_DIE_HEIGHT=$(TSU_DIE_HEIGHT) TSU_WEST_END=$(TSU_WEST_END) \

@@ -7,8 +7,8 @@ FLOW_BUILD := build/compact
 TSU_OUTLINE_FILE := flow/tsu/outline_compact.mk
 TSU_UTILIZATION := 0.64
 
-# Pins in release 2.0's order along each edge, from its final DEF's pin table
-TSU_PIN_TABLE := flow/tsu/pins_2_0.txt
+# Pins: release 2.0's table (the default), mapped onto this outline in the
+# same order along each edge
 
 # Own checks: the reset check of the RTL is release 2.0's and stays there;
 # the floorplan check compares the pin order with release 2.0's abstract
