@@ -31,6 +31,21 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
 set overflow [report_markers $out/congestion_repaired.rpt 1]
 estimate_parasitics -global_routing
+
+# Second setup repair, only where the routes of the first one fail setup.
+# The repair times the nets that it changes on estimates until they are
+# routed again, and a long input wire that it had met routed 60 ps short
+# (in_data[69] to its port register 340 um away, run 21).
+if {[worst_slack -max -corner ss] < 0} {
+  puts [format "route: setup %.1f ps on the repaired routes, repaired once more" [worst_slack -max -corner ss]]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
+  set overflow [report_markers $out/congestion_repaired.rpt 1]
+  estimate_parasitics -global_routing
+}
 stage_figures $out global_route
 puts "route: global route after repair, overflow on $overflow gcell edges, [expr {[clock seconds] - $start}] s"
 write_db $out/tsu_global.odb
