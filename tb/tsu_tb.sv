@@ -15,6 +15,7 @@ module tsu_tb;
   localparam int SPEC_WRITE_ARBITRATION = 1;
   localparam int POWER_UP_RESET_CYCLES = 26;
   localparam int CORE_RESET_CYCLES = 4;
+  localparam int CORE_RESET_DRAIN = 20;
   localparam int APB_RESET_CYCLES = 4;
   localparam int OPS_MAX = 32768;
   localparam int EXPECT_MAX = 32768;
@@ -50,6 +51,7 @@ module tsu_tb;
   localparam logic [7:0] OP_ANCHOR = 8'h1B;
   localparam logic [7:0] OP_SWEEP_RESET = 8'h1C;
   localparam logic [7:0] OP_CHECK_OPTIONAL = 8'h1D;
+  localparam logic [7:0] OP_RESET_GAP = 8'h1E;
   localparam logic [7:0] OP_END = 8'hFF;
 
   // ports
@@ -271,6 +273,7 @@ module tsu_tb;
     int lost = 0;
     longint win_cycle = -1;
     int port = 0;
+    bit answered = 1'b0;
   endclass
 
   ReadJob jobs_waiting[$];
@@ -375,6 +378,24 @@ module tsu_tb;
   logic [31:0] reset_check_value = '0;
   bit apb_reset_busy = 1'b0;
   int resets_done = 0;
+
+  // second core reset soon after the first
+  localparam int GAP_IDLE = 0;
+  localparam int GAP_START = 1;
+  localparam int GAP_FIRST = 2;
+  localparam int GAP_READS = 3;
+  localparam int GAP_SECOND = 4;
+  localparam int GAP_RECOVER = 5;
+  int gap_phase = GAP_IDLE;
+  int gap_first_length = 0;
+  int gap_cycles = 0;
+  int gap_resets_seen = 0;
+  longint gap_ready_cycle = 0;
+  longint gap_fall_cycle = 0;
+  int gap_turn = 0;
+  int gap_episodes = 0;
+  ReadRequest gap_reads[$];
+  int gap_entries[MACROS][$];
 
   function automatic int rand_range(int low, int high);
     if (high <= low)
@@ -913,6 +934,7 @@ module tsu_tb;
     request = outstanding[port].pop_front();
     latency = int'(cycle - request.accept_cycle);
     request.latency = latency;
+    request.answered = 1'b1;
     if (request.bank < MACROS) begin
       expect_macro(request.bank, cycle - 3, MACRO_READ, request.entry);
       if (!request.check_data && macro_read_word.exists(macro_key(request.bank, cycle - 3))
@@ -1256,6 +1278,7 @@ module tsu_tb;
       take_response(0, rd0_rsp_data);
     if (rd1_rsp_valid === 1'b1)
       take_response(1, rd1_rsp_data);
+    gap_step();
 
     if (in_core_reset) begin
       if (cycle >= reset_fall + 3 && rst_n === 1'b0
@@ -1270,7 +1293,8 @@ module tsu_tb;
     end
 
     stream_step();
-    reader_step();
+    if (gap_phase == GAP_IDLE)
+      reader_step();
   endtask
 
   initial begin
@@ -1383,6 +1407,148 @@ module tsu_tb;
     last_winner = -1;
     wait (!in_core_reset && ready_deadline < 0 && !apb_reset_busy);
     reset_done = 1'b1;
+  endtask
+
+  // A first core reset of gap_first_length cycles, reads on both ports in every cycle from the one in
+  // which the readies rise, and a second reset of the minimum length gap_cycles later. One port reads
+  // the shared macros and the other the eye macros, so no read meets a conflict and every accepted
+  // read is due at exactly its normal latency, the last ones inside the second reset's drain.
+  task automatic gap_step();
+    bit ready[2];
+    bit offer;
+    if (gap_phase == GAP_IDLE)
+      return;
+
+    if (gap_phase == GAP_START) begin
+      gap_resets_seen = resets_done;
+      reset_done = 1'b0;
+      begin_core_reset();
+      fork
+        run_core_reset(gap_first_length, 1'b0, 0);
+      join_none
+      gap_phase = GAP_FIRST;
+    end
+    if (gap_phase == GAP_FIRST && resets_done > gap_resets_seen) begin
+      gap_ready_cycle = cycle;
+      gap_phase = GAP_READS;
+    end
+    if (gap_phase == GAP_READS && cycle == gap_ready_cycle + gap_cycles) begin
+      gap_resets_seen = resets_done;
+      reset_done = 1'b0;
+      begin_core_reset();
+      fork
+        run_core_reset(CORE_RESET_CYCLES, 1'b0, 0);
+      join_none
+      gap_fall_cycle = cycle;
+      gap_phase = GAP_SECOND;
+    end
+
+    // every response is due before the drain ends, so judge there or when the readies rise, if earlier
+    if (gap_phase == GAP_SECOND && (cycle >= gap_fall_cycle + CORE_RESET_DRAIN || resets_done > gap_resets_seen)) begin
+      gap_judge();
+      gap_phase = GAP_RECOVER;
+    end
+    if (gap_phase == GAP_RECOVER && resets_done > gap_resets_seen) begin
+      gap_phase = GAP_IDLE;
+      return;
+    end
+
+    // the readies may stay up for three cycles after the fall, and a read accepted there counts
+    offer = gap_phase == GAP_READS || (gap_phase == GAP_SECOND && cycle < gap_fall_cycle + 3);
+    ready[0] = rd0_req_ready === 1'b1;
+    ready[1] = rd1_req_ready === 1'b1;
+    for (int p = 0; p < 2; p++) begin
+      if (offer && ready[p]) begin
+        ReadRequest request;
+        request = gap_read(p);
+        drive_port(p, request);
+        accepted(p, request);
+        gap_reads.push_back(request);
+      end else
+        drive_port(p, null);
+    end
+    if (offer)
+      gap_turn++;
+  endtask
+
+  // Port 0 takes the shared macros in even episodes and the eye macros in odd ones, port 1 the
+  // others. Only entries with a traced write are read, so every response has a known word.
+  function automatic ReadRequest gap_read(int port);
+    ReadRequest request;
+    int bank;
+    int pick;
+    if ((port == 0) == (gap_episodes % 2 == 0))
+      bank = gap_turn % 3;
+    else
+      bank = 3 + gap_turn % 4;
+    request = new();
+    request.bank = bank;
+    pick = int'($urandom_range(gap_entries[bank].size() - 1));
+    request.entry = gap_entries[bank][pick];
+    request.release_flag = 1'b0;
+    request.check_data = 1'b1;
+    request.data = macro_image[image_key(bank, request.entry)];
+    request.expect_latency = -1;
+    request.port = port;
+    return request;
+  endfunction
+
+  function automatic void gap_judge();
+    int lost;
+    lost = 0;
+    foreach (gap_reads[i]) begin
+      ReadRequest request;
+      string read_name;
+      string when;
+      request = gap_reads[i];
+      if (request.accept_cycle < gap_fall_cycle)
+        when = $sformatf("%0d before", gap_fall_cycle - request.accept_cycle);
+      else
+        when = $sformatf("%0d after", request.accept_cycle - gap_fall_cycle);
+      read_name = $sformatf("port %0d read of macro %0d entry %0d accepted in cycle %0d (%s the second fall)",
+                            request.port, request.bank, request.entry, request.accept_cycle, when);
+      if (!request.answered) begin
+        fail($sformatf("first reset %0d cycles, second %0d cycles after the readies rose: %s lost, no response by cycle %0d",
+                       gap_first_length, gap_cycles, read_name, cycle));
+        lost++;
+      end else if (request.latency != SPEC_READ_LATENCY)
+        fail($sformatf("first reset %0d cycles, second %0d cycles after the readies rose: %s answered after %0d cycles, specified %0d",
+                       gap_first_length, gap_cycles, read_name, request.latency, SPEC_READ_LATENCY));
+    end
+    if (lost > 0)
+      $display("reset gap: first reset %0d cycles, second %0d cycles after the readies rose (cycle %0d): %0d of %0d reads lost",
+               gap_first_length, gap_cycles, gap_fall_cycle, lost, gap_reads.size());
+    if (trace)
+      $display("TRACE %0d reset gap %0d/%0d: %0d reads, %0d lost", cycle, gap_first_length, gap_cycles,
+               gap_reads.size(), lost);
+    gap_reads.delete();
+  endfunction
+
+  task automatic reset_gap(int first_length, int gap);
+    longint start;
+    for (int b = 0; b < MACROS; b++) begin
+      gap_entries[b].delete();
+      for (int address = 0; address < 64; address++)
+        if (macro_image.exists(image_key(b, address)))
+          gap_entries[b].push_back(address);
+      if (gap_entries[b].size() == 0) begin
+        fail($sformatf("reset gap: no written entry of macro %0d to read", b));
+        finish_run();
+      end
+    end
+    gap_first_length = first_length;
+    gap_cycles = gap;
+    gap_turn = 0;
+    gap_phase = GAP_START;
+    start = cycle;
+    while (gap_phase != GAP_IDLE || !reset_done || ready_deadline >= 0) begin
+      @(negedge clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("reset gap: first reset %0d cycles, second %0d cycles later never finished", first_length, gap));
+        finish_run();
+      end
+    end
+    gap_episodes++;
   endtask
 
   // a reset of each clock at a fixed offset from the anchor
@@ -1999,6 +2165,7 @@ module tsu_tb;
           sweep_reset(a, int'(b));
         end
         OP_CHECK_OPTIONAL: check_optional(int'(b), int'(data[31:0]));
+        OP_RESET_GAP: reset_gap(int'(a[7:0]), int'(a[15:8]));
         OP_END: finish_run();
         default: begin
           fail($sformatf("unknown op %02h at line %0d", op, pointer));

@@ -43,6 +43,7 @@ OP_WAIT_HELD = 0x1A
 OP_ANCHOR = 0x1B
 OP_SWEEP_RESET = 0x1C
 OP_CHECK_OPTIONAL = 0x1D
+OP_RESET_GAP = 0x1E
 OP_END = 0xFF
 
 FIG_TRI, FIG_REGION, FIG_READ, FIG_PLANE, FIG_LANES = 1, 2, 3, 4, 5
@@ -522,6 +523,19 @@ def gen_resets():
         run.one_region_triangle()
     run.op(OP_WAIT_IDLE)
     run.check_errors()
+
+    # Forty triangles whose descriptors are held unread, so that tags and entries 0 to 39 hold known
+    # words, then a second core reset of the minimum length 0 to 20 cycles after the readies rise from
+    # a first one. At 20 cycles the first reset's pin has been high for a whole drain.
+    run.reader(hold=True)
+    for _ in range(40):
+        run.one_region_triangle()
+    run.op(OP_WAIT_HELD, a=80)
+    for length in (10, 16, 28):
+        for gap in range(21):
+            run.op(OP_RESET_GAP, a=length | (gap << 8))
+            run.core.reset_core()
+    run.after_core_reset(access=False)
     run.write()
 
 
