@@ -1,2 +1,2 @@
-# sha256 of build/final/tsu.def of release 2.0, the base of the metal-only changes that follow it
-06106e41e62b019ffdddb53dac07e6908d76ba45d2f16daca00a94fbe8a15ec7  build/final/tsu.def
+# sha256 of build/final/tsu.def of release 2.2 (release 2.0's outline and pins), the base of the metal-only changes that follow it
+3991d1f08ea767a3952a1377e44ecfd482b0ab15be5a2c187d603ba0f7fd992e  build/final/tsu.def
