@@ -299,11 +299,13 @@ test-reference:
 	sh tests/formal/make_reference.sh --check
 
 # Bench cases against those of release 1.3, which must differ only in the
-# descriptor flags (bits 220:219). Release 1.3's cases are read from its
+# descriptor flags (bits 220:219), and in the reset run by the block of its
+# second-reset sweep (CASES_GROWN). Release 1.3's cases are read from its
 # commit, so the check needs the history, and stays out of make test as
 # test-reference does. CASES_1_3 names a folder to read them from instead.
 RELEASE_1_3 := d5fe2ec
 CASES_1_3 ?=
+CASES_GROWN := resets
 .PHONY: check-case-flags
 check-case-flags:
 	if [ -n "$(CASES_1_3)" ]; then before=$(CASES_1_3); else \
@@ -313,7 +315,7 @@ check-case-flags:
 	  git archive $(RELEASE_1_3) tests/cases/bench > build/cases_1_3/cases.tar \
 	    && tar -x -f build/cases_1_3/cases.tar -C build/cases_1_3 || exit 1; \
 	fi; \
-	$(PYTHON) scripts/check_case_flags.py $$before tests/cases/bench
+	$(PYTHON) scripts/check_case_flags.py $$before tests/cases/bench $(CASES_GROWN:%=--grown %)
 
 # Layout stages
 -include flow/flow.mk

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Checks that the bench cases differ from release 1.3's only in descriptor bits 220:219."""
+"""Checks that the bench cases differ from release 1.3's only in descriptor bits 220:219.
+
+A case named with --grown may also hold one block of lines that release 1.3's
+lacks (a run that was extended); the lines around it are compared as above,
+the count line of an expect file aside, which must then count the whole file.
+"""
 
 import argparse
 import os
@@ -54,10 +59,59 @@ def descriptor_lines(words, path):
     return indexes
 
 
-def compare(name, before_path, after_path):
+def same_but_flags(old, new):
+    """Whether two lines are equal, or hex words that differ in bits 220:219 only."""
+    if old == new:
+        return True
+    try:
+        return not (int(old, 16) ^ int(new, 16)) & ~FLAGS
+    except ValueError:
+        return False
+
+
+def without_insert(name, before_lines, after_lines):
+    """after_lines without one inserted block, and a note of it; the count line of
+    an expect file is matched by position and given release 1.3's value."""
+    count_line = None
+    if name.endswith(".expect.hex"):
+        words = word_lines(after_lines)
+        count_line = words[0][0] - 1 if words else None
+        try:
+            descriptor_lines(words, name)
+        except ValueError as error:
+            return None, str(error)
+
+    def same(index_before, index_after):
+        if index_before == count_line and index_after == count_line:
+            return True
+        return same_but_flags(before_lines[index_before], after_lines[index_after])
+
+    inserted = len(after_lines) - len(before_lines)
+    prefix = 0
+    while prefix < len(before_lines) and same(prefix, prefix):
+        prefix += 1
+    suffix = 0
+    while suffix < len(before_lines) - prefix and \
+            same(len(before_lines) - 1 - suffix, len(after_lines) - 1 - suffix):
+        suffix += 1
+    if prefix + suffix != len(before_lines):
+        return None, (f"{name}: {len(before_lines)} lines before, {len(after_lines)} after, and the "
+                      f"lines differ at line {prefix + 1} outside one inserted block")
+    view = after_lines[:prefix] + after_lines[len(after_lines) - suffix:]
+    if count_line is not None:
+        view[count_line] = before_lines[count_line]
+    return view, f"{name}: {inserted} lines inserted after line {prefix} (grown case)"
+
+
+def compare(name, before_path, after_path, grown=False):
     """(problems, descriptors changed) of one case file."""
     before_lines = read_lines(before_path)
     after_lines = read_lines(after_path)
+    if grown and len(after_lines) > len(before_lines):
+        after_lines, note = without_insert(name, before_lines, after_lines)
+        if after_lines is None:
+            return [note], 0
+        print(note)
     if len(before_lines) != len(after_lines):
         return [f"{name}: {len(before_lines)} lines before, {len(after_lines)} after"], 0
     before = word_lines(before_lines)
@@ -100,6 +154,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("before", help="the case folder of release 1.3")
     parser.add_argument("after", help="the case folder with the flags (tests/cases/bench)")
+    parser.add_argument("--grown", action="append", default=[],
+                        help="a case (run name) that may hold one inserted block of lines")
     args = parser.parse_args()
 
     for folder in (args.before, args.after):
@@ -117,7 +173,8 @@ def main():
         if name not in after:
             problems.append(f"{name}: missing from {args.after}")
             continue
-        found, changed = compare(name, os.path.join(args.before, name), os.path.join(args.after, name))
+        found, changed = compare(name, os.path.join(args.before, name), os.path.join(args.after, name),
+                                 name.split(".")[0] in args.grown)
         problems += found
         if changed:
             print(f"{name}: {changed} descriptors differ in bits 220:219 only")
