@@ -347,7 +347,8 @@ choose R90, which the process forbids.
    * - P6
      - The reciprocal input select drove 47 loads.
      - moderate
-     - Three select copies, one per 12-bit slice.
+     - Select copies, one per slice of the determinant; four since the
+       loads behind buffers count as well (P49).
      - broadcast fanout report
    * - P7
      - The plane path's stages were uneven on the routed layout of run 02:
@@ -760,14 +761,55 @@ choose R90, which the process forbids.
      - serious
      - Pins keep the spacing that the table gives for the strap's width.
      - run 19 (detailed route with no router marker)
-   * - P47 (open)
+   * - P47
      - The compact layout's hold ECO met its own 10 ps margin at FF on the
        flow's extraction (+10.2 ps), and the sign-off command reads +9.1 ps
        (``attributes0[57]`` to ``shared_base[57]`` in the attribute unit). A
        top that loses 4 to 6 ps of hold in flat timing keeps 3 to 5 ps.
      - minor
-     - Not fixed in release 2.1: a larger margin rebuilds the layout from
-       the clock tree. The next layout of the variant should set its hold
-       margin about 1 ps above the flow's gap to sign-off.
-     - the slack check of tsu_compact (run 19: +9.1 ps at FF, +26.5 ps at
-       SS)
+     - Release 2.1 kept it. Release 2.2's compact layout, with the same
+       hold margin setting, has +10.3 ps at FF in sign-off; the flow's
+       extraction can still read up to 1 ps more than sign-off's.
+     - the slack check of tsu_compact (run 19: +9.1 ps at FF; run 21:
+       +10.3 ps)
+   * - P48
+     - A core reset whose pin falls within 20 cycles of the previous
+       reset's end: the clear tested the request now and 20 cycles ago
+       only, so the read pipeline was cleared at once, with no drain, and
+       every read accepted in the five cycles before the fall went
+       unanswered (first reset of 10 cycles or more, second fall up to 16
+       cycles after the readies rose).
+     - serious
+     - The clear without a drain needs the request high in each of the
+       last 20 cycles, so every fall of ``rst_n`` drains the accepted
+       reads first.
+     - test ``resets`` (first resets of 10, 16 and 28 cycles, a 4-cycle
+       second reset 0 to 20 cycles after the readies rise, every accepted
+       read answered at t+5; fails without the fix, run 21)
+   * - P49
+     - The fanout report held only the pins on a broadcast register's own
+       net to the limit of 24, so a buffered net was judged on its
+       buffers: ``sel_recip_first[1]`` drove 18 pins and 25 loads behind
+       them in both layouts of release 2.1.
+     - moderate
+     - The report holds the loads behind buffers and inverters to the
+       limit as well; the select has four copies.
+     - broadcast fanout report (fails on both layouts of release 2.1, passes
+       on release 2.2's, run 21)
+   * - P50
+     - The pin placer orders pins by the netlist's connectivity, so a new
+       netlist in release 2.0's outline moved release 2.0's west edge pins.
+     - serious
+     - Every layout places its pins from release 2.0's pin table, which on
+       release 2.0's outline puts each pin where release 2.0 has it.
+     - ``make check-pin-table`` (fails on the layout with placer pins,
+       passes on release 2.2's, run 21)
+   * - P51
+     - The repair on global routes times the nets that it changes on
+       estimates: a layout met setup by the repair's reckoning and missed
+       it by 59.1 ps once those nets were routed again (an input wire of
+       340 um), which the gate to detailed routing stopped.
+     - moderate
+     - A second setup repair runs on the repaired routes when they fail
+       setup.
+     - run 21 (0.0 ps at global route, +8.8 ps after detailed routing)

@@ -1,6 +1,110 @@
 Fibrolite-TSU releases
 ======================
 
+Release 2.2
+-----------
+
+Release 2.2 mends the core reset and the broadcast fanout of the reciprocal's
+input select, and lays out both layouts again from the new netlist:
+release 2.0's outline (479.628 x 94.500 um) and the compact one (438.696 x
+88.020 um), each with release 2.0's pins. Release 2.0's outline passes the sign-off command with signoff/tsu.toml at
+0.943 ns and signoff/tsu_1200.toml at 0.833 ns, and the compact layout with
+signoff/tsu_compact.toml at 0.833 ns, and each layout passes every one of
+its own checks. Their final DEFs have sha256 3991d1f08ea7 and 0b329b9156a6,
+kept in eco/base_layout.sha256 and eco/base_layout_compact.sha256 for the
+metal-only changes that start from them.
+
+Changes
+~~~~~~~
+
+* A core reset whose pin falls within 20 cycles of the previous reset's end
+  drains the accepted reads like any other; before, the read pipeline was
+  cleared at once and up to ten accepted reads went unanswered. The reset
+  run of the top-level testbench sweeps a second reset 0 to 20 cycles after
+  the readies rise from first resets of 10, 16 and 28 cycles.
+* The fanout report holds the loads behind buffers and inverters to the
+  limit of 24 as well as the pins on the register's net. The reciprocal's
+  input select, which had 25 loads behind its buffers, has four copies.
+* Every floorplan places its pins from release 2.0's pin table, so a new
+  netlist no longer moves them; ``make check-pin-table`` compares the places
+  on release 2.0's outline.
+* The route stage repairs setup once more on its repaired global routes
+  when they fail setup.
+* The reasons of the shift mode's reset exceptions and of the handshake
+  crossing say what the RTL does; the constraints are unchanged.
+
+Figures
+~~~~~~~
+
+From run 21: ``make signoff SIGNOFF_FLAGS=--record`` on the layouts built
+from this tree, with both layouts' own checks beside the three
+configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0's outline, 0.833 ns (tsu_1200)
+     - release 2.0's outline, 0.943 ns (tsu)
+     - compact, 0.833 ns (tsu_compact)
+   * - setup at SS, func and shift
+     - +14.8 ps, +4.71 ns
+     - +124.8 ps, +4.71 ns
+     - +11.1 ps / +4.89 ns
+   * - hold at SS and FF
+     - +27.3 ps, +10.3 ps
+     - the same layout
+     - +28.7 ps, +10.3 ps
+   * - workload power (an estimate, clock tree in)
+     - 61.21 mW with 5.66 mW for each SRAM
+     - 54.29 mW with 5 mW for each SRAM
+     - 61.16 mW with 5.66 mW for each SRAM
+   * - static drop, worst rail (an estimate)
+     - 12.5 mV, 1.78% of 0.70 V
+     - 11.1 mV, 1.58%
+     - 12.0 mV, 1.71% of 0.70 V, 1.90% of 0.63 V
+   * - cells after synthesis, flops
+     - 85,031, 19,641
+     - the same layout
+     - the same netlist
+   * - cell area, utilization over the core
+     - 15,576 um2, 58.7%
+     - the same layout
+     - 15,452 um2, 68.5%
+   * - stage report, slowest rank and the widest gap below it
+     - 659.1 ps, 150.1 ps (limit 166.6 ps)
+     - the same delays (limit 188.6 ps)
+     - 655.2 ps, 125.6 ps
+   * - broadcast fanout, on a net and behind its buffers
+     - 18 loads at most; select copies +113.8 ps routed
+     - the same layout
+     - 18 loads at most; select copies +107.7 ps routed
+   * - SLVT share
+     - 14.2%
+     - the same layout
+     - 13.4%
+   * - spares
+     - 780 free, within 25.2 um of every point
+     - the same layout
+     - 705 spares in 47 clusters, all free, every type within 25.3 um
+   * - model check
+     - 0 of 2,304 outside 2 ps at SS and FF
+     - the same views
+     - 0 of 2,304 figures outside 2 ps at SS and at FF
+   * - plane and read latency, cycles x lanes
+     - 40, 5, 72, 18
+     - the same
+     - the same
+
+Open
+~~~~
+
+* The compact layout is signed off at 0.833 ns only.
+* Release 1.3.1's frozen check still counts its 12 new V1 vias as M1
+  changes with the sign-off command's version 1.6d (run 21).
+* Bank timing, power and drop rest on the SRAM's typical-only model and are
+  estimates.
+
 Release 2.1
 -----------
 

@@ -669,7 +669,10 @@ change of the request and returns the new level on ``status_ack``.
 
 A core reset goes through ``tsu_core_reset``: the synchronized reset first
 drops every ready, lets the read pipeline drain for 20 cycles, then holds the
-internal reset for at least two cycles and until the pin rises.
+internal reset for at least two cycles and until the pin rises. The reset is
+taken without a drain only while the request has been high in each of the
+last 20 cycles, so every fall of the pin drains the accepted reads, however
+soon it follows the previous reset.
 
 Floorplan
 ---------
@@ -1649,15 +1652,15 @@ Compact derivative (release 2.1)
 --------------------------------
 
 Release 2.1 adds a second layout of release 2.0's netlist for a GPU
-floorplan that gives the setup unit a shorter channel. The RTL, model,
-bench, constraints and interfaces are release 2.0's (RTL 768ef69). The pins
+floorplan that gives the setup unit a shorter channel. Both layouts share
+the RTL, model, bench, constraints and interfaces. The pins
 stand on the same edges in the same order along each edge, and the seven
 macros stand in one row along the north edge, in the same order and
 orientations. The layout is the variant ``compact`` of the flow
 (``make VARIANT=compact``), built in build/compact, and signed off by
 signoff/tsu_compact.toml: the grade's limits (``clk`` 0.833 ns, 5.66 mW a
-SRAM) with the die at most 40,000 um2. Release 2.0's layout is built from
-the same tree and keeps its released final DEF.
+SRAM) with the die at most 40,000 um2. Both layouts are built from the same
+tree.
 
 Outline
 ~~~~~~~
@@ -1743,11 +1746,12 @@ below and 8 above the variant's own target of 64%, and release 2.0's to its
 Pins
 ~~~~
 
-The pin placer orders pins by connectivity, so a new floorplan would move
-them. The variant instead reads release 2.0's pin table
+The pin placer orders pins by connectivity, so a new floorplan or a new
+netlist would move them. Every layout instead reads release 2.0's pin table
 (flow/tsu/pins_2_0.txt, written by scripts/pin_order.py from release 2.0's
-final DEF, which ``make check-pin-table`` compares again) and keeps each
-pin's edge, layer and order. Along the north and south edges a pin's place
+final DEF) and keeps each pin's edge, layer and order. On release 2.0's
+outline the map below is the identity, and each pin stands where release 2.0
+has it, which ``make check-pin-table`` compares on that layout's final DEF. Along the north and south edges a pin's place
 is mapped piecewise linearly between the west end and both edges of each
 macro, so a pin stays under the same part of the same bank or channel; along
 the west edge it is scaled with the height. The pins are then set on their
@@ -1796,11 +1800,11 @@ Settings of the variant
 
 Every setting that differs from release 2.0's layout is a variable in
 flow/tsu/compact.mk: the build folder, the outline file, the 64%
-utilization target, the pin table, and the ECO stage's extra electrical
+utilization target, and the ECO stage's extra electrical
 repair with ``scan_mode`` freed from its case analysis. That repair is
 needed because the inverted ``scan_mode`` net, constant in both modes, is
 left alone by the repair, and in the variant it reached 0.347 ns at 13 pins
-against the 0.32 ns slew limit (run 19). Release 2.0's layout keeps every
+against the 0.32 ns slew limit (run 19). Release 2.0's outline keeps every
 default, and ``make check-base-def`` holds its final DEF to the sha256 of
 its release record.
 

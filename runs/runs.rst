@@ -307,3 +307,39 @@ command's.
      - 0
      - 0 router markers; DRC and LVS pass
      - 15,485 (compact), 15,522 (release 2.0)
+   * - run21, release 2.0's outline with the core reset mend and four select copies, pins from the pin placer: the pins moved (check-pin-table fails)
+     - 3bd9f99
+     - final (flow)
+     - +1.9 (flow)
+     - 0
+     - +8.8 (FF, flow)
+     - 0
+     - 0 router markers
+     - 15,549 (flow)
+   * - run21, release 2.0's outline with pins from release 2.0's table: global routes -59.1 ps after the repair, stopped at the gate to detailed routing
+     - d233121
+     - global route
+     - -59.1 (flow)
+     - -629.6 (flow)
+     - +9.0 (FF, flow)
+     - 0
+     - not routed
+     - 15,487 (flow)
+   * - run21, release 2.2 in release 2.0's outline, second setup repair on the global routes: SIGNOFF PASS (tsu, tsu_1200), every own check
+     - ddf2ed8
+     - final, views, sign-off
+     - +14.8 at 0.833 ns, +124.8 at 0.943 ns
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 15,576
+   * - run21, release 2.2 compact layout: SIGNOFF PASS (tsu_compact), every own check
+     - ddf2ed8
+     - final, views, sign-off
+     - +11.1
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 15,452
