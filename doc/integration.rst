@@ -92,17 +92,18 @@ stream pins sit on M4 on the west edge. Every other signal pin is on M5.
 Compact derivative (release 2.1)
 --------------------------------
 
-Release 2.1 delivers a second layout of the same block for a channel that is
-shorter in both directions. Both layouts are release 2.0's netlist with the
-same ports, functions, clocks, resets, scan chains by domain, port budgets
-and descriptor flags; they differ in outline, placement and wiring only.
+Since release 2.1 the block comes in a second layout for a channel that is
+shorter in both directions. Both layouts of release 2.2 are one netlist with
+the same ports, functions, clocks, resets, scan chains by domain, port
+budgets and descriptor flags; they differ in outline, placement and wiring
+only.
 
 .. list-table:: Which layout to take
    :header-rows: 1
 
    * - item
-     - release 2.0
-     - compact derivative (release 2.1)
+     - release 2.0's outline
+     - compact
    * - outline
      - 479.628 x 94.500 um, 45,325 um2
      - 438.696 x 88.020 um, 38,614 um2
@@ -114,33 +115,36 @@ and descriptor flags; they differ in outline, placement and wiring only.
      - signoff/tsu.toml at 0.943 ns and signoff/tsu_1200.toml at 0.833 ns
      - signoff/tsu_compact.toml at 0.833 ns
    * - final DEF sha256 (base of metal-only changes)
-     - 06106e41e62b (eco/base_layout.sha256)
-     - 47df8ddd6a09 (eco/base_layout_compact.sha256)
+     - 3991d1f08ea7 (eco/base_layout.sha256)
+     - 0b329b9156a6 (eco/base_layout_compact.sha256)
    * - clock arrival at SS / FF (clk)
-     - 330 / 187 ps
-     - 304 / 175 ps
+     - 306 / 178 ps
+     - 301 / 172 ps
    * - setup at SS, hold at SS / FF, 0.833 ns
-     - +31.6 ps, +25.8 / +9.1 ps
-     - +15.3 ps, +26.5 / +9.1 ps
+     - +14.8 ps, +27.3 / +10.3 ps
+     - +11.1 ps, +28.7 / +10.3 ps
    * - workload power, 0.833 ns (estimate)
-     - 61.45 mW
-     - 61.32 mW
+     - 61.21 mW
+     - 61.16 mW
    * - worst static drop (estimate)
-     - 12.5 mV, in the macro row
-     - 12.6 mV (2.00% of 0.63 V), in the band under the macros
+     - 12.5 mV (1.98% of 0.63 V), in the macro row
+     - 12.0 mV (1.90% of 0.63 V), in the band under the macros
 
 Take the compact layout where the channel is under 479.6 um long or under
-94.5 um high; take release 2.0 where the 1.06 GHz part's place is reused.
+94.5 um high; take release 2.0's outline where the 1.06 GHz part's place is
+reused.
 The compact layout is signed off at 0.833 ns only; no sign-off run was made
 on it at the requirements' 0.943 ns.
 
-The pins keep release 2.0's edges, layers and order along each edge
+In release 2.0's outline every pin stands where release 2.0 has it (``make
+check-pin-table``). In the compact layout the pins keep release 2.0's edges,
+layers and order along each edge
 (``make check-pin-order`` compares the two abstracts), so a top's bit order
 and routing order carry over; their places move with the shorter edges.
 Along the south edge each pin keeps its place relative to its bank or
 channel. Read them from build/compact/views/tsu.lef.
 
-.. list-table:: Signal pins of the compact derivative (final DEF of run 19)
+.. list-table:: Signal pins of the compact layout (final DEF of run 21)
    :header-rows: 1
 
    * - interface
@@ -204,15 +208,16 @@ Clocks
    * - clock
      - period
      - pin
-     - mean arrival at the registers, SS / FF (release 2.0, run 17)
+     - mean arrival at the registers, SS / FF (release 2.2 in release
+       2.0's outline, run 21)
    * - ``clk``
      - 0.833 ns (1.2 GHz grade) or 0.943 ns
      - south edge, centre
-     - 330 / 187 ps
+     - 306 / 178 ps
    * - ``pclk``
      - 5 ns
      - north edge, west end
-     - 304 / 177 ps
+     - 277 / 165 ps
 
 Release 2.0 is the 1.2 GHz grade of the same block, with the same outline,
 pins and port budgets in picoseconds as release 1.3. Its constraints take
@@ -246,12 +251,13 @@ lie inside the block and change nothing at its pins.
 Power
 -----
 
-In release 2.0 the sign-off power check gives 61.45 mW on the bench
-workload with ``clk`` at 0.833 ns and 54.49 mW at 0.943 ns, at the TT
-corner with the clock tree in (run 17). At 0.833 ns, 39.62 mW of it is the
-grade's fixed estimate of 5.66 mW for each SRAM, and the computed 21.83 mW
-splits as plane path 9.54, clock tree 4.06, banks 4.04 and input stage
-3.92 mW (runs/handoff20.rst). Release 1.2 drew 53.7 mW at 1.06 GHz
+In release 2.2's layout in release 2.0's outline the sign-off power check
+gives 61.21 mW on the bench workload with ``clk`` at 0.833 ns and 54.29 mW
+at 0.943 ns, at the TT corner with the clock tree in (run 21). At 0.833 ns,
+39.62 mW of it is the grade's fixed estimate of 5.66 mW for each SRAM, and
+the computed 21.59 mW splits as plane path 9.40, banks 4.08, input stage
+3.95 and clock tree 3.89 mW (runs/handoff22.rst); the compact layout draws
+61.16 mW. Release 2.0 drew 61.45 mW at 0.833 ns (run 17). Release 1.2 drew 53.7 mW at 1.06 GHz
 and the TT corner (run 12), of which 35.0 mW is the specification's fixed
 estimate of 5 mW for each SRAM and 18.7 mW is computed from Liberty power
 (plane path 8.0, banks 3.7 with 0.9 of SRAM leakage, input stage 3.2, clock
@@ -505,7 +511,7 @@ they are part of the RTL.
 The next metal-only change
 --------------------------
 
-A later ECO on the release 2.0 base follows the specification's
+A later ECO on a release 2.2 base follows the specification's
 Metal-only changes section. Its RTL, model and bench change goes into eco/
 as a patch that make applies to a copy of the frozen sources, never into
 rtl/, tb/ or tests/cases/bench/. Its logic goes into an edit script that
@@ -514,8 +520,9 @@ name and takes the nearest free spare of each type.
 
 * It may change only V1 to V6 and M2 to M7, and may not add, remove, resize
   or move a cell, fill included. No repair or fill step runs.
-* It starts only from the base whose final DEF has the sha256 of the
-  release 2.0 record, rebuilt by ``make final`` at the build's thread count.
+* It starts only from a base whose final DEF has the sha256 of its release
+  record (eco/base_layout.sha256, or eco/base_layout_compact.sha256 for the
+  compact layout), rebuilt by ``make final`` at the build's thread count.
 * It is signed off at both periods, by one configuration with the
   requirements' limits at 0.943 ns and one with the grade's limits at
   0.833 ns, each with the same [frozen] table and goals.
@@ -527,9 +534,9 @@ name and takes the nearest free spare of each type.
 Release 1.3.1 (commit e48cc07) shows a complete change of this kind, with
 its patch, edit script and configuration.
 
-On the release 2.0 base all 780 spares are free, within 25.2 um of every
-point of the standard-cell area for each type (run 17), since its flags are
-in the RTL. Release 1.3.1 took five of them on the release 1.3 base, in
+On release 2.2's bases every spare is free: 780 in release 2.0's outline,
+within 25.2 um of every point of the standard-cell area for each type, and
+705 in the compact layout, within 25.3 um (run 21). Release 1.3.1 took five of them on the release 1.3 base, in
 clusters c12 and c13.
 
 Estimates
@@ -552,16 +559,13 @@ as M1 changes, while the GDS comparison finds the M1 mask unchanged. It is
 listed in signoff/pending as a fault of the command, and release 1.3.1 is
 not signed off.
 
-Release 2.0 passes the sign-off command at both periods and every one of
-the project's own checks (run 17), with no open item. Setup at SS keeps
-+31.6 ps at 0.833 ns, in one of the reciprocal's division steps, and hold at
-FF +9.1 ps on a scan input, so the top should check hold across the block
-with its own flat timing.
-
-The compact derivative passes the sign-off command at 0.833 ns and every
-one of its own checks (run 19). Setup at SS keeps +15.3 ps and hold at FF
-+9.1 ps, 0.9 ps under the project's own 10 ps margin (in the attribute
-unit), so the top should check hold across it with flat timing as well.
+Release 2.2 passes the sign-off command, release 2.0's outline at both
+periods and the compact layout at 0.833 ns, and every one of each layout's
+own checks (run 21), with no open item. Setup at SS keeps +14.8 ps at
+0.833 ns in release 2.0's outline, in lane 0's FMA, and +11.1 ps in the
+compact layout, in the reciprocal's division steps. Hold at FF is +10.3 ps
+on a scan input in each, so the top should check hold across the block with
+its own flat timing.
 
 The timing models, the drop and the power rest on the SRAM's typical-only
 view and are estimates.
