@@ -1714,8 +1714,8 @@ router's heat map had few full cells in them.
    :header-rows: 1
 
    * - item
-     - compact (release 2.1)
-     - release 2.0
+     - compact
+     - release 2.0's outline
    * - west end
      - 85 um x 88.02 um = 7,481.7 um2
      - 85 um x 94.5 um = 8,032.5 um2
@@ -1730,14 +1730,14 @@ router's heat map had few full cells in them.
      - 21,290.0 um2
      - 25,996.0 um2
    * - final cells (tree, repair and hold buffers, spares)
-     - 15,485.4 um2 (run 19)
-     - 15,522.2 um2 (run 17)
+     - 15,452.2 um2 (run 21)
+     - 15,575.8 um2 (run 21)
    * - density over the rows open to logic
-     - 72.7%
-     - 59.7%
+     - 72.6%
+     - 59.9%
    * - utilization over the core (cells, taps and macros)
-     - 68.6%
-     - 58.5%
+     - 68.5%
+     - 58.7%
 
 The floorplan check holds the utilization over the core within 3 points
 below and 8 above the variant's own target of 64%, and release 2.0's to its
@@ -1759,7 +1759,7 @@ layer's tracks in order, at least four tracks (0.192 um) apart, and clear of
 the grid's M5 straps by the spacing that the layer's table asks beside a
 0.12 um strap (72 nm).
 
-.. list-table:: Pins of the compact derivative (final DEF of run 19)
+.. list-table:: Pins of the compact derivative (final DEF of run 21)
    :header-rows: 1
 
    * - edge
@@ -1813,33 +1813,33 @@ Drop
 
 The same power in 85% of the area was expected to raise release 2.0's
 12.5 mV drop towards 14.6 mV, 2.3% of the SS supply of 0.63 V. The ir check
-of signoff/tsu_compact.toml (run 19, 61.32 mW with 5.66 mW for each SRAM)
-gives 12.6 mV on VDD, 1.80% of the check's 0.70 V and 2.00% of 0.63 V, and
-10.9 mV on VSS. The worst pins now lie in the band under the macros, below
-banks 5 and 6, where release 2.0's lay in the macro row:
+of signoff/tsu_compact.toml (run 21, 61.16 mW with 5.66 mW for each SRAM)
+gives 12.0 mV on VDD, 1.71% of the check's 0.70 V and 1.90% of 0.63 V, and
+11.1 mV on VSS. The worst pins lie in the band under the macros, where
+those of release 2.0's outline lie in the macro row:
 
-.. list-table:: Worst static drop by region (run 19, scripts/ir_regions.py)
+.. list-table:: Worst static drop by region (run 21, scripts/ir_regions.py)
    :header-rows: 1
 
    * - region
      - VDD (mV, % of 0.63 V)
      - VSS (mV, % of 0.63 V)
-     - release 2.0, VDD (run 17)
+     - release 2.0's outline, VDD (tsu_1200)
    * - west end
-     - 4.4, 0.69%
-     - 4.0, 0.64%
-     - 3.9, 0.62%
+     - 3.7, 0.58%
+     - 3.4, 0.55%
+     - 3.5, 0.56%
    * - band under the macros
-     - 12.6, 2.00%
-     - 10.9, 1.73%
-     - 10.9, 1.73%
+     - 12.0, 1.90%
+     - 11.1, 1.76%
+     - 10.1, 1.60%
    * - macro row
      - 10.9, 1.73%
      - 9.5, 1.50%
      - 12.5, 1.98%
 
 The area scaling overestimated the rise; why was not analysed. Even taken
-at 0.63 V, the band keeps 1.0 point of the 3% limit.
+at 0.63 V, the band keeps 1.1 points of the 3% limit.
 
 Internal interfaces
 -------------------
