@@ -343,3 +343,12 @@ command's.
      - 0
      - 0 router markers; DRC and LVS pass
      - 15,452
+   * - run22, release run of release 2.2 from a clean clone of be76cd5: both final DEFs as recorded, SIGNOFF PASS of tsu_1200 and tsu_compact under the release bars and every own check of both layouts; tsu killed for want of memory beside CI, then SIGNOFF PASS under the release bars alone
+     - be76cd5
+     - final, views, sign-off
+     - +14.8 (tsu_1200), +11.1 (compact)
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 15,576, 15,452 (compact)
