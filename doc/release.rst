@@ -7,7 +7,8 @@ Release 2.2
 Release 2.2 mends the core reset and the broadcast fanout of the reciprocal's
 input select, and lays out both layouts again from the new netlist:
 release 2.0's outline (479.628 x 94.500 um) and the compact one (438.696 x
-88.020 um), each with release 2.0's pins. Release 2.0's outline passes the sign-off command with signoff/tsu.toml at
+88.020 um), each with release 2.0's pins. Commit be76cd5 builds both.
+Release 2.0's outline passes the sign-off command with signoff/tsu.toml at
 0.943 ns and signoff/tsu_1200.toml at 0.833 ns, and the compact layout with
 signoff/tsu_compact.toml at 0.833 ns, and each layout passes every one of
 its own checks. Their final DEFs have sha256 3991d1f08ea7 and 0b329b9156a6,
@@ -38,7 +39,11 @@ Figures
 
 From run 21: ``make signoff SIGNOFF_FLAGS=--record`` on the layouts built
 from this tree, with both layouts' own checks beside the three
-configurations.
+configurations. The release run from a clean clone of be76cd5 (run 22)
+rebuilt both final DEFs as recorded, and passed every own check and each
+configuration under the release bars with its record compared;
+signoff/tsu.toml passed in a second run, after the kernel stopped the first
+for want of memory.
 
 .. list-table::
    :header-rows: 1
